@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/palmchat_bf.toml
+
+.PHONY: all test ci model unit bench signoff signoff-own views clean
+
+all: flow-final
+
+# CHECKS RUN ON EVERY LANDING
+test: ci
+
+ci:
+	bash scripts/ci_checks.sh
+
+model:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	bash tests/unit/run_all.sh
+
+bench:
+	bash tests/bench.sh
+
+# FULL BUILD AND SIGN-OFF
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) signoff-own
+
+signoff-own:
+	bash scripts/own_checks.sh
+
+clean:
+	rm -rf build/flow build/signoff build/unit build/bench
+
+-include flow.mk
