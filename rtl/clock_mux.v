@@ -1,0 +1,16 @@
+// Static two-input clock multiplexer on a kit mux cell.
+module clock_mux (
+    input  clk0,
+    input  clk1,
+    input  select,
+    output clk
+);
+
+    sg13g2_mux2_2 mux_cell (
+        .A0 (clk0),
+        .A1 (clk1),
+        .S  (select),
+        .X  (clk)
+    );
+
+endmodule

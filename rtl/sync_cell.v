@@ -1,0 +1,23 @@
+// Multi-stage flip-flop synchronizer for one asynchronous bit.
+module sync_cell #(
+    parameter STAGES = 2
+) (
+    input  clk,
+    input  rst_n,
+    input  d,
+    output q
+);
+
+    reg [STAGES-1:0] stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= {STAGES{1'b0}};
+        end else begin
+            stage <= {stage[STAGES-2:0], d};
+        end
+    end
+
+    assign q = stage[STAGES-1];
+
+endmodule
