@@ -1,0 +1,366 @@
+Covariance update and coherence gain
+====================================
+
+Every bin of a frame updates two 4x4 Hermitian covariances, the noisy
+covariance R_y and the noise covariance R_n. They are stored in block
+floating point, one exponent per bin and matrix. When both are written, the
+coherence unit reads R_y of the bin again, computes the squared coherence of
+mics 0 and 2 and writes the bin's postfilter gain and noise gate.
+
+=========================  =========================================================
+module                     function
+=========================  =========================================================
+``covariance_update``      x x^H of the bin, update of R_y every bin and of R_n where
+                           the bin's noise gate is open
+``covariance_lane``        four copies, each updates one element per cycle
+``covariance_exponent``    common exponent of one update, one copy per memory
+``covariance_arbiter``     one memory of four ``sram_512x64`` and its arbiter, used
+                           twice (R_y and R_n)
+``coherence_gain``         Gamma^2, gain and gate, through the reciprocal unit
+``coherence_reduce``       the shift that keeps the top bits of a value
+=========================  =========================================================
+
+Block floating point
+--------------------
+
+The stored format is given in "Unit interfaces", sections "Number formats"
+and "Memory word layouts": sixteen 30-bit signed mantissas ``m_i`` and a
+5-bit exponent ``e``, with the value ``m * 2^(e - 58)``. Below, values are
+counted in units of 2^-30, the LSB of a product of two Q1.15 samples. An
+element is then ``m * 2^(e - 28)``.
+
+A full-scale bin (every sample -1 - 1j) has diagonal elements of 2^31 units,
+which is ``m = 2^28`` at ``e = 31``. A bin at -70 dBFS has diagonal elements
+of about 100 units and settles at ``e`` of 6 to 8, with about 28 significant
+bits. A plain 32-bit fixed-point covariance would have had no fraction bits
+there.
+
+What a reader of the memory can rely on:
+
+- every mantissa lies in -2^29 to 2^29 - 1, and the diagonal is never
+  negative
+- the block is not always normalized. The largest diagonal mantissa is at
+  least ``min(2^26, 2^(28 - s))`` unless ``e = 0``, where ``s`` is the shift
+  of the last update. After a steep rise of the input level it is near the
+  lower end until the next update of the bin.
+
+The solver must therefore find the leading one of the block itself.
+
+Update
+------
+
+The recursion is ``R <- R + a (x x^H - R)`` with ``a = 2^-s``. R_y uses
+``s = cfg_alpha_y_shift`` in every bin. R_n uses ``s = cfg_alpha_n_shift`` and
+is updated only when the gate bit that the apply path read for this bin is
+open. ``s = 0`` replaces R by x x^H.
+
+Algorithm
+~~~~~~~~~
+
+The steps are exact integer operations. ``>>`` is a floor shift, and
+``L(v)`` is the bit length of v (``L(0) = 0``).
+
+1. Products. ``p_i`` are the sixteen elements of x x^H in layout order:
+   ``p_ii = re_i^2 + im_i^2``, ``Re p_ij = re_i re_j + im_i im_j`` and
+   ``Im p_ij = im_i re_j - re_i im_j``. They are exact 33-bit values.
+2. Product exponent. ``e_p = max(L(max(p_00, p_11, p_22, p_33)) - 1, 0)``.
+   It is the least exponent at which every ``p_i * 2^(28 - e_p)`` is below
+   2^29 in magnitude, because no element of a rank-one matrix exceeds its
+   largest diagonal element.
+3. Stored scale. ``D`` is the OR of the four stored diagonal mantissas,
+   which are never negative. With ``h = 28 - L(D)`` the scaled
+   exponent is ``e_n = min(max(e - h, 0), 31)``. It puts the largest diagonal
+   mantissa just below 2^28, so that the off-diagonal elements keep one bit
+   of room.
+4. Common exponent. ``E = max(e_n, e_p)``, or ``E = e_p`` when ``s = 0``.
+5. Alignment. ``r_i = m_i * 2^(e - E)`` and ``q_i = p_i * 2^(28 - E)``. A
+   negative power is a floor shift. ``r_i = 0`` when ``s = 0``.
+6. Step. ``d_i = q_i - r_i`` and ``t_i = d_i * 2^-s`` rounded away from zero,
+   that is ``d_i >> s``, plus one when ``d_i`` is positive and a nonzero bit
+   was shifted out.
+7. Result. The new mantissas are ``r_i + t_i`` and the new exponent is
+   ``E``.
+
+The result fits without saturation. ``|q_i|`` is below 2^29 by step 2. The
+diagonal ``r_ii`` is below 2^28 by step 3 (at ``e = 31`` it can reach 2^28,
+the full-scale value). An off-diagonal element exceeds its diagonal only by
+the rounding error of the recursion, which is far below 2^28, so every
+``r_i`` fits. The step never overshoots, so ``r_i + t_i`` lies between
+``r_i`` and ``q_i``. The model checks both ranges on every call.
+
+The exponent follows a rising level in the same update (``E >= e_p``) and a
+falling level one update later, when step 3 scales the stored block up
+before the step. Because the step is rounded away from zero it never stalls:
+a constant input is reached exactly and a silent bin decays to exactly zero
+at ``e = 0``.
+
+Accuracy
+~~~~~~~~
+
+Each update adds less than 3 LSBs of error at the exponent E: one from the
+step and one from each alignment. The error decays by ``1 - a`` per update,
+so in a steady state it stays below ``3 * 2^s`` LSBs, and the largest
+diagonal mantissa is at least 2^26. The specified bound is therefore an
+error below ``2^(s - 24)`` of the largest diagonal element, against the same
+recursion in exact arithmetic on the same samples.
+
+The model tests run this comparison (correlated noise through a fixed 4x4
+mixing matrix, each element's error divided by the largest diagonal element):
+
+==============================  =====  ===================  ==========
+case                            s      worst error          bound
+==============================  =====  ===================  ==========
+-70 dBFS, 192 updates           4      2.5e-8               9.5e-7
+-70 dBFS, 3,072 updates         8      3.4e-7               1.5e-5
+-70 dBFS, 20,000 updates        12     4.1e-6               2.4e-4
+0 dBFS, then -90 dBFS           4      3.9e-8 (e 30 to 1)   9.5e-7
+==============================  =====  ===================  ==========
+
+Schedule
+~~~~~~~~
+
+The update is a fixed schedule counted from ``x_valid`` (cycle 0). Bins are
+at least 16 cycles apart ("Unit interfaces", "Frame and bin events"), so two
+bins overlap, and each shared resource below is used by one bin at a time.
+
+=======  ==========================================================================
+cycle    action
+=======  ==========================================================================
+0        x_vector, bin, both shifts and the gate are taken
+1-8      pair p of x x^H (two elements, four products) enters the multipliers at 1+p
+3-10     pair p is written to the product bank at 3+p
+5        product exponent from the diagonal of the bank
+3-14     R_y held: even word read at 4, odd word at 7, writes at 12 and 14
+7        R_y even word on the read bus, common exponent of R_y
+8-11     lanes take R_y elements 0-3, 4-7, 8-11, 12-15
+7-18     R_n held (gate open only): reads at 8 and 11, writes at 16 and 18
+11       common exponent of R_n
+12-15    lanes take R_n elements 0-3 to 12-15
+19       ``upd_done`` with ``upd_bin``
+=======  ==========================================================================
+
+A lane has three stages: alignment, step and sum. The sums go to two
+120-bit slots that form the write data, and a word is written in the cycle
+after its second group reaches the slots.
+
+The odd word is read three cycles after the even word. The lanes take the
+even word straight from the macros' read register, which holds it until the
+next read completes, so no copy of the stored block is kept.
+
+Each group is held for 12 cycles of every 16 at the highest bin rate. A
+reader therefore waits at most 12 cycles for a grant, and has 4 free cycles
+per bin.
+
+The gate is taken from the last ``gate_valid``. When its ``gate_bin`` is not
+the ``x_bin`` of the update, the gate counts as closed and R_n is left
+alone.
+
+Ports
+~~~~~
+
+``covariance_update`` has the inputs named in "Unit interfaces" and these
+ports to the two memories (``ry_*`` for R_y, ``rn_*`` for R_n, identical):
+
+==========  =====  =========  =================================================
+port        width  direction  meaning
+==========  =====  =========  =================================================
+hold        1      out        the group is held, from one cycle before the
+                              first access to the last write
+en          1      out        access in this cycle, never outside hold
+we          1      out        the access is a write
+addr        9      out        word address (2k or 2k+1)
+wdata       256    out        write data, layout of "Memory word layouts"
+rdata       256    in         the macros' read register (``upd_rdata``)
+==========  =====  =========  =================================================
+
+``busy`` is high from the cycle after ``x_valid`` to ``upd_done``.
+``test_mode`` is not used.
+
+Memory arbiter
+--------------
+
+``covariance_arbiter`` holds the four macros of one memory. Macro ``m``
+carries bits ``64m+63:64m`` of every row.
+
+============  ======================================================================
+requester     rule
+============  ======================================================================
+update        ``upd_en`` goes to the macros without a grant. While ``upd_hold`` is
+              high no other request is granted.
+reader        ``rd_req``, ``rd_bin``, ``rd_pair`` with the timing of "Unit
+              interfaces", "Memory access protocol". Granted when the group is
+              not held and no odd word of an earlier pair is due.
+init          ``init_req``, ``init_addr``, ``init_wdata``, write only. Granted when
+              the group is not held and no reader requests.
+============  ======================================================================
+
+A reader pair granted in the last cycle before the hold sends its odd word
+in the first cycle of the hold, which is why the update waits one cycle.
+``rd_rdata`` and ``upd_rdata`` are the same bus. No request is granted while
+``rst_n`` is low or in the first cycle after it rises. The BIST bundle
+(``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren`` 4 bits,
+``bist_addr`` 36 bits, ``bist_din``, ``bist_bm``, ``bist_rdata`` 256 bits)
+goes to the macros' wrappers unchanged, macro ``m`` at bit ``m``, bits
+``9m+8:9m`` and bits ``64m+63:64m``.
+
+Coherence gain
+--------------
+
+The squared coherence of mics 0 and 2 is
+``Gamma^2 = |R02|^2 / (R00 R22)``, from R_y after its update. It is clamped
+to 1 and is zero when R00 or R22 is not positive. It is kept in Q1.15
+(0x8000 is 1).
+
+Algorithm
+~~~~~~~~~
+
+1. Read word 2k of R_y and take mantissas 0 (R00), 2 (R22), 6 and 7 (Re and
+   Im R02). The exponent cancels.
+2. If R00 or R22 is not positive, Gamma^2 is 0.
+3. Keep 16 bits. ``a = R00 >> p``, ``b = R22 >> q``, ``c = |Re R02| >> t``
+   and ``d = |Im R02| >> t``, each shift the least that leaves a value below
+   2^16 (t is common to c and d).
+4. ``n = c^2 + d^2`` and ``den = a b``, which is nonzero. ``n' = n >> w``,
+   again the least shift that leaves 16 bits.
+5. ``(mant, exp) = recip(den, 0)`` on the reciprocal unit.
+6. ``G = n' (mant >> 8) 2^(w + 2t + exp - p - q)``, a floor shift when the
+   power is negative, and at most 0x8000.
+
+The gain and the gate follow from G:
+
+- gain (Q1.14) = ``max(cfg_gain_min, G >> 1)``
+- ``gate_open = 1`` when ``G < cfg_gate_threshold``
+
+The gain word ``{gate_open, gain}`` is written to word k of the gain memory.
+
+The mapping is the coherence itself with a floor. It gives unity gain to a
+coherent source and ``cfg_gain_min`` to diffuse noise, and needs no
+multiplier beyond the one that forms G. We chose it over
+``g_min + (1 - g_min) Gamma^2``, which costs a second multiply and two more
+cycles per bin in a unit that must finish a bin in 16 cycles on average.
+
+Against the exact ratio, G is within ``2 + G * 2^-12`` LSBs (model test over
+2,000 random blocks). The reciprocal's own error is about 2^-17.
+
+Sequence
+~~~~~~~~
+
+Completed bins wait in a queue of 4. The read of the next bin goes out while
+the current one is computed, so up to 6 bins can be in the unit. One 16x16
+multiplier forms ``a b`` first, which goes to the reciprocal unit, and then
+``c^2`` and ``d^2`` while the reciprocal is computed. The ratio takes the
+multiplier last.
+
+==========  ==============================================================
+cycle       action
+==========  ==============================================================
+0           bin taken from the read buffer, reduced to 16 bits
+1           ``a b``
+2           ``coh_req`` until ``coh_gnt`` (cycle g)
+g+1, g+2    ``c^2``, ``d^2``
+g+3         numerator
+g+L         ``coh_rvalid``, numerator reduced
+g+L+1       ratio
+g+L+2       shift and clamp to Q1.15
+g+L+3       ``g_req`` until ``g_gnt``, next bin taken in the same cycle
+==========  ==============================================================
+
+L is ``RECIP_LATENCY`` and must be at least 4. With L = 7 a bin takes 12
+cycles plus the waits for the two grants, so the unit keeps the 16-cycle bin
+rate while those waits stay below 4 cycles per bin on average. The queue
+absorbs short runs of longer waits. A bin that finds the queue full loses its
+gain update. The unit bench fails on that event, and it does fail when the
+gain grant comes in one cycle of 16.
+
+Configuration
+-------------
+
+==========================  =====  ==============================================
+value                       bits   meaning
+==========================  =====  ==============================================
+``cfg_alpha_y_shift``       4      s of R_y, a = 2^-s (0 replaces R_y by x x^H)
+``cfg_alpha_n_shift``       4      s of R_n
+``cfg_gain_min``            15     gain floor, Q1.14 (0x4000 turns the
+                                   postfilter off)
+``cfg_gate_threshold``      16     Gamma^2 in Q1.15 below which the gate opens.
+                                   0 closes every gate, above 0x8000 every gate
+                                   is open
+==========================  =====  ==============================================
+
+Size and timing
+---------------
+
+These are estimates from a trial synthesis of each module alone (Yosys with
+the kit's slow Liberty, then OpenROAD buffering without placement or wires).
+The flow's own runs replace them.
+
+======================  ======  ==========  =========================================
+module                  cells   flip-flops  worst stage at 8.51 ns, slow corner
+======================  ======  ==========  =========================================
+``covariance_update``   17,000  1,780       16x16 multiply, -0.7 ns
+``coherence_gain``      4,400   340         16x16 multiply, -0.1 ns
+``covariance_arbiter``  330     13          (the macro wrappers not counted)
+======================  ======  ==========  =========================================
+
+In ``covariance_update`` the four lanes take about 1,600 cells each, the four
+multipliers about 1,300 each and the product bank 528 flip-flops. The lanes
+and multipliers are sized by the group hold. A memory is held for 12 of the
+16 cycles of a bin, so its 16 elements must pass the lanes in 4 cycles.
+
+Each 16x16 multiply has a stage of its own, with its sum in the next stage.
+The trial netlist uses Yosys' generic multiplier with a ripple final adder,
+which misses by the amounts above. Every other stage meets, the tightest
+(the sum of two products) with 0.37 ns of slack.
+
+Verification
+------------
+
+The model tests cover a bin at -70 dBFS for three shifts, a constant input,
+a level falling from full scale to -90 dBFS, silence after a loud input, a
+dead microphone, extreme samples with every shift, random level jumps with
+every shift, packing, and Gamma^2 against the exact ratio.
+
+The unit bench drives ``covariance_update``, two ``covariance_arbiter``
+instances with the kit's SRAM models, ``coherence_gain`` and ``recip_unit``
+with four frames from the model. Frame 0 comes at the highest bin rate and
+the others with random gaps of 16 to 20 cycles. Frame 2 is cut after 200
+bins. The shifts per frame are (4, 6), (0, 15), (2, 1) and (15, 3) for R_y
+and R_n. Bins 0 to 63 carry the cases above and the rest are random levels
+from -95 to 0 dBFS. The gate of each bin comes from the gain memory that the
+unit wrote in the frame before, and four bins get a ``gate_valid`` that
+names the next bin instead. The solver port of the reciprocal unit asks in
+one cycle of eight, and the gain grant comes in every other cycle.
+
+The bench compares every R_y, R_n and gain write with the model, bit for
+bit. It reads R_n pairs through the reader port at random times and checks
+them against the last data written. Before the first frame it writes and
+reads one word of every macro through the BIST bundle. It fails on an update
+access outside its hold or beside a reader access, on a full coherence
+queue, and on any activity while ``rst_n`` is low.
+
+==========  ========================================================================
+run         content
+==========  ========================================================================
+plain       four frames
+reset       100 bins, ``rst_n`` low for 4 cycles inside the R_y hold of bin 99
+            with init requests waiting across it, none granted in the first cycle
+            after, then both memories cleared and frames 0 and 1 checked
+recip_busy  four frames, the solver asks for a reciprocal in every other cycle
+==========  ========================================================================
+
+=================================  ================  ================  ================
+figure                             plain             reset             recip_busy
+=================================  ================  ================  ================
+writes checked (R_y, R_n, gain)    1936, 676, 968    1024, 552, 512    1936, 676, 968
+worst reader wait for a grant      12 cycles         12 cycles         12 cycles
+worst upd_done to gain write       38 cycles         38 cycles         40 cycles
+largest queue occupancy            1                 1                 1
+=================================  ================  ================  ================
+
+The bench failed as it should on a model with a changed gain rounding, on
+RTL with the step rounding removed, on an arbiter that grants during reset,
+on swapped BIST data slices, on an update that ignores ``gate_bin``, and
+with a gain grant starved to one cycle in 16.
+
+Not covered yet: the gain arbiter is a random grant, and ``test_mode`` has
+no function here.
