@@ -1,0 +1,258 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from recip import recip  # noqa: E402
+
+# NUMBER FORMATS
+ACC_BITS = 64
+MANT_BITS = 24
+SHIFT_LIMIT = 63
+ONE = 1 << 23                # 1.0 as a b operand
+D_ONE = 1 << 14              # 1.0 in Q2.14
+D_EXP = 9                    # a Q2.14 value is a float with exponent 9
+WEIGHT_ONE = 0x2000          # 1.0 in Q3.13
+
+# Accumulator scales: an accumulator holds value * 2**SIGMA.
+SIGMA_FACTOR = 46
+SIGMA_FORWARD = 40
+SIGMA_SUM = 40
+SIGMA_BACKWARD = 32
+SIGMA_WEIGHT = 46
+
+PASS_LEFT = [(WEIGHT_ONE, 0), (0, 0), (0, 0), (0, 0)]
+PASS_RIGHT = [(0, 0), (0, 0), (WEIGHT_ONE, 0), (0, 0)]
+
+# Positions of the off-diagonal elements in the covariance layout
+OFF_DIAGONAL = {(1, 0): 4, (2, 0): 6, (3, 0): 8, (2, 1): 10, (3, 1): 12, (3, 2): 14}
+
+
+def wrap(value, bits=ACC_BITS):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def signed(value, bits):
+    return wrap(value, bits)
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def magnitude(value):
+    """One's-complement magnitude, as the hardware forms it from the sign bit."""
+    return value if value >= 0 else ~value
+
+
+def shifted(value, amount):
+    if amount >= 0:
+        return value << amount
+    return value >> -amount
+
+
+class Float:
+    """Complex mantissa pair with one exponent: value = (re + j im) * 2**(exp - 23)."""
+
+    def __init__(self, re, im, exp):
+        self.re = re
+        self.im = im
+        self.exp = exp
+
+    def conj(self):
+        return Float(self.re, -self.im, self.exp)
+
+
+def real(value, exp):
+    return Float(value, 0, exp)
+
+
+UNITY = real(ONE, 0)
+
+
+def term(a, b, sigma, conj_b=False):
+    """One lane operation: a * b (b conjugated on request), aligned to the accumulator."""
+    b_im = -b.im if conj_b else b.im
+    product_re = a.re * b.re - a.im * b_im
+    product_im = a.re * b_im + a.im * b.re
+    amount = a.exp + b.exp - 46 + sigma
+    amount = max(-SHIFT_LIMIT, min(SHIFT_LIMIT, amount))
+    return wrap(shifted(product_re, amount)), wrap(shifted(product_im, amount))
+
+
+def accumulate(terms, subtract_from=None):
+    """Sum of terms; with subtract_from the first entry is added and the rest subtracted."""
+    re = 0
+    im = 0
+    for index, (term_re, term_im) in enumerate(terms):
+        if subtract_from is not None and index > 0:
+            re -= term_re
+            im -= term_im
+        else:
+            re += term_re
+            im += term_im
+    return wrap(re), wrap(im)
+
+
+def normalize(acc, sigma):
+    """Post operation N: round a complex accumulator down to a 24-bit mantissa pair."""
+    re, im = acc
+    leading = (magnitude(re) | magnitude(im)).bit_length() - 1
+    amount = max(0, leading - 22)
+    return Float(re >> amount, im >> amount, amount - sigma + 23)
+
+
+def pivot_operand(acc_re):
+    """Post operation P: the 32-bit operand for the reciprocal and the pivot test."""
+    operand = acc_re >> 14
+    return operand & 0xFFFFFFFF, operand <= 0
+
+
+def reciprocal_float(operand, exp_offset):
+    mant, exp = recip(operand, 0)
+    return real(mant, exp + exp_offset)
+
+
+def sum_operand(acc_re):
+    """Post operation S: d^H R^-1 d normalized to 32 bits, with its shift."""
+    if acc_re <= 0:
+        return 0, 0
+    leading = acc_re.bit_length() - 1
+    amount = max(0, leading - 31)
+    return acc_re >> amount, amount
+
+
+def weight_word(acc_re):
+    rounded = wrap(acc_re + (1 << (SIGMA_WEIGHT - 14)))
+    return saturate(rounded >> (SIGMA_WEIGHT - 13), 16)
+
+
+# MATRIX LOAD AND SCALING
+def load_matrix(cov, cfg):
+    mantissas, exponent = cov
+    mantissas = [signed(m, 30) for m in mantissas]
+    trace = sum(mantissas[0:4])
+    relative = trace >> (cfg["cfg_load_rel_shift"] & 15) if trace > 0 else 0
+    absolute = ((cfg["cfg_load_abs"] & 0xFFFF) << 20) >> (exponent & 31)
+    loaded = list(mantissas)
+    for index in range(4):
+        loaded[index] = mantissas[index] + absolute + relative
+
+    combined = 0
+    for value in loaded:
+        combined |= magnitude(value)
+    leading = combined.bit_length() - 1
+    amount = leading - 22
+    scaled = [shifted(value, -amount) for value in loaded]
+
+    matrix = {}
+    for index in range(4):
+        matrix[(index, index)] = real(scaled[index], 0)
+    # The layout stores the upper triangle, so the lower element is its conjugate.
+    for (row, column), position in OFF_DIAGONAL.items():
+        matrix[(row, column)] = Float(scaled[position], -scaled[position + 1], 0)
+    return matrix
+
+
+# FACTORIZATION
+def factorize(matrix):
+    """LDL^H with v = L D kept beside L. Returns (v, L, inverse pivots, pivot failure)."""
+    v = {}
+    lower = {}
+    inverse = []
+    failed = False
+    for column in range(4):
+        terms = [term(matrix[(column, column)], UNITY, SIGMA_FACTOR)]
+        for k in range(column):
+            terms.append(term(v[(column, k)], lower[(column, k)], SIGMA_FACTOR, conj_b=True))
+        pivot = accumulate(terms, subtract_from=True)
+        operand, bad = pivot_operand(pivot[0])
+        failed = failed or bad
+        inverse.append(reciprocal_float(operand, 32))
+
+        for row in range(column + 1, 4):
+            if column == 0:
+                v[(row, 0)] = matrix[(row, 0)]
+            else:
+                terms = [term(matrix[(row, column)], UNITY, SIGMA_FACTOR)]
+                for k in range(column):
+                    terms.append(term(v[(row, k)], lower[(column, k)], SIGMA_FACTOR, conj_b=True))
+                v[(row, column)] = normalize(accumulate(terms, subtract_from=True), SIGMA_FACTOR)
+            product = term(v[(row, column)], inverse[column], SIGMA_FACTOR)
+            lower[(row, column)] = normalize(product, SIGMA_FACTOR)
+    return v, lower, inverse, failed
+
+
+# SOLVES AND NORMALIZATION
+def solve_one(lower, inverse, steering, floor):
+    """Weights for one steering vector, in Q3.13, and whether d^H R^-1 d is at or below the floor."""
+    z = [steering[0]]
+    for row in range(1, 4):
+        terms = [term(steering[row], UNITY, SIGMA_FORWARD)]
+        for k in range(row):
+            terms.append(term(z[k], lower[(row, k)], SIGMA_FORWARD))
+        z.append(normalize(accumulate(terms, subtract_from=True), SIGMA_FORWARD))
+
+    scaled = [normalize(term(z[i], inverse[i], SIGMA_FORWARD), SIGMA_FORWARD) for i in range(4)]
+    total = accumulate([term(z[i], scaled[i], SIGMA_SUM, conj_b=True) for i in range(4)])[0]
+    low = total <= (floor << 28)
+    operand, amount = sum_operand(total)
+    scale = reciprocal_float(operand, SIGMA_SUM - amount)
+
+    u = [None] * 4
+    for row in range(3, -1, -1):
+        terms = [term(scaled[row], UNITY, SIGMA_BACKWARD)]
+        for k in range(row + 1, 4):
+            terms.append(term(u[k], lower[(k, row)], SIGMA_BACKWARD, conj_b=True))
+        u[row] = normalize(accumulate(terms, subtract_from=True), SIGMA_BACKWARD)
+
+    weights = []
+    for row in range(4):
+        acc = term(u[row], scale, SIGMA_WEIGHT)
+        weights.append((weight_word(acc[0]), weight_word(acc[1])))
+    return weights, low
+
+
+def steering_floats(stored, reference):
+    elements = [real(D_ONE, D_EXP)] * 4
+    positions = [i for i in range(4) if i != reference]
+    for position, (re, im) in zip(positions, stored):
+        elements[position] = Float(signed(re, 16), signed(im, 16), D_EXP)
+    return elements
+
+
+def solve_bin(cov_n, d_left, d_right, cfg):
+    matrix = load_matrix(cov_n, cfg)
+    v, lower, inverse, failed = factorize(matrix)
+    floor = cfg["cfg_dhrd_floor"] & 0xFFFF
+    w_left, low_left = solve_one(lower, inverse, steering_floats(d_left, 0), floor)
+    w_right, low_right = solve_one(lower, inverse, steering_floats(d_right, 2), floor)
+    if failed or low_left or low_right:
+        return list(PASS_LEFT), list(PASS_RIGHT), True
+    return w_left, w_right, False
+
+
+# MEMORY WORDS
+def pack_weights(weights):
+    words = []
+    for pair in (weights[0:2], weights[2:4]):
+        word = 0
+        for slot, (re, im) in enumerate(pair):
+            word |= ((im & 0xFFFF) << 16 | (re & 0xFFFF)) << (32 * slot)
+        words.append(word)
+    return words
+
+
+def pack_steering(d_left, d_right):
+    words = []
+    for elements in (d_left, d_right):
+        word = 0
+        for slot, (re, im) in enumerate(elements):
+            word |= ((im & 0xFFFF) << 16 | (re & 0xFFFF)) << (32 * slot)
+        words.append(word)
+    return words

@@ -1,0 +1,291 @@
+// Job list of one solver lane, issued in order one term per cycle.
+module solver_sequencer #(
+    parameter LANE_SELECT = 0          // 0 every job, 1 factorization and left ear, 2 right ear
+) (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       start,
+    input  wire       a_ready,
+    input  wire       b_ready,
+    output wire [5:0] a_index,
+    output wire [5:0] b_index,
+    output wire       issue,
+    output wire       conj,
+    output wire       negate,
+    output wire       first,
+    output wire       last,
+    output reg  [5:0] sigma,
+    output reg  [1:0] post,
+    output reg  [5:0] dest
+);
+
+    localparam JOB_COUNT = 45;
+
+    localparam [2:0] PIVOT = 3'd0;
+    localparam [2:0] VCOL = 3'd1;
+    localparam [2:0] LSCALE = 3'd2;
+    localparam [2:0] FORWARD = 3'd3;
+    localparam [2:0] PSCALE = 3'd4;
+    localparam [2:0] SUM = 3'd5;
+    localparam [2:0] BACKWARD = 3'd6;
+    localparam [2:0] WEIGHT = 3'd7;
+
+    localparam [1:0] POST_NORMALIZE = 2'd0;
+    localparam [1:0] POST_PIVOT = 2'd1;
+    localparam [1:0] POST_SUM = 2'd2;
+    localparam [1:0] POST_WEIGHT = 2'd3;
+
+    localparam [5:0] INDEX_ONE = 6'd23;
+
+    // JOB LIST
+    // Fields: type, row, column, ear (0 left, 1 right), shared by both ears.
+    reg [8:0] job;
+    reg [5:0] pointer;
+
+    always @* begin
+        case (pointer)
+            6'd0:  job = {PIVOT,    2'd0, 2'd0, 1'b0, 1'b1};
+            6'd1:  job = {LSCALE,   2'd1, 2'd0, 1'b0, 1'b1};
+            6'd2:  job = {LSCALE,   2'd2, 2'd0, 1'b0, 1'b1};
+            6'd3:  job = {LSCALE,   2'd3, 2'd0, 1'b0, 1'b1};
+            6'd4:  job = {PIVOT,    2'd1, 2'd1, 1'b0, 1'b1};
+            6'd5:  job = {VCOL,     2'd2, 2'd1, 1'b0, 1'b1};
+            6'd6:  job = {VCOL,     2'd3, 2'd1, 1'b0, 1'b1};
+            6'd7:  job = {FORWARD,  2'd1, 2'd0, 1'b0, 1'b0};
+            6'd8:  job = {FORWARD,  2'd1, 2'd0, 1'b1, 1'b0};
+            6'd9:  job = {LSCALE,   2'd2, 2'd1, 1'b0, 1'b1};
+            6'd10: job = {PIVOT,    2'd2, 2'd2, 1'b0, 1'b1};
+            6'd11: job = {LSCALE,   2'd3, 2'd1, 1'b0, 1'b1};
+            6'd12: job = {VCOL,     2'd3, 2'd2, 1'b0, 1'b1};
+            6'd13: job = {FORWARD,  2'd2, 2'd0, 1'b0, 1'b0};
+            6'd14: job = {FORWARD,  2'd2, 2'd0, 1'b1, 1'b0};
+            6'd15: job = {PSCALE,   2'd0, 2'd0, 1'b0, 1'b0};
+            6'd16: job = {PSCALE,   2'd0, 2'd0, 1'b1, 1'b0};
+            6'd17: job = {PSCALE,   2'd1, 2'd0, 1'b0, 1'b0};
+            6'd18: job = {PSCALE,   2'd1, 2'd0, 1'b1, 1'b0};
+            6'd19: job = {LSCALE,   2'd3, 2'd2, 1'b0, 1'b1};
+            6'd20: job = {PIVOT,    2'd3, 2'd3, 1'b0, 1'b1};
+            6'd21: job = {FORWARD,  2'd3, 2'd0, 1'b0, 1'b0};
+            6'd22: job = {FORWARD,  2'd3, 2'd0, 1'b1, 1'b0};
+            6'd23: job = {PSCALE,   2'd2, 2'd0, 1'b0, 1'b0};
+            6'd24: job = {PSCALE,   2'd2, 2'd0, 1'b1, 1'b0};
+            6'd25: job = {PSCALE,   2'd3, 2'd0, 1'b0, 1'b0};
+            6'd26: job = {PSCALE,   2'd3, 2'd0, 1'b1, 1'b0};
+            6'd27: job = {SUM,      2'd0, 2'd0, 1'b0, 1'b0};
+            6'd28: job = {SUM,      2'd0, 2'd0, 1'b1, 1'b0};
+            6'd29: job = {BACKWARD, 2'd3, 2'd0, 1'b0, 1'b0};
+            6'd30: job = {BACKWARD, 2'd3, 2'd0, 1'b1, 1'b0};
+            6'd31: job = {BACKWARD, 2'd2, 2'd0, 1'b0, 1'b0};
+            6'd32: job = {BACKWARD, 2'd2, 2'd0, 1'b1, 1'b0};
+            6'd33: job = {WEIGHT,   2'd3, 2'd0, 1'b0, 1'b0};
+            6'd34: job = {WEIGHT,   2'd3, 2'd0, 1'b1, 1'b0};
+            6'd35: job = {BACKWARD, 2'd1, 2'd0, 1'b0, 1'b0};
+            6'd36: job = {BACKWARD, 2'd1, 2'd0, 1'b1, 1'b0};
+            6'd37: job = {WEIGHT,   2'd2, 2'd0, 1'b0, 1'b0};
+            6'd38: job = {WEIGHT,   2'd2, 2'd0, 1'b1, 1'b0};
+            6'd39: job = {BACKWARD, 2'd0, 2'd0, 1'b0, 1'b0};
+            6'd40: job = {BACKWARD, 2'd0, 2'd0, 1'b1, 1'b0};
+            6'd41: job = {WEIGHT,   2'd1, 2'd0, 1'b0, 1'b0};
+            6'd42: job = {WEIGHT,   2'd1, 2'd0, 1'b1, 1'b0};
+            6'd43: job = {WEIGHT,   2'd0, 2'd0, 1'b0, 1'b0};
+            default: job = {WEIGHT, 2'd0, 2'd0, 1'b1, 1'b0};
+        endcase
+    end
+
+    wire [2:0] job_type = job[8:6];
+    wire [1:0] row = job[5:4];
+    wire [1:0] column = job[3:2];
+    wire       ear = job[1];
+    wire       shared = job[0];
+
+    // REGISTER FILE INDICES
+    function [5:0] index_a;
+        input [1:0] r;
+        input [1:0] c;
+        begin
+            if (r == c)
+                index_a = {4'd0, r};
+            else
+                case ({r, c})
+                    4'b0100: index_a = 6'd4;
+                    4'b1000: index_a = 6'd5;
+                    4'b1100: index_a = 6'd6;
+                    4'b1001: index_a = 6'd7;
+                    4'b1101: index_a = 6'd8;
+                    default: index_a = 6'd9;
+                endcase
+        end
+    endfunction
+
+    function [5:0] index_v;
+        input [1:0] r;
+        input [1:0] c;
+        begin
+            case ({r, c})
+                4'b1001: index_v = 6'd10;
+                4'b1101: index_v = 6'd11;
+                4'b1110: index_v = 6'd12;
+                default: index_v = index_a(r, 2'd0);
+            endcase
+        end
+    endfunction
+
+    function [5:0] index_l;
+        input [1:0] r;
+        input [1:0] c;
+        begin
+            case ({r, c})
+                4'b0100: index_l = 6'd13;
+                4'b1000: index_l = 6'd14;
+                4'b1100: index_l = 6'd15;
+                4'b1001: index_l = 6'd16;
+                4'b1101: index_l = 6'd17;
+                default: index_l = 6'd18;
+            endcase
+        end
+    endfunction
+
+    wire [5:0] ear_base = ear ? 6'd40 : 6'd24;
+
+    function [5:0] index_z;
+        input [5:0] base;
+        input [1:0] i;
+        begin
+            index_z = (i == 2'd0) ? base : base + 6'd3 + {4'd0, i};
+        end
+    endfunction
+
+    // TERM DECODE
+    reg  [2:0] term;
+    wire [2:0] term_minus_one = term - 3'd1;
+    wire [1:0] k_up = term_minus_one[1:0];
+    wire [1:0] k_down = 2'd0 - term[1:0];      // 4 - term, for the backward solve
+    wire [1:0] k_sum = term[1:0];
+    reg  [2:0] term_count;
+    reg  [5:0] index_first;
+    reg  [5:0] index_second;
+    reg        conj_term;
+    reg        negate_term;
+
+    always @* begin
+        term_count = 3'd1;
+        index_first = INDEX_ONE;
+        index_second = INDEX_ONE;
+        conj_term = 1'b0;
+        negate_term = 1'b0;
+        sigma = 6'd46;
+        post = POST_NORMALIZE;
+        dest = 6'd0;
+        case (job_type)
+            PIVOT: begin
+                term_count = {1'b0, column} + 3'd1;
+                post = POST_PIVOT;
+                dest = 6'd19 + {4'd0, column};
+                if (term == 3'd0) begin
+                    index_first = index_a(column, column);
+                end else begin
+                    index_first = index_v(column, k_up);
+                    index_second = index_l(column, k_up);
+                    conj_term = 1'b1;
+                    negate_term = 1'b1;
+                end
+            end
+            VCOL: begin
+                term_count = {1'b0, column} + 3'd1;
+                dest = index_v(row, column);
+                if (term == 3'd0) begin
+                    index_first = index_a(row, column);
+                end else begin
+                    index_first = index_v(row, k_up);
+                    index_second = index_l(column, k_up);
+                    conj_term = 1'b1;
+                    negate_term = 1'b1;
+                end
+            end
+            LSCALE: begin
+                dest = index_l(row, column);
+                index_first = index_v(row, column);
+                index_second = 6'd19 + {4'd0, column};
+            end
+            FORWARD: begin
+                term_count = {1'b0, row} + 3'd1;
+                sigma = 6'd40;
+                dest = index_z(ear_base, row);
+                if (term == 3'd0) begin
+                    index_first = ear_base + {4'd0, row};
+                end else begin
+                    index_first = index_z(ear_base, k_up);
+                    index_second = index_l(row, k_up);
+                    negate_term = 1'b1;
+                end
+            end
+            PSCALE: begin
+                sigma = 6'd40;
+                dest = ear_base + 6'd7 + {4'd0, row};
+                index_first = index_z(ear_base, row);
+                index_second = 6'd19 + {4'd0, row};
+            end
+            SUM: begin
+                term_count = 3'd4;
+                sigma = 6'd40;
+                post = POST_SUM;
+                dest = ear_base + 6'd15;
+                index_first = index_z(ear_base, k_sum);
+                index_second = ear_base + 6'd7 + {4'd0, k_sum};
+                conj_term = 1'b1;
+            end
+            BACKWARD: begin
+                term_count = 3'd4 - {1'b0, row};
+                sigma = 6'd32;
+                dest = ear_base + 6'd11 + {4'd0, row};
+                if (term == 3'd0) begin
+                    index_first = ear_base + 6'd7 + {4'd0, row};
+                end else begin
+                    index_first = ear_base + 6'd11 + {4'd0, k_down};
+                    index_second = index_l(k_down, row);
+                    conj_term = 1'b1;
+                    negate_term = 1'b1;
+                end
+            end
+            default: begin
+                post = POST_WEIGHT;
+                dest = {3'd0, ear, row};
+                index_first = ear_base + 6'd11 + {4'd0, row};
+                index_second = ear_base + 6'd15;
+            end
+        endcase
+    end
+
+    // ISSUE
+    wire owned = (LANE_SELECT == 0) ||
+                 (LANE_SELECT == 1 && (shared || !ear)) ||
+                 (LANE_SELECT == 2 && !shared && ear);
+    wire active = (pointer < JOB_COUNT);
+    wire last_term = (term == term_count - 3'd1);
+
+    assign issue = active && owned && a_ready && b_ready;
+    assign a_index = index_first;
+    assign b_index = index_second;
+    assign conj = conj_term;
+    assign negate = negate_term;
+    assign first = (term == 3'd0);
+    assign last = last_term;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pointer <= JOB_COUNT;
+            term <= 3'd0;
+        end else if (start) begin
+            pointer <= 6'd0;
+            term <= 3'd0;
+        end else if (active && !owned) begin
+            pointer <= pointer + 6'd1;
+        end else if (issue && last_term) begin
+            pointer <= pointer + 6'd1;
+            term <= 3'd0;
+        end else if (issue) begin
+            term <= term + 3'd1;
+        end
+    end
+
+endmodule

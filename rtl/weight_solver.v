@@ -1,0 +1,618 @@
+// MVDR weight solver that factors and solves each bin's noise covariance once per frame.
+module weight_solver #(
+    parameter SOLVER_LANES = 1
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire         cfg_steer_valid,
+    input  wire [3:0]   cfg_load_rel_shift,
+    input  wire [15:0]  cfg_load_abs,
+    input  wire [15:0]  cfg_dhrd_floor,
+
+    input  wire         frame_start,
+    input  wire         frame_end,
+    input  wire         frame_cut,
+    input  wire         upd_done,
+    input  wire [7:0]   upd_bin,
+
+    output wire         rn_req,
+    output wire [7:0]   rn_bin,
+    input  wire         rn_gnt,
+    input  wire         rn_rvalid,
+    input  wire [255:0] rn_rdata,
+
+    output wire         st_req,
+    output wire [7:0]   st_bin,
+    input  wire         st_gnt,
+    input  wire         st_rvalid,
+    input  wire [95:0]  st_rdata,
+
+    output wire         w_req,
+    output wire [7:0]   w_bin,
+    output wire [127:0] w_left,
+    output wire [127:0] w_right,
+    input  wire         w_gnt,
+
+    output wire         rc_req,
+    output wire         rc_op,
+    output wire [31:0]  rc_x,
+    input  wire         rc_gnt,
+    input  wire         rc_rvalid,
+    input  wire [23:0]  rc_mant,
+    input  wire [7:0]   rc_exp,
+
+    output wire         busy,
+    output reg          fallback,
+    output reg  [15:0]  perf_bin_cycles,
+    output reg  [15:0]  perf_sweep_cycles
+);
+
+    localparam [5:0]  INDEX_ONE = 6'd23;
+    localparam [59:0] ENTRY_ONE = {25'd8388608, 25'd0, 10'd0};
+    localparam [24:0] STEER_ONE = 25'd16384;
+    localparam [9:0]  STEER_EXP = 10'd9;
+    localparam [31:0] WEIGHT_ONE = 32'h0000_2000;
+
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] START = 3'd1;
+    localparam [2:0] READ = 3'd2;
+    localparam [2:0] LOAD = 3'd3;
+    localparam [2:0] RUN = 3'd4;
+    localparam [2:0] WRITE = 3'd5;
+
+    // SWEEP CONTROL
+    wire       sweep_start;
+    wire       bin_go;
+    wire [7:0] bin_number;
+    wire       bin_finish;
+    wire       sweep_busy;
+
+    solver_sweep sweep (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .frame_start (frame_start),
+        .frame_end   (frame_end),
+        .frame_cut   (frame_cut),
+        .upd_done    (upd_done),
+        .upd_bin     (upd_bin),
+        .bin_finish  (bin_finish),
+        .sweep_start (sweep_start),
+        .bin_go      (bin_go),
+        .bin_number  (bin_number),
+        .busy        (sweep_busy)
+    );
+
+    // Settings are taken once per sweep, a cycle after the frame start that loaded the shadows.
+    reg        steer_valid;
+    reg [3:0]  load_rel_shift;
+    reg [15:0] load_abs;
+    reg [15:0] dhrd_floor;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            steer_valid <= 1'b0;
+            load_rel_shift <= 4'd0;
+            load_abs <= 16'd0;
+            dhrd_floor <= 16'd0;
+        end else if (sweep_start) begin
+            steer_valid <= cfg_steer_valid;
+            load_rel_shift <= cfg_load_rel_shift;
+            load_abs <= cfg_load_abs;
+            dhrd_floor <= cfg_dhrd_floor;
+        end
+    end
+
+    // BIN STATE MACHINE
+    reg [2:0]   state;
+    reg [7:0]   bin;
+    reg         rn_pending;
+    reg         st_pending;
+    reg [1:0]   rn_words;
+    reg [1:0]   st_words;
+    reg [255:0] word_even;
+    reg [255:0] word_odd;
+    reg [3:0]   weight_count;
+    reg         failed;
+    reg [31:0]  weight [0:7];
+
+    wire scale_start = (state == READ) && (rn_words == 2'd2) && (st_words == 2'd2);
+    wire sequence_start;
+    wire granted = (state == WRITE) && w_gnt;
+
+    assign bin_finish = granted || ((state == START) && !steer_valid);
+    assign busy = sweep_busy || (state != IDLE);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            bin <= 8'd0;
+            rn_pending <= 1'b0;
+            st_pending <= 1'b0;
+            rn_words <= 2'd0;
+            st_words <= 2'd0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (bin_go) begin
+                        state <= START;
+                        bin <= bin_number;
+                    end
+                end
+                START: begin
+                    if (steer_valid) begin
+                        state <= READ;
+                        rn_pending <= 1'b1;
+                        st_pending <= 1'b1;
+                        rn_words <= 2'd0;
+                        st_words <= 2'd0;
+                    end else begin
+                        state <= IDLE;
+                    end
+                end
+                READ: begin
+                    if (rn_gnt)
+                        rn_pending <= 1'b0;
+                    if (st_gnt)
+                        st_pending <= 1'b0;
+                    if (rn_rvalid)
+                        rn_words <= rn_words + 2'd1;
+                    if (st_rvalid)
+                        st_words <= st_words + 2'd1;
+                    if (scale_start)
+                        state <= LOAD;
+                end
+                LOAD: begin
+                    if (sequence_start)
+                        state <= RUN;
+                end
+                RUN: begin
+                    if (weight_count == 4'd8)
+                        state <= WRITE;
+                end
+                default: begin
+                    if (w_gnt)
+                        state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // DATAPATH CLOCK
+    // The lanes, the scaling and every data register stop between bins. Control stays on clk.
+    wire datapath_clk;
+
+    clock_gate datapath_gate (
+        .clk         (clk),
+        .enable      (state != IDLE),
+        .test_enable (test_mode),
+        .gclk        (datapath_clk)
+    );
+
+    always @(posedge datapath_clk) begin
+        if (state == READ && rn_rvalid) begin
+            if (rn_words == 2'd0)
+                word_even <= rn_rdata;
+            else
+                word_odd <= rn_rdata;
+        end
+    end
+
+    assign rn_req = rn_pending;
+    assign st_req = st_pending;
+    assign rn_bin = bin;
+    assign st_bin = bin;
+
+    // LOADING AND SCALING
+    // The lanes start with the first scaled element, since each term waits for its own operands.
+    wire        scale_valid;
+    wire [3:0]  scale_index;
+    wire [23:0] scale_re;
+    wire [23:0] scale_im;
+
+    solver_scale scale (
+        .clk            (datapath_clk),
+        .rst_n          (rst_n),
+        .start          (scale_start),
+        .word_even      (word_even),
+        .word_odd       (word_odd),
+        .load_rel_shift (load_rel_shift),
+        .load_abs       (load_abs),
+        .out_valid      (scale_valid),
+        .out_index      (scale_index),
+        .out_re         (scale_re),
+        .out_im         (scale_im)
+    );
+
+    assign sequence_start = (state == LOAD) && scale_valid;
+
+    // REGISTER FILE
+    // Entries are numbered as in the job list and kept in banks by their writer:
+    // the scaled matrix, the steering vectors, the reciprocals and the lane results.
+    reg signed [23:0] matrix_diagonal [0:3];
+    reg signed [24:0] matrix_re [0:5];
+    reg signed [24:0] matrix_im [0:5];         // conjugated, so -2^23 needs the 25th bit
+    reg signed [15:0] steer_re [0:5];
+    reg signed [15:0] steer_im [0:5];
+    reg        [23:0] recip_mant [0:5];
+    reg        [9:0]  recip_exp [0:5];
+    reg signed [23:0] result_re [0:30];
+    reg signed [23:0] result_im [0:30];
+    reg        [9:0]  result_exp [0:30];
+    reg        [55:0] valid;
+
+    function [4:0] result_slot;
+        input [5:0] index;
+        reg   [5:0] slot;
+        begin
+            if (index < 6'd19)
+                slot = index - 6'd10;
+            else if (index < 6'd40)
+                slot = index - 6'd19;
+            else
+                slot = index - 6'd24;
+            result_slot = slot[4:0];
+        end
+    endfunction
+
+    function [2:0] steer_slot;
+        input [5:0] index;
+        begin
+            case (index)
+                6'd25: steer_slot = 3'd0;
+                6'd26: steer_slot = 3'd1;
+                6'd27: steer_slot = 3'd2;
+                6'd40: steer_slot = 3'd3;
+                6'd41: steer_slot = 3'd4;
+                default: steer_slot = 3'd5;
+            endcase
+        end
+    endfunction
+
+    function [2:0] recip_slot;
+        input [5:0] index;
+        begin
+            if (index == 6'd39)
+                recip_slot = 3'd4;
+            else if (index == 6'd55)
+                recip_slot = 3'd5;
+            else
+                recip_slot = index[2:0] - 3'd3;
+        end
+    endfunction
+
+    // LANES
+    wire [5:0]  a_index [0:SOLVER_LANES-1];
+    wire [5:0]  b_index [0:SOLVER_LANES-1];
+    wire        lane_write_valid [0:SOLVER_LANES-1];
+    wire [5:0]  lane_write_index [0:SOLVER_LANES-1];
+    wire [57:0] lane_write_entry [0:SOLVER_LANES-1];
+    wire        lane_recip_valid [0:SOLVER_LANES-1];
+    wire [47:0] lane_recip_entry [0:SOLVER_LANES-1];
+    wire        lane_fail [0:SOLVER_LANES-1];
+    wire        lane_weight_valid [0:SOLVER_LANES-1];
+    wire [2:0]  lane_weight_slot [0:SOLVER_LANES-1];
+    wire [31:0] lane_weight [0:SOLVER_LANES-1];
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < SOLVER_LANES; lane = lane + 1) begin : lanes
+            wire        issue;
+            wire        conj;
+            wire        negate;
+            wire        first;
+            wire        last;
+            wire [5:0]  sigma;
+            wire [1:0]  post;
+            wire [5:0]  dest;
+            wire [5:0]  a_select = a_index[lane];
+            wire [5:0]  b_select = b_index[lane];
+            wire [5:0]  pair = a_select - 6'd4;
+            wire [5:0]  pivot = b_select - 6'd19;
+            wire [4:0]  a_slot = result_slot(a_select);
+            wire [4:0]  b_slot = result_slot(b_select);
+            wire [2:0]  steer = steer_slot(a_select);
+            reg  [59:0] a_entry;
+            reg  [59:0] b_entry;
+
+            // First operands come from A, v, d, z, p and u, second operands from 1.0, L, inv, p and r.
+            always @* begin
+                case (a_select)
+                    6'd0, 6'd1, 6'd2, 6'd3:
+                        a_entry = {matrix_diagonal[a_select[1:0]][23], matrix_diagonal[a_select[1:0]], 25'd0, 10'd0};
+                    6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9:
+                        a_entry = {matrix_re[pair[2:0]], matrix_im[pair[2:0]], 10'd0};
+                    6'd24, 6'd42:
+                        a_entry = {STEER_ONE, 25'd0, STEER_EXP};
+                    6'd25, 6'd26, 6'd27, 6'd40, 6'd41, 6'd43:
+                        a_entry = {{9{steer_re[steer][15]}}, steer_re[steer], {9{steer_im[steer][15]}}, steer_im[steer], STEER_EXP};
+                    6'd10, 6'd11, 6'd12,
+                    6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38,
+                    6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54:
+                        a_entry = {result_re[a_slot][23], result_re[a_slot], result_im[a_slot][23], result_im[a_slot], result_exp[a_slot]};
+                    default:
+                        a_entry = 60'd0;
+                endcase
+            end
+
+            always @* begin
+                case (b_select)
+                    INDEX_ONE:
+                        b_entry = ENTRY_ONE;
+                    6'd19, 6'd20, 6'd21, 6'd22:
+                        b_entry = {1'b0, recip_mant[pivot[2:0]], 25'd0, recip_exp[pivot[2:0]]};
+                    6'd39:
+                        b_entry = {1'b0, recip_mant[4], 25'd0, recip_exp[4]};
+                    6'd55:
+                        b_entry = {1'b0, recip_mant[5], 25'd0, recip_exp[5]};
+                    6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18,
+                    6'd31, 6'd32, 6'd33, 6'd34, 6'd47, 6'd48, 6'd49, 6'd50:
+                        b_entry = {result_re[b_slot][23], result_re[b_slot], result_im[b_slot][23], result_im[b_slot], result_exp[b_slot]};
+                    default:
+                        b_entry = 60'd0;
+                endcase
+            end
+
+            wire        a_ready = valid[a_index[lane]];
+            wire        b_ready = (b_index[lane] == INDEX_ONE) || valid[b_index[lane]];
+            wire [23:0] write_re;
+            wire [23:0] write_im;
+            wire [9:0]  write_exp;
+            wire [31:0] recip_x;
+            wire [5:0]  recip_index;
+            wire [9:0]  recip_offset;
+            wire [15:0] weight_re;
+            wire [15:0] weight_im;
+
+            solver_sequencer #(
+                .LANE_SELECT ((SOLVER_LANES == 1) ? 0 : lane + 1)
+            ) sequencer (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .start   (sequence_start),
+                .a_ready (a_ready),
+                .b_ready (b_ready),
+                .a_index (a_index[lane]),
+                .b_index (b_index[lane]),
+                .issue   (issue),
+                .conj    (conj),
+                .negate  (negate),
+                .first   (first),
+                .last    (last),
+                .sigma   (sigma),
+                .post    (post),
+                .dest    (dest)
+            );
+
+            solver_lane datapath (
+                .clk          (datapath_clk),
+                .rst_n        (rst_n),
+                .issue        (issue),
+                .a_re         (a_entry[59:35]),
+                .a_im         (a_entry[34:10]),
+                .a_exp        (a_entry[9:0]),
+                .b_re         (b_entry[59:35]),
+                .b_im         (b_entry[34:10]),
+                .b_exp        (b_entry[9:0]),
+                .conj         (conj),
+                .negate       (negate),
+                .first        (first),
+                .last         (last),
+                .sigma        (sigma),
+                .post         (post),
+                .dest         (dest),
+                .dhrd_floor   (dhrd_floor),
+                .write_valid  (lane_write_valid[lane]),
+                .write_index  (lane_write_index[lane]),
+                .write_re     (write_re),
+                .write_im     (write_im),
+                .write_exp    (write_exp),
+                .recip_valid  (lane_recip_valid[lane]),
+                .recip_x      (recip_x),
+                .recip_index  (recip_index),
+                .recip_offset (recip_offset),
+                .fail         (lane_fail[lane]),
+                .weight_valid (lane_weight_valid[lane]),
+                .weight_slot  (lane_weight_slot[lane]),
+                .weight_re    (weight_re),
+                .weight_im    (weight_im)
+            );
+
+            assign lane_write_entry[lane] = {write_re, write_im, write_exp};
+            assign lane_recip_entry[lane] = {recip_x, recip_index, recip_offset};
+            assign lane_weight[lane] = {weight_im, weight_re};
+        end
+    endgenerate
+
+    // RECIPROCAL REQUESTS
+    reg [47:0] request_queue [0:3];
+    reg [1:0]  request_write;
+    reg [1:0]  request_read;
+    reg [2:0]  request_count;
+    reg [15:0] tag_queue [0:7];
+    reg [2:0]  tag_write;
+    reg [2:0]  tag_read;
+
+    wire        request_pop = rc_req && rc_gnt;
+    wire [47:0] request_head = request_queue[request_read];
+    wire [15:0] tag_head = tag_queue[tag_read];
+
+    assign rc_req = (request_count != 3'd0);
+    assign rc_op = 1'b0;
+    assign rc_x = request_head[47:16];
+
+    reg [2:0] request_pushes;
+    reg [1:0] push_slot [0:SOLVER_LANES-1];
+    integer source;
+
+    always @* begin
+        request_pushes = 3'd0;
+        for (source = 0; source < SOLVER_LANES; source = source + 1) begin
+            push_slot[source] = request_write + request_pushes[1:0];
+            if (lane_recip_valid[source])
+                request_pushes = request_pushes + 3'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_write <= 2'd0;
+            request_read <= 2'd0;
+            request_count <= 3'd0;
+            tag_write <= 3'd0;
+            tag_read <= 3'd0;
+        end else begin
+            request_write <= request_write + request_pushes[1:0];
+            request_count <= request_count + request_pushes - {2'd0, request_pop};
+            if (request_pop) begin
+                request_read <= request_read + 2'd1;
+                tag_write <= tag_write + 3'd1;
+            end
+            if (rc_rvalid)
+                tag_read <= tag_read + 3'd1;
+        end
+    end
+
+    always @(posedge datapath_clk) begin
+        for (source = 0; source < SOLVER_LANES; source = source + 1)
+            if (lane_recip_valid[source])
+                request_queue[push_slot[source]] <= lane_recip_entry[source];
+        if (request_pop)
+            tag_queue[tag_write] <= request_head[15:0];
+    end
+
+    // REGISTER FILE WRITES
+    wire [9:0] returned_exp = {{2{rc_exp[7]}}, rc_exp} + tag_head[9:0];
+    wire [5:0] returned_index = tag_head[15:10];
+    wire [3:0] scale_pair = scale_index - 4'd4;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= 56'd0;
+        end else begin
+            if (state == START)
+                valid <= 56'd0;
+            if (state == READ && st_rvalid)
+                valid <= valid | (st_words == 2'd0 ? (56'hF << 24) : (56'hF << 40));
+            if (scale_valid)
+                valid[{2'b00, scale_index}] <= 1'b1;
+            for (source = 0; source < SOLVER_LANES; source = source + 1)
+                if (lane_write_valid[source])
+                    valid[lane_write_index[source]] <= 1'b1;
+            if (rc_rvalid)
+                valid[returned_index] <= 1'b1;
+        end
+    end
+
+    always @(posedge datapath_clk) begin
+        if (state == READ && st_rvalid) begin
+            if (st_words == 2'd0) begin
+                steer_re[0] <= st_rdata[15:0];
+                steer_im[0] <= st_rdata[31:16];
+                steer_re[1] <= st_rdata[47:32];
+                steer_im[1] <= st_rdata[63:48];
+                steer_re[2] <= st_rdata[79:64];
+                steer_im[2] <= st_rdata[95:80];
+            end else begin
+                steer_re[3] <= st_rdata[15:0];
+                steer_im[3] <= st_rdata[31:16];
+                steer_re[4] <= st_rdata[47:32];
+                steer_im[4] <= st_rdata[63:48];
+                steer_re[5] <= st_rdata[79:64];
+                steer_im[5] <= st_rdata[95:80];
+            end
+        end
+
+        // The layout holds the upper triangle, so the lower element kept here is its conjugate.
+        if (scale_valid) begin
+            if (scale_index < 4'd4) begin
+                matrix_diagonal[scale_index[1:0]] <= scale_re;
+            end else begin
+                matrix_re[scale_pair[2:0]] <= {scale_re[23], scale_re};
+                matrix_im[scale_pair[2:0]] <= 25'd0 - {scale_im[23], scale_im};
+            end
+        end
+
+        for (source = 0; source < SOLVER_LANES; source = source + 1) begin
+            if (lane_write_valid[source]) begin
+                result_re[result_slot(lane_write_index[source])] <= lane_write_entry[source][57:34];
+                result_im[result_slot(lane_write_index[source])] <= lane_write_entry[source][33:10];
+                result_exp[result_slot(lane_write_index[source])] <= lane_write_entry[source][9:0];
+            end
+        end
+
+        if (rc_rvalid) begin
+            recip_mant[recip_slot(returned_index)] <= rc_mant;
+            recip_exp[recip_slot(returned_index)] <= returned_exp;
+        end
+    end
+
+    // WEIGHTS
+    reg [3:0] weight_additions;
+
+    always @* begin
+        weight_additions = 4'd0;
+        for (source = 0; source < SOLVER_LANES; source = source + 1)
+            if (lane_weight_valid[source])
+                weight_additions = weight_additions + 4'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_count <= 4'd0;
+            failed <= 1'b0;
+        end else if (state == START) begin
+            weight_count <= 4'd0;
+            failed <= 1'b0;
+        end else begin
+            weight_count <= weight_count + weight_additions;
+            for (source = 0; source < SOLVER_LANES; source = source + 1)
+                if (lane_fail[source])
+                    failed <= 1'b1;
+        end
+    end
+
+    always @(posedge datapath_clk) begin
+        for (source = 0; source < SOLVER_LANES; source = source + 1)
+            if (lane_weight_valid[source])
+                weight[lane_weight_slot[source]] <= lane_weight[source];
+    end
+
+    assign w_req = (state == WRITE);
+    assign w_bin = bin;
+    assign w_left = failed ? {96'd0, WEIGHT_ONE} : {weight[3], weight[2], weight[1], weight[0]};
+    assign w_right = failed ? {32'd0, WEIGHT_ONE, 64'd0} : {weight[7], weight[6], weight[5], weight[4]};
+
+    // STATUS AND PERFORMANCE
+    reg [15:0] bin_cycles;
+    reg [15:0] sweep_cycles;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fallback <= 1'b0;
+            bin_cycles <= 16'd0;
+            sweep_cycles <= 16'd0;
+            perf_bin_cycles <= 16'd0;
+            perf_sweep_cycles <= 16'd0;
+        end else begin
+            fallback <= granted && failed;
+
+            if (state == START)
+                bin_cycles <= 16'd0;
+            else if (bin_cycles != 16'hFFFF)
+                bin_cycles <= bin_cycles + 16'd1;
+
+            if (sweep_start)
+                sweep_cycles <= 16'd1;
+            else if (sweep_cycles != 16'hFFFF)
+                sweep_cycles <= sweep_cycles + 16'd1;
+
+            if (granted && bin_cycles > perf_bin_cycles)
+                perf_bin_cycles <= bin_cycles;
+            if (granted && sweep_cycles > perf_sweep_cycles)
+                perf_sweep_cycles <= sweep_cycles;
+        end
+    end
+
+endmodule
