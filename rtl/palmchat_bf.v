@@ -44,6 +44,7 @@ module palmchat_bf (
     wire        core_tap_tms;
     wire        core_tap_tdi;
     wire        core_tap_tdo;
+    wire        core_tap_tdo_en;
 
     // INPUT PADS
     sg13g2_IOPadIn u_pad_rx_clk (.pad(rx_clk), .p2c(core_rx_clk));
@@ -98,7 +99,9 @@ module palmchat_bf (
     sg13g2_IOPadOut16mA u_pad_status_0 (.pad(status[0]), .c2p(core_status[0]));
     sg13g2_IOPadOut16mA u_pad_status_1 (.pad(status[1]), .c2p(core_status[1]));
     sg13g2_IOPadOut16mA u_pad_ring_do (.pad(ring_do), .c2p(core_ring_do));
-    sg13g2_IOPadOut16mA u_pad_tap_tdo (.pad(tap_tdo), .c2p(core_tap_tdo));
+
+    // TDO is driven only while the TAP shifts, as IEEE 1149.1 requires.
+    sg13g2_IOPadTriOut16mA u_pad_tap_tdo (.pad(tap_tdo), .c2p(core_tap_tdo), .c2p_en(core_tap_tdo_en));
 
     // SUPPLY PADS
     // Supply pads have no signal pins, so keep them through synthesis; the flow joins their rails by abutment.
@@ -142,7 +145,8 @@ module palmchat_bf (
         .ring_do(core_ring_do),
         .tap_tms(core_tap_tms),
         .tap_tdi(core_tap_tdi),
-        .tap_tdo(core_tap_tdo)
+        .tap_tdo(core_tap_tdo),
+        .tap_tdo_en(core_tap_tdo_en)
     );
 
 endmodule
