@@ -15,8 +15,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The gain macro's model is the testbench's own, which can hold one bit stuck for the MBIST failure run
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/sram_fault_256x16.v"]
 
 # CORNERS
 
