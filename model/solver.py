@@ -6,20 +6,22 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from recip import recip  # noqa: E402
 
 # NUMBER FORMATS
-ACC_BITS = 64
-MANT_BITS = 24
+ACC_BITS = 48
+MANT_BITS = 18
+FRACTION = 16                # value = mant * 2**(exp - FRACTION)
 SHIFT_LIMIT = 63
-ONE = 1 << 23                # 1.0 as a b operand
+ONE = 1 << FRACTION          # 1.0 as a b operand
 D_ONE = 1 << 14              # 1.0 in Q2.14
-D_EXP = 9                    # a Q2.14 value is a float with exponent 9
+D_EXP = 2                    # a Q2.14 value is a float with exponent 2
+RECIP_DROP = 7               # recip_unit mantissa bits below the 17 kept
 WEIGHT_ONE = 0x2000          # 1.0 in Q3.13
 
 # Accumulator scales: an accumulator holds value * 2**SIGMA.
-SIGMA_FACTOR = 46
-SIGMA_FORWARD = 40
-SIGMA_SUM = 40
-SIGMA_BACKWARD = 32
-SIGMA_WEIGHT = 46
+SIGMA_FACTOR = 36
+SIGMA_FORWARD = 25
+SIGMA_SUM = 25
+SIGMA_BACKWARD = 17
+SIGMA_WEIGHT = 30
 
 PASS_LEFT = [(WEIGHT_ONE, 0), (0, 0), (0, 0), (0, 0)]
 PASS_RIGHT = [(0, 0), (0, 0), (WEIGHT_ONE, 0), (0, 0)]
@@ -57,7 +59,7 @@ def shifted(value, amount):
 
 
 class Float:
-    """Complex mantissa pair with one exponent: value = (re + j im) * 2**(exp - 23)."""
+    """Complex mantissa pair with one exponent: value = (re + j im) * 2**(exp - 16)."""
 
     def __init__(self, re, im, exp):
         self.re = re
@@ -80,7 +82,7 @@ def term(a, b, sigma, conj_b=False):
     b_im = -b.im if conj_b else b.im
     product_re = a.re * b.re - a.im * b_im
     product_im = a.re * b_im + a.im * b.re
-    amount = a.exp + b.exp - 46 + sigma
+    amount = a.exp + b.exp - 2 * FRACTION + sigma
     amount = max(-SHIFT_LIMIT, min(SHIFT_LIMIT, amount))
     return wrap(shifted(product_re, amount)), wrap(shifted(product_im, amount))
 
@@ -100,22 +102,22 @@ def accumulate(terms, subtract_from=None):
 
 
 def normalize(acc, sigma):
-    """Post operation N: round a complex accumulator down to a 24-bit mantissa pair."""
+    """Post operation N: round a complex accumulator down to an 18-bit mantissa pair."""
     re, im = acc
     leading = (magnitude(re) | magnitude(im)).bit_length() - 1
-    amount = max(0, leading - 22)
-    return Float(re >> amount, im >> amount, amount - sigma + 23)
+    amount = max(0, leading - FRACTION)
+    return Float(re >> amount, im >> amount, amount - sigma + FRACTION)
 
 
 def pivot_operand(acc_re):
     """Post operation P: the 32-bit operand for the reciprocal and the pivot test."""
-    operand = acc_re >> 14
+    operand = acc_re >> (SIGMA_FACTOR - 32)
     return operand & 0xFFFFFFFF, operand <= 0
 
 
 def reciprocal_float(operand, exp_offset):
     mant, exp = recip(operand, 0)
-    return real(mant, exp + exp_offset)
+    return real(mant >> RECIP_DROP, exp + exp_offset)
 
 
 def sum_operand(acc_re):
@@ -147,7 +149,7 @@ def load_matrix(cov, cfg):
     for value in loaded:
         combined |= magnitude(value)
     leading = combined.bit_length() - 1
-    amount = leading - 22
+    amount = leading - (FRACTION - 1)
     scaled = [shifted(value, -amount) for value in loaded]
 
     matrix = {}
@@ -200,7 +202,7 @@ def solve_one(lower, inverse, steering, floor):
 
     scaled = [normalize(term(z[i], inverse[i], SIGMA_FORWARD), SIGMA_FORWARD) for i in range(4)]
     total = accumulate([term(z[i], scaled[i], SIGMA_SUM, conj_b=True) for i in range(4)])[0]
-    low = total <= (floor << 28)
+    low = total <= (floor << (SIGMA_SUM - 12))
     operand, amount = sum_operand(total)
     scale = reciprocal_float(operand, SIGMA_SUM - amount)
 

@@ -4,12 +4,13 @@ module solver_lane (
     input  wire               rst_n,
 
     input  wire               issue,
-    input  wire signed [24:0] a_re,
-    input  wire signed [24:0] a_im,
+    input  wire signed [17:0] a_re,
+    input  wire signed [17:0] a_im,
     input  wire signed [9:0]  a_exp,
-    input  wire signed [24:0] b_re,
-    input  wire signed [24:0] b_im,
+    input  wire signed [17:0] b_re,
+    input  wire signed [17:0] b_im,
     input  wire signed [9:0]  b_exp,
+    input  wire [1:0]         mode,
     input  wire               conj,
     input  wire               negate,
     input  wire               first,
@@ -18,11 +19,12 @@ module solver_lane (
     input  wire [1:0]         post,
     input  wire [5:0]         dest,
     input  wire [15:0]        dhrd_floor,
+    output wire               hold,
 
     output wire               write_valid,
     output wire [5:0]         write_index,
-    output wire [23:0]        write_re,
-    output wire [23:0]        write_im,
+    output wire [17:0]        write_re,
+    output wire [17:0]        write_im,
     output wire [9:0]         write_exp,
 
     output wire               recip_valid,
@@ -37,23 +39,30 @@ module solver_lane (
     output wire [15:0]        weight_im
 );
 
+    localparam [1:0] MODE_SCALE = 2'd0;       // b is real, both parts in one cycle
+    localparam [1:0] MODE_REAL = 2'd1;        // only the real part is used
+    localparam [1:0] MODE_FULL = 2'd2;        // real part, then imaginary part
+
     localparam [1:0] POST_NORMALIZE = 2'd0;
     localparam [1:0] POST_PIVOT = 2'd1;
     localparam [1:0] POST_SUM = 2'd2;
     localparam [1:0] POST_WEIGHT = 2'd3;
 
     // OPERAND STAGE
-    wire signed [11:0] shift_sum = {{2{a_exp[9]}}, a_exp} + {{2{b_exp[9]}}, b_exp} + {6'd0, sigma} - 12'sd46;
+    wire signed [11:0] shift_sum = {{2{a_exp[9]}}, a_exp} + {{2{b_exp[9]}}, b_exp} + {6'd0, sigma} - 12'sd32;
     wire signed [6:0]  shift_clamped = (shift_sum > 12'sd63)  ? 7'sd63 :
                                        (shift_sum < -12'sd63) ? -7'sd63 :
                                        shift_sum[6:0];
 
     reg               operand_valid;
-    reg signed [24:0] operand_a_re;
-    reg signed [24:0] operand_a_im;
-    reg signed [24:0] operand_b_re;
-    reg signed [24:0] operand_b_im;
+    reg               operand_second;
+    reg signed [17:0] operand_a_re;
+    reg signed [17:0] operand_a_im;
+    reg signed [17:0] operand_b_re;
+    reg signed [17:0] operand_b_im;
     reg signed [6:0]  operand_shift;
+    reg [1:0]         operand_mode;
+    reg               operand_conj;
     reg               operand_negate;
     reg               operand_first;
     reg               operand_last;
@@ -61,25 +70,34 @@ module solver_lane (
     reg [1:0]         operand_post;
     reg [5:0]         operand_dest;
 
+    // A full product keeps its operands for a second cycle, so the next issue waits.
+    assign hold = operand_valid && (operand_mode == MODE_FULL) && !operand_second;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+            operand_second <= 1'b0;
             operand_first <= 1'b0;
             operand_last <= 1'b0;
+        end else if (hold) begin
+            operand_second <= 1'b1;
         end else begin
             operand_valid <= issue;
+            operand_second <= 1'b0;
             operand_first <= first;
             operand_last <= last;
         end
     end
 
     always @(posedge clk) begin
-        if (issue) begin
+        if (issue && !hold) begin
             operand_a_re <= a_re;
             operand_a_im <= a_im;
             operand_b_re <= b_re;
-            operand_b_im <= conj ? -b_im : b_im;
+            operand_b_im <= b_im;
             operand_shift <= shift_clamped;
+            operand_mode <= mode;
+            operand_conj <= conj;
             operand_negate <= negate;
             operand_sigma <= sigma;
             operand_post <= post;
@@ -88,11 +106,18 @@ module solver_lane (
     end
 
     // MULTIPLY STAGE
+    // The two multipliers give ac and bd for the real part, then ad and bc for the imaginary part.
+    wire               imaginary_half = operand_second;
+    wire signed [17:0] factor_one = imaginary_half ? operand_b_im : operand_b_re;
+    wire signed [17:0] factor_two = (imaginary_half || operand_mode == MODE_SCALE) ? operand_b_re : operand_b_im;
+
     reg               product_valid;
-    reg signed [49:0] product_rr;
-    reg signed [49:0] product_ii;
-    reg signed [49:0] product_ri;
-    reg signed [49:0] product_ir;
+    reg signed [35:0] product_one;
+    reg signed [35:0] product_two;
+    reg               product_update_re;
+    reg               product_update_im;
+    reg               product_combine;
+    reg               product_conj;
     reg signed [6:0]  product_shift;
     reg               product_negate;
     reg               product_first;
@@ -109,16 +134,18 @@ module solver_lane (
         end else begin
             product_valid <= operand_valid;
             product_first <= operand_first;
-            product_last <= operand_last;
+            product_last <= operand_last && (operand_mode != MODE_FULL || operand_second);
         end
     end
 
     always @(posedge clk) begin
         if (operand_valid) begin
-            product_rr <= operand_a_re * operand_b_re;
-            product_ii <= operand_a_im * operand_b_im;
-            product_ri <= operand_a_re * operand_b_im;
-            product_ir <= operand_a_im * operand_b_re;
+            product_one <= operand_a_re * factor_one;
+            product_two <= operand_a_im * factor_two;
+            product_update_re <= !imaginary_half;
+            product_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
+            product_combine <= (operand_mode != MODE_SCALE);
+            product_conj <= operand_conj;
             product_shift <= operand_shift;
             product_negate <= operand_negate;
             product_sigma <= operand_sigma;
@@ -128,16 +155,24 @@ module solver_lane (
     end
 
     // COMBINE AND ALIGN STAGE
-    wire signed [63:0] combined_re = {{14{product_rr[49]}}, product_rr} - {{14{product_ii[49]}}, product_ii};
-    wire signed [63:0] combined_im = {{14{product_ri[49]}}, product_ri} + {{14{product_ir[49]}}, product_ir};
+    wire signed [47:0] wide_one = {{12{product_one[35]}}, product_one};
+    wire signed [47:0] wide_two = {{12{product_two[35]}}, product_two};
+    wire signed [47:0] combined_re = !product_combine ? wide_one :
+                                     product_conj     ? wide_one + wide_two :
+                                                        wide_one - wide_two;
+    wire signed [47:0] combined_im = !product_combine ? wide_two :
+                                     product_conj     ? wide_two - wide_one :
+                                                        wide_one + wide_two;
     wire [5:0]         left_amount = product_shift[5:0];
     wire [5:0]         right_amount = 6'd0 - product_shift[5:0];
-    wire signed [63:0] aligned_re = product_shift[6] ? (combined_re >>> right_amount) : (combined_re << left_amount);
-    wire signed [63:0] aligned_im = product_shift[6] ? (combined_im >>> right_amount) : (combined_im << left_amount);
+    wire signed [47:0] aligned_re = product_shift[6] ? (combined_re >>> right_amount) : (combined_re << left_amount);
+    wire signed [47:0] aligned_im = product_shift[6] ? (combined_im >>> right_amount) : (combined_im << left_amount);
 
     reg               term_valid;
-    reg signed [63:0] term_re;
-    reg signed [63:0] term_im;
+    reg signed [47:0] term_re;
+    reg signed [47:0] term_im;
+    reg               term_update_re;
+    reg               term_update_im;
     reg               term_negate;
     reg               term_first;
     reg               term_last;
@@ -161,6 +196,8 @@ module solver_lane (
         if (product_valid) begin
             term_re <= aligned_re;
             term_im <= aligned_im;
+            term_update_re <= product_update_re;
+            term_update_im <= product_update_im;
             term_negate <= product_negate;
             term_sigma <= product_sigma;
             term_post <= product_post;
@@ -170,14 +207,14 @@ module solver_lane (
 
     // ACCUMULATE STAGE
     reg               done;
-    reg signed [63:0] accumulator_re;
-    reg signed [63:0] accumulator_im;
+    reg signed [47:0] accumulator_re;
+    reg signed [47:0] accumulator_im;
     reg [5:0]         done_sigma;
     reg [1:0]         done_post;
     reg [5:0]         done_dest;
 
-    wire signed [63:0] base_re = term_first ? 64'sd0 : accumulator_re;
-    wire signed [63:0] base_im = term_first ? 64'sd0 : accumulator_im;
+    wire signed [47:0] base_re = term_first ? 48'sd0 : accumulator_re;
+    wire signed [47:0] base_im = term_first ? 48'sd0 : accumulator_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -187,9 +224,11 @@ module solver_lane (
     end
 
     always @(posedge clk) begin
-        if (term_valid) begin
+        if (term_valid && term_update_re)
             accumulator_re <= term_negate ? base_re - term_re : base_re + term_re;
+        if (term_valid && term_update_im)
             accumulator_im <= term_negate ? base_im - term_im : base_im + term_im;
+        if (term_valid) begin
             done_sigma <= term_sigma;
             done_post <= term_post;
             done_dest <= term_dest;
@@ -197,60 +236,61 @@ module solver_lane (
     end
 
     // NORMALIZE
-    wire [63:0] magnitude_re = accumulator_re ^ {64{accumulator_re[63]}};
-    wire [63:0] magnitude_im = accumulator_im ^ {64{accumulator_im[63]}};
-    wire [63:0] magnitude = magnitude_re | magnitude_im;
+    wire [47:0] magnitude_re = accumulator_re ^ {48{accumulator_re[47]}};
+    wire [47:0] magnitude_im = accumulator_im ^ {48{accumulator_im[47]}};
+    wire [47:0] magnitude = magnitude_re | magnitude_im;
 
-    reg [6:0] leading;
+    reg [5:0] leading;
     integer scan;
     always @* begin
-        leading = 7'd0;
-        for (scan = 23; scan < 64; scan = scan + 1)
+        leading = 6'd0;
+        for (scan = 17; scan < 48; scan = scan + 1)
             if (magnitude[scan])
-                leading = scan[6:0] - 7'd22;
+                leading = scan[5:0] - 6'd16;
     end
 
-    wire signed [63:0] normal_re = accumulator_re >>> leading[5:0];
-    wire signed [63:0] normal_im = accumulator_im >>> leading[5:0];
-    wire [9:0]         normal_exp = {3'd0, leading} - {4'd0, done_sigma} + 10'd23;
+    wire signed [47:0] normal_re = accumulator_re >>> leading;
+    wire signed [47:0] normal_im = accumulator_im >>> leading;
+    wire [9:0]         normal_exp = {4'd0, leading} - {4'd0, done_sigma} + 10'd16;
 
     assign write_valid = done && (done_post == POST_NORMALIZE);
     assign write_index = done_dest;
-    assign write_re = normal_re[23:0];
-    assign write_im = normal_im[23:0];
+    assign write_re = normal_re[17:0];
+    assign write_im = normal_im[17:0];
     assign write_exp = normal_exp;
 
     // PIVOT AND SUM OPERANDS
-    wire signed [49:0] pivot = accumulator_re[63:14];
-    wire               pivot_bad = (pivot <= 50'sd0);
+    // The pivot leaves as a 32-bit fraction, the factorization scale being 2^36.
+    wire signed [43:0] pivot = accumulator_re[47:4];
+    wire               pivot_bad = (pivot <= 44'sd0);
 
-    wire signed [63:0] floor_scaled = {20'd0, dhrd_floor, 28'd0};
+    wire signed [47:0] floor_scaled = {19'd0, dhrd_floor, 13'd0};
     wire               sum_low = (accumulator_re <= floor_scaled);
-    wire        sum_positive = ~accumulator_re[63] && (accumulator_re != 64'sd0);
+    wire               sum_positive = ~accumulator_re[47] && (accumulator_re != 48'sd0);
 
-    reg [5:0] sum_shift;
+    reg [4:0] sum_shift;
     always @* begin
-        sum_shift = 6'd0;
-        for (scan = 32; scan < 64; scan = scan + 1)
+        sum_shift = 5'd0;
+        for (scan = 32; scan < 48; scan = scan + 1)
             if (accumulator_re[scan])
-                sum_shift = scan[5:0] - 6'd31;
+                sum_shift = scan[4:0] - 5'd31;
     end
 
-    wire [63:0] sum_normal = accumulator_re >> sum_shift;
+    wire [47:0] sum_normal = accumulator_re >> sum_shift;
     wire [31:0] sum_x = sum_positive ? sum_normal[31:0] : 32'd0;
-    wire [5:0]  sum_offset_shift = sum_positive ? sum_shift : 6'd0;
+    wire [4:0]  sum_offset_shift = sum_positive ? sum_shift : 5'd0;
 
     assign recip_valid = done && (done_post == POST_PIVOT || done_post == POST_SUM);
     assign recip_x = (done_post == POST_PIVOT) ? pivot[31:0] : sum_x;
     assign recip_index = done_dest;
-    assign recip_offset = (done_post == POST_PIVOT) ? 10'd32 : 10'd40 - {4'd0, sum_offset_shift};
+    assign recip_offset = (done_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
     assign fail = done && (((done_post == POST_PIVOT) && pivot_bad) || ((done_post == POST_SUM) && sum_low));
 
     // WEIGHT ROUNDING
-    wire signed [63:0] rounded_re = accumulator_re + (64'sd1 <<< 32);
-    wire signed [63:0] rounded_im = accumulator_im + (64'sd1 <<< 32);
-    wire signed [30:0] shifted_re = rounded_re[63:33];
-    wire signed [30:0] shifted_im = rounded_im[63:33];
+    wire signed [47:0] rounded_re = accumulator_re + (48'sd1 <<< 16);
+    wire signed [47:0] rounded_im = accumulator_im + (48'sd1 <<< 16);
+    wire signed [30:0] shifted_re = rounded_re[47:17];
+    wire signed [30:0] shifted_im = rounded_im[47:17];
 
     function [15:0] saturate16;
         input signed [30:0] value;

@@ -9,8 +9,8 @@ module solver_scale (
     input  wire [15:0]  load_abs,
     output reg          out_valid,
     output reg  [3:0]   out_index,
-    output reg  [23:0]  out_re,
-    output reg  [23:0]  out_im
+    output reg  [16:0]  out_re,
+    output reg  [16:0]  out_im
 );
 
     // MANTISSAS
@@ -92,7 +92,7 @@ module solver_scale (
     // Elements leave in the order the first jobs need them: A00, A10, A20, A30, A11, A21, A31, A22, A32, A33.
     reg [3:0] step;
     reg       stepping;
-    reg [5:0] right_shift;         // element << 23 >> right_shift, 0 to 38
+    reg [5:0] right_shift;         // element << 16 >> right_shift, 0 to 38
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,8 +138,8 @@ module solver_scale (
                                    {{8{mantissa[pair_index][29]}}, mantissa[pair_index]};
     wire signed [37:0] source_im = is_diagonal ? 38'sd0 :
                                    {{8{mantissa[pair_index + 4'd1][29]}}, mantissa[pair_index + 4'd1]};
-    wire signed [60:0] moved_re = {source_re, 23'd0} >>> right_shift;
-    wire signed [60:0] moved_im = {source_im, 23'd0} >>> right_shift;
+    wire signed [53:0] moved_re = {source_re, 16'd0} >>> right_shift;
+    wire signed [53:0] moved_im = {source_im, 16'd0} >>> right_shift;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -151,8 +151,8 @@ module solver_scale (
     always @(posedge clk) begin
         if (stepping) begin
             out_index <= entry;
-            out_re <= moved_re[23:0];
-            out_im <= moved_im[23:0];
+            out_re <= moved_re[16:0];
+            out_im <= moved_im[16:0];
         end
     end
 

@@ -7,9 +7,11 @@ module solver_sequencer #(
     input  wire       start,
     input  wire       a_ready,
     input  wire       b_ready,
+    input  wire       hold,
     output wire [5:0] a_index,
     output wire [5:0] b_index,
     output wire       issue,
+    output wire [1:0] mode,
     output wire       conj,
     output wire       negate,
     output wire       first,
@@ -34,6 +36,15 @@ module solver_sequencer #(
     localparam [1:0] POST_PIVOT = 2'd1;
     localparam [1:0] POST_SUM = 2'd2;
     localparam [1:0] POST_WEIGHT = 2'd3;
+
+    localparam [1:0] MODE_SCALE = 2'd0;
+    localparam [1:0] MODE_REAL = 2'd1;
+    localparam [1:0] MODE_FULL = 2'd2;
+
+    localparam [5:0] SIGMA_FACTOR = 6'd36;
+    localparam [5:0] SIGMA_SOLVE = 6'd25;
+    localparam [5:0] SIGMA_BACKWARD = 6'd17;
+    localparam [5:0] SIGMA_WEIGHT = 6'd30;
 
     localparam [5:0] INDEX_ONE = 6'd23;
 
@@ -173,7 +184,7 @@ module solver_sequencer #(
         index_second = INDEX_ONE;
         conj_term = 1'b0;
         negate_term = 1'b0;
-        sigma = 6'd46;
+        sigma = SIGMA_FACTOR;
         post = POST_NORMALIZE;
         dest = 6'd0;
         case (job_type)
@@ -209,7 +220,7 @@ module solver_sequencer #(
             end
             FORWARD: begin
                 term_count = {1'b0, row} + 3'd1;
-                sigma = 6'd40;
+                sigma = SIGMA_SOLVE;
                 dest = index_z(ear_base, row);
                 if (term == 3'd0) begin
                     index_first = ear_base + {4'd0, row};
@@ -220,14 +231,14 @@ module solver_sequencer #(
                 end
             end
             PSCALE: begin
-                sigma = 6'd40;
+                sigma = SIGMA_SOLVE;
                 dest = ear_base + 6'd7 + {4'd0, row};
                 index_first = index_z(ear_base, row);
                 index_second = 6'd19 + {4'd0, row};
             end
             SUM: begin
                 term_count = 3'd4;
-                sigma = 6'd40;
+                sigma = SIGMA_SOLVE;
                 post = POST_SUM;
                 dest = ear_base + 6'd15;
                 index_first = index_z(ear_base, k_sum);
@@ -236,7 +247,7 @@ module solver_sequencer #(
             end
             BACKWARD: begin
                 term_count = 3'd4 - {1'b0, row};
-                sigma = 6'd32;
+                sigma = SIGMA_BACKWARD;
                 dest = ear_base + 6'd11 + {4'd0, row};
                 if (term == 3'd0) begin
                     index_first = ear_base + 6'd7 + {4'd0, row};
@@ -248,6 +259,7 @@ module solver_sequencer #(
                 end
             end
             default: begin
+                sigma = SIGMA_WEIGHT;
                 post = POST_WEIGHT;
                 dest = {3'd0, ear, row};
                 index_first = ear_base + 6'd11 + {4'd0, row};
@@ -263,7 +275,12 @@ module solver_sequencer #(
     wire active = (pointer < JOB_COUNT);
     wire last_term = (term == term_count - 3'd1);
 
-    assign issue = active && owned && a_ready && b_ready;
+    // Products with 1.0, a reciprocal or r need one cycle, and so do those of which only the real part is kept.
+    wire b_real = (index_second == INDEX_ONE) || (job_type == LSCALE) || (job_type == PSCALE) || (job_type == WEIGHT);
+    wire real_only = (job_type == PIVOT) || (job_type == SUM);
+
+    assign mode = b_real ? MODE_SCALE : (real_only ? MODE_REAL : MODE_FULL);
+    assign issue = active && owned && a_ready && b_ready && !hold;
     assign a_index = index_first;
     assign b_index = index_second;
     assign conj = conj_term;

@@ -50,9 +50,9 @@ module weight_solver #(
 );
 
     localparam [5:0]  INDEX_ONE = 6'd23;
-    localparam [59:0] ENTRY_ONE = {25'd8388608, 25'd0, 10'd0};
-    localparam [24:0] STEER_ONE = 25'd16384;
-    localparam [9:0]  STEER_EXP = 10'd9;
+    localparam [45:0] ENTRY_ONE = {18'd65536, 18'd0, 10'd0};
+    localparam [17:0] STEER_ONE = 18'd16384;
+    localparam [9:0]  STEER_EXP = 10'd2;
     localparam [31:0] WEIGHT_ONE = 32'h0000_2000;
 
     localparam [2:0] IDLE = 3'd0;
@@ -208,8 +208,8 @@ module weight_solver #(
     // The lanes start with the first scaled element, since each term waits for its own operands.
     wire        scale_valid;
     wire [3:0]  scale_index;
-    wire [23:0] scale_re;
-    wire [23:0] scale_im;
+    wire [16:0] scale_re;
+    wire [16:0] scale_im;
 
     solver_scale scale (
         .clk            (datapath_clk),
@@ -230,15 +230,15 @@ module weight_solver #(
     // REGISTER FILE
     // Entries are numbered as in the job list and kept in banks by their writer:
     // the scaled matrix, the steering vectors, the reciprocals and the lane results.
-    reg signed [23:0] matrix_diagonal [0:3];
-    reg signed [24:0] matrix_re [0:5];
-    reg signed [24:0] matrix_im [0:5];         // conjugated, so -2^23 needs the 25th bit
+    reg signed [16:0] matrix_diagonal [0:3];
+    reg signed [16:0] matrix_re [0:5];
+    reg signed [17:0] matrix_im [0:5];         // conjugated, so -2^16 needs the 18th bit
     reg signed [15:0] steer_re [0:5];
     reg signed [15:0] steer_im [0:5];
-    reg        [23:0] recip_mant [0:5];
+    reg        [16:0] recip_mant [0:5];
     reg        [9:0]  recip_exp [0:5];
-    reg signed [23:0] result_re [0:30];
-    reg signed [23:0] result_im [0:30];
+    reg signed [17:0] result_re [0:30];
+    reg signed [17:0] result_im [0:30];
     reg        [9:0]  result_exp [0:30];
     reg        [55:0] valid;
 
@@ -287,7 +287,7 @@ module weight_solver #(
     wire [5:0]  b_index [0:SOLVER_LANES-1];
     wire        lane_write_valid [0:SOLVER_LANES-1];
     wire [5:0]  lane_write_index [0:SOLVER_LANES-1];
-    wire [57:0] lane_write_entry [0:SOLVER_LANES-1];
+    wire [45:0] lane_write_entry [0:SOLVER_LANES-1];
     wire        lane_recip_valid [0:SOLVER_LANES-1];
     wire [47:0] lane_recip_entry [0:SOLVER_LANES-1];
     wire        lane_fail [0:SOLVER_LANES-1];
@@ -299,6 +299,8 @@ module weight_solver #(
     generate
         for (lane = 0; lane < SOLVER_LANES; lane = lane + 1) begin : lanes
             wire        issue;
+            wire [1:0]  mode;
+            wire        hold;
             wire        conj;
             wire        negate;
             wire        first;
@@ -313,26 +315,26 @@ module weight_solver #(
             wire [4:0]  a_slot = result_slot(a_select);
             wire [4:0]  b_slot = result_slot(b_select);
             wire [2:0]  steer = steer_slot(a_select);
-            reg  [59:0] a_entry;
-            reg  [59:0] b_entry;
+            reg  [45:0] a_entry;
+            reg  [45:0] b_entry;
 
             // First operands come from A, v, d, z, p and u, second operands from 1.0, L, inv, p and r.
             always @* begin
                 case (a_select)
                     6'd0, 6'd1, 6'd2, 6'd3:
-                        a_entry = {matrix_diagonal[a_select[1:0]][23], matrix_diagonal[a_select[1:0]], 25'd0, 10'd0};
+                        a_entry = {matrix_diagonal[a_select[1:0]][16], matrix_diagonal[a_select[1:0]], 18'd0, 10'd0};
                     6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9:
-                        a_entry = {matrix_re[pair[2:0]], matrix_im[pair[2:0]], 10'd0};
+                        a_entry = {matrix_re[pair[2:0]][16], matrix_re[pair[2:0]], matrix_im[pair[2:0]], 10'd0};
                     6'd24, 6'd42:
-                        a_entry = {STEER_ONE, 25'd0, STEER_EXP};
+                        a_entry = {STEER_ONE, 18'd0, STEER_EXP};
                     6'd25, 6'd26, 6'd27, 6'd40, 6'd41, 6'd43:
-                        a_entry = {{9{steer_re[steer][15]}}, steer_re[steer], {9{steer_im[steer][15]}}, steer_im[steer], STEER_EXP};
+                        a_entry = {{2{steer_re[steer][15]}}, steer_re[steer], {2{steer_im[steer][15]}}, steer_im[steer], STEER_EXP};
                     6'd10, 6'd11, 6'd12,
                     6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38,
                     6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54:
-                        a_entry = {result_re[a_slot][23], result_re[a_slot], result_im[a_slot][23], result_im[a_slot], result_exp[a_slot]};
+                        a_entry = {result_re[a_slot], result_im[a_slot], result_exp[a_slot]};
                     default:
-                        a_entry = 60'd0;
+                        a_entry = 46'd0;
                 endcase
             end
 
@@ -341,23 +343,23 @@ module weight_solver #(
                     INDEX_ONE:
                         b_entry = ENTRY_ONE;
                     6'd19, 6'd20, 6'd21, 6'd22:
-                        b_entry = {1'b0, recip_mant[pivot[2:0]], 25'd0, recip_exp[pivot[2:0]]};
+                        b_entry = {1'b0, recip_mant[pivot[2:0]], 18'd0, recip_exp[pivot[2:0]]};
                     6'd39:
-                        b_entry = {1'b0, recip_mant[4], 25'd0, recip_exp[4]};
+                        b_entry = {1'b0, recip_mant[4], 18'd0, recip_exp[4]};
                     6'd55:
-                        b_entry = {1'b0, recip_mant[5], 25'd0, recip_exp[5]};
+                        b_entry = {1'b0, recip_mant[5], 18'd0, recip_exp[5]};
                     6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18,
                     6'd31, 6'd32, 6'd33, 6'd34, 6'd47, 6'd48, 6'd49, 6'd50:
-                        b_entry = {result_re[b_slot][23], result_re[b_slot], result_im[b_slot][23], result_im[b_slot], result_exp[b_slot]};
+                        b_entry = {result_re[b_slot], result_im[b_slot], result_exp[b_slot]};
                     default:
-                        b_entry = 60'd0;
+                        b_entry = 46'd0;
                 endcase
             end
 
             wire        a_ready = valid[a_index[lane]];
             wire        b_ready = (b_index[lane] == INDEX_ONE) || valid[b_index[lane]];
-            wire [23:0] write_re;
-            wire [23:0] write_im;
+            wire [17:0] write_re;
+            wire [17:0] write_im;
             wire [9:0]  write_exp;
             wire [31:0] recip_x;
             wire [5:0]  recip_index;
@@ -373,9 +375,11 @@ module weight_solver #(
                 .start   (sequence_start),
                 .a_ready (a_ready),
                 .b_ready (b_ready),
+                .hold    (hold),
                 .a_index (a_index[lane]),
                 .b_index (b_index[lane]),
                 .issue   (issue),
+                .mode    (mode),
                 .conj    (conj),
                 .negate  (negate),
                 .first   (first),
@@ -389,12 +393,13 @@ module weight_solver #(
                 .clk          (datapath_clk),
                 .rst_n        (rst_n),
                 .issue        (issue),
-                .a_re         (a_entry[59:35]),
-                .a_im         (a_entry[34:10]),
+                .a_re         (a_entry[45:28]),
+                .a_im         (a_entry[27:10]),
                 .a_exp        (a_entry[9:0]),
-                .b_re         (b_entry[59:35]),
-                .b_im         (b_entry[34:10]),
+                .b_re         (b_entry[45:28]),
+                .b_im         (b_entry[27:10]),
                 .b_exp        (b_entry[9:0]),
+                .mode         (mode),
                 .conj         (conj),
                 .negate       (negate),
                 .first        (first),
@@ -403,6 +408,7 @@ module weight_solver #(
                 .post         (post),
                 .dest         (dest),
                 .dhrd_floor   (dhrd_floor),
+                .hold         (hold),
                 .write_valid  (lane_write_valid[lane]),
                 .write_index  (lane_write_index[lane]),
                 .write_re     (write_re),
@@ -529,21 +535,21 @@ module weight_solver #(
             if (scale_index < 4'd4) begin
                 matrix_diagonal[scale_index[1:0]] <= scale_re;
             end else begin
-                matrix_re[scale_pair[2:0]] <= {scale_re[23], scale_re};
-                matrix_im[scale_pair[2:0]] <= 25'd0 - {scale_im[23], scale_im};
+                matrix_re[scale_pair[2:0]] <= scale_re;
+                matrix_im[scale_pair[2:0]] <= 18'd0 - {scale_im[16], scale_im};
             end
         end
 
         for (source = 0; source < SOLVER_LANES; source = source + 1) begin
             if (lane_write_valid[source]) begin
-                result_re[result_slot(lane_write_index[source])] <= lane_write_entry[source][57:34];
-                result_im[result_slot(lane_write_index[source])] <= lane_write_entry[source][33:10];
+                result_re[result_slot(lane_write_index[source])] <= lane_write_entry[source][45:28];
+                result_im[result_slot(lane_write_index[source])] <= lane_write_entry[source][27:10];
                 result_exp[result_slot(lane_write_index[source])] <= lane_write_entry[source][9:0];
             end
         end
 
         if (rc_rvalid) begin
-            recip_mant[recip_slot(returned_index)] <= rc_mant;
+            recip_mant[recip_slot(returned_index)] <= rc_mant[23:7];
             recip_exp[recip_slot(returned_index)] <= returned_exp;
         end
     end
