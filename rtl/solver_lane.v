@@ -138,35 +138,41 @@ module solver_lane (
         end
     end
 
+    // Stage registers after the operands load in every cycle, since only the valid bits are looked at.
     always @(posedge clk) begin
-        if (operand_valid) begin
-            product_one <= operand_a_re * factor_one;
-            product_two <= operand_a_im * factor_two;
-            product_update_re <= !imaginary_half;
-            product_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
-            product_combine <= (operand_mode != MODE_SCALE);
-            product_conj <= operand_conj;
-            product_shift <= operand_shift;
-            product_negate <= operand_negate;
-            product_sigma <= operand_sigma;
-            product_post <= operand_post;
-            product_dest <= operand_dest;
-        end
+        product_one <= operand_a_re * factor_one;
+        product_two <= operand_a_im * factor_two;
+        product_update_re <= !imaginary_half;
+        product_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
+        product_combine <= (operand_mode != MODE_SCALE);
+        product_conj <= operand_conj;
+        product_shift <= operand_shift;
+        product_negate <= operand_negate;
+        product_sigma <= operand_sigma;
+        product_post <= operand_post;
+        product_dest <= operand_dest;
     end
 
     // COMBINE AND ALIGN STAGE
-    wire signed [47:0] wide_one = {{12{product_one[35]}}, product_one};
-    wire signed [47:0] wide_two = {{12{product_two[35]}}, product_two};
-    wire signed [47:0] combined_re = !product_combine ? wide_one :
-                                     product_conj     ? wide_one + wide_two :
-                                                        wide_one - wide_two;
-    wire signed [47:0] combined_im = !product_combine ? wide_two :
-                                     product_conj     ? wide_two - wide_one :
-                                                        wide_one + wide_two;
-    wire [5:0]         left_amount = product_shift[5:0];
-    wire [5:0]         right_amount = 6'd0 - product_shift[5:0];
-    wire signed [47:0] aligned_re = product_shift[6] ? (combined_re >>> right_amount) : (combined_re << left_amount);
-    wire signed [47:0] aligned_im = product_shift[6] ? (combined_im >>> right_amount) : (combined_im << left_amount);
+    // Each part is one adder: the subtracted product is inverted and the carry in set.
+    wire               subtract_re = product_combine && !product_conj;
+    wire               subtract_im = product_combine && product_conj;
+    wire signed [36:0] wide_one = {product_one[35], product_one};
+    wire signed [36:0] wide_two = {product_two[35], product_two};
+    wire signed [36:0] addend_re = product_combine ? (wide_two ^ {37{subtract_re}}) : 37'sd0;
+    wire signed [36:0] first_im = product_combine ? wide_one : 37'sd0;
+    wire signed [36:0] sum_re = wide_one + addend_re + {36'd0, subtract_re};
+    wire signed [36:0] sum_im = wide_two + (first_im ^ {37{subtract_im}}) + {36'd0, subtract_im};
+
+    // One right shift serves both directions: the sum is placed 47 places up and moved
+    // down by 47 minus the shift. A left shift past 47 leaves nothing in 48 bits.
+    wire [7:0]         down_amount = 8'd47 - {product_shift[6], product_shift};
+    wire signed [83:0] placed_re = {sum_re, 47'd0};
+    wire signed [83:0] placed_im = {sum_im, 47'd0};
+    wire signed [83:0] moved_re = placed_re >>> down_amount[6:0];
+    wire signed [83:0] moved_im = placed_im >>> down_amount[6:0];
+    wire signed [47:0] aligned_re = down_amount[7] ? 48'sd0 : moved_re[47:0];
+    wire signed [47:0] aligned_im = down_amount[7] ? 48'sd0 : moved_im[47:0];
 
     reg               term_valid;
     reg signed [47:0] term_re;
@@ -193,16 +199,14 @@ module solver_lane (
     end
 
     always @(posedge clk) begin
-        if (product_valid) begin
-            term_re <= aligned_re;
-            term_im <= aligned_im;
-            term_update_re <= product_update_re;
-            term_update_im <= product_update_im;
-            term_negate <= product_negate;
-            term_sigma <= product_sigma;
-            term_post <= product_post;
-            term_dest <= product_dest;
-        end
+        term_re <= aligned_re;
+        term_im <= aligned_im;
+        term_update_re <= product_update_re;
+        term_update_im <= product_update_im;
+        term_negate <= product_negate;
+        term_sigma <= product_sigma;
+        term_post <= product_post;
+        term_dest <= product_dest;
     end
 
     // ACCUMULATE STAGE
@@ -213,8 +217,10 @@ module solver_lane (
     reg [1:0]         done_post;
     reg [5:0]         done_dest;
 
-    wire signed [47:0] base_re = term_first ? 48'sd0 : accumulator_re;
-    wire signed [47:0] base_im = term_first ? 48'sd0 : accumulator_im;
+    // A weight job starts from half an output LSB, which rounds the Q3.13 result without an adder.
+    wire signed [47:0] start_value = (term_post == POST_WEIGHT) ? (48'sd1 <<< 16) : 48'sd0;
+    wire signed [47:0] base_re = term_first ? start_value : accumulator_re;
+    wire signed [47:0] base_im = term_first ? start_value : accumulator_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -223,16 +229,17 @@ module solver_lane (
             done <= term_valid & term_last;
     end
 
+    wire signed [47:0] next_re = base_re + (term_re ^ {48{term_negate}}) + {47'd0, term_negate};
+    wire signed [47:0] next_im = base_im + (term_im ^ {48{term_negate}}) + {47'd0, term_negate};
+
     always @(posedge clk) begin
         if (term_valid && term_update_re)
-            accumulator_re <= term_negate ? base_re - term_re : base_re + term_re;
+            accumulator_re <= next_re;
         if (term_valid && term_update_im)
-            accumulator_im <= term_negate ? base_im - term_im : base_im + term_im;
-        if (term_valid) begin
-            done_sigma <= term_sigma;
-            done_post <= term_post;
-            done_dest <= term_dest;
-        end
+            accumulator_im <= next_im;
+        done_sigma <= term_sigma;
+        done_post <= term_post;
+        done_dest <= term_dest;
     end
 
     // NORMALIZE
@@ -287,10 +294,8 @@ module solver_lane (
     assign fail = done && (((done_post == POST_PIVOT) && pivot_bad) || ((done_post == POST_SUM) && sum_low));
 
     // WEIGHT ROUNDING
-    wire signed [47:0] rounded_re = accumulator_re + (48'sd1 <<< 16);
-    wire signed [47:0] rounded_im = accumulator_im + (48'sd1 <<< 16);
-    wire signed [30:0] shifted_re = rounded_re[47:17];
-    wire signed [30:0] shifted_im = rounded_im[47:17];
+    wire signed [30:0] shifted_re = accumulator_re[47:17];
+    wire signed [30:0] shifted_im = accumulator_im[47:17];
 
     function [15:0] saturate16;
         input signed [30:0] value;

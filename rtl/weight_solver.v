@@ -111,11 +111,11 @@ module weight_solver #(
     reg         st_pending;
     reg [1:0]   rn_words;
     reg [1:0]   st_words;
-    reg [255:0] word_even;
-    reg [255:0] word_odd;
+    reg [244:0] word_even;         // mantissas 0 to 7 and the exponent
+    reg [239:0] word_odd;          // mantissas 8 to 15
     reg [3:0]   weight_count;
     reg         failed;
-    reg [31:0]  weight [0:7];
+    wire [31:0] weight [0:7];
 
     wire scale_start = (state == READ) && (rn_words == 2'd2) && (st_words == 2'd2);
     wire sequence_start;
@@ -190,14 +190,30 @@ module weight_solver #(
         .gclk        (datapath_clk)
     );
 
-    always @(posedge datapath_clk) begin
-        if (state == READ && rn_rvalid) begin
-            if (rn_words == 2'd0)
-                word_even <= rn_rdata;
-            else
-                word_odd <= rn_rdata;
-        end
-    end
+    // COVARIANCE WORDS
+    // Each bank of data registers has its own gate, which replaces a hold multiplexer in front of every flop.
+    wire word_even_clk;
+    wire word_odd_clk;
+
+    clock_gate word_even_gate (
+        .clk         (clk),
+        .enable      (state == READ && rn_rvalid && rn_words == 2'd0),
+        .test_enable (test_mode),
+        .gclk        (word_even_clk)
+    );
+
+    clock_gate word_odd_gate (
+        .clk         (clk),
+        .enable      (state == READ && rn_rvalid && rn_words != 2'd0),
+        .test_enable (test_mode),
+        .gclk        (word_odd_clk)
+    );
+
+    always @(posedge word_even_clk)
+        word_even <= rn_rdata[244:0];
+
+    always @(posedge word_odd_clk)
+        word_odd <= rn_rdata[239:0];
 
     assign rn_req = rn_pending;
     assign st_req = st_pending;
@@ -215,8 +231,8 @@ module weight_solver #(
         .clk            (datapath_clk),
         .rst_n          (rst_n),
         .start          (scale_start),
-        .word_even      (word_even),
-        .word_odd       (word_odd),
+        .word_even      ({11'd0, word_even}),
+        .word_odd       ({16'd0, word_odd}),
         .load_rel_shift (load_rel_shift),
         .load_abs       (load_abs),
         .out_valid      (scale_valid),
@@ -230,28 +246,34 @@ module weight_solver #(
     // REGISTER FILE
     // Entries are numbered as in the job list and kept in banks by their writer:
     // the scaled matrix, the steering vectors, the reciprocals and the lane results.
-    reg signed [16:0] matrix_diagonal [0:3];
-    reg signed [16:0] matrix_re [0:5];
-    reg signed [17:0] matrix_im [0:5];         // conjugated, so -2^16 needs the 18th bit
-    reg signed [15:0] steer_re [0:5];
-    reg signed [15:0] steer_im [0:5];
-    reg        [16:0] recip_mant [0:5];
-    reg        [9:0]  recip_exp [0:5];
-    reg signed [17:0] result_re [0:30];
-    reg signed [17:0] result_im [0:30];
-    reg        [9:0]  result_exp [0:30];
-    reg        [55:0] valid;
+    wire [16:0] matrix_diagonal [0:3];
+    wire [16:0] matrix_re [0:5];
+    wire [17:0] matrix_im [0:5];       // conjugated, so -2^16 needs the 18th bit
+    wire [15:0] steer_re [0:5];
+    wire [15:0] steer_im [0:5];
+    wire [16:0] recip_mant [0:5];
+    wire [9:0]  recip_exp [0:5];
+    wire [17:0] result_re [0:22];
+    wire [17:0] result_im [0:22];
+    wire [9:0]  result_exp [0:22];
+    reg  [55:0] valid;
 
+    // Each ear's u_i is written over its p_i. Every reader of p_i issues before the job that
+    // writes u_i, and the valid bits stay per entry, so no reader can take one for the other.
     function [4:0] result_slot;
         input [5:0] index;
         reg   [5:0] slot;
         begin
             if (index < 6'd19)
                 slot = index - 6'd10;
-            else if (index < 6'd40)
+            else if (index < 6'd35)
                 slot = index - 6'd19;
+            else if (index < 6'd40)
+                slot = index - 6'd23;
+            else if (index < 6'd51)
+                slot = index - 6'd28;
             else
-                slot = index - 6'd24;
+                slot = index - 6'd32;
             result_slot = slot[4:0];
         end
     endfunction
@@ -491,7 +513,6 @@ module weight_solver #(
     // REGISTER FILE WRITES
     wire [9:0] returned_exp = {{2{rc_exp[7]}}, rc_exp} + tag_head[9:0];
     wire [5:0] returned_index = tag_head[15:10];
-    wire [3:0] scale_pair = scale_index - 4'd4;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -511,48 +532,119 @@ module weight_solver #(
         end
     end
 
-    always @(posedge datapath_clk) begin
-        if (state == READ && st_rvalid) begin
-            if (st_words == 2'd0) begin
-                steer_re[0] <= st_rdata[15:0];
-                steer_im[0] <= st_rdata[31:16];
-                steer_re[1] <= st_rdata[47:32];
-                steer_im[1] <= st_rdata[63:48];
-                steer_re[2] <= st_rdata[79:64];
-                steer_im[2] <= st_rdata[95:80];
-            end else begin
-                steer_re[3] <= st_rdata[15:0];
-                steer_im[3] <= st_rdata[31:16];
-                steer_re[4] <= st_rdata[47:32];
-                steer_im[4] <= st_rdata[63:48];
-                steer_re[5] <= st_rdata[79:64];
-                steer_im[5] <= st_rdata[95:80];
+    // STEERING BANKS
+    wire [95:0] steer_group [0:1];
+
+    genvar group;
+    generate
+        for (group = 0; group < 2; group = group + 1) begin : steering
+            wire        group_clk;
+            reg  [95:0] data;
+
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (state == READ && st_rvalid && st_words == group),
+                .test_enable (test_mode),
+                .gclk        (group_clk)
+            );
+
+            always @(posedge group_clk)
+                data <= st_rdata;
+
+            assign steer_group[group] = data;
+        end
+    endgenerate
+
+    genvar element;
+    generate
+        for (element = 0; element < 6; element = element + 1) begin : steering_elements
+            assign steer_re[element] = steer_group[element / 3][32 * (element % 3) + 15:32 * (element % 3)];
+            assign steer_im[element] = steer_group[element / 3][32 * (element % 3) + 31:32 * (element % 3) + 16];
+        end
+    endgenerate
+
+    // MATRIX BANK
+    // The layout holds the upper triangle, so the lower element kept here is its conjugate.
+    generate
+        for (element = 0; element < 10; element = element + 1) begin : matrix
+            wire       element_clk;
+            reg [34:0] data;
+
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (scale_valid && scale_index == element),
+                .test_enable (test_mode),
+                .gclk        (element_clk)
+            );
+
+            always @(posedge element_clk)
+                data <= {scale_re, 18'd0 - {scale_im[16], scale_im}};
+
+            if (element < 4) begin : diagonal
+                assign matrix_diagonal[element] = data[34:18];
+            end else begin : pair
+                assign matrix_re[element - 4] = data[34:18];
+                assign matrix_im[element - 4] = data[17:0];
             end
         end
+    endgenerate
 
-        // The layout holds the upper triangle, so the lower element kept here is its conjugate.
-        if (scale_valid) begin
-            if (scale_index < 4'd4) begin
-                matrix_diagonal[scale_index[1:0]] <= scale_re;
-            end else begin
-                matrix_re[scale_pair[2:0]] <= scale_re;
-                matrix_im[scale_pair[2:0]] <= 18'd0 - {scale_im[16], scale_im};
+    // RECIPROCAL BANK
+    generate
+        for (element = 0; element < 6; element = element + 1) begin : reciprocals
+            wire       element_clk;
+            reg [26:0] data;
+
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (rc_rvalid && recip_slot(returned_index) == element),
+                .test_enable (test_mode),
+                .gclk        (element_clk)
+            );
+
+            always @(posedge element_clk)
+                data <= {rc_mant[23:7], returned_exp};
+
+            assign recip_mant[element] = data[26:10];
+            assign recip_exp[element] = data[9:0];
+        end
+    endgenerate
+
+    // RESULT BANK
+    generate
+        for (element = 0; element < 23; element = element + 1) begin : results
+            wire       element_clk;
+            reg        hit;
+            reg [45:0] entry;
+            reg [45:0] data;
+            integer    writer;
+
+            always @* begin
+                hit = 1'b0;
+                entry = lane_write_entry[0];
+                for (writer = 0; writer < SOLVER_LANES; writer = writer + 1) begin
+                    if (lane_write_valid[writer] && result_slot(lane_write_index[writer]) == element) begin
+                        hit = 1'b1;
+                        entry = lane_write_entry[writer];
+                    end
+                end
             end
-        end
 
-        for (source = 0; source < SOLVER_LANES; source = source + 1) begin
-            if (lane_write_valid[source]) begin
-                result_re[result_slot(lane_write_index[source])] <= lane_write_entry[source][45:28];
-                result_im[result_slot(lane_write_index[source])] <= lane_write_entry[source][27:10];
-                result_exp[result_slot(lane_write_index[source])] <= lane_write_entry[source][9:0];
-            end
-        end
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (hit),
+                .test_enable (test_mode),
+                .gclk        (element_clk)
+            );
 
-        if (rc_rvalid) begin
-            recip_mant[recip_slot(returned_index)] <= rc_mant[23:7];
-            recip_exp[recip_slot(returned_index)] <= returned_exp;
+            always @(posedge element_clk)
+                data <= entry;
+
+            assign result_re[element] = data[45:28];
+            assign result_im[element] = data[27:10];
+            assign result_exp[element] = data[9:0];
         end
-    end
+    endgenerate
 
     // WEIGHTS
     reg [3:0] weight_additions;
@@ -579,11 +671,38 @@ module weight_solver #(
         end
     end
 
-    always @(posedge datapath_clk) begin
-        for (source = 0; source < SOLVER_LANES; source = source + 1)
-            if (lane_weight_valid[source])
-                weight[lane_weight_slot[source]] <= lane_weight[source];
-    end
+    generate
+        for (element = 0; element < 8; element = element + 1) begin : weights
+            wire       element_clk;
+            reg        hit;
+            reg [31:0] entry;
+            reg [31:0] data;
+            integer    writer;
+
+            always @* begin
+                hit = 1'b0;
+                entry = lane_weight[0];
+                for (writer = 0; writer < SOLVER_LANES; writer = writer + 1) begin
+                    if (lane_weight_valid[writer] && lane_weight_slot[writer] == element) begin
+                        hit = 1'b1;
+                        entry = lane_weight[writer];
+                    end
+                end
+            end
+
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (hit),
+                .test_enable (test_mode),
+                .gclk        (element_clk)
+            );
+
+            always @(posedge element_clk)
+                data <= entry;
+
+            assign weight[element] = data;
+        end
+    endgenerate
 
     assign w_req = (state == WRITE);
     assign w_bin = bin;
