@@ -26,6 +26,7 @@ SEED_RSQRT_ODD = [seed(2, i) for i in range(1 << SEED_INDEX_BITS)]
 RECIP_BIAS = 67
 RSQRT_BIAS = 28
 
+OPERAND_BITS = 20           # operand bits that reach the Newton step
 MANT_BITS = 24
 ZERO_MANT = (1 << MANT_BITS) - 1
 ZERO_EXP = 127
@@ -46,15 +47,15 @@ def recip(x, op):
 
     # SEED
     if op == 0:
-        mantissa_in = normalized >> 8
+        mantissa_in = normalized >> 12
         estimate = SEED_RECIP[index]
         scale = position
     elif odd:
-        mantissa_in = normalized >> 8
+        mantissa_in = normalized >> 12
         estimate = SEED_RSQRT_ODD[index]
         scale = position >> 1
     else:
-        mantissa_in = normalized >> 9
+        mantissa_in = normalized >> 13
         estimate = SEED_RSQRT_EVEN[index]
         scale = position >> 1
 
@@ -62,18 +63,18 @@ def recip(x, op):
     product = mantissa_in * estimate
     if op == 0:
         square = product
-        error = ((1 << 36) + (RECIP_BIAS << 12) - square) >> 12
+        error = ((1 << 32) + (RECIP_BIAS << 8) - square) >> 12
     else:
         square = (product >> 12) * estimate
-        error = ((3 << 34) + (RSQRT_BIAS << 12) - square) >> 12
+        error = ((3 << 30) + (RSQRT_BIAS << 8) - square) >> 12
     refined = estimate * error
 
     # RENORMALIZE
-    if (refined >> 34) & 1:
-        mant = (refined >> 11) & 0xFFFFFF
+    if (refined >> 30) & 1:
+        mant = (refined >> 7) & 0xFFFFFF
         exp = -scale - 1
     else:
-        mant = (refined >> 10) & 0xFFFFFF
+        mant = (refined >> 6) & 0xFFFFFF
         exp = -scale - 2
     return mant, exp
 

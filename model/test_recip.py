@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import recip as rc  # noqa: E402
 
-RECIP_LIMIT = 8.2e-6
-RSQRT_LIMIT = 3.7e-6
+RECIP_LIMIT = 1.0e-5
+RSQRT_LIMIT = 7.0e-6
 
 
 def vector_recip(x, op):
@@ -19,26 +19,26 @@ def vector_recip(x, op):
     index = (normalized >> 24) & 0x7F
     odd = position & 1
     if op == 0:
-        mantissa_in = normalized >> 8
+        mantissa_in = normalized >> 12
         estimate = np.array(rc.SEED_RECIP)[index]
         scale = position
     elif odd:
-        mantissa_in = normalized >> 8
+        mantissa_in = normalized >> 12
         estimate = np.array(rc.SEED_RSQRT_ODD)[index]
         scale = position >> 1
     else:
-        mantissa_in = normalized >> 9
+        mantissa_in = normalized >> 13
         estimate = np.array(rc.SEED_RSQRT_EVEN)[index]
         scale = position >> 1
     product = mantissa_in * estimate
     if op == 0:
-        error = ((1 << 36) + (rc.RECIP_BIAS << 12) - product) >> 12
+        error = ((1 << 32) + (rc.RECIP_BIAS << 8) - product) >> 12
     else:
-        error = ((3 << 34) + (rc.RSQRT_BIAS << 12) - (product >> 12) * estimate) >> 12
+        error = ((3 << 30) + (rc.RSQRT_BIAS << 8) - (product >> 12) * estimate) >> 12
     refined = estimate * error
-    assert (refined < (1 << 35)).all()
-    high = (refined >> 34) & 1
-    mant = np.where(high == 1, refined >> 11, refined >> 10)
+    assert (refined < (1 << 31)).all()
+    high = (refined >> 30) & 1
+    mant = np.where(high == 1, refined >> 7, refined >> 6)
     exp = np.where(high == 1, -scale - 1, -scale - 2)
     return mant, exp
 

@@ -21,8 +21,8 @@ module recip_unit (
 );
 
     localparam RECIP_LATENCY = 7;
-    localparam [36:0] RECIP_BASE = (37'd1 << 36) + (37'd67 << 12);
-    localparam [36:0] RSQRT_BASE = (37'd3 << 34) + (37'd28 << 12);
+    localparam [32:0] RECIP_BASE = (33'd1 << 32) + (33'd67 << 8);
+    localparam [32:0] RSQRT_BASE = (33'd3 << 30) + (33'd28 << 8);
 
     // SEED TABLES
     function [11:0] seed_value;
@@ -137,14 +137,14 @@ module recip_unit (
     wire [11:0] seed = !norm_op ? recip_seed[seed_index] :
                        odd      ? rsqrt_odd_seed[seed_index] :
                                   rsqrt_even_seed[seed_index];
-    wire [23:0] operand = (norm_op && !odd) ? {1'b0, norm_value[31:9]} : norm_value[31:8];
+    wire [19:0] operand = (norm_op && !odd) ? {1'b0, norm_value[31:13]} : norm_value[31:12];
     wire [4:0]  scale = norm_op ? {1'b0, norm_position[4:1]} : norm_position;
 
     reg        seed_valid;
     reg        seed_port;
     reg        seed_op;
     reg        seed_zero;
-    reg [23:0] seed_operand;
+    reg [19:0] seed_operand;
     reg [11:0] seed_estimate;
     reg [4:0]  seed_scale;
 
@@ -154,7 +154,7 @@ module recip_unit (
             seed_port <= 1'b0;
             seed_op <= 1'b0;
             seed_zero <= 1'b0;
-            seed_operand <= 24'd0;
+            seed_operand <= 20'd0;
             seed_estimate <= 12'd0;
             seed_scale <= 5'd0;
         end else begin
@@ -173,7 +173,7 @@ module recip_unit (
     reg        product_port;
     reg        product_op;
     reg        product_zero;
-    reg [35:0] product;
+    reg [31:0] product;
     reg [11:0] product_estimate;
     reg [4:0]  product_scale;
 
@@ -183,7 +183,7 @@ module recip_unit (
             product_port <= 1'b0;
             product_op <= 1'b0;
             product_zero <= 1'b0;
-            product <= 36'd0;
+            product <= 32'd0;
             product_estimate <= 12'd0;
             product_scale <= 5'd0;
         end else begin
@@ -201,7 +201,7 @@ module recip_unit (
     reg        square_port;
     reg        square_op;
     reg        square_zero;
-    reg [35:0] square;
+    reg [31:0] square;
     reg [11:0] square_estimate;
     reg [4:0]  square_scale;
 
@@ -211,7 +211,7 @@ module recip_unit (
             square_port <= 1'b0;
             square_op <= 1'b0;
             square_zero <= 1'b0;
-            square <= 36'd0;
+            square <= 32'd0;
             square_estimate <= 12'd0;
             square_scale <= 5'd0;
         end else begin
@@ -219,18 +219,18 @@ module recip_unit (
             square_port <= product_port;
             square_op <= product_op;
             square_zero <= product_zero;
-            square <= product_op ? product[35:12] * product_estimate : product;
+            square <= product_op ? product[31:12] * product_estimate : product;
             square_estimate <= product_estimate;
             square_scale <= product_scale;
         end
     end
 
-    wire [36:0] error_full = (square_op ? RSQRT_BASE : RECIP_BASE) - {1'b0, square};
+    wire [32:0] error_full = (square_op ? RSQRT_BASE : RECIP_BASE) - {1'b0, square};
 
     reg        error_valid;
     reg        error_port;
     reg        error_zero;
-    reg [23:0] error_term;
+    reg [19:0] error_term;
     reg [11:0] error_estimate;
     reg [4:0]  error_scale;
 
@@ -239,14 +239,14 @@ module recip_unit (
             error_valid <= 1'b0;
             error_port <= 1'b0;
             error_zero <= 1'b0;
-            error_term <= 24'd0;
+            error_term <= 20'd0;
             error_estimate <= 12'd0;
             error_scale <= 5'd0;
         end else begin
             error_valid <= square_valid;
             error_port <= square_port;
             error_zero <= square_zero;
-            error_term <= error_full[35:12];
+            error_term <= error_full[31:12];
             error_estimate <= square_estimate;
             error_scale <= square_scale;
         end
@@ -255,7 +255,7 @@ module recip_unit (
     reg        refined_valid;
     reg        refined_port;
     reg        refined_zero;
-    reg [35:0] refined;
+    reg [31:0] refined;
     reg [4:0]  refined_scale;
 
     always @(posedge clk or negedge rst_n) begin
@@ -263,7 +263,7 @@ module recip_unit (
             refined_valid <= 1'b0;
             refined_port <= 1'b0;
             refined_zero <= 1'b0;
-            refined <= 36'd0;
+            refined <= 32'd0;
             refined_scale <= 5'd0;
         end else begin
             refined_valid <= error_valid;
@@ -277,9 +277,9 @@ module recip_unit (
     // RENORMALIZE
     wire [7:0]  scale_negated = 8'd0 - {3'd0, refined_scale};
     wire [23:0] result_mant = refined_zero ? 24'hFFFFFF :
-                              refined[34] ? refined[34:11] : refined[33:10];
+                              refined[30] ? refined[30:7] : refined[29:6];
     wire [7:0]  result_exp = refined_zero ? 8'd127 :
-                             refined[34] ? scale_negated - 8'd1 : scale_negated - 8'd2;
+                             refined[30] ? scale_negated - 8'd1 : scale_negated - 8'd2;
 
     assign sol_rvalid = refined_valid & ~refined_port;
     assign coh_rvalid = refined_valid & refined_port;
