@@ -39,8 +39,8 @@ module solver_lane (
     output wire [15:0]        weight_im
 );
 
+    // Mode 1 keeps only the real part and needs no code of its own here.
     localparam [1:0] MODE_SCALE = 2'd0;       // b is real, both parts in one cycle
-    localparam [1:0] MODE_REAL = 2'd1;        // only the real part is used
     localparam [1:0] MODE_FULL = 2'd2;        // real part, then imaginary part
 
     localparam [1:0] POST_NORMALIZE = 2'd0;

@@ -42,11 +42,11 @@ module solver_scale (
             trace_valid <= start;
     end
 
+    // The words hold still from the start of the scaling to the end of the bin, so the
+    // trace, the loads and the loaded diagonal are reloaded in every cycle without an enable.
     always @(posedge clk) begin
-        if (start) begin
-            trace <= trace_sum;
-            absolute <= absolute_shifted;
-        end
+        trace <= trace_sum;
+        absolute <= absolute_shifted;
     end
 
     // LOADED DIAGONAL
@@ -64,11 +64,9 @@ module solver_scale (
             diagonal_valid <= trace_valid;
     end
 
-    always @(posedge clk) begin
-        if (trace_valid)
-            for (element = 0; element < 4; element = element + 1)
-                diagonal[element] <= {{8{mantissa[element][29]}}, mantissa[element]} + load_total;
-    end
+    always @(posedge clk)
+        for (element = 0; element < 4; element = element + 1)
+            diagonal[element] <= {{8{mantissa[element][29]}}, mantissa[element]} + load_total;
 
     // BLOCK EXPONENT
     reg [37:0] combined;
@@ -149,11 +147,9 @@ module solver_scale (
     end
 
     always @(posedge clk) begin
-        if (stepping) begin
-            out_index <= entry;
-            out_re <= moved_re[16:0];
-            out_im <= moved_im[16:0];
-        end
+        out_index <= entry;
+        out_re <= moved_re[16:0];
+        out_im <= moved_im[16:0];
     end
 
 endmodule

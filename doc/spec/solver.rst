@@ -7,7 +7,7 @@ bin it reads R_n and the steering pair, adds the diagonal load, scales the
 matrix by a power of two, factors it as L D L^H, solves R u = d for both
 steering vectors, normalizes w = u / (d^H u) and writes both weight vectors in
 one slot. Because MVDR weights do not depend on the scale of R, the block
-scaling lets a 24-bit datapath cover the whole input range.
+scaling lets an 18-bit datapath cover the whole input range.
 
 The solver has ``SOLVER_LANES`` complex multiply-accumulate lanes (1 or 2).
 Both settings give the same bits, only the timing differs. The reciprocals
@@ -59,8 +59,9 @@ last ``w_gnt`` of the sweep. Both saturate at 0xFFFF and clear only on reset.
 The lanes, the scaling stage and all data registers run on a clock gated by
 a ``clock_gate`` instance, enabled while a bin is in progress. The state
 machine, the valid bits, the queue pointers and the counters stay on
-``clk``. In the unit test the gated clock ran in 78% of the cycles, with
-frames sent close together.
+``clk``. In the unit test the gated clock ran in 85% of the cycles with one
+lane and 76% with two, with frames sent close together. The register banks
+have gates of their own (see Register file and job list).
 
 Sweeps
 ------
@@ -128,8 +129,8 @@ scaling:
 5. The sign-stripped magnitudes (``~x`` for negative x) of the four loaded
    diagonals and twelve off-diagonal mantissas are ORed. With p the position
    of the leading one (-1 for none), every element is shifted right by
-   ``p - 22`` (left when negative, floor when right). Every element then fits
-   24 bits signed, and the largest lies in [0.5, 1) as Q1.23. An all-zero
+   ``p - 15`` (left when negative, floor when right). Every element then fits
+   17 bits signed, and the largest lies in [0.5, 1) as Q1.16. An all-zero
    matrix stays zero.
 
 Steps 1 to 4 and the leading one take three cycles. The shifted elements
@@ -139,7 +140,7 @@ A32, A33), and the lanes start with the first.
 
 The scaled matrix is called A. The layout stores the upper triangle, so the
 solver keeps ``A_rc = conj(R_cr)`` for r > c. Negating the imaginary part of
--2^23 needs a 25th bit, so the matrix entries keep 25 bits.
+-2^16 needs an 18th bit, which the multipliers have anyway.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -177,7 +178,7 @@ Fallback
 
 A bin falls back when any pivot fails or either s is at or below the floor:
 
-- pivot test: ``D_c >> 14`` (the pivot as a 32-bit fraction) is 0 or negative
+- pivot test: ``D_c >> 4`` (the pivot as a 32-bit fraction) is 0 or negative
 - floor test: ``s <= cfg_dhrd_floor * 2^-12``
 
 A fallen-back bin writes w_L = e0 and w_R = e2 (0x2000 in the real part of
@@ -196,47 +197,57 @@ Number formats
 ~~~~~~~~~~~~~~
 
 A value in the register file is a complex mantissa pair with one exponent,
-``(re + j im) * 2^(exp - 23)``. A has exponent 0, d exponent 9 (Q2.14), and
-the reciprocals keep their own exponents.
+``(re + j im) * 2^(exp - 16)``. A has exponent 0, d exponent 2 (Q2.14), 1.0
+is 2^16 with exponent 0, and the reciprocals keep their own exponents.
 
 ==============  ========================  =====================================
 quantity        format                    reason
 ==============  ========================  =====================================
-mantissa        24 bits signed, stored    25 bits at the multiplier for 1.0,
-                                          1/x and the conjugated matrix
-exponent        10 bits signed            covers reciprocal of x = 0 (127 + 40)
-product         50 bits signed            25 x 25
-term            64 bits, shifted          aligned to the accumulator scale
-accumulator     64 bits signed, wraps     holds every bounded sum below
+mantissa        18 bits signed            results normalized to 17 bits of
+                                          magnitude, 1.0 and 1/x need the 18th
+exponent        10 bits signed            covers reciprocal of x = 0 (127 + 25)
+product         36 bits signed            18 x 18
+term            48 bits, shifted          aligned to the accumulator scale
+accumulator     48 bits signed, wraps     holds every bounded sum below
 ==============  ========================  =====================================
 
 A lane term is ``a * b`` (b conjugated where stated) shifted left by
-``exp_a + exp_b - 46 + sigma``, clamped to +-63, with floor on right shifts.
+``exp_a + exp_b - 32 + sigma``, clamped to +-63, with floor on right shifts.
 The accumulator then holds the value times 2^sigma. Each job ends in one of
 four result steps:
 
 - normalize: with q the leading one of ``|re| OR |im|`` (sign-stripped), both
-  parts shift right by ``max(0, q - 22)`` into 24 bits, and the exponent is
-  ``shift - sigma + 23``
-- pivot: ``D >> 14`` goes to ``recip_unit``, and ``inv`` gets exponent
+  parts shift right by ``max(0, q - 16)`` into 18 bits, and the exponent is
+  ``shift - sigma + 16``
+- pivot: ``D >> 4`` goes to ``recip_unit``, and ``inv`` gets exponent
   ``exp + 32``
 - sum: s shifts right until it fits 32 bits (by a), goes to ``recip_unit``,
-  and ``r`` gets exponent ``exp + 40 - a``
-- weight: ``(acc + 2^32) >> 33``, saturated to 16 bits, is the Q3.13 weight
+  and ``r`` gets exponent ``exp + 25 - a``
+- weight: ``(acc + 2^16) >> 17``, saturated to 16 bits, is the Q3.13 weight
   rounded half up
+
+Only the top 17 bits of a reciprocal mantissa are kept (``rc_mant[23:7]``).
+The 2^16 of the weight rounding is loaded into the accumulator with the
+job's only term, so it needs no adder of its own.
 
 The scale sigma of each job comes from the bounds for a positive definite A
 with the relative load at its largest shift. Then ``lambda_min >= 2^-18``,
-``|L| <= 2^9``, ``|d| <= 5`` and ``s <= 25 * 2^18``.
+``|L| <= 2^9``, ``|d| <= 5`` and ``s <= 25 * 2^18``. The headroom column is
+the largest scaled value against the 2^47 that the accumulator holds.
 
 ===================  =====  ==================================  ==============
 job                  sigma  largest term or sum                 headroom
 ===================  =====  ==================================  ==============
-pivot, v, L          46     L up to 2^9, others below 2         2^55 of 2^63
-forward, p, sum      40     L z up to 2^20.4, s up to 2^20.6    2^61 of 2^63
-backward             32     conj(L) u up to 2^29.3              2^61.3 of 2^63
-weight               46     w up to 2^9 before saturation       2^55 of 2^63
+pivot, v, L          36     L up to 2^9, others below 2         2^45 of 2^47
+forward, p, sum      25     L z up to 2^20.4, s up to 2^20.6    2^45.6 of 2^47
+backward             17     conj(L) u up to 2^29.3              2^46.3 of 2^47
+weight               30     w up to 2^9 before saturation       2^39 of 2^47
 ===================  =====  ==================================  ==============
+
+The lower end sets the precision. With sigma 36 a pivot of 2^-18 still has
+18 bits, and z, u and s keep at least 17 bits for the bounds above. We tried
+a 44-bit accumulator, which loses 4 bits in every job, and the weight error of
+the accuracy check below rose from 0.77 to 1.27 LSB.
 
 The accumulators wrap instead of saturating. Only a matrix that passes every
 pivot test while far outside these bounds can wrap, and the model wraps in
@@ -248,35 +259,58 @@ Datapath
 Lane pipeline
 ~~~~~~~~~~~~~
 
-A lane takes one term per cycle. Each multiply has its own stage and the adds
-follow in the next.
+A lane has two 18 x 18 multipliers. Each multiply has its own stage and the
+adds follow in the next. A term is issued in one of three modes:
+
+- scale (b is 1.0, a pivot reciprocal or r): ``a_re b`` and ``a_im b`` in one
+  cycle
+- real (pivot and sum terms, of which only the real part is used): ``ac - bd``
+  (``ac + bd`` for conj(b)) in one cycle
+- full (all other terms): the real part, then ``ad + bc`` (``bc - ad`` for
+  conj(b)) in the next cycle, while the operand register holds and the
+  sequencer waits
 
 =====  =====================================================================
 stage  work
 =====  =====================================================================
 issue  operands read from the register file, shift amount formed, registered
-mult   four 25 x 25 products
-align  re = ac - bd and im = ad + bc, then the barrel shift to 64 bits
+mult   two 18 x 18 products
+align  one 37-bit add per part, then a single right shift to 48 bits
 acc    add or subtract into the accumulator, or load on a job's first term
 post   normalize, pivot, sum or weight step, written at the end of the cycle
 =====  =====================================================================
 
-A result can be used by a term issued five cycles after the job's last term.
+The align stage moves the sum 47 places up and then right by 47 minus the
+shift, so one shifter serves both directions. A result can be used by a term
+issued five cycles after the job's last term. The stage registers behind the
+operand register load in every cycle, because only the valid bits travel
+with a term.
 
 Register file and job list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register file has 56 numbered entries in four banks, each written from
+The register file has 56 numbered entries held in banks, each written from
 one place:
 
 =================  =========================================  =====  ======
-bank               entries                                    count  bits
+bank               entries                                    slots  bits
 =================  =========================================  =====  ======
-matrix             A, written by the scaling stage            10     396
-steering           stored elements of d_L and d_R             6      192
-reciprocals        inv0 to inv3, r for each ear               6      204
-lane results       v, L, and per ear z, p and u               31     1798
+matrix             A, written by the scaling stage            10     350
+steering           stored elements of d_L and d_R             2      192
+reciprocals        inv0 to inv3, r for each ear               6      162
+lane results       v, L, and per ear z, p and u               23     1058
 =================  =========================================  =====  ======
+
+Every slot (and each of the two covariance words and the eight weights) is
+loaded through its own ``clock_gate``, so the flops need no hold
+multiplexer. The gates run on ``clk`` with ``test_mode`` as their test
+enable.
+
+Each ear's u_i is written into the slot of its p_i, so the 31 lane results
+fit 23 slots. The valid bits stay one per numbered entry. Every reader of
+p_i (the sum and the first term of backward row i) issues before the job
+that writes u_i, and the jobs of one ear stay in one lane, so no term can
+read one value for the other.
 
 The reference elements of d and the constant 1.0 are fixed entries. The
 first operand of a term comes from A, v, d, z, p or u and the second from
@@ -285,9 +319,10 @@ Each entry has a valid bit, cleared when a bin starts. A term issues only
 when both its operands are valid, so the schedule follows from data
 dependencies alone and the same job list serves both lane counts.
 
-The job list has 45 jobs and 85 terms. The factorization and the two
-forward solves are interleaved, so that the forward terms fill the time while
-a pivot reciprocal is outstanding. With two lanes, lane 0 runs the
+The job list has 45 jobs and 85 terms, of which 28 are full terms, so a lane
+spends 113 issue cycles on a bin. The factorization and the two forward
+solves are interleaved, so that the forward terms fill the time while a
+pivot reciprocal is outstanding. With two lanes, lane 0 runs the
 factorization and the left ear and lane 1 the right ear, each taking its own
 jobs from the list in order. The terms of a job are issued in an order that
 puts the most recently produced operand last.
@@ -311,36 +346,23 @@ job L(c+1, c) through the lane                       5
 ===================================================  ======
 
 Pivot 3 has one term more than the others, so the four columns take three
-loops plus one reciprocal. The cycle of each step of one bin, measured in the
-unit test with every grant one cycle after its request:
+loops plus one reciprocal. With two multipliers the lane needs 113 issue
+cycles for the 85 terms, against 85 when it had four, and the full terms
+fill most of the cycles that used to wait on the pivot loop.
 
-===========================================  ==========  ==========
-step                                         1 lane      2 lanes
-===========================================  ==========  ==========
-``rn_req`` and ``st_req`` raised             0           0
-grants                                       1           1
-read data                                    4, 5        4, 5
-loading and block exponent                   6 to 8      6 to 8
-scaled elements written, one per cycle       10 to 19    10 to 19
-first term                                   11          11
-reciprocals of pivots 0 to 3 granted         16, 34,     16, 34,
-                                             52, 72      52, 70
-reciprocals of s (left, right) granted       90, 94      88, 89
-last term                                    123         113
-``w_req`` raised                             129         119
-``w_gnt``                                    130         120
-===========================================  ==========  ==========
+We measured the bin time in the unit test, with random arbitration waits of
+up to three cycles on R_n and one on the weights:
 
-A bin thus takes 130 cycles with one lane and 120 with two, a margin of 62
-and 72 cycles against the budget of 192. With two lanes the factorization
-chain is unchanged and only the right ear's solve moves to the second lane,
-so the gain is 10 cycles. The lane issues 85 terms in the 113 cycles from
-the first term to the last. In the unit test, with random arbitration waits
-of up to three cycles on R_n and one on the weights, the worst bin took 134
-and 124 cycles.
+=================================  ==========  ==========
+figure                             1 lane      2 lanes
+=================================  ==========  ==========
+worst bin (``perf_bin_cycles``)    155         131
+full-rate burst frame, last write  40,025      33,883
+=================================  ==========  ==========
 
-A full-rate burst frame is swept in about 34,700 cycles with one lane and
-32,000 with two, against 49,152.
+The margin is 37 cycles with one lane and 61 with two against the budget of
+192, and the full-rate frame fits in 49,152 cycles with 9,100 to spare. The
+four-multiplier lane took 134 cycles in the same test.
 
 Reciprocal unit
 ---------------
@@ -359,21 +381,27 @@ taken at full width.
 1. Normalize. Let p be the position of the leading one of x (0 to 31) and
    ``n = x << (31 - p)``, so bit 31 of n is set. The seed index is
    ``i = n[30:24]``.
-2. Choose the operand and seed. For 1/x the operand is ``M = n >> 8``
-   (Q1.23, 1 <= M < 2), the seed is ``Y = RECIP[i]`` and ``k = p``.
-   For 1/sqrt(x) with p odd the operand is ``M = n >> 8`` read as Q2.22
+2. Choose the operand and seed. For 1/x the operand is ``M = n >> 12``
+   (Q1.19, 1 <= M < 2), the seed is ``Y = RECIP[i]`` and ``k = p``.
+   For 1/sqrt(x) with p odd the operand is ``M = n >> 12`` read as Q2.18
    (2 <= M < 4), the seed is ``Y = RSQRT_ODD[i]``. With p even it is
-   ``M = n >> 9`` as Q2.22 (1 <= M < 2) and ``Y = RSQRT_EVEN[i]``. For both
+   ``M = n >> 13`` as Q2.18 (1 <= M < 2) and ``Y = RSQRT_EVEN[i]``. For both
    square-root cases ``k = p >> 1``.
-3. Newton step. ``t = M * Y``. For 1/x, ``E = (2^36 + 67 * 2^12 - t) >> 12``.
-   For 1/sqrt(x), ``E = (3 * 2^34 + 28 * 2^12 - (t >> 12) * Y) >> 12``.
+3. Newton step. ``t = M * Y``. For 1/x, ``E = (2^32 + 67 * 2^8 - t) >> 12``.
+   For 1/sqrt(x), ``E = (3 * 2^30 + 28 * 2^8 - (t >> 12) * Y) >> 12``.
    Then ``R = Y * E``, which is the refined estimate with its binary point
-   at bit 35 in both cases.
-4. Renormalize. If bit 34 of R is set, ``mant = R[34:11]`` and
-   ``exp = -k - 1``. Otherwise ``mant = R[33:10]`` and ``exp = -k - 2``.
+   at bit 31 in both cases.
+4. Renormalize. If bit 30 of R is set, ``mant = R[30:7]`` and
+   ``exp = -k - 1``. Otherwise ``mant = R[29:6]`` and ``exp = -k - 2``.
 
-x = 0 returns ``mant = 0xFFFFFF`` and ``exp = 127``. No requester sends it,
-and the value is defined only so that the model and the RTL agree.
+The operand is cut to 20 bits, so the multipliers are 20 x 12, 20 x 12 and
+12 x 20. The 24-bit mantissa keeps its width at the ports, and its low bits
+carry less than full precision. The solver uses bits 23 to 7 and
+``coherence_gain`` bits 23 to 8.
+
+x = 0 returns ``mant = 0xFFFFFF`` and ``exp = 127``. The solver sends it for a
+sum at or below zero, and that bin falls back. The value is defined so that
+the model and the RTL agree.
 
 The three seed tables have 128 entries of 12 bits, each between 2048 and
 4095 (Q0.12). With ``D = 257 + 2i``:
@@ -394,7 +422,7 @@ in constant functions, so no table is typed in.
 
 The Newton step squares the seed error, and left alone it always lands below
 the true value. The constants 67 and 28 in step 3 shift the result up by
-about half of that error to centre it. We checked that R never reaches 2^35
+about half of that error to centre it. We checked that R never reaches 2^31
 for any operand, so step 4 needs no third case.
 
 Ports and timing
@@ -428,13 +456,14 @@ The model's test runs every 24-bit operand of both functions.
 =========  ==========================  =============================
 function   worst relative error        good bits
 =========  ==========================  =============================
-1/x        7.99e-6                     16.9
-1/sqrt(x)  3.47e-6                     18.1
+1/x        9.73e-6                     16.6
+1/sqrt(x)  6.90e-6                     17.1
 =========  ==========================  =============================
 
-Operand bits below the 24 that reach the Newton step are dropped, which adds
-at most 2^-23 for 1/x and 2^-23 for 1/sqrt(x) with p even. The stated limits
-for any 32-bit x are 8.2e-6 and 3.7e-6.
+Operand bits below the 20 that reach the Newton step are dropped, which adds
+at most 2^-19 for 1/x. The stated limits for any 32-bit x are 1.0e-5 and
+7.0e-6. With a 24-bit operand the figures were 7.99e-6 and 3.47e-6, and the
+solver's accuracy figures below did not change when the operand was cut.
 
 Verification
 ------------
@@ -445,10 +474,10 @@ every bit. Its own tests compare it with floating-point arithmetic:
 ==========================================  ==================  ===========
 check                                       limit               result
 ==========================================  ==================  ===========
-1/x, every 24-bit operand                   8.2e-6 relative     7.99e-6
-1/sqrt(x), every 24-bit operand             3.7e-6 relative     3.47e-6
-w^H d on 600 well-conditioned ear cases     within 1e-3 of 1    3.3e-4
-weights against float MVDR, same cases      1 LSB of Q3.13      0.72 LSB
+1/x, every 24-bit operand                   1.0e-5 relative     9.73e-6
+1/sqrt(x), every 24-bit operand             7.0e-6 relative     6.90e-6
+w^H d on 600 well-conditioned ear cases     within 1e-3 of 1    3.0e-4
+weights against float MVDR, same cases      1 LSB of Q3.13      0.77 LSB
 indefinite R (R00 = R11 = M, R01 = M + jM)  falls back          passes
 all-zero R without absolute load            falls back          passes
 floor above d^H A^-1 d                      falls back          passes
@@ -473,7 +502,7 @@ folder. Seven frames cover:
 - a frame cut after 60 bins, whose sweep must end when the next frame
   (spread at 200 cycles per bin) starts
 - random, rank-one, indefinite, all-zero, full-scale, dead-microphone and
-  random-mantissa bins, 45 of the 1184 written bins falling back
+  random-mantissa bins, 51 of the 1184 written bins falling back
 
 The memory responders grant after random waits, and a coherence requester
 sends 4096 reciprocals from the model through the shared unit. The test
@@ -485,8 +514,37 @@ deliberate change to the model's weight rounding all four report
 mismatches, and with the clock gate's enable tied high the gating check
 fails.
 
+Size
+----
+
+We measure each module alone with Yosys and the kit's slow Liberty
+(``synth -flatten``, ``abc -D 8510``, one tie cell per constant). The
+multipliers are mapped without Booth recoding there, as in the earlier
+figures. ``recip_unit`` is given alone and with both ``op`` inputs tied to 0,
+as in ``palmchat_core``, where flattening removes the square-root path.
+
+=====================================  ==========  =========
+module                                 4 mult.     2 mult.
+                                       24 bits     18 bits
+=====================================  ==========  =========
+``weight_solver``, one lane            43,675      19,894
+``recip_unit`` alone                   6,092       5,227
+``recip_unit``, ``op`` tied to 0       4,082       3,501
+sum as instantiated                    47,757      23,395
+=====================================  ==========  =========
+
+In the one-lane solver the lane takes about 8,500 cells (4,200 of them in the
+two multipliers), the register file and control about 7,200 (2,940 flops)
+and the scaling stage about 4,400. The sum is above the 15,000 cells planned
+for the solver and the reciprocal unit together.
+
 Known limits
 ------------
+
+- The solver and reciprocal unit take about 23,400 cells as instantiated,
+  against a plan of 15,000. The remaining steps we see are Booth-coded
+  multipliers in the RTL, a scaling stage that hands A to the lane through
+  its shifter instead of a matrix bank, and a serial load of the diagonal.
 
 - The accumulators wrap. Only a matrix that passes every pivot test while
   far outside the bounds above can reach that, and the result is then
