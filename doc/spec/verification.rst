@@ -1,0 +1,325 @@
+Verification
+============
+
+The chip is verified at its pads by one self-checking testbench,
+``palmchat_bf_tb``, written from this specification and the host interface
+document. It drives the west port, the register ring and the TAP as a host
+would, and compares every word at the east pads with a bit-exact chip model
+built from the unit models. The bench never looks inside the design, so the
+same runs serve the RTL and every netlist.
+
+Testbench
+---------
+
+The bench runs on Verilator (``--binary --timing``). Each run is chosen by
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+stops every run with ``BENCH FAIL`` after a fixed simulated time, so a run
+that hangs on a design fault still ends.
+
+==================  ===========================================================
+module              function
+==================  ===========================================================
+palmchat_bf_tb      clocks, the chip as ``dut``, run sequences, figures
+rx_host             plays a stimulus file onto the west pads
+tx_sink             takes the east pads on each ``tx_clk`` rise and compares
+                    them with the expected words, measures apply latency and
+                    output level
+ring_host           27-slot read and write transactions on ``ring_clk``
+tap_host            TAP state moves, IR and DR scans on TCK
+palmchat_tb_pkg     register map, shared pad times, fault switch
+==================  ===========================================================
+
+Clocks. ``clk_core`` takes its period from ``+period_ns`` (8.510 ns by
+default), ``rx_clk`` runs at 20 ns and ``ring_clk`` at 100 ns. The three
+start at unrelated phases. ``+rx_ppm=N`` makes the host clock N ppm fast, and
+the errors run changes it while it runs.
+
+Pad timing. The host drives the west pads 5 ns after a rising ``rx_clk``
+edge, inside the 2 to 9 ns input window, and keeps each hop at 25,000
+``rx_clk`` cycles of its own clock. Ring data is driven on the falling edge
+of ``ring_clk`` and ``ring_do`` is read on the falling edge inside its slot.
+TMS and TDI change on the falling edge of TCK and TDO is taken on the rising
+edge. The east pads are taken on each rising edge of ``tx_clk``.
+
+Reference model
+---------------
+
+``model/palmchat_bf.py`` holds the state that outlives a frame (both
+covariances, both weight memories, the gain memory and the steering vectors)
+and runs the unit models on it frame by frame. It applies these rules:
+
+- Frame h is filtered with the weights and gains in memory at its start, so
+  frame h+1 sees the sweep over frame h's R_n and the gains computed from R_y
+  through frame h.
+- R_n of frame h is updated only in bins whose gate bit, read with the gain,
+  is open. That bit was written after frame h-1.
+- A cut frame updates, computes gains for and solves only its completed bins.
+  The next frame starts at bin 0.
+- The solver writes nothing while the steering-valid mark in use is clear.
+- rst_n, a core soft reset and MBIST leave the memory_init contents: zero
+  covariances, w_L = e0, w_R = e2 and gain words 0xC000. The configuration is
+  the one written for the frame.
+
+The model gives the tx words in order, each with its ``tx_frame`` bit, and
+its state after every frame.
+
+Vectors
+-------
+
+``model/cases.py`` writes the vectors of every run into
+``tests/cases/bench/RUN/``. All files are hex text for ``$readmemh`` and start
+with a comment that names the generator.
+
+========================  =====================================================
+file                      contents
+========================  =====================================================
+stimulus.hex              one entry per west-port word: idle ``rx_clk`` cycles
+                          before the word (bits 31:18), start without waiting
+                          for the hop (bit 17), ``rx_frame`` (bit 16) and
+                          ``rx_data``
+expected.hex              one entry per east-port word: ``tx_frame`` (bit 16)
+                          and ``tx_data``
+expected_alternative.hex  the second allowed outcome, where a run has one, in
+                          the layout of expected.hex
+segments.hex              per frame: first stimulus entry, entry count, first
+                          expected word, word count (16 bits each); an entry of
+                          all ones ends the list
+config.hex                per frame: enable, steer_valid and the seven
+                          configuration registers in register order
+fallbacks.hex             per frame: the model's fallback count after its sweep
+steering.hex              the 512 rows of 96 bits of the steering memory, where
+                          the run loads it over the ring
+========================  =====================================================
+
+A segment may point at entries that an earlier segment played, which keeps
+the files small.
+
+The input is diffuse babble: four talkers with speech-like spectra between
+100 Hz and 4 kHz, each given the diffuse-field coherence
+sinc(2 f d / c) between the four mics. The mics of a cup are 12 mm apart and
+the cups 160 mm. Bin k is taken at k times 31.25 Hz. Full scale means that
+one sample part in a thousand clips. The steering vectors are those of a far
+source in free field, straight ahead for the workload and at 30 degrees for
+the control run. Runs that need the solver but not a particular source take
+the steering memory as a passing MBIST run leaves it (all zero, so
+d_L = e0 and d_R = e2) and skip the 3,075 ring transactions of a load.
+
+Where the solver runs, the bench writes the solver's suggested settings
+(LOAD_ABS 43, LOAD_REL_SHIFT 10, DHRD_FLOOR 0x0800). Where every gate must be
+open, GATE_THRESHOLD is 0xFFFF.
+
+Runs
+----
+
+=============  ================================================================
+run            sequence and checks
+=============  ================================================================
+workload       rst_n, the frontal steering load over the ring, the mark set,
+               then four burst frames of full-scale babble, one per hop, with
+               every gate open. Every word is checked, ERRORS stays 0 and
+               FRAME_COUNT is 4. Prints the figures below.
+pacing         steering cleared by MBIST, then burst frames and frames spread
+               over the hop (12 ``rx_clk`` cycles a word) in turn, two of
+               each, every word checked
+levels         full scale, -40 dBFS, -90 dBFS, silence, a dead mic 1, and two
+               frames at -70 dBFS, solver on. Every word is checked, no ear's
+               energy in a frame exceeds twice that of its reference mic plus
+               512, and FALLBACK_COUNT equals the model's.
+errors         a frame a burst after another (ERRORS.frame_early), a short
+               frame of 100 bins (frame_late), a long frame with two extra
+               bins (frame_long), ``rx_frame`` in the middle of bin 50
+               (frame_cut and frame_early), bin 120 late (frame_late), a frame
+               saturating in apply, then frames at the nominal hop with the
+               host clock 100 ppm fast and slow (no error). Every word is
+               checked.
+truncation     frames cut by their deadline after 1, 100 and 255 bins between
+               whole frames, solver on, every word and FALLBACK_COUNT checked
+resets         each reset alone in bin 100 of a frame (rst_n at its minimum of
+               200 ns, the core soft reset, the rx soft reset at five phases),
+               both soft resets together, Test-Logic-Reset in a frame, and
+               rst_n at four random points of ring, TAP and rx traffic. Each
+               is followed by a clean frame checked against the model and by
+               a first access on the ring or TAP. The core soft reset must
+               refuse a core access, keep CONTROL and flag the words it drops
+               (ERRORS.rx_overflow).
+control        reset value of every register, read back of every RW register
+               at its width, unlisted addresses, a transaction cut at slot 20,
+               IDCODE, BYPASS and an unused instruction, then frames before
+               and during a steering load (pass-through) and after the mark is
+               set (solved weights), and the ready pin
+mbist          a request during memory_init after rst_n (refused), a passing
+               run with a second request during it (refused), a frame started
+               during the memory_init after it (dropped), the first frame after
+               it, a request while enabled and one while the solver sweeps
+               (both refused), a run with a stuck bit in the gain macro (fail
+               map bit 10 only), Test-Logic-Reset after it (no new run), and
+               the first frame after the failed run
+slots          steering cleared by MBIST, a burst frame, then frames at 5, 6
+               and 12 ``rx_clk`` cycles a word, every word checked. At 5 and 6
+               cycles a word the bins come every 94 and 113 ``clk_core``
+               cycles, faster than the solver's bin, so the solver falls
+               behind and its weight writes drift across the apply reads by
+               the difference in every bin.
+=============  ================================================================
+
+Frames disturbed by a reset are checked up to bin 97, two bins before the
+reset lands, because the bins still in the pipeline may or may not leave.
+A ring write reaches slot 26 between 2.65 and 2.75 us after the bench starts
+it. For rst_n, the core soft reset and both soft resets the bench starts it at
+word 666, so the reset lands inside bin 100 and the model restarts from the
+memory_init state.
+
+The rx soft reset leaves the core running, so the next frame shows exactly
+which bins the cut frame updated. The bench times the write so that slot 26
+falls in the 100 ns before word 806 is sampled, and starts the frame 0 to 4
+``rx_clk`` cycles late, which moves the reset over every ``rx_clk`` cycle of
+one ``ring_clk`` period and over changing ``clk_core`` phases. Depending on
+the synchronizers the frame keeps 99 or 100 bins. The clean frame after it
+must match one of the two model outcomes (``expected_alternative.hex`` holds
+the second), and every word must come from one of them. Each phase starts
+from a core soft reset with no traffic, so the outcomes do not multiply.
+
+Figures
+-------
+
+The workload run prints these lines:
+
+==============================  ===============================================
+line                            meaning
+==============================  ===============================================
+FIGURE solver_bin_cycles N      SOLVER_BIN_MAX read over the ring, at most 192
+FIGURE solver_frame_cycles N    SOLVER_SWEEP_MAX, at most 49,152 (burst frames
+                                only, since a spread frame's sweep follows its
+                                updates over the hop)
+FIGURE apply_latency_ns X       worst bin of the run, at most 200
+FIGURE peak_start_ns X          first word of the last burst frame at the west
+                                pads
+FIGURE peak_end_ns X            ``rx_clk`` edge that takes its last word
+==============================  ===============================================
+
+Apply latency is counted from the ``rx_clk`` edge that takes a bin's last
+word to the time the bin's first word appears at the east pads (the launch,
+not the ``tx_clk`` edge that samples it). The bench fails the run when a
+figure is over its limit. Power for the IR and current-density checks is
+taken between ``peak_start_ns`` and ``peak_end_ns``.
+
+Injected MBIST fault
+--------------------
+
+``tb/models/sram_fault_256x16.v`` is a behavioural model of
+RM_IHPSG13_1P_256x16_c2_bm_bist with the kit's pins. It follows the kit's
+functional model (BIST pins selected by A_BIST_EN, bit mask, read during
+write returns the new word, output held between reads) and adds one stuck-at-1
+cell, bit 9 of word 77, switched by ``gain_macro_fault`` in
+``palmchat_tb_pkg``. The switch is off except during the failing MBIST run.
+The sign-off configuration names this file as the model of that macro.
+
+Review findings
+---------------
+
+=====  ==============================================================  =============
+id     what the bench shows                                            run
+=====  ==============================================================  =============
+O1     burst and spread frames give the model's words bit for bit      workload,
+                                                                       pacing
+O2     no output word differs from one-solve weights while solver      slots
+       writes drift across the apply reads
+O3     -70 dBFS frames match the model, whose block floating point     levels
+       keeps the small increments
+O4     one burst frame per hop is accepted, and a frame a burst after  workload,
+       the last is refused as early                                    errors
+L1     the rx soft reset at five phases in bin 100 cuts the frame      resets
+       and no old word reaches the next frame
+L2     Test-Logic-Reset after an MBIST run starts no run, and the      mbist, resets
+       first core access after a core soft reset is not refused
+L3     MBIST refused during memory_init, during a run, while enabled   mbist
+       and while the solver sweeps, accepted with the stream stopped
+L4     falling level, silence and a dead mic stay at or below the      levels
+       pass-through level, and the fallback count matches the model
+L5     frames before and during a steering load are pass-through       control
+R1     frames at the nominal hop with the host 100 ppm fast and slow   errors
+       are accepted
+R2     frames cut after 1, 100 and 255 bins, then whole frames         truncation
+R3     MBIST refused while enabled, a frame started during             mbist
+       memory_init is dropped
+R4     a late bin cuts the frame, spread frames comply                 errors,
+                                                                       pacing
+R5     a core soft reset in mid-traffic refuses a core access, then    resets
+       the first access after it goes through
+=====  ==============================================================  =============
+
+B1 to B4 are timing, power and layout findings, which the bench does not
+show. The bench gives B2 its power window.
+
+Results
+-------
+
+The last run of all nine runs on the RTL passed, 13.2 s in all. Times are
+seconds of wall clock on one thread, without the build of about 90 s.
+
+=============  ======  =====  ==============================================
+run            result  time   notes
+=============  ======  =====  ==============================================
+workload       pass    3.3    includes the 8.6 ms steering load
+pacing         pass    0.7
+levels         pass    1.4    no fallback in the model or the chip
+errors         pass    1.4
+truncation     pass    1.0
+resets         pass    1.5    all five rx phases gave the 100-bin outcome
+control        pass    2.8    includes the steering load
+mbist          pass    0.4
+slots          pass    0.7
+=============  ======  =====  ==============================================
+
+===================  ============  ======
+figure               value         limit
+===================  ============  ======
+solver_bin_cycles    129           192
+solver_frame_cycles  33,590        49,152
+apply_latency_ns     136.2         200
+peak_start_ns        10,141,362.9
+peak_end_ns          10,182,317.9
+===================  ============  ======
+
+The latency is taken at the pads of the RTL, so pad and clock tree delays of
+the layout come on top.
+
+Running
+-------
+
+``tests/bench.sh`` builds the bench with the RTL, the kit's pad and SRAM
+models (``FUNCTIONAL``) and the fault model, and runs every run or those
+named on its command line. Sign-off runs the same bench with these plusargs:
+
+.. code-block:: text
+
+   +test=workload  +test=pacing  +test=levels  +test=errors  +test=truncation
+   +test=resets  +test=control  +test=mbist  +test=slots
+
+``+seed=N`` moves the random rst_n points of the resets run. The vectors are
+rewritten with ``python3 model/cases.py`` whenever a unit model changes.
+``python3 model/cases.py --check`` writes nothing and fails when the committed
+vectors differ from what the model now gives. ``tests/bench.sh`` runs that
+check before it builds. The generator also runs the frame rules of the stream
+model over the host timing of each run without resets, and fails when they
+would accept or cut a frame differently from the chip model.
+
+Not covered
+-----------
+
+- The weight-slot offsets are not seen at the pads. The slots run makes the
+  solver's writes drift across the apply reads but can't show which offsets
+  occurred. The stream unit test checks pair integrity at every offset.
+- A core soft reset during a ring write, and the MBIST status transfer
+  around a core soft reset, can't be placed from the pads with the needed
+  precision. The control unit test covers them.
+- MBIST with a steering write waiting is not reachable from the ring, since
+  the ring waits for each steering write's acknowledge.
+- The rx soft reset is stepped by whole ``rx_clk`` cycles. Its phase
+  against ``clk_core`` is not chosen but drifts, since the two clocks are
+  unrelated.
+- The level rule (at most twice the reference mic's energy per frame and
+  ear, plus 512) is our reading of "no output above the pass-through level".
+  The model meets it on every level case, and no case made the solver fall
+  back, so the fallback path is shown only by the solver's own tests.
+- Scan shift and capture are not run by this bench.

@@ -1,0 +1,55 @@
+`timescale 1ns/1ps
+
+module ring_host (
+    input      ring_clk,
+    output reg ring_sel,
+    output reg ring_di,
+    input      ring_do
+);
+
+    initial begin
+        ring_sel = 1'b0;
+        ring_di = 1'b0;
+    end
+
+    int transactions = 0;
+
+    // The host drives ring_di on the falling edge before the rising edge
+    // that ends the slot, and reads ring_do on the falling edge inside the
+    // slot, where it has been stable since the chip launched it.
+    task automatic transfer(input bit write, input logic [6:0] address, input logic [15:0] data_in,
+                            input int cut_after, output logic [15:0] data_out);
+        logic [26:0] frame;
+        frame = {write, address, 3'b000, data_in};
+        data_out = 16'h0000;
+        for (int slot = 0; slot < 27 && slot <= cut_after; slot++) begin
+            @(negedge ring_clk);
+            ring_sel = 1'b1;
+            ring_di = frame[26 - slot];
+            if (slot >= 11)
+                data_out[26 - slot] = ring_do;
+            @(posedge ring_clk);
+        end
+        @(negedge ring_clk);
+        ring_sel = 1'b0;
+        ring_di = 1'b0;
+        @(posedge ring_clk);
+        transactions++;
+    endtask
+
+    task automatic write(input logic [6:0] address, input logic [15:0] value);
+        logic [15:0] unused;
+        transfer(1'b1, address, value, 26, unused);
+    endtask
+
+    task automatic read(input logic [6:0] address, output logic [15:0] value);
+        transfer(1'b0, address, 16'h0000, 26, value);
+    endtask
+
+    // A transaction that ring_sel ends after the given slot.
+    task automatic cut_write(input logic [6:0] address, input logic [15:0] value, input int last_slot);
+        logic [15:0] unused;
+        transfer(1'b1, address, value, last_slot, unused);
+    endtask
+
+endmodule
