@@ -101,7 +101,7 @@ Limits, errors and mode changes
        steering write waiting, and the memory unit test's assertion on the
        macro pins
    * - L4
-     - After loud noise stopped, rounding left |R01|^2 above R00 R11. Block
+     - After loud noise stopped, rounding left the squared magnitude of R01 above R00 R11. Block
        scaling raised the residue to full range, a pivot came out negative
        and the normalization drove both ears to full scale.
      - high

@@ -10,17 +10,17 @@ two's complement.
 Number formats
 --------------
 
-=============================  ==============  ================================
-quantity                       format          notes
-=============================  ==============  ================================
-input sample x (re, im)        Q1.15, signed   one rx word each
-weight w (re, im)              Q3.13, signed   pass-through weight 1.0 = 0x2000
-steering element d (re, im)    Q2.14, signed   reference element 1 is not stored
-postfilter gain g              Q1.14, unsigned 15 bits, unity = 0x4000
-output sample z (re, im)       Q1.15, signed   rounded half up, saturated
-covariance mantissa            30 bits signed  value = m * 2^(e - 58)
-covariance block exponent e    5 bits          0 to 31, one per bin and matrix
-=============================  ==============  ================================
+=============================  ================  ==================================
+quantity                       format            notes
+=============================  ================  ==================================
+input sample x (re, im)        Q1.15, signed     one rx word each
+weight w (re, im)              Q3.13, signed     pass-through weight 1.0 = 0x2000
+steering element d (re, im)    Q2.14, signed     reference element 1 is not stored
+postfilter gain g              Q1.14, unsigned   15 bits, unity = 0x4000
+output sample z (re, im)       Q1.15, signed     rounded half up, saturated
+covariance mantissa            30 bits, signed   value = m * 2^(e - 58)
+covariance block exponent e    5 bits            0 to 31, one per bin and matrix
+=============================  ================  ==================================
 
 Rounding "half up" means add half an output LSB, then shift right
 arithmetically (floor). Saturation clamps to the most positive or most
