@@ -36,24 +36,33 @@ module covariance_update (
 
     // BIN SCHEDULE
     // step[i] is high i cycles after x_valid. Bins are at least 16 cycles
-    // apart, so two bins overlap and every resource below is used by at most
-    // one of them in any cycle. noise_step is the same line for a bin whose
-    // noise gate is open.
-    reg [18:1] step;
-    reg [18:1] noise_step;
+    // apart, so up to three bins are in flight, each in a different phase.
+    // noise_step is the same line from cycle 14 for a bin whose gate is open.
+    reg [31:1]  step;
+    reg [30:14] noise_step;
 
     reg [7:0] gate_last_bin;
     reg       gate_last_open;
 
     wire gate_hit = gate_last_open & (gate_last_bin == x_bin);
 
+    // BIN CONTEXT
+    reg [127:0] x_reg;
+    reg [7:0]   bin_first;
+    reg [7:0]   bin_y;
+    reg [7:0]   bin_n;
+    reg [3:0]   shift_y;
+    reg [3:0]   shift_n_first;
+    reg [3:0]   shift_n;
+    reg         gate_first;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step       <= 18'd0;
-            noise_step <= 18'd0;
+            step       <= 31'd0;
+            noise_step <= 17'd0;
         end else begin
-            step       <= {step[17:1], x_valid};
-            noise_step <= {noise_step[17:1], x_valid & gate_hit};
+            step       <= {step[30:1], x_valid};
+            noise_step <= {noise_step[29:14], step[13] & gate_first};
         end
     end
 
@@ -67,143 +76,130 @@ module covariance_update (
         end
     end
 
-    // BIN CONTEXT
-    reg [127:0] x_reg;
-    reg [7:0]   bin_y;
-    reg [7:0]   bin_n;
-    reg [3:0]   shift_y;
-    reg [3:0]   shift_n;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_first <= 1'b0;
+        end else if (x_valid) begin
+            gate_first <= gate_hit;
+        end
+    end
 
     always @(posedge clk) begin
         if (x_valid) begin
-            x_reg   <= x_vector;
-            bin_y   <= x_bin;
-            shift_y <= cfg_alpha_y_shift;
-            shift_n <= cfg_alpha_n_shift;
+            x_reg         <= x_vector;
+            bin_first     <= x_bin;
+            shift_y       <= cfg_alpha_y_shift;
+            shift_n_first <= cfg_alpha_n_shift;
         end
-        if (step[6]) begin
-            bin_n <= bin_y;
+        if (step[7]) begin
+            bin_y <= bin_first;
+        end
+        if (step[15]) begin
+            bin_n   <= bin_y;
+            shift_n <= shift_n_first;
         end
     end
 
     // PRODUCT OPERANDS
-    // Pair p gives elements 2p and 2p+1 of x x^H.
+    // Element i of x x^H enters the two multipliers in cycle 1+i, in layout
+    // order, so the four diagonal elements come first.
     reg       product_run;
-    reg [2:0] product_pair;
+    reg [3:0] product_element;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_run  <= 1'b0;
-            product_pair <= 3'd0;
+            product_run     <= 1'b0;
+            product_element <= 4'd0;
         end else if (x_valid) begin
-            product_run  <= 1'b1;
-            product_pair <= 3'd0;
+            product_run     <= 1'b1;
+            product_element <= 4'd0;
         end else if (product_run) begin
-            product_run  <= (product_pair != 3'd7);
-            product_pair <= product_pair + 3'd1;
+            product_run     <= (product_element != 4'd15);
+            product_element <= product_element + 4'd1;
         end
     end
 
-    reg [3:0] pair_mics;  // {i, j}
+    reg [3:0] element_mics;  // {i, j}
 
     always @(*) begin
-        case (product_pair)
-            3'd0: pair_mics = 4'b00_01;
-            3'd1: pair_mics = 4'b10_11;
-            3'd2: pair_mics = 4'b00_01;
-            3'd3: pair_mics = 4'b00_10;
-            3'd4: pair_mics = 4'b00_11;
-            3'd5: pair_mics = 4'b01_10;
-            3'd6: pair_mics = 4'b01_11;
-            default: pair_mics = 4'b10_11;
+        case (product_element)
+            4'd0:    element_mics = 4'b00_00;
+            4'd1:    element_mics = 4'b01_01;
+            4'd2:    element_mics = 4'b10_10;
+            4'd3:    element_mics = 4'b11_11;
+            4'd4:    element_mics = 4'b00_01;
+            4'd5:    element_mics = 4'b00_01;
+            4'd6:    element_mics = 4'b00_10;
+            4'd7:    element_mics = 4'b00_10;
+            4'd8:    element_mics = 4'b00_11;
+            4'd9:    element_mics = 4'b00_11;
+            4'd10:   element_mics = 4'b01_10;
+            4'd11:   element_mics = 4'b01_10;
+            4'd12:   element_mics = 4'b01_11;
+            4'd13:   element_mics = 4'b01_11;
+            4'd14:   element_mics = 4'b10_11;
+            default: element_mics = 4'b10_11;
         endcase
     end
 
-    wire [1:0] mic_i = pair_mics[3:2];
-    wire [1:0] mic_j = pair_mics[1:0];
+    wire [1:0] mic_i = element_mics[3:2];
+    wire [1:0] mic_j = element_mics[1:0];
 
     wire signed [15:0] re_i = x_reg[32 * mic_i +: 16];
     wire signed [15:0] im_i = x_reg[32 * mic_i + 16 +: 16];
     wire signed [15:0] re_j = x_reg[32 * mic_j +: 16];
     wire signed [15:0] im_j = x_reg[32 * mic_j + 16 +: 16];
-    wire               diagonal = (product_pair[2:1] == 2'd0);
+
+    // Diagonal and real parts sum re re and im im. An imaginary part (odd
+    // element above 3) is im_i re_j - re_i im_j.
+    wire imaginary = product_element[0] & (product_element[3:2] != 2'd0);
 
     reg signed [15:0] operand_a0;
     reg signed [15:0] operand_b0;
     reg signed [15:0] operand_a1;
     reg signed [15:0] operand_b1;
-    reg signed [15:0] operand_a2;
-    reg signed [15:0] operand_b2;
-    reg signed [15:0] operand_a3;
-    reg signed [15:0] operand_b3;
-    reg               operand_valid;
-    reg               operand_diagonal;
-    reg [2:0]         operand_pair;
-
-    // Diagonal pairs square two mics. Other pairs form Re and Im of x_i x_j*.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            operand_valid <= 1'b0;
-        end else begin
-            operand_valid <= product_run;
-        end
-    end
+    reg               operand_subtract;
 
     always @(posedge clk) begin
-        operand_diagonal <= diagonal;
-        operand_pair     <= product_pair;
-        operand_a0       <= re_i;
-        operand_b0       <= diagonal ? re_i : re_j;
-        operand_a1       <= im_i;
-        operand_b1       <= diagonal ? im_i : im_j;
-        operand_a2       <= diagonal ? re_j : im_i;
-        operand_b2       <= re_j;
-        operand_a3       <= diagonal ? im_j : re_i;
-        operand_b3       <= im_j;
+        operand_a0       <= imaginary ? im_i : re_i;
+        operand_b0       <= re_j;
+        operand_a1       <= imaginary ? re_i : im_i;
+        operand_b1       <= im_j;
+        operand_subtract <= imaginary;
     end
 
     // MULTIPLY
     reg signed [31:0] product0;
     reg signed [31:0] product1;
-    reg signed [31:0] product2;
-    reg signed [31:0] product3;
-    reg               product_valid;
-    reg               product_diagonal;
-    reg [2:0]         product_index;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= operand_valid;
-        end
-    end
+    reg               product_subtract;
 
     always @(posedge clk) begin
-        product_diagonal <= operand_diagonal;
-        product_index    <= operand_pair;
         product0         <= operand_a0 * operand_b0;
         product1         <= operand_a1 * operand_b1;
-        product2         <= operand_a2 * operand_b2;
-        product3         <= operand_a3 * operand_b3;
+        product_subtract <= operand_subtract;
     end
 
-    // PRODUCT BANK
-    reg signed [32:0] bank [0:15];
+    // PRODUCT LINE
+    // The line shifts every cycle, so element i of a bin sits in stage
+    // 20 + i - c in cycle c after x_valid. Stage 0 keeps element 0 for the
+    // noise lanes after the next bin has pushed its own first element in.
+    reg signed [32:0] line [0:16];
 
-    wire signed [32:0] sum_even = product0 + product1;
-    wire signed [32:0] sum_odd  = product_diagonal ? (product2 + product3) : (product2 - product3);
+    wire signed [32:0] element_sum = product_subtract ? (product0 - product1) : (product0 + product1);
+
+    integer stage;
 
     always @(posedge clk) begin
-        if (product_valid) begin
-            bank[{product_index, 1'b0}] <= sum_even;
-            bank[{product_index, 1'b1}] <= sum_odd;
+        line[16] <= element_sum;
+        for (stage = 0; stage < 16; stage = stage + 1) begin
+            line[stage] <= line[stage + 1];
         end
     end
 
     // PRODUCT EXPONENT
-    // No element of x x^H is larger than its largest diagonal element.
-    wire [31:0] diagonal_or = bank[0][31:0] | bank[1][31:0] | bank[2][31:0] | bank[3][31:0];
+    // The diagonal elements are in stages 13 to 16 in cycle 7. No element of
+    // x x^H is larger than its largest diagonal element.
+    wire [31:0] diagonal_or = line[13][31:0] | line[14][31:0] | line[15][31:0] | line[16][31:0];
     reg  [4:0]  product_exponent;
 
     integer bit_index;
@@ -221,16 +217,19 @@ module covariance_update (
     wire [5:0] diagonal_top = diagonal_length - 6'd1;
 
     always @(posedge clk) begin
-        if (step[5]) begin
+        if (step[7]) begin
             product_exponent <= (diagonal_length == 6'd0) ? 5'd0 : diagonal_top[4:0];
         end
     end
 
     // MEMORY COMMANDS
-    // Each group is held one cycle before its first access, so that a reader
-    // pair granted just before the hold can finish its odd word. The odd word
-    // is read three cycles after the even one, because the lanes take the
-    // even word from the macros' read register for two cycles.
+    // R_y is read at 8 (even) and 13 (odd) and written at 22 and 23. R_n is
+    // read at 16 and 21 and written at 30 and 31. hold is high in every
+    // cycle in which a reader may not start, which covers the cycle before
+    // each update access (a reader pair sends its odd word in the next
+    // cycle) and every grant whose data would land in the read register
+    // while the lanes still take words from it (11 to 19 for R_y, 19 to 27
+    // for R_n).
     reg       y_hold_q;
     reg       y_en_q;
     reg       y_we_q;
@@ -239,26 +238,29 @@ module covariance_update (
     reg       n_en_q;
     reg       n_we_q;
     reg       n_odd_q;
+    reg       write_odd;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            y_hold_q <= 1'b0;
-            y_en_q   <= 1'b0;
-            y_we_q   <= 1'b0;
-            y_odd_q  <= 1'b0;
-            n_hold_q <= 1'b0;
-            n_en_q   <= 1'b0;
-            n_we_q   <= 1'b0;
-            n_odd_q  <= 1'b0;
+            y_hold_q  <= 1'b0;
+            y_en_q    <= 1'b0;
+            y_we_q    <= 1'b0;
+            y_odd_q   <= 1'b0;
+            n_hold_q  <= 1'b0;
+            n_en_q    <= 1'b0;
+            n_we_q    <= 1'b0;
+            n_odd_q   <= 1'b0;
+            write_odd <= 1'b0;
         end else begin
-            y_hold_q <= step[2] | (y_hold_q & ~step[14]);
-            y_en_q   <= step[3] | step[6] | step[11] | step[13];
-            y_we_q   <= step[11] | step[13];
-            y_odd_q  <= step[6] | step[13];
-            n_hold_q <= noise_step[6] | (n_hold_q & ~noise_step[18]);
-            n_en_q   <= noise_step[7] | noise_step[10] | noise_step[15] | noise_step[17];
-            n_we_q   <= noise_step[15] | noise_step[17];
-            n_odd_q  <= noise_step[10] | noise_step[17];
+            y_hold_q  <= (|step[15:6]) | (|step[22:20]);
+            y_en_q    <= step[7] | step[12] | step[21] | step[22];
+            y_we_q    <= step[21] | step[22];
+            y_odd_q   <= step[12] | step[22];
+            n_hold_q  <= (|noise_step[23:14]) | (|noise_step[30:28]);
+            n_en_q    <= noise_step[15] | noise_step[20] | noise_step[29] | noise_step[30];
+            n_we_q    <= noise_step[29] | noise_step[30];
+            n_odd_q   <= noise_step[20] | noise_step[30];
+            write_odd <= step[22] | step[30];
         end
     end
 
@@ -272,7 +274,7 @@ module covariance_update (
     assign rn_addr = {bin_n, n_odd_q};
 
     // COMMON EXPONENT
-    // The even word arrives seven cycles after x_valid for R_y and eleven for
+    // The even word is in the read register in cycle 11 for R_y and 19 for
     // R_n. Each memory has its own copy of the logic, so that the wide read
     // buses need no select on this path.
     wire [4:0] y_exponent;
@@ -310,8 +312,8 @@ module covariance_update (
         .new_amount       (n_new_amount)
     );
 
-    // The lane settings serve R_y in cycles 8 to 11 and R_n in 12 to 15, so
-    // one set of registers is loaded for each in turn.
+    // The lanes serve R_y in cycles 12 to 19 and R_n in 20 to 27, so one set
+    // of settings is loaded for each in turn.
     reg [4:0] y_common;
     reg [4:0] n_common;
     reg       lane_old_down;
@@ -320,9 +322,10 @@ module covariance_update (
     reg [4:0] lane_new_amount;
     reg       lane_keep_old;
     reg [3:0] lane_shift;
+    reg [3:0] align_shift;
 
     always @(posedge clk) begin
-        if (step[7]) begin
+        if (step[11]) begin
             y_common        <= y_exponent;
             lane_old_down   <= y_old_down;
             lane_old_amount <= y_old_amount;
@@ -330,7 +333,7 @@ module covariance_update (
             lane_new_amount <= y_new_amount;
             lane_keep_old   <= (shift_y != 4'd0);
             lane_shift      <= shift_y;
-        end else if (noise_step[11]) begin
+        end else if (step[19]) begin
             n_common        <= n_exponent;
             lane_old_down   <= n_old_down;
             lane_old_amount <= n_old_amount;
@@ -339,92 +342,83 @@ module covariance_update (
             lane_keep_old   <= (shift_n != 4'd0);
             lane_shift      <= shift_n;
         end
+        align_shift <= lane_shift;
     end
 
     // LANE ISSUE
-    // The selects are decoded a cycle early, so that each wide fan-out
-    // starts at a flip-flop.
-    reg issue_valid;
-    reg issue_noise;
-    reg issue_half;
-    reg issue_upper;
+    // Pair k (elements 2k and 2k+1) enters the lanes in cycle 12+k for R_y
+    // and 20+k for R_n. Words are taken straight from the read registers.
+    reg       issue_noise;
+    reg [2:0] issue_pair;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid <= 1'b0;
             issue_noise <= 1'b0;
-            issue_half  <= 1'b0;
-            issue_upper <= 1'b0;
+            issue_pair  <= 3'd0;
         end else begin
-            issue_valid <= (|step[10:7]) | (|noise_step[14:11]);
-            issue_noise <= |noise_step[14:11];
-            issue_half  <= step[8] | step[10] | noise_step[12] | noise_step[14];
-            issue_upper <= step[9] | step[10] | noise_step[13] | noise_step[14];
+            if (step[11]) begin
+                issue_noise <= 1'b0;
+            end else if (step[19]) begin
+                issue_noise <= 1'b1;
+            end
+            issue_pair <= (step[11] | step[19]) ? 3'd0 : issue_pair + 3'd1;
         end
     end
 
-    wire [1:0] issue_group = {issue_upper, issue_half};
-
-    wire [255:0] issue_word = issue_noise ? rn_rdata : ry_rdata;
-    wire [119:0] issue_old  = issue_half ? issue_word[239:120] : issue_word[119:0];
+    wire [255:0] issue_word  = issue_noise ? rn_rdata : ry_rdata;
+    wire [59:0]  issue_old   = issue_word[60 * issue_pair[1:0] +: 60];
+    wire [3:0]   issue_stage = {~issue_noise, issue_pair};
 
     // LANES
-    reg        align_valid;
-    reg        align_slot;
-    reg [3:0]  align_shift;
-    reg        step_valid;
-    reg        step_slot;
-    reg [119:0] slot0;
-    reg [119:0] slot1;
+    wire [59:0] lane_result;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            align_valid <= 1'b0;
-            step_valid  <= 1'b0;
-        end else begin
-            align_valid <= issue_valid;
-            step_valid  <= align_valid;
-        end
-    end
+    covariance_lane lane_even (
+        .clk         (clk),
+        .old_value   (issue_old[29:0]),
+        .new_value   (line[issue_stage]),
+        .old_down    (lane_old_down),
+        .old_amount  (lane_old_amount),
+        .new_down    (lane_new_down),
+        .new_amount  (lane_new_amount),
+        .keep_old    (lane_keep_old),
+        .align_shift (align_shift),
+        .result      (lane_result[29:0])
+    );
 
-    always @(posedge clk) begin
-        align_slot  <= issue_half;
-        align_shift <= lane_shift;
-        step_slot   <= align_slot;
-    end
+    covariance_lane lane_odd (
+        .clk         (clk),
+        .old_value   (issue_old[59:30]),
+        .new_value   (line[issue_stage + 5'd1]),
+        .old_down    (lane_old_down),
+        .old_amount  (lane_old_amount),
+        .new_down    (lane_new_down),
+        .new_amount  (lane_new_amount),
+        .keep_old    (lane_keep_old),
+        .align_shift (align_shift),
+        .result      (lane_result[59:30])
+    );
 
-    wire [119:0] lane_result;
-
-    genvar lane;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
-            covariance_lane lane_unit (
-                .clk        (clk),
-                .old_value  (issue_old[30 * lane +: 30]),
-                .new_value  (bank[{issue_group, lane[1:0]}]),
-                .old_down   (lane_old_down),
-                .old_amount (lane_old_amount),
-                .new_down   (lane_new_down),
-                .new_amount (lane_new_amount),
-                .keep_old   (lane_keep_old),
-                .align_shift(align_shift),
-                .result     (lane_result[30 * lane +: 30])
-            );
-        end
-    endgenerate
+    // RESULT LINE
+    // Pair k of R_y enters at the top at the end of cycle 14+k. The line
+    // shifts every cycle, so in cycle 22 pairs 0 to 7 sit in stages 0 to 7
+    // and in cycle 23 pairs 4 to 7 sit in stages 3 to 6. R_n follows eight
+    // cycles later.
+    reg [59:0] result_line [0:7];
 
     always @(posedge clk) begin
-        if (step_valid & ~step_slot) begin
-            slot0 <= lane_result;
-        end
-        if (step_valid & step_slot) begin
-            slot1 <= lane_result;
+        result_line[7] <= lane_result;
+        for (stage = 0; stage < 7; stage = stage + 1) begin
+            result_line[stage] <= result_line[stage + 1];
         end
     end
+
+    wire [239:0] write_word = write_odd
+                            ? {result_line[6], result_line[5], result_line[4], result_line[3]}
+                            : {result_line[3], result_line[2], result_line[1], result_line[0]};
 
     // WRITE DATA
-    assign ry_wdata = {11'd0, y_odd_q ? 5'd0 : y_common, slot1, slot0};
-    assign rn_wdata = {11'd0, n_odd_q ? 5'd0 : n_common, slot1, slot0};
+    assign ry_wdata = {11'd0, y_odd_q ? 5'd0 : y_common, write_word};
+    assign rn_wdata = {11'd0, n_odd_q ? 5'd0 : n_common, write_word};
 
     // COMPLETION
     reg       done_q;
@@ -435,8 +429,8 @@ module covariance_update (
             done_q   <= 1'b0;
             done_bin <= 8'd0;
         end else begin
-            done_q <= step[18];
-            if (step[18]) begin
+            done_q <= step[31];
+            if (step[31]) begin
                 done_bin <= bin_n;
             end
         end
