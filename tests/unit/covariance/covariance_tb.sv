@@ -64,6 +64,10 @@ module covariance_tb;
     wire [15:0]  g_wdata;
     wire         coherence_busy;
     wire [255:0] ry_bist_rdata, rn_bist_rdata;
+    reg          sweep = 1'b0;
+    reg          ry_release = 1'b0;
+    reg          ry_armed = 1'b0;
+    wire         ry_reader_req = coh_rd_req & (ry_release | ~ry_armed);
     reg  [31:0]  lfsr = 32'h1234_5678;
     wire         g_gnt = g_req & gain_grant_enable & lfsr[5];
 
@@ -109,7 +113,7 @@ module covariance_tb;
         .upd_addr   (ry_addr),
         .upd_wdata  (ry_wdata),
         .upd_rdata  (ry_rdata),
-        .rd_req     (coh_rd_req),
+        .rd_req     (ry_reader_req),
         .rd_bin     (coh_rd_bin),
         .rd_pair    (coh_rd_pair),
         .rd_gnt     (coh_rd_gnt),
@@ -291,6 +295,65 @@ module covariance_tb;
         end
     end
 
+    // READ REGISTER WINDOWS
+    // The lanes take the even word from the read register 3 to 7 cycles
+    // after the update's even read and the odd word up to 11 cycles after
+    // it. No reader data may land there.
+    reg [11:0] ry_even_history = 12'd0;
+    reg [11:0] rn_even_history = 12'd0;
+
+    always @(posedge clk) begin
+        ry_even_history <= {ry_even_history[10:0], rst_n & ry_en & ~ry_we & ~ry_addr[0]};
+        rn_even_history <= {rn_even_history[10:0], rst_n & rn_en & ~rn_we & ~rn_addr[0]};
+        if (rst_n && coh_rd_rvalid && (|ry_even_history[10:2])) begin
+            fail("R_y reader data landed while the update used the read register");
+        end
+        if (rst_n && solver_rvalid && (|rn_even_history[10:2])) begin
+            fail("R_n reader data landed while the update used the read register");
+        end
+    end
+
+    // GRANT OFFSETS
+    // Cycles from the last x_valid to each reader grant, and to each solver
+    // request, counted modulo 16.
+    integer    last_x_cycle = 0;
+    reg [15:0] ry_grant_offsets = 16'd0;
+    reg [15:0] rn_grant_offsets = 16'd0;
+    reg [15:0] rn_request_offsets = 16'd0;
+    reg        solver_req_q = 1'b0;
+    reg        ry_reader_req_q = 1'b0;
+    reg [15:0] ry_request_offsets = 16'd0;
+
+    always @(posedge clk) begin
+        solver_req_q    <= solver_req;
+        ry_reader_req_q <= ry_reader_req;
+        if (x_valid) begin
+            last_x_cycle <= cycle;
+        end
+        if (coh_rd_gnt) begin
+            ry_grant_offsets[(cycle - last_x_cycle) % 16] <= 1'b1;
+        end
+        if (solver_gnt) begin
+            rn_grant_offsets[(cycle - last_x_cycle) % 16] <= 1'b1;
+        end
+        if (solver_req && !solver_req_q) begin
+            rn_request_offsets[(cycle - last_x_cycle) % 16] <= 1'b1;
+        end
+        if (ry_reader_req && !ry_reader_req_q) begin
+            ry_request_offsets[(cycle - last_x_cycle) % 16] <= 1'b1;
+        end
+    end
+
+    function integer ones(input [15:0] bits);
+        integer i;
+        begin
+            ones = 0;
+            for (i = 0; i < 16; i = i + 1) begin
+                ones = ones + bits[i];
+            end
+        end
+    endfunction
+
     // QUIET IN RESET
     reg reset_seen = 1'b0;
 
@@ -309,6 +372,11 @@ module covariance_tb;
 
     // SOLVER READS OF R_N
     // Pair reads of bins already updated in this frame, at random moments.
+    // With +sweep the request rises k mod 16 cycles after the x_valid of
+    // the k-th bin sent, so every offset against the update's accesses
+    // is met.
+    integer    bins_sent = 0;
+    integer    sweep_count = -1;
     integer    last_done = -1;
     integer    solver_wait = 0;
     integer    solver_wait_max = 0;
@@ -336,10 +404,48 @@ module covariance_tb;
                     solver_wait_max <= solver_wait;
                 end
             end
-        end else if (last_done >= 0 && lfsr[11:6] == 6'd0 && !solver_outstanding) begin
+        end else if (last_done >= 0 && !solver_outstanding
+                     && (sweep ? (sweep_count == 0) : (lfsr[11:6] == 6'd0))) begin
             solver_req  <= 1'b1;
-            solver_bin  <= lfsr[19:12] % (last_done + 1);
+            solver_bin  <= sweep ? last_done : lfsr[19:12] % (last_done + 1);
             solver_wait <= 0;
+        end
+        if (x_valid && bins_sent % 2 == 0) begin
+            sweep_count <= (bins_sent / 2) % 16;
+        end else if (sweep_count >= 0) begin
+            sweep_count <= sweep_count - 1;
+        end
+        if (x_valid) begin
+            bins_sent <= bins_sent + 1;
+        end
+    end
+
+    // R_Y READS IN THE SWEEP
+    // On every sixteenth bin after frame 0 the coherence request reaches the
+    // arbiter only from a release point that moves by 7 cycles each time,
+    // until it is granted. At the highest bin rate the unit has no cycles to
+    // spare for a lost read slot, so frame 0 is left alone.
+    integer ry_count = -1;
+    integer frame = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ry_armed   <= 1'b0;
+            ry_release <= 1'b0;
+            ry_count   <= -1;
+        end else begin
+            if (sweep && frame > 0 && x_valid && bins_sent % 16 == 0) begin
+                ry_armed <= 1'b1;
+                ry_count <= (bins_sent / 16 * 7) % 16;
+            end else if (ry_count >= 0) begin
+                ry_count <= ry_count - 1;
+            end
+            if (coh_rd_gnt) begin
+                ry_armed   <= 1'b0;
+                ry_release <= 1'b0;
+            end else if (ry_armed && ry_count == 0) begin
+                ry_release <= 1'b1;
+            end
         end
         if (upd_done) begin
             last_done <= upd_bin;
@@ -359,7 +465,6 @@ module covariance_tb;
     end
 
     // DRIVER
-    integer frame;
     integer k;
     integer gap;
     integer index;
@@ -478,6 +583,7 @@ module covariance_tb;
     initial begin
         reset_test = $test$plusargs("reset");
         recip_busy = $test$plusargs("recip_busy");
+        sweep      = $test$plusargs("sweep");
         $readmemh({CASES, "counts.hex"}, counts);
         if (counts[0] === 32'bx || counts[0] == 0) begin
             $display("BENCH FAIL no cases read from %0s", CASES);
@@ -538,6 +644,13 @@ module covariance_tb;
         $display("FIGURE coherence_queue_max %0d", queue_max);
         $display("FIGURE solver_read_wait_max %0d", solver_wait_max);
         $display("FIGURE solver_reads %0d", solver_reads);
+        $display("FIGURE solver_request_offsets %0d %b", ones(rn_request_offsets), rn_request_offsets);
+        $display("FIGURE rn_grant_offsets %0d %b", ones(rn_grant_offsets), rn_grant_offsets);
+        $display("FIGURE coherence_request_offsets %0d %b", ones(ry_request_offsets), ry_request_offsets);
+        $display("FIGURE ry_grant_offsets %0d %b", ones(ry_grant_offsets), ry_grant_offsets);
+        if (sweep && ones(rn_request_offsets) != 16) begin
+            fail("the sweep did not request at every offset");
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end

@@ -33,7 +33,7 @@ iverilog -g2012 -DFUNCTIONAL -o "$BUILD/covariance_tb.vvp" \
     rtl/coherence_gain.v rtl/coherence_reduce.v rtl/sram_512x64.v \
     "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
-for run in plain reset recip_busy; do
+for run in plain reset recip_busy sweep; do
     log="$BUILD/covariance_tb_$run.log"
     timeout 600 vvp -n "$BUILD/covariance_tb.vvp" "+$run" > "$log" 2>&1 || true
     grep -E "^(frame|FIGURE|BENCH)" "$log" | sed "s/^/$run: /"
