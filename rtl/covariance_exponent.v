@@ -5,10 +5,8 @@ module covariance_exponent (
     input  [4:0]        product_exponent,
     input  [3:0]        shift,
     output [4:0]        common_exponent,
-    output              old_down,          // the stored block moves right
-    output [4:0]        old_amount,        // |e - E|
-    output              new_down,          // x x^H moves right
-    output [4:0]        new_amount         // |28 - E|
+    output [5:0]        old_shift,         // 28 + E - e
+    output [4:0]        new_shift          // E
 );
 
     // STORED DIAGONAL
@@ -39,9 +37,8 @@ module covariance_exponent (
     assign common_exponent = (shift == 4'd0) ? product_exponent : raised_exponent;
 
     // ALIGNMENT AMOUNTS
-    assign old_down   = (common_exponent > stored_exponent);
-    assign old_amount = old_down ? common_exponent - stored_exponent : stored_exponent - common_exponent;
-    assign new_down   = (common_exponent > 5'd28);
-    assign new_amount = new_down ? common_exponent - 5'd28 : 5'd28 - common_exponent;
+    // The lanes place both values 28 bits up before one right shift.
+    assign old_shift = 6'd28 + {1'b0, common_exponent} - {1'b0, stored_exponent};
+    assign new_shift = common_exponent;
 
 endmodule

@@ -3,40 +3,28 @@ module covariance_lane (
     input                clk,
     input  [29:0]        old_value,
     input  [32:0]        new_value,
-    input                old_down,
-    input  [4:0]         old_amount,
-    input                new_down,
-    input  [4:0]         new_amount,
+    input  [5:0]         old_shift,
+    input  [4:0]         new_shift,
     input                keep_old,
     input  [3:0]         align_shift,
     output [29:0]        result
 );
 
     // ALIGN
-    // A right shift rounds down.
-    wire signed [29:0] old_signed = old_value;
-    wire signed [32:0] new_signed = new_value;
-    wire signed [29:0] old_left   = old_signed <<< old_amount;
-    wire signed [29:0] old_right  = old_signed >>> old_amount;
-    wire signed [29:0] new_left   = new_signed[29:0] <<< new_amount;
-    wire signed [32:0] new_right  = new_signed >>> new_amount[1:0];
+    // Both values are placed 28 bits up and shifted right by one amount,
+    // which covers the left and the right alignment with one shifter. A
+    // right shift rounds down.
+    wire signed [57:0] old_placed  = {old_value, 28'd0};
+    wire signed [60:0] new_placed  = {new_value, 28'd0};
+    wire signed [57:0] old_shifted = old_placed >>> old_shift;
+    wire signed [60:0] new_shifted = new_placed >>> new_shift;
 
     reg signed [29:0] old_aligned;
     reg signed [29:0] new_aligned;
 
     always @(posedge clk) begin
-        if (!keep_old) begin
-            old_aligned <= 30'sd0;
-        end else if (old_down) begin
-            old_aligned <= old_right;
-        end else begin
-            old_aligned <= old_left;
-        end
-        if (new_down) begin
-            new_aligned <= new_right[29:0];
-        end else begin
-            new_aligned <= new_left;
-        end
+        old_aligned <= keep_old ? old_shifted[29:0] : 30'sd0;
+        new_aligned <= new_shifted[29:0];
     end
 
     // STEP

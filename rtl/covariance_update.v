@@ -278,15 +278,11 @@ module covariance_update (
     // R_n. Each memory has its own copy of the logic, so that the wide read
     // buses need no select on this path.
     wire [4:0] y_exponent;
-    wire       y_old_down;
-    wire [4:0] y_old_amount;
-    wire       y_new_down;
-    wire [4:0] y_new_amount;
+    wire [5:0] y_old_shift;
+    wire [4:0] y_new_shift;
     wire [4:0] n_exponent;
-    wire       n_old_down;
-    wire [4:0] n_old_amount;
-    wire       n_new_down;
-    wire [4:0] n_new_amount;
+    wire [5:0] n_old_shift;
+    wire [4:0] n_new_shift;
 
     covariance_exponent noisy_exponent (
         .stored_diagonal  (ry_rdata[119:0]),
@@ -294,10 +290,8 @@ module covariance_update (
         .product_exponent (product_exponent),
         .shift            (shift_y),
         .common_exponent  (y_exponent),
-        .old_down         (y_old_down),
-        .old_amount       (y_old_amount),
-        .new_down         (y_new_down),
-        .new_amount       (y_new_amount)
+        .old_shift        (y_old_shift),
+        .new_shift        (y_new_shift)
     );
 
     covariance_exponent noise_exponent (
@@ -306,20 +300,16 @@ module covariance_update (
         .product_exponent (product_exponent),
         .shift            (shift_n),
         .common_exponent  (n_exponent),
-        .old_down         (n_old_down),
-        .old_amount       (n_old_amount),
-        .new_down         (n_new_down),
-        .new_amount       (n_new_amount)
+        .old_shift        (n_old_shift),
+        .new_shift        (n_new_shift)
     );
 
     // The lanes serve R_y in cycles 12 to 19 and R_n in 20 to 27, so one set
     // of settings is loaded for each in turn.
     reg [4:0] y_common;
     reg [4:0] n_common;
-    reg       lane_old_down;
-    reg [4:0] lane_old_amount;
-    reg       lane_new_down;
-    reg [4:0] lane_new_amount;
+    reg [5:0] lane_old_shift;
+    reg [4:0] lane_new_shift;
     reg       lane_keep_old;
     reg [3:0] lane_shift;
     reg [3:0] align_shift;
@@ -327,18 +317,14 @@ module covariance_update (
     always @(posedge clk) begin
         if (step[11]) begin
             y_common        <= y_exponent;
-            lane_old_down   <= y_old_down;
-            lane_old_amount <= y_old_amount;
-            lane_new_down   <= y_new_down;
-            lane_new_amount <= y_new_amount;
+            lane_old_shift  <= y_old_shift;
+            lane_new_shift  <= y_new_shift;
             lane_keep_old   <= (shift_y != 4'd0);
             lane_shift      <= shift_y;
         end else if (step[19]) begin
             n_common        <= n_exponent;
-            lane_old_down   <= n_old_down;
-            lane_old_amount <= n_old_amount;
-            lane_new_down   <= n_new_down;
-            lane_new_amount <= n_new_amount;
+            lane_old_shift  <= n_old_shift;
+            lane_new_shift  <= n_new_shift;
             lane_keep_old   <= (shift_n != 4'd0);
             lane_shift      <= shift_n;
         end
@@ -376,10 +362,8 @@ module covariance_update (
         .clk         (clk),
         .old_value   (issue_old[29:0]),
         .new_value   (line[issue_stage]),
-        .old_down    (lane_old_down),
-        .old_amount  (lane_old_amount),
-        .new_down    (lane_new_down),
-        .new_amount  (lane_new_amount),
+        .old_shift   (lane_old_shift),
+        .new_shift   (lane_new_shift),
         .keep_old    (lane_keep_old),
         .align_shift (align_shift),
         .result      (lane_result[29:0])
@@ -389,10 +373,8 @@ module covariance_update (
         .clk         (clk),
         .old_value   (issue_old[59:30]),
         .new_value   (line[issue_stage + 5'd1]),
-        .old_down    (lane_old_down),
-        .old_amount  (lane_old_amount),
-        .new_down    (lane_new_down),
-        .new_amount  (lane_new_amount),
+        .old_shift   (lane_old_shift),
+        .new_shift   (lane_new_shift),
         .keep_old    (lane_keep_old),
         .align_shift (align_shift),
         .result      (lane_result[59:30])
