@@ -12,7 +12,7 @@ module                     function
 =========================  =========================================================
 ``covariance_update``      x x^H of the bin, update of R_y every bin and of R_n where
                            the bin's noise gate is open
-``covariance_lane``        four copies, each updates one element per cycle
+``covariance_lane``        two copies, each updates one element per cycle
 ``covariance_exponent``    common exponent of one update, one copy per memory
 ``covariance_arbiter``     one memory of four ``sram_512x64`` and its arbiter, used
                            twice (R_y and R_n)
@@ -120,40 +120,108 @@ Schedule
 ~~~~~~~~
 
 The update is a fixed schedule counted from ``x_valid`` (cycle 0). Bins are
-at least 16 cycles apart ("Unit interfaces", "Frame and bin events"), so two
-bins overlap, and each shared resource below is used by one bin at a time.
+at least 16 cycles apart ("Unit interfaces", "Frame and bin events"), so up
+to three bins are in flight, and each shared resource below is used by one
+bin at a time.
 
 =======  ==========================================================================
 cycle    action
 =======  ==========================================================================
 0        x_vector, bin, both shifts and the gate are taken
-1-8      pair p of x x^H (two elements, four products) enters the multipliers at 1+p
-3-10     pair p is written to the product bank at 3+p
-5        product exponent from the diagonal of the bank
-3-14     R_y held: even word read at 4, odd word at 7, writes at 12 and 14
-7        R_y even word on the read bus, common exponent of R_y
-8-11     lanes take R_y elements 0-3, 4-7, 8-11, 12-15
-7-18     R_n held (gate open only): reads at 8 and 11, writes at 16 and 18
-11       common exponent of R_n
-12-15    lanes take R_n elements 0-3 to 12-15
-19       ``upd_done`` with ``upd_bin``
+1-16     element i of x x^H enters the two multipliers at 1+i, in layout order
+4-19     element i enters the product line at 4+i
+7        product exponent from the four diagonal elements
+8, 13    R_y even and odd word read
+11       R_y even word in the read register, common exponent of R_y
+12-19    lanes take R_y pair k (elements 2k and 2k+1) at 12+k
+22, 23   R_y even and odd word written
+16, 21   R_n even and odd word read (gate open only)
+19       R_n even word in the read register, common exponent of R_n
+20-27    lanes take R_n pair k at 20+k
+30, 31   R_n even and odd word written (gate open only)
+32       ``upd_done`` with ``upd_bin``
 =======  ==========================================================================
 
-A lane has three stages: alignment, step and sum. The sums go to two
-120-bit slots that form the write data, and a word is written in the cycle
-after its second group reaches the slots.
+The two multipliers form one element per cycle (a diagonal element is
+``re^2 + im^2``, an off-diagonal element two products and their sum or
+difference). Each product is used twice, by R_y and eight cycles later by
+R_n, so the elements pass through a line of 17 registers of 33 bits that
+shifts every cycle. In cycle c, element i of the bin is in stage
+``20 + i - c``, and the lanes take element 2k from stage ``8 + k`` for R_y
+and from stage ``k`` for R_n. Stage 0 exists only because element 0 of the
+next bin enters the line in cycle 19 at the highest bin rate, one cycle
+before R_n needs element 0 of this bin.
 
-The odd word is read three cycles after the even word. The lanes take the
-even word straight from the macros' read register, which holds it until the
-next read completes, so no copy of the stored block is kept.
-
-Each group is held for 12 cycles of every 16 at the highest bin rate. A
-reader therefore waits at most 12 cycles for a grant, and has 4 free cycles
-per bin.
+A lane has three stages: alignment, step and sum. Both lanes take their old
+mantissas straight from the memory's read register, which holds the even
+word in cycles 11 to 15 and the odd word from cycle 16 (R_y). No copy of the
+stored block is kept. The results enter a line of eight 60-bit registers
+(one pair each) that also shifts every cycle. In cycle 22 it holds pairs 0
+to 7 of R_y in stages 0 to 7, and in cycle 23 pairs 4 to 7 in stages 3 to 6,
+so both words are written from it in consecutive cycles. R_n follows eight
+cycles later.
 
 The gate is taken from the last ``gate_valid``. When its ``gate_bin`` is not
 the ``x_bin`` of the update, the gate counts as closed and R_n is left
 alone.
+
+Sharing a memory with the readers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's rule was that the update's read-modify-write of a bin is never
+split, so the group was held from the first read to the last write. With
+two lanes the read-modify-write of one memory spans 16 cycles (8 to 23), as
+long as the bin period, and a reader would never be served at the highest
+bin rate. We therefore depart from that rule. A reader may now be granted
+between the update's reads and writes of a bin, under these rules:
+
+- The update writes the two words of a bin in consecutive cycles, and a
+  reader's pair read uses two consecutive cycles (already the arbiter's rule).
+- A reader reads a bin only after that bin's ``upd_done``. The solver and the
+  coherence unit already wait for it.
+- No reader data lands in the read register while the lanes take words from
+  it (cycles 11 to 19 for R_y, 19 to 27 for R_n), and no reader access meets
+  an update access on the macros.
+
+The update enforces the last rule through ``hold``, which is high in every
+cycle in which the arbiter must not start a reader or init access. A reader
+granted in cycle g uses the macros in g and g+1 and its data lands in g+3
+and g+4. ``hold`` therefore covers the cycle before and the cycle of each
+update access, and every grant whose data would land in the lanes' window.
+
+======  ==============================  =======================
+memory  update accesses                 ``hold`` high in cycles
+======  ==============================  =======================
+R_y     8, 13 (read), 22, 23 (write)    7 to 16, 21 to 23
+R_n     16, 21 (read), 30, 31 (write)   15 to 24, 29 to 31
+======  ==============================  =======================
+
+No reader sees a bin's old and new words mixed:
+
+- The port serves one access per cycle. A reader pair takes two consecutive
+  cycles and the update's writes of a bin take two consecutive cycles, so the
+  pair lies wholly before or wholly after the writes and sees one version.
+- A reader that reads bin k does so after ``upd_done`` of bin k, which comes
+  after both writes of bin k. While the update works on bin k+1 (or k+2) it
+  reads and writes only words ``2k+2`` and up, so a reader pair of bin k that
+  falls between those accesses returns the new words of bin k.
+- The update's own two reads of a bin are five cycles apart, and reader
+  accesses can fall between them. Outside initialization only the update
+  writes a covariance bin, so both reads return the same version. ``hold``
+  keeps reader data out of the read register until the lanes are done.
+- The coherence unit reads a single word, which cannot be torn.
+
+At the highest bin rate the windows of consecutive bins leave reader grants
+possible in cycles 1 to 4 (R_y) and 9 to 12 (R_n) of every 16, counted from
+``x_valid``. A reader therefore waits at most 12 cycles for a grant, and the
+solver's pair read completes at most 16 cycles after its request (12 of
+wait, then data in g+3 and g+4). This is the same wait as with the plan's
+rule, and it is already counted in the solver's 192-cycle bin budget.
+
+At that rate the coherence unit gets exactly one read slot per bin. A read
+that misses its slot costs 16 cycles, which the unit cannot recover until
+bins arrive more slowly than one per 16 cycles. The rx port's own rate (one
+bin per 18.8 cycles on average) gives that margin.
 
 Ports
 ~~~~~
@@ -164,8 +232,8 @@ ports to the two memories (``ry_*`` for R_y, ``rn_*`` for R_n, identical):
 ==========  =====  =========  =================================================
 port        width  direction  meaning
 ==========  =====  =========  =================================================
-hold        1      out        the group is held, from one cycle before the
-                              first access to the last write
+hold        1      out        no reader or init access may start in this
+                              cycle (see the table above)
 en          1      out        access in this cycle, never outside hold
 we          1      out        the access is a write
 addr        9      out        word address (2k or 2k+1)
@@ -186,7 +254,8 @@ carries bits ``64m+63:64m`` of every row.
 requester     rule
 ============  ======================================================================
 update        ``upd_en`` goes to the macros without a grant. While ``upd_hold`` is
-              high no other request is granted.
+              high no other request is granted. The arbiter is unchanged by the
+              shorter schedule, which only moves ``upd_hold``.
 reader        ``rd_req``, ``rd_bin``, ``rd_pair`` with the timing of "Unit
               interfaces", "Memory access protocol". Granted when the group is
               not held and no odd word of an earlier pair is due.
@@ -290,27 +359,31 @@ value                       bits   meaning
 Size and timing
 ---------------
 
-These are estimates from a trial synthesis of each module alone (Yosys with
-the kit's slow Liberty, then OpenROAD buffering without placement or wires).
-The flow's own runs replace them.
+Cell counts come from a trial synthesis of each module alone: Yosys
+``synth -flatten``, then ``dfflibmap`` and ``abc -D 8000`` on the kit's
+slow Liberty, counted by ``stat``. The flow's own runs replace them.
 
-======================  ======  ==========  =========================================
-module                  cells   flip-flops  worst stage at 8.51 ns, slow corner
-======================  ======  ==========  =========================================
-``covariance_update``   17,000  1,780       16x16 multiply, -0.7 ns
-``coherence_gain``      4,400   340         16x16 multiply, -0.1 ns
-``covariance_arbiter``  330     13          (the macro wrappers not counted)
-======================  ======  ==========  =========================================
+======================  ===============  ======  ==========
+module                  schedule         cells   flip-flops
+======================  ===============  ======  ==========
+``covariance_update``   four lanes       17,028  1,780
+``covariance_update``   two lanes        9,633   1,697
+``coherence_gain``      unchanged        4,365   341
+======================  ===============  ======  ==========
 
-In ``covariance_update`` the four lanes take about 1,600 cells each, the four
-multipliers about 1,300 each and the product bank 528 flip-flops. The lanes
-and multipliers are sized by the group hold. A memory is held for 12 of the
-16 cycles of a bin, so its 16 elements must pass the lanes in 4 cycles.
+In the two-lane update the two multipliers take about 1,670 cells each and
+the two lanes about 1,160 each. The product line (561 flip-flops) and the
+result line (480) hold most of the rest. Each lane aligns an old and a new
+value with one right shifter each, on the value placed 28 bits up, which
+gives the same floor shift as the separate left and right shifters it
+replaces.
 
 Each 16x16 multiply has a stage of its own, with its sum in the next stage.
-The trial netlist uses Yosys' generic multiplier with a ripple final adder,
-which misses by the amounts above. Every other stage meets, the tightest
-(the sum of two products) with 0.37 ns of slack.
+In the four-lane trial the multiply stage missed 8.51 ns at the slow corner
+by 0.7 ns with Yosys' generic multiplier and a ripple final adder, and the
+sum of two products met with 0.37 ns of slack. The two-lane netlist has the
+same stages plus a 16-to-1 select on the product line ahead of the lane's
+shifter. Its timing has not been run.
 
 Verification
 ------------
@@ -332,35 +405,51 @@ names the next bin instead. The solver port of the reciprocal unit asks in
 one cycle of eight, and the gain grant comes in every other cycle.
 
 The bench compares every R_y, R_n and gain write with the model, bit for
-bit. It reads R_n pairs through the reader port at random times and checks
-them against the last data written. Before the first frame it writes and
-reads one word of every macro through the BIST bundle. It fails on an update
-access outside its hold or beside a reader access, on a full coherence
-queue, and on any activity while ``rst_n`` is low.
+bit. It reads R_n pairs through the reader port and checks them against the
+last data written at the grant, which catches a torn pair. Before the first
+frame it writes and reads one word of every macro through the BIST bundle.
+It fails on an update access outside its hold or beside a reader or init
+access, on reader data that lands in the read register 3 to 11 cycles after
+an update's even read (the lanes' window), on a full coherence queue, and on
+any activity while ``rst_n`` is low.
 
 ==========  ========================================================================
 run         content
 ==========  ========================================================================
-plain       four frames
+plain       four frames, solver pair reads at random moments
 reset       100 bins, ``rst_n`` low for 4 cycles inside the R_y hold of bin 99
             with init requests waiting across it, none granted in the first cycle
             after, then both memories cleared and frames 0 and 1 checked
 recip_busy  four frames, the solver asks for a reciprocal in every other cycle
+sweep       four frames, the solver's pair request rises ``k mod 16`` cycles after
+            the x_valid of every second bin, so it meets every offset against
+            the update's accesses; from frame 1 the coherence read of every
+            sixteenth bin is held back to a point that moves by 7 cycles
 ==========  ========================================================================
 
-=================================  ================  ================  ================
-figure                             plain             reset             recip_busy
-=================================  ================  ================  ================
-writes checked (R_y, R_n, gain)    1936, 676, 968    1024, 552, 512    1936, 676, 968
-worst reader wait for a grant      12 cycles         12 cycles         12 cycles
-worst upd_done to gain write       38 cycles         38 cycles         40 cycles
-largest queue occupancy            1                 1                 1
-=================================  ================  ================  ================
+=================================  ==============  ==============  ==============  ==============
+figure                             plain           reset           recip_busy      sweep
+=================================  ==============  ==============  ==============  ==============
+writes checked (R_y, R_n, gain)    1936, 676, 968  1024, 552, 512  1936, 676, 968  1936, 676, 968
+solver pair reads checked          121             76              121             480
+solver request offsets (of 16)     16              16              16              16
+worst reader wait for a grant      12 cycles       12 cycles       12 cycles       12 cycles
+worst upd_done to gain write       30 cycles       28 cycles       32 cycles       38 cycles
+largest queue occupancy            1               1               1               2
+=================================  ==============  ==============  ==============  ==============
 
-The bench failed as it should on a model with a changed gain rounding, on
-RTL with the step rounding removed, on an arbiter that grants during reset,
-on swapped BIST data slices, on an update that ignores ``gate_bin``, and
-with a gain grant starved to one cycle in 16.
+The sweep run fails when fewer than 16 request offsets were met. The bench
+failed as it should on an R_n hold that covers only the update's own access
+cycles (reader data in the lanes' window, then R_n writes that differ from
+the model), and on a sweep that covers only 8 offsets. Earlier it failed as
+it should on a model with a changed gain rounding, on RTL with the step
+rounding removed, on an arbiter that grants during reset, on swapped BIST
+data slices, on an update that ignores ``gate_bin``, and with a gain grant
+starved to one cycle in 16.
 
 Not covered yet: the gain arbiter is a random grant, and ``test_mode`` has
-no function here.
+no function here. The coherence reads of R_y met 12 of the 16 request
+offsets in the sweep, because the unit cannot be held back at the highest
+bin rate (see "Sharing a memory with the readers"). The R_y and R_n hold
+patterns come from the same schedule eight cycles apart, and the R_n
+pattern is swept in full.

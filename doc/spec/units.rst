@@ -88,9 +88,11 @@ requester port:
 =================  ==============================  ================================
 memory             requesters, highest first       rule
 =================  ==============================  ================================
-R_y, R_n           covariance_update, then         the update's read-modify-write of
-                   coherence_gain (R_y) or         a bin holds the group from its
-                   weight_solver (R_n)             first read to its last write
+R_y, R_n           covariance_update, then         the update writes both words of a
+                   coherence_gain (R_y) or         bin in consecutive cycles; readers
+                   weight_solver (R_n)             read a bin only after its
+                                                   ``upd_done`` and wait while the
+                                                   update holds the group
 weights            apply_path read, then           two-cycle slots; a started pair
                    weight_solver write             finishes, so apply waits at most
                                                    one cycle; the solver writes w_L
