@@ -361,7 +361,7 @@ module covariance_update (
     covariance_lane lane_even (
         .clk         (clk),
         .old_value   (issue_old[29:0]),
-        .new_value   (line[issue_stage]),
+        .new_value   (line[{1'b0, issue_stage}]),
         .old_shift   (lane_old_shift),
         .new_shift   (lane_new_shift),
         .keep_old    (lane_keep_old),
