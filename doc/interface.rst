@@ -18,6 +18,53 @@ Configuration written to a core register is held in a staging copy and
 reaches the datapath through a shadow copy, which is loaded at the next frame
 start. The exceptions are listed with the registers.
 
+Data ports
+----------
+
+The west port takes the host filterbank's frames and the east port returns
+the two ears' output. Both are source-synchronous.
+
+==============  =========  ============================================================
+pin             direction  function
+==============  =========  ============================================================
+rx_clk          in         west port clock, 50 MHz, asynchronous to clk_core
+rx_valid        in         a word is on rx_data, sampled on the rising edge of rx_clk
+rx_frame        in         with rx_valid, the word is word 0 of bin 0 of a frame
+rx_data[15:0]   in         mic 0 re, mic 0 im, mic 1 re, ... mic 3 im of each bin, Q1.15
+tx_clk          out        east port clock, clk_core / 2 (58.75 MHz)
+tx_valid        out        a word is on tx_data, valid at the rising edge of tx_clk
+tx_frame        out        with tx_valid, the word is the first word of bin 0
+tx_data[15:0]   out        z_L re, z_L im, z_R re, z_R im of each bin, Q1.15
+==============  =========  ============================================================
+
+The west inputs are valid from 2 ns to 9 ns after the rising edge of
+``rx_clk`` at the pin. The east outputs change half a ``clk_core`` period
+after the rising edge of ``tx_clk``, so the board sees them stable for
+about 4 ns on each side of that edge with up to 8 ns of output delay at
+10 pF. There is no back-pressure in either direction.
+
+A frame is 2,048 words (256 bins of eight words). The host sends one frame
+per hop of 0.5 ms, as a burst or spread over the hop. Frames and bins are
+accepted by the rules of *Stream path* (frame rules), which a host must meet:
+
+- A frame must start at least 58,000 ``clk_core`` cycles after the previous
+  accepted frame start, or it is discarded as early.
+- Bin k must be complete within 230 (k+1) + 2,000 cycles of its frame's
+  start, or the frame is cut there.
+- ``rx_frame`` anywhere but word 0 of bin 0 cuts the frame in progress.
+- Words after bin 255, or with no frame in progress, are discarded.
+
+Every violation sets a bit in ERRORS. Each accepted bin gives four east-port
+words, the first one at most 200 ns after the bin's last word at the west
+pins. The outputs of bin k of frame h use the weights solved from R_n
+through frame h-1 and the gain computed from R_y through frame h-1.
+
+No port takes a transfer while the logic behind it is in reset. The west
+port drops and flags words while either side of the FIFO is in reset, and
+frames are discarded from any core reset, and from an accepted MBIST start,
+until memory initialization has finished, then accepted again from the next
+``rx_frame``. The east port sends nothing while the core is in reset.
+
 Control pins
 ------------
 
@@ -332,4 +379,15 @@ MBIST start while a steering write waits            refused
 steering write while an MBIST run is active         dropped, ERRORS.access_refused set
 second MBIST start while the first is crossing      ignored
 core access while the core is in soft reset         refused
+apply read and solver write of the weights          apply first; a write slot, once started,
+in the same cycle                                   finishes, so the read waits at most one cycle
+                                                    and never sees half a new weight vector
+apply read and coherence write of the gain          apply first, the write waits
+update and solver or coherence read of a            the update first; a reader reads a bin only
+covariance memory                                   after its update and never sees old and new
+                                                    words mixed
+solver and coherence requests to the reciprocal     the solver first, coherence waits
+unit in the same cycle
+frames arriving during MBIST or memory_init         discarded until the next rx_frame after
+                                                    memory_init has finished
 ==================================================  =============================================
