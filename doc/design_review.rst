@@ -223,3 +223,80 @@ Second reading
        request waits until request equals acknowledge.
      - control unit test of a request toggled one cycle before the soft
        reset, and ``resets``
+
+Later changes
+-------------
+
+Two changes after the first trial synthesis departed from the plan, to bring
+the solver and the covariance update near their share of the cell budget.
+Each was reviewed the same way, and the faults found are listed under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Change: the covariance update keeps the memory group only around its
+       own accesses. Its two writes of a bin are consecutive, readers read a
+       bin only after its ``upd_done``, and a hold keeps reader data out of
+       the update's read register. The plan held the group from the first
+       read to the last write, which needed four lanes.
+     - change
+     - No read was found to mix a bin's old and new words, across pacings,
+       cut frames and a core soft reset between the two writes (memory_init
+       rewrites every bin before frames are accepted again).
+     - covariance unit test ``sweep`` run, a reader pair read at every
+       offset against the update
+   * - C1-1
+     - A frame spread evenly over the hop ends about 29 cycles before the
+       next frame starts, but bin 255's ``upd_done`` comes 32 cycles after
+       its ``x_valid``. The solver counted it for the next frame, its sweep
+       never ended and MBIST was refused until a reset.
+     - high
+     - Each update carries its frame's tag (``upd_frame``) and the solver
+       counts it for that frame. A cut frame's sweep waits out its grace time
+       of 255 cycles even when the next frame has started.
+     - solver unit test with the reviewer's case, and the ``pacing`` run
+       with frames that fill the hop
+   * - C1-2
+     - A frame cut at the early limit sent a late ``upd_done`` after the next
+       frame start, and the new sweep solved two bins from the old frame's
+       R_n.
+     - medium
+     - As C1-1.
+     - solver unit test, and the ``truncation`` run with a cut at the early
+       limit
+   * - C1-3
+     - The reader's worst wait is 13 cycles, not 12, with bins 17 cycles
+       apart. The budgets still hold (165 of 192 cycles a bin).
+     - low
+     - Figures corrected in the covariance section.
+     - covariance unit test ``sweep`` run
+   * - C2
+     - Change: the solver uses 18-bit mantissas with an exponent per value
+       and 48-bit accumulators, where the plan named a fixed-point datapath
+       of about 24 bits.
+     - change
+     - Accuracy restated in the solver section (w^H d within 3e-4 of 1 on
+       well-conditioned bins, weights within 0.77 LSB of a floating-point
+       MVDR).
+     - solver model tests and unit test
+   * - C2-1
+     - With the relative load shift at 15, a positive-definite R_n lost its
+       last pivot's precision and an accumulator wrapped. The weights were
+       garbage with no fallback.
+     - high
+     - The solver uses a shift of at most 12, the headroom table is
+       corrected, and an accumulator overflow makes the bin fall back.
+     - solver model test with the reviewer's matrix
+   * - C2-2
+     - An interferer 10% off the look direction gave an exact weight of
+       -6.31, which saturated at -4, so w^H d was 3.31 with no fallback.
+     - medium
+     - Saturation in the weight step makes the bin fall back and count.
+     - solver model test with the reviewer's matrix, and the ``levels`` run

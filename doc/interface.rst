@@ -267,7 +267,9 @@ The configuration registers drive the ``cfg_*`` values of the same names
 (ALPHA_Y_SHIFT drives ``cfg_alpha_y_shift``, and so on). Their fields start
 at bit 0 and have the widths of those values: 4 bits for the three shifts,
 15 bits for GAIN_MIN and 16 bits for the rest. Their meaning is defined with
-the unit that uses them.
+the unit that uses them. LOAD_REL_SHIFT reads back as written, but the solver
+uses at most 12, because a lighter load leaves its datapath too little
+headroom, so 13 to 15 act as 12.
 
 Steering window
 ~~~~~~~~~~~~~~~

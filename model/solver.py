@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from recip import recip  # noqa: E402
 
 # NUMBER FORMATS
-ACC_BITS = 48
+ACC_BITS = 48                # range of every term and job result
 MANT_BITS = 18
 FRACTION = 16                # value = mant * 2**(exp - FRACTION)
 SHIFT_LIMIT = 63
@@ -15,6 +15,8 @@ D_ONE = 1 << 14              # 1.0 in Q2.14
 D_EXP = 2                    # a Q2.14 value is a float with exponent 2
 RECIP_DROP = 7               # recip_unit mantissa bits below the 17 kept
 WEIGHT_ONE = 0x2000          # 1.0 in Q3.13
+WEIGHT_BITS = 16
+LOAD_REL_SHIFT_MAX = 12      # largest relative-load shift the solver uses
 
 # Accumulator scales: an accumulator holds value * 2**SIGMA.
 SIGMA_FACTOR = 36
@@ -30,21 +32,21 @@ PASS_RIGHT = [(0, 0), (0, 0), (WEIGHT_ONE, 0), (0, 0)]
 OFF_DIAGONAL = {(1, 0): 4, (2, 0): 6, (3, 0): 8, (2, 1): 10, (3, 1): 12, (3, 2): 14}
 
 
-def wrap(value, bits=ACC_BITS):
+class OutOfRange(Exception):
+    """A term, a job result or a weight left its format, so the bin falls back."""
+
+
+def signed(value, bits):
     value &= (1 << bits) - 1
     if value >> (bits - 1):
         value -= 1 << bits
     return value
 
 
-def signed(value, bits):
-    return wrap(value, bits)
-
-
-def saturate(value, bits):
-    high = (1 << (bits - 1)) - 1
-    low = -(1 << (bits - 1))
-    return max(low, min(high, value))
+def checked(value, bits=ACC_BITS):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise OutOfRange
+    return value
 
 
 def magnitude(value):
@@ -77,28 +79,38 @@ def real(value, exp):
 UNITY = real(ONE, 0)
 
 
-def term(a, b, sigma, conj_b=False):
-    """One lane operation: a * b (b conjugated on request), aligned to the accumulator."""
+def term(a, b, sigma, conj_b=False, real_only=False):
+    """One lane operation: a * b (b conjugated on request), aligned to the accumulator.
+
+    A real-only term (pivot and sum jobs) has no imaginary part in the lane.
+    """
     b_im = -b.im if conj_b else b.im
-    product_re = a.re * b.re - a.im * b_im
-    product_im = a.re * b_im + a.im * b.re
     amount = a.exp + b.exp - 2 * FRACTION + sigma
     amount = max(-SHIFT_LIMIT, min(SHIFT_LIMIT, amount))
-    return wrap(shifted(product_re, amount)), wrap(shifted(product_im, amount))
+    product_re = a.re * b.re - a.im * b_im
+    term_re = checked(shifted(product_re, amount))
+    if real_only:
+        return term_re, 0
+    product_im = a.re * b_im + a.im * b.re
+    return term_re, checked(shifted(product_im, amount))
 
 
-def accumulate(terms, subtract_from=None):
-    """Sum of terms; with subtract_from the first entry is added and the rest subtracted."""
-    re = 0
-    im = 0
+def accumulate(terms, subtract_from=False, start=0):
+    """Sum of terms; with subtract_from the first entry is added and the rest subtracted.
+
+    The lane accumulator has guard bits above ACC_BITS, so a job never wraps
+    and only its result is checked.
+    """
+    re = start
+    im = start
     for index, (term_re, term_im) in enumerate(terms):
-        if subtract_from is not None and index > 0:
+        if subtract_from and index > 0:
             re -= term_re
             im -= term_im
         else:
             re += term_re
             im += term_im
-    return wrap(re), wrap(im)
+    return checked(re), checked(im)
 
 
 def normalize(acc, sigma):
@@ -130,8 +142,8 @@ def sum_operand(acc_re):
 
 
 def weight_word(acc_re):
-    rounded = wrap(acc_re + (1 << (SIGMA_WEIGHT - 14)))
-    return saturate(rounded >> (SIGMA_WEIGHT - 13), 16)
+    """Post operation W: the accumulator already holds the rounding half LSB."""
+    return checked(acc_re >> (SIGMA_WEIGHT - 13), WEIGHT_BITS)
 
 
 # MATRIX LOAD AND SCALING
@@ -139,7 +151,8 @@ def load_matrix(cov, cfg):
     mantissas, exponent = cov
     mantissas = [signed(m, 30) for m in mantissas]
     trace = sum(mantissas[0:4])
-    relative = trace >> (cfg["cfg_load_rel_shift"] & 15) if trace > 0 else 0
+    shift = min(cfg["cfg_load_rel_shift"] & 15, LOAD_REL_SHIFT_MAX)
+    relative = trace >> shift if trace > 0 else 0
     absolute = ((cfg["cfg_load_abs"] & 0xFFFF) << 20) >> (exponent & 31)
     loaded = list(mantissas)
     for index in range(4):
@@ -171,7 +184,7 @@ def factorize(matrix):
     for column in range(4):
         terms = [term(matrix[(column, column)], UNITY, SIGMA_FACTOR)]
         for k in range(column):
-            terms.append(term(v[(column, k)], lower[(column, k)], SIGMA_FACTOR, conj_b=True))
+            terms.append(term(v[(column, k)], lower[(column, k)], SIGMA_FACTOR, conj_b=True, real_only=True))
         pivot = accumulate(terms, subtract_from=True)
         operand, bad = pivot_operand(pivot[0])
         failed = failed or bad
@@ -201,7 +214,7 @@ def solve_one(lower, inverse, steering, floor):
         z.append(normalize(accumulate(terms, subtract_from=True), SIGMA_FORWARD))
 
     scaled = [normalize(term(z[i], inverse[i], SIGMA_FORWARD), SIGMA_FORWARD) for i in range(4)]
-    total = accumulate([term(z[i], scaled[i], SIGMA_SUM, conj_b=True) for i in range(4)])[0]
+    total = accumulate([term(z[i], scaled[i], SIGMA_SUM, conj_b=True, real_only=True) for i in range(4)])[0]
     low = total <= (floor << (SIGMA_SUM - 12))
     operand, amount = sum_operand(total)
     scale = reciprocal_float(operand, SIGMA_SUM - amount)
@@ -214,8 +227,9 @@ def solve_one(lower, inverse, steering, floor):
         u[row] = normalize(accumulate(terms, subtract_from=True), SIGMA_BACKWARD)
 
     weights = []
+    half = 1 << (SIGMA_WEIGHT - 14)
     for row in range(4):
-        acc = term(u[row], scale, SIGMA_WEIGHT)
+        acc = accumulate([term(u[row], scale, SIGMA_WEIGHT)], start=half)
         weights.append((weight_word(acc[0]), weight_word(acc[1])))
     return weights, low
 
@@ -229,11 +243,15 @@ def steering_floats(stored, reference):
 
 
 def solve_bin(cov_n, d_left, d_right, cfg):
+    """Both weight vectors of a bin and whether it fell back to pass-through."""
     matrix = load_matrix(cov_n, cfg)
-    v, lower, inverse, failed = factorize(matrix)
     floor = cfg["cfg_dhrd_floor"] & 0xFFFF
-    w_left, low_left = solve_one(lower, inverse, steering_floats(d_left, 0), floor)
-    w_right, low_right = solve_one(lower, inverse, steering_floats(d_right, 2), floor)
+    try:
+        v, lower, inverse, failed = factorize(matrix)
+        w_left, low_left = solve_one(lower, inverse, steering_floats(d_left, 0), floor)
+        w_right, low_right = solve_one(lower, inverse, steering_floats(d_right, 2), floor)
+    except OutOfRange:
+        return list(PASS_LEFT), list(PASS_RIGHT), True
     if failed or low_left or low_right:
         return list(PASS_LEFT), list(PASS_RIGHT), True
     return w_left, w_right, False

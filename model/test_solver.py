@@ -135,6 +135,51 @@ def test_identity_gives_matched_filter():
     assert all(abs(a - b) <= 1 for got, want in zip(w_left, expected) for a, b in zip(got, want))
 
 
+def distortion_of(weights, stored, reference):
+    return abs(complex_weights(weights).conj() @ steering(stored, reference) - 1)
+
+
+def test_relative_shift_is_limited():
+    # A positive-definite R_n at shift 15 lost its last pivot and wrapped an accumulator.
+    mantissas = [134524469, 108975867, 86104374, 65923575, 70450903, -98471119, -23064597, 105124395,
+                 -94149341, -2062873, -89029785, 38170825, -47796315, -69997222, 14529765, 73926902]
+    cov = (mantissas, 28)
+    matched = [(0x4000, 0)] * 3
+    limited = solver.solve_bin(cov, matched, matched, dict(NO_LOAD, cfg_load_rel_shift=12))
+    for shift in (13, 14, 15):
+        w_left, w_right, fell_back = solver.solve_bin(cov, matched, matched, dict(NO_LOAD, cfg_load_rel_shift=shift))
+        assert not fell_back
+        assert distortion_of(w_left, matched, 0) < DISTORTIONLESS_LIMIT
+        assert distortion_of(w_right, matched, 2) < DISTORTIONLESS_LIMIT
+        assert (w_left, w_right) == limited[0:2]
+
+
+def test_overflow_falls_back():
+    # The diagonal residue cancels the load, so the last pivot is barely positive and p_3 overflows.
+    mantissas = [77277929, 105540315, 70207507, 57574070, 19703993, 88210686, 70589847, 21293292,
+                 29384898, 59963693, 42264241, -75075779, 75867264, -18235455, 43323073, 46632990]
+    steer = [(12902, -5905), (12986, 11335), (-19232, 17942)]
+    cfg = dict(cfg_load_rel_shift=12, cfg_load_abs=0, cfg_dhrd_floor=0x0010)
+    w_left, w_right, fell_back = solver.solve_bin((mantissas, 10), steer, steer, cfg)
+    assert fell_back
+    assert w_left == solver.PASS_LEFT
+    assert w_right == solver.PASS_RIGHT
+
+
+def test_weight_saturation_falls_back():
+    # An interferer 10% off the look direction needs w_3 = -6.31, beyond Q3.13.
+    b = np.array([1, 1, 1, 1.1])
+    cov = quantize(1e-2 * np.outer(b, b) + 1e-6 * np.eye(4))
+    matched = [(0x4000, 0)] * 3
+    cfg = dict(cfg_load_rel_shift=10, cfg_load_abs=43, cfg_dhrd_floor=0x0800)
+    u = np.linalg.solve(loaded_matrix(cov, cfg), np.ones(4))
+    assert np.abs(u / u.sum()).max() > 4
+    w_left, w_right, fell_back = solver.solve_bin(cov, matched, matched, cfg)
+    assert fell_back
+    assert w_left == solver.PASS_LEFT
+    assert w_right == solver.PASS_RIGHT
+
+
 def test_packing():
     words = solver.pack_weights([(1, -1), (2, -2), (3, -3), (0x2000, 0)])
     assert words[0] == 0xFFFE_0002_FFFF_0001
@@ -149,5 +194,8 @@ if __name__ == "__main__":
     test_zero_falls_back()
     test_floor_falls_back()
     test_identity_gives_matched_filter()
+    test_relative_shift_is_limited()
+    test_overflow_falls_back()
+    test_weight_saturation_falls_back()
     test_packing()
     print("PASS")

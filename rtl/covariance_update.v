@@ -7,6 +7,7 @@ module covariance_update (
     input  [3:0]   cfg_alpha_y_shift,
     input  [3:0]   cfg_alpha_n_shift,
 
+    input          frame_start,
     input          x_valid,
     input  [7:0]   x_bin,
     input  [127:0] x_vector,
@@ -17,6 +18,7 @@ module covariance_update (
 
     output         upd_done,
     output [7:0]   upd_bin,
+    output         upd_frame,
     output         busy,
 
     output         ry_hold,
@@ -46,11 +48,26 @@ module covariance_update (
 
     wire gate_hit = gate_last_open & (gate_last_bin == x_bin);
 
+    // FRAME TAG
+    // The tag toggles at every frame start and travels with each bin to upd_frame,
+    // so a reader can tell a late update of the last frame from one of the new frame.
+    reg frame_tag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_tag <= 1'b0;
+        else if (frame_start)
+            frame_tag <= !frame_tag;
+    end
+
     // BIN CONTEXT
     reg [127:0] x_reg;
     reg [7:0]   bin_first;
     reg [7:0]   bin_y;
     reg [7:0]   bin_n;
+    reg         frame_first;
+    reg         frame_y;
+    reg         frame_n;
     reg [3:0]   shift_y;
     reg [3:0]   shift_n_first;
     reg [3:0]   shift_n;
@@ -88,14 +105,17 @@ module covariance_update (
         if (x_valid) begin
             x_reg         <= x_vector;
             bin_first     <= x_bin;
+            frame_first   <= frame_tag;
             shift_y       <= cfg_alpha_y_shift;
             shift_n_first <= cfg_alpha_n_shift;
         end
         if (step[7]) begin
-            bin_y <= bin_first;
+            bin_y   <= bin_first;
+            frame_y <= frame_first;
         end
         if (step[15]) begin
             bin_n   <= bin_y;
+            frame_n <= frame_y;
             shift_n <= shift_n_first;
         end
     end
@@ -405,21 +425,25 @@ module covariance_update (
     // COMPLETION
     reg       done_q;
     reg [7:0] done_bin;
+    reg       done_frame;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done_q   <= 1'b0;
-            done_bin <= 8'd0;
+            done_q     <= 1'b0;
+            done_bin   <= 8'd0;
+            done_frame <= 1'b0;
         end else begin
             done_q <= step[31];
             if (step[31]) begin
-                done_bin <= bin_n;
+                done_bin   <= bin_n;
+                done_frame <= frame_n;
             end
         end
     end
 
-    assign upd_done = done_q;
-    assign busy     = (|step) | done_q;
-    assign upd_bin  = done_bin;
+    assign upd_done  = done_q;
+    assign busy      = (|step) | done_q;
+    assign upd_bin   = done_bin;
+    assign upd_frame = done_frame;
 
 endmodule

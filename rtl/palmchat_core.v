@@ -355,6 +355,7 @@ module palmchat_core (
     wire [255:0] rn_rdata;
     wire         upd_done;
     wire [7:0]   upd_bin;
+    wire         upd_frame;
 
     covariance_update u_covariance_update (
         .clk               (clk),
@@ -362,6 +363,7 @@ module palmchat_core (
         .test_mode         (test_mode),
         .cfg_alpha_y_shift (cfg_alpha_y_shift),
         .cfg_alpha_n_shift (cfg_alpha_n_shift),
+        .frame_start       (frame_start),
         .x_valid           (x_valid),
         .x_bin             (x_bin),
         .x_vector          (x_vector),
@@ -370,6 +372,7 @@ module palmchat_core (
         .gate_open         (gate_open),
         .upd_done          (upd_done),
         .upd_bin           (upd_bin),
+        .upd_frame         (upd_frame),
         .busy              (update_busy),
         .ry_hold           (ry_hold),
         .ry_en             (ry_en),
@@ -468,6 +471,7 @@ module palmchat_core (
         .frame_cut          (frame_cut),
         .upd_done           (upd_done),
         .upd_bin            (upd_bin),
+        .upd_frame          (upd_frame),
         .rn_req             (sol_rn_req),
         .rn_bin             (sol_rn_bin),
         .rn_gnt             (sol_rn_gnt),

@@ -174,9 +174,17 @@ module solver_lane (
     wire signed [47:0] aligned_re = down_amount[7] ? 48'sd0 : moved_re[47:0];
     wire signed [47:0] aligned_im = down_amount[7] ? 48'sd0 : moved_im[47:0];
 
+    // A term that does not fit 48 bits is flagged, and its bin falls back.
+    wire [36:0] spill_re = moved_re[83:47];
+    wire [36:0] spill_im = moved_im[83:47];
+    wire        beyond_re = down_amount[7] ? (sum_re != 37'sd0) : ((spill_re != 37'd0) && (spill_re != {37{1'b1}}));
+    wire        beyond_im = down_amount[7] ? (sum_im != 37'sd0) : ((spill_im != 37'd0) && (spill_im != {37{1'b1}}));
+
     reg               term_valid;
     reg signed [47:0] term_re;
     reg signed [47:0] term_im;
+    reg               term_over_re;
+    reg               term_over_im;
     reg               term_update_re;
     reg               term_update_im;
     reg               term_negate;
@@ -201,6 +209,8 @@ module solver_lane (
     always @(posedge clk) begin
         term_re <= aligned_re;
         term_im <= aligned_im;
+        term_over_re <= beyond_re;
+        term_over_im <= beyond_im;
         term_update_re <= product_update_re;
         term_update_im <= product_update_im;
         term_negate <= product_negate;
@@ -210,17 +220,23 @@ module solver_lane (
     end
 
     // ACCUMULATE STAGE
+    // Two guard bits hold any sum of four 48-bit terms, so a job never wraps and its
+    // result is checked against 48 bits once, in the post stage.
     reg               done;
-    reg signed [47:0] accumulator_re;
-    reg signed [47:0] accumulator_im;
+    reg signed [49:0] accumulator_re;
+    reg signed [49:0] accumulator_im;
+    reg               over_re;            // a term of the job overflowed
+    reg               over_im;
     reg [5:0]         done_sigma;
     reg [1:0]         done_post;
     reg [5:0]         done_dest;
 
     // A weight job starts from half an output LSB, which rounds the Q3.13 result without an adder.
-    wire signed [47:0] start_value = (term_post == POST_WEIGHT) ? (48'sd1 <<< 16) : 48'sd0;
-    wire signed [47:0] base_re = term_first ? start_value : accumulator_re;
-    wire signed [47:0] base_im = term_first ? start_value : accumulator_im;
+    wire signed [49:0] start_value = (term_post == POST_WEIGHT) ? (50'sd1 <<< 16) : 50'sd0;
+    wire signed [49:0] base_re = term_first ? start_value : accumulator_re;
+    wire signed [49:0] base_im = term_first ? start_value : accumulator_im;
+    wire signed [49:0] addend_term_re = {{2{term_re[47]}}, term_re} ^ {50{term_negate}};
+    wire signed [49:0] addend_term_im = {{2{term_im[47]}}, term_im} ^ {50{term_negate}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -229,22 +245,36 @@ module solver_lane (
             done <= term_valid & term_last;
     end
 
-    wire signed [47:0] next_re = base_re + (term_re ^ {48{term_negate}}) + {47'd0, term_negate};
-    wire signed [47:0] next_im = base_im + (term_im ^ {48{term_negate}}) + {47'd0, term_negate};
+    wire signed [49:0] next_re = base_re + addend_term_re + {49'd0, term_negate};
+    wire signed [49:0] next_im = base_im + addend_term_im + {49'd0, term_negate};
 
     always @(posedge clk) begin
-        if (term_valid && term_update_re)
+        if (term_valid && term_update_re) begin
             accumulator_re <= next_re;
-        if (term_valid && term_update_im)
+            over_re <= term_over_re || (over_re && !term_first);
+        end
+        if (term_valid && term_update_im) begin
             accumulator_im <= next_im;
+            over_im <= term_over_im || (over_im && !term_first);
+        end
         done_sigma <= term_sigma;
         done_post <= term_post;
         done_dest <= term_dest;
     end
 
+    // RANGE CHECK
+    // Pivot and sum jobs leave the imaginary accumulator as it was, so only the
+    // normalize and weight jobs check it.
+    wire signed [47:0] result_re = accumulator_re[47:0];
+    wire signed [47:0] result_im = accumulator_im[47:0];
+    wire               wide_re = (accumulator_re[49:47] != 3'b000) && (accumulator_re[49:47] != 3'b111);
+    wire               wide_im = (accumulator_im[49:47] != 3'b000) && (accumulator_im[49:47] != 3'b111);
+    wire               complex_job = (done_post == POST_NORMALIZE) || (done_post == POST_WEIGHT);
+    wire               overflow = over_re || wide_re || (complex_job && (over_im || wide_im));
+
     // NORMALIZE
-    wire [47:0] magnitude_re = accumulator_re ^ {48{accumulator_re[47]}};
-    wire [47:0] magnitude_im = accumulator_im ^ {48{accumulator_im[47]}};
+    wire [47:0] magnitude_re = result_re ^ {48{result_re[47]}};
+    wire [47:0] magnitude_im = result_im ^ {48{result_im[47]}};
     wire [47:0] magnitude = magnitude_re | magnitude_im;
 
     reg [5:0] leading;
@@ -256,8 +286,8 @@ module solver_lane (
                 leading = scan[5:0] - 6'd16;
     end
 
-    wire signed [47:0] normal_re = accumulator_re >>> leading;
-    wire signed [47:0] normal_im = accumulator_im >>> leading;
+    wire signed [47:0] normal_re = result_re >>> leading;
+    wire signed [47:0] normal_im = result_im >>> leading;
     wire [9:0]         normal_exp = {4'd0, leading} - {4'd0, done_sigma} + 10'd16;
 
     assign write_valid = done && (done_post == POST_NORMALIZE);
@@ -268,22 +298,22 @@ module solver_lane (
 
     // PIVOT AND SUM OPERANDS
     // The pivot leaves as a 32-bit fraction, the factorization scale being 2^36.
-    wire signed [43:0] pivot = accumulator_re[47:4];
+    wire signed [43:0] pivot = result_re[47:4];
     wire               pivot_bad = (pivot <= 44'sd0);
 
     wire signed [47:0] floor_scaled = {19'd0, dhrd_floor, 13'd0};
-    wire               sum_low = (accumulator_re <= floor_scaled);
-    wire               sum_positive = ~accumulator_re[47] && (accumulator_re != 48'sd0);
+    wire               sum_low = (result_re <= floor_scaled);
+    wire               sum_positive = ~result_re[47] && (result_re != 48'sd0);
 
     reg [4:0] sum_shift;
     always @* begin
         sum_shift = 5'd0;
         for (scan = 32; scan < 48; scan = scan + 1)
-            if (accumulator_re[scan])
+            if (result_re[scan])
                 sum_shift = scan[4:0] - 5'd31;
     end
 
-    wire [47:0] sum_normal = accumulator_re >> sum_shift;
+    wire [47:0] sum_normal = result_re >> sum_shift;
     wire [31:0] sum_x = sum_positive ? sum_normal[31:0] : 32'd0;
     wire [4:0]  sum_offset_shift = sum_positive ? sum_shift : 5'd0;
 
@@ -291,27 +321,22 @@ module solver_lane (
     assign recip_x = (done_post == POST_PIVOT) ? pivot[31:0] : sum_x;
     assign recip_index = done_dest;
     assign recip_offset = (done_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
-    assign fail = done && (((done_post == POST_PIVOT) && pivot_bad) || ((done_post == POST_SUM) && sum_low));
 
     // WEIGHT ROUNDING
-    wire signed [30:0] shifted_re = accumulator_re[47:17];
-    wire signed [30:0] shifted_im = accumulator_im[47:17];
-
-    function [15:0] saturate16;
-        input signed [30:0] value;
-        begin
-            if (value > 31'sd32767)
-                saturate16 = 16'h7FFF;
-            else if (value < -31'sd32768)
-                saturate16 = 16'h8000;
-            else
-                saturate16 = value[15:0];
-        end
-    endfunction
+    // A weight beyond Q3.13 makes the bin fall back, so the weight needs no saturation.
+    wire [15:0] weight_top_re = result_re[47:32];
+    wire [15:0] weight_top_im = result_im[47:32];
+    wire        weight_clipped = ((weight_top_re != 16'd0) && (weight_top_re != 16'hFFFF)) ||
+                                 ((weight_top_im != 16'd0) && (weight_top_im != 16'hFFFF));
 
     assign weight_valid = done && (done_post == POST_WEIGHT);
     assign weight_slot = done_dest[2:0];
-    assign weight_re = saturate16(shifted_re);
-    assign weight_im = saturate16(shifted_im);
+    assign weight_re = result_re[32:17];
+    assign weight_im = result_im[32:17];
+
+    assign fail = done && (overflow ||
+                           ((done_post == POST_PIVOT) && pivot_bad) ||
+                           ((done_post == POST_SUM) && sum_low) ||
+                           ((done_post == POST_WEIGHT) && weight_clipped));
 
 endmodule

@@ -7,6 +7,7 @@ module solver_sweep (
     input  wire       frame_cut,
     input  wire       upd_done,
     input  wire [7:0] upd_bin,
+    input  wire       upd_frame,
     input  wire       bin_finish,
     output reg        sweep_start,
     output wire       bin_go,
@@ -15,6 +16,12 @@ module solver_sweep (
 );
 
     localparam [7:0] CUT_GRACE = 8'd255;
+
+    // FRAME TAGS
+    // The tag flips at every frame start, in step with the copy in covariance_update that
+    // marks each update. A late update of the last frame is thus still counted for it.
+    reg       frame_tag;                 // tag of the frame started last
+    reg       current_tag;
 
     // SWEPT FRAME
     reg       active;
@@ -31,13 +38,13 @@ module solver_sweep (
     reg [7:0] next_grace;
 
     wire [8:0] update_count = {1'b0, upd_bin} + 9'd1;
-    wire       update_current = upd_done && active && !queued;
-    wire       update_next = upd_done && queued;
+    wire       update_next = upd_done && queued && (upd_frame == frame_tag);
+    wire       update_current = upd_done && active && (upd_frame == current_tag) && !update_next;
     wire       end_current = frame_end && active && !queued;
     wire       end_next = frame_end && queued;
 
-    // A cut frame gets no more updates once a new frame has started or the grace time has run out.
-    wire cut_over = current_cut && (sweep_bin >= current_count) && (queued || current_grace == CUT_GRACE);
+    // A cut frame gets no more updates once the grace time after its frame_end has run out.
+    wire cut_over = current_cut && (sweep_bin >= current_count) && (current_grace == CUT_GRACE);
     wire sweep_done = active && !bin_running && ((sweep_bin == 9'd256) || cut_over);
 
     assign bin_go = active && !bin_running && !sweep_done && (sweep_bin < current_count);
@@ -46,6 +53,8 @@ module solver_sweep (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            frame_tag <= 1'b0;
+            current_tag <= 1'b0;
             active <= 1'b0;
             bin_running <= 1'b0;
             sweep_bin <= 9'd0;
@@ -86,6 +95,7 @@ module solver_sweep (
                 if (queued) begin
                     queued <= 1'b0;
                     sweep_start <= 1'b1;
+                    current_tag <= frame_tag;
                     current_count <= update_next ? update_count : next_count;
                     current_cut <= end_next ? frame_cut : next_cut;
                     current_grace <= next_grace;
@@ -95,6 +105,7 @@ module solver_sweep (
             end
 
             if (frame_start) begin
+                frame_tag <= !frame_tag;
                 if (active && !sweep_done) begin
                     queued <= 1'b1;
                     next_count <= 9'd0;
@@ -103,6 +114,7 @@ module solver_sweep (
                 end else if (!(sweep_done && queued)) begin
                     active <= 1'b1;
                     sweep_start <= 1'b1;
+                    current_tag <= !frame_tag;
                     sweep_bin <= 9'd0;
                     current_count <= 9'd0;
                     current_cut <= 1'b0;

@@ -16,6 +16,7 @@ module weight_solver #(
     input  wire         frame_cut,
     input  wire         upd_done,
     input  wire [7:0]   upd_bin,
+    input  wire         upd_frame,
 
     output wire         rn_req,
     output wire [7:0]   rn_bin,
@@ -54,6 +55,7 @@ module weight_solver #(
     localparam [17:0] STEER_ONE = 18'd16384;
     localparam [9:0]  STEER_EXP = 10'd2;
     localparam [31:0] WEIGHT_ONE = 32'h0000_2000;
+    localparam [3:0]  LOAD_REL_SHIFT_MAX = 4'd12;
 
     localparam [2:0] IDLE = 3'd0;
     localparam [2:0] START = 3'd1;
@@ -77,6 +79,7 @@ module weight_solver #(
         .frame_cut   (frame_cut),
         .upd_done    (upd_done),
         .upd_bin     (upd_bin),
+        .upd_frame   (upd_frame),
         .bin_finish  (bin_finish),
         .sweep_start (sweep_start),
         .bin_go      (bin_go),
@@ -85,6 +88,7 @@ module weight_solver #(
     );
 
     // Settings are taken once per sweep, a cycle after the frame start that loaded the shadows.
+    // The relative-load shift is limited to 12, the largest for which the formats hold.
     reg        steer_valid;
     reg [3:0]  load_rel_shift;
     reg [15:0] load_abs;
@@ -98,7 +102,7 @@ module weight_solver #(
             dhrd_floor <= 16'd0;
         end else if (sweep_start) begin
             steer_valid <= cfg_steer_valid;
-            load_rel_shift <= cfg_load_rel_shift;
+            load_rel_shift <= (cfg_load_rel_shift > LOAD_REL_SHIFT_MAX) ? LOAD_REL_SHIFT_MAX : cfg_load_rel_shift;
             load_abs <= cfg_load_abs;
             dhrd_floor <= cfg_dhrd_floor;
         end

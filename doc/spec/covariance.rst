@@ -213,10 +213,14 @@ No reader sees a bin's old and new words mixed:
 
 At the highest bin rate the windows of consecutive bins leave reader grants
 possible in cycles 1 to 4 (R_y) and 9 to 12 (R_n) of every 16, counted from
-``x_valid``. A reader therefore waits at most 12 cycles for a grant, and the
-solver's pair read completes at most 16 cycles after its request (12 of
-wait, then data in g+3 and g+4). This is the same wait as with the plan's
-rule, and it is already counted in the solver's 192-cycle bin budget.
+``x_valid``, so a reader waits up to 12 cycles there. The longest wait comes
+with bins 17 cycles apart. The hold around one bin's writes then runs
+straight into the hold around the next bin's reads (R_n: cycles 29 to 31 of
+bin k, then 15 to 24 of bin k+1, which are 32 to 41 of bin k), leaving 13
+held cycles in a row. At 18 cycles and above the longest run is 10 cycles.
+A reader therefore waits at most 13 cycles for a grant, and the solver's
+pair read completes at most 17 cycles after its request (13 of wait, then
+data in g+3 and g+4). The solver's 192-cycle bin budget covers this wait.
 
 At that rate the coherence unit gets exactly one read slot per bin. A read
 that misses its slot costs 16 cycles, which the unit cannot recover until
@@ -243,6 +247,18 @@ rdata       256    in         the macros' read register (``upd_rdata``)
 
 ``busy`` is high from the cycle after ``x_valid`` to ``upd_done``.
 ``test_mode`` is not used.
+
+Frame tag
+~~~~~~~~~
+
+The update keeps a frame tag, 0 after reset, that flips in the cycle after
+each ``frame_start``. The tag is taken with the bin at ``x_valid`` and
+leaves with it as ``upd_frame`` beside ``upd_done``. ``upd_done`` comes 32
+cycles after ``x_valid``, and a frame spread over the hop can end less than
+32 cycles before the next frame starts, so the last updates of a frame can
+follow the next ``frame_start``. The tag tells the solver which frame they
+belong to. Accepted frame starts are at least 58,000 cycles apart, so one
+bit is enough.
 
 Memory arbiter
 --------------
@@ -411,7 +427,11 @@ frame it writes and reads one word of every macro through the BIST bundle.
 It fails on an update access outside its hold or beside a reader or init
 access, on reader data that lands in the read register 3 to 11 cycles after
 an update's even read (the lanes' window), on a full coherence queue, and on
-any activity while ``rst_n`` is low.
+any activity while ``rst_n`` is low. Each frame after the first starts 3
+cycles after the last ``x_valid`` of the frame before, so the last updates of
+every frame follow the next ``frame_start``. The bench checks ``upd_frame``
+of every update against the tag at its bin's ``x_valid`` and fails when fewer
+updates than frames came after a new start.
 
 ==========  ========================================================================
 run         content
@@ -434,14 +454,17 @@ writes checked (R_y, R_n, gain)    1936, 676, 968  1024, 552, 512  1936, 676, 96
 solver pair reads checked          121             76              121             480
 solver request offsets (of 16)     16              16              16              16
 worst reader wait for a grant      12 cycles       12 cycles       12 cycles       12 cycles
+updates after a new frame start    8               4               8               8
 worst upd_done to gain write       30 cycles       28 cycles       32 cycles       38 cycles
 largest queue occupancy            1               1               1               2
 =================================  ==============  ==============  ==============  ==============
 
 The sweep run fails when fewer than 16 request offsets were met. The bench
-failed as it should on an R_n hold that covers only the update's own access
-cycles (reader data in the lanes' window, then R_n writes that differ from
-the model), and on a sweep that covers only 8 offsets. Earlier it failed as
+failed as it should on an update that sends the tag of the frame in
+progress at ``upd_done`` instead of the bin's own. It also failed on an R_n
+hold that covers only the update's own access cycles (reader data in the
+lanes' window, then R_n writes that differ from the model), and on a sweep
+that covers only 8 offsets. Earlier it failed as
 it should on a model with a changed gain rounding, on RTL with the step
 rounding removed, on an arbiter that grants during reset, on swapped BIST
 data slices, on an update that ignores ``gate_bin``, and with a gain grant

@@ -31,6 +31,7 @@ cfg_dhrd_floor         16      in   floor on d^H R^-1 d, see Settings
 frame_start            1       in   pulse from frame_input
 frame_end, frame_cut   1, 1    in   pulses from frame_input
 upd_done, upd_bin      1, 8    in   bin written by covariance_update, in order
+upd_frame              1       in   frame tag of that bin, see Sweeps
 rn_req, rn_bin         1, 8    out  pair read of R_n, held until rn_gnt
 rn_gnt, rn_rvalid      1, 1    in   grant, then data in g+3 and g+4
 rn_rdata               256     in   word 2k, then word 2k+1
@@ -73,23 +74,36 @@ A sweep solves bins 0 to 255 in order, once per frame. The rules are:
 - Bin k starts only after ``upd_done`` has been seen for bin k of the frame
   being swept. Since bins complete in order, ``upd_bin + 1`` is taken as the
   count of updated bins.
+- Each update pulse is counted for the frame named by its ``upd_frame``, not
+  for the frame in progress when it arrives.
 - A frame that starts while a sweep runs is queued. Its update pulses are
   counted apart from those of the swept frame, and its sweep starts at bin 0
   when the running one ends. A third frame start replaces the queued frame.
 - A cut frame's sweep ends after its last updated bin. The other bins keep
-  their weights. The sweep waits for further updates until the next frame
-  starts or until 255 cycles have passed since the cut ``frame_end``.
+  their weights. The sweep waits for further updates of the cut frame until
+  255 cycles have passed since the cut ``frame_end``, even when the next
+  frame has started.
 - The settings are sampled once per sweep, in the cycle after the sweep
   starts, so a sweep uses the shadow values loaded by its own frame start.
 - While the sampled ``cfg_steer_valid`` is 0 the solver reads and writes
   nothing. Each bin is then passed in one cycle, so the sweep still follows
   the updates.
 
-Two timing facts are taken from the rest of the core. The update pulses of a
-frame all come before the next frame's start, which the minimum frame spacing
-of one hop guarantees. After a cut, ``covariance_update`` gives its remaining
-pulses within 255 cycles. A later pulse of a cut frame is ignored and that
-bin keeps its old weights.
+The update pulses of a frame can come after the next frame's start. A frame
+spread evenly over the hop ends about 29 cycles before the next one starts,
+and ``upd_done`` follows ``x_valid`` by 32 cycles. The solver therefore keeps
+a frame tag of its own, 0 after reset and flipped at every ``frame_start``,
+as ``covariance_update`` does. It records the tag of the swept frame, and
+that of the queued frame is the current tag. A pulse whose tag matches the
+queued frame counts for it, a pulse that matches the swept frame counts for
+that one, and any other pulse is ignored. Both units leave reset on the core
+reset, so their tags stay equal. Accepted frame starts are at least 58,000
+cycles apart, so a pulse never meets a frame two starts later with the same
+tag.
+
+The grace time rests on one timing fact. The last ``x_valid`` of a cut frame
+comes before its ``frame_end``, so its last update pulse follows the cut by
+less than 32 cycles, well inside the 255.
 
 Settings
 --------
@@ -99,7 +113,7 @@ setting              meaning                                   suggested value
 ===================  ========================================  ================
 cfg_load_abs         absolute load, LSB 2^-38 of full-scale    43
                      power (full-scale x x^H = 1)
-cfg_load_rel_shift   relative load is trace(R) >> shift     1  0
+cfg_load_rel_shift   relative load is trace(R) >> shift        10
 cfg_dhrd_floor       floor on d^H A^-1 d of the scaled,        0x0800 (0.5)
                      loaded matrix, unsigned Q4.12
 cfg_steer_valid      steering vectors are valid                0 after reset
@@ -107,8 +121,11 @@ cfg_steer_valid      steering vectors are valid                0 after reset
 
 A value of 43 in ``cfg_load_abs`` equals the quantization noise power of one
 complex Q1.15 sample (2 x 2^-30 / 12). The relative load bounds the
-condition number of the loaded matrix by about 2^shift, and the formats
-below are sized for the largest shift (15).
+condition number of the loaded matrix by about 2^shift. The solver uses a
+shift of at most 12 (``LOAD_REL_SHIFT_MAX``), and a register value of 13 to
+15 acts as 12. The register keeps its four bits. Above 12 the scaled matrix
+is no longer sure to be positive definite (see Number formats), and with 15
+a positive-definite R_n lost its last pivot.
 
 Algorithm
 ---------
@@ -121,7 +138,7 @@ Unit interfaces (Memory word layouts). All loading is done on the mantissas, bef
 scaling:
 
 1. ``T = m0 + m1 + m2 + m3`` (32 bits, signed).
-2. ``rel = T >> cfg_load_rel_shift`` if T > 0, else 0.
+2. ``rel = T >> min(cfg_load_rel_shift, 12)`` if T > 0, else 0.
 3. ``abs = (cfg_load_abs << 20) >> e`` (36 bits). A mantissa unit is
    2^(e-58), so this adds exactly ``cfg_load_abs * 2^-38`` whatever the block
    exponent, down to the truncation at large e.
@@ -176,10 +193,12 @@ which lets ``1/s`` run in parallel with it.
 Fallback
 ~~~~~~~~
 
-A bin falls back when any pivot fails or either s is at or below the floor:
+A bin falls back when any of these holds:
 
 - pivot test: ``D_c >> 4`` (the pivot as a 32-bit fraction) is 0 or negative
-- floor test: ``s <= cfg_dhrd_floor * 2^-12``
+- floor test: either s is at or below ``cfg_dhrd_floor * 2^-12``
+- range test: a lane term or a job result leaves 48 bits (see Number formats)
+- weight test: a weight part lies outside Q3.13, which would saturate
 
 A fallen-back bin writes w_L = e0 and w_R = e2 (0x2000 in the real part of
 element 0 or 2, zero elsewhere) and pulses ``fallback``. An all-zero matrix
@@ -208,7 +227,7 @@ mantissa        18 bits signed            results normalized to 17 bits of
 exponent        10 bits signed            covers reciprocal of x = 0 (127 + 25)
 product         36 bits signed            18 x 18
 term            48 bits, shifted          aligned to the accumulator scale
-accumulator     48 bits signed, wraps     holds every bounded sum below
+accumulator     50 bits signed            two guard bits over the 48-bit range
 ==============  ========================  =====================================
 
 A lane term is ``a * b`` (b conjugated where stated) shifted left by
@@ -223,35 +242,62 @@ four result steps:
   ``exp + 32``
 - sum: s shifts right until it fits 32 bits (by a), goes to ``recip_unit``,
   and ``r`` gets exponent ``exp + 25 - a``
-- weight: ``(acc + 2^16) >> 17``, saturated to 16 bits, is the Q3.13 weight
-  rounded half up
+- weight: ``(acc + 2^16) >> 17`` is the Q3.13 weight rounded half up. A
+  value outside 16 bits is not saturated, and the bin falls back
 
 Only the top 17 bits of a reciprocal mantissa are kept (``rc_mant[23:7]``).
 The 2^16 of the weight rounding is loaded into the accumulator with the
 job's only term, so it needs no adder of its own.
 
-The scale sigma of each job comes from the bounds for a positive definite A
-with the relative load at its largest shift. Then ``lambda_min >= 2^-18``,
-``|L| <= 2^9``, ``|d| <= 5`` and ``s <= 25 * 2^18``. The headroom column is
-the largest scaled value against the 2^47 that the accumulator holds.
+The scale sigma of each job comes from bounds that hold for a positive
+semidefinite R_n at the largest shift the solver uses (12). We derive them
+from the smallest eigenvalue of A:
+
+- The load is at least T 2^-12 and the largest loaded diagonal at most
+  T (1 + 2^-12). The scaling puts that diagonal in [0.5, 1), so the load
+  adds at least ``2^-13 / (1 + 2^-12)`` to every eigenvalue.
+- The scaling truncates every element by less than 2^-16, real and imaginary
+  parts alike. By Gershgorin this moves an eigenvalue by less than
+  ``(1 + 3 sqrt(2)) 2^-16 = 5.24 * 2^-16``.
+- Hence ``lambda_min >= (8 - 5.24) * 2^-16 = 2^-14.5``. At a shift of 13 the
+  load is only 4 LSB, less than the truncation, and no bound remains.
+
+With ``|d|^2 <= 25`` (three stored elements below 2 sqrt(2) in magnitude and
+the reference 1), the values follow:
+
+- ``|L_rc| <= lambda_min^-1/2 = 2^7.3``, and ``|v| < 1``, ``D_c < 1``
+- ``s = d^H A^-1 d <= 25 / lambda_min = 2^19.2``
+- ``|z_i| <= sqrt(s D_i) < 2^9.6`` and ``|p_i| = |z_i| / D_i <= sqrt(s / lambda_min) = 2^16.9``
+- ``|u_i| <= |d| / lambda_min = 2^16.9``
+- ``|w_i| < |u_i|``, because ``s >= 1 / A_00 > 1`` (see Fallback)
+
+The headroom column is the largest scaled value against the 2^47 that a
+term or a result may reach.
 
 ===================  =====  ==================================  ==============
-job                  sigma  largest term or sum                 headroom
+job                  sigma  largest term or result              headroom
 ===================  =====  ==================================  ==============
-pivot, v, L          36     L up to 2^9, others below 2         2^45 of 2^47
-forward, p, sum      25     L z up to 2^20.4, s up to 2^20.6    2^45.6 of 2^47
-backward             17     conj(L) u up to 2^29.3              2^46.3 of 2^47
-weight               30     w up to 2^9 before saturation       2^39 of 2^47
+pivot, v, L          36     L up to 2^7.3, others below 1       2^43.3 of 2^47
+forward              25     L z up to 2^16.9                    2^41.9 of 2^47
+p = z inv            25     p up to 2^16.9                      2^41.9 of 2^47
+sum                  25     s up to 2^19.2                      2^44.2 of 2^47
+backward             17     conj(L) u up to 2^24.1              2^41.1 of 2^47
+weight               30     w below 2^16.9                      2^46.9 of 2^47
 ===================  =====  ==================================  ==============
 
-The lower end sets the precision. With sigma 36 a pivot of 2^-18 still has
-18 bits, and z, u and s keep at least 17 bits for the bounds above. We tried
+The lower end sets the precision. With sigma 36 a pivot of 2^-14.5 still has
+21 bits, and z, u and s keep at least 17 bits for the bounds above. We tried
 a 44-bit accumulator, which loses 4 bits in every job, and the weight error of
 the accuracy check below rose from 0.77 to 1.27 LSB.
 
-The accumulators wrap instead of saturating. Only a matrix that passes every
-pivot test while far outside these bounds can wrap, and the model wraps in
-the same way, so such a bin is still bit-exact, though not meaningful.
+An R_n that the recursive average has left slightly indefinite is outside
+these bounds, and so is a matrix near singular whose pivots still pass. No
+value is allowed to wrap. The align stage flags a term that does not fit 48
+bits, and the accumulator has two guard bits, which hold any sum of the at
+most four terms of a job, so the post stage can check the result against 48
+bits. Either flag makes the bin fall back. Only the parts that a job uses
+are checked, which leaves out the imaginary accumulator of the pivot and sum
+jobs.
 
 Datapath
 --------
@@ -275,8 +321,8 @@ stage  work
 =====  =====================================================================
 issue  operands read from the register file, shift amount formed, registered
 mult   two 18 x 18 products
-align  one 37-bit add per part, then a single right shift to 48 bits
-acc    add or subtract into the accumulator, or load on a job's first term
+align  one 37-bit add per part, a single right shift to 48 bits, range flag
+acc    add or subtract into the 50-bit accumulator, or load a first term
 post   normalize, pivot, sum or weight step, written at the end of the cycle
 =====  =====================================================================
 
@@ -481,18 +527,24 @@ weights against float MVDR, same cases      1 LSB of Q3.13      0.77 LSB
 indefinite R (R00 = R11 = M, R01 = M + jM)  falls back          passes
 all-zero R without absolute load            falls back          passes
 floor above d^H A^-1 d                      falls back          passes
+R_n at shift 15 that lost its last pivot    as at shift 12      passes
+near-singular R whose p_3 leaves 48 bits    falls back          passes
+interferer 10% off d, exact w_3 = -6.31     falls back          passes
 ==========================================  ==================  ===========
 
 A well-conditioned case is a random full-rank covariance between -100 and
 +3 dBFS whose loaded matrix has a condition number below 1000, with
 steering elements up to 1.5 in magnitude. Ears whose exact weights reach
-the Q3.13 limit are left out of the comparison.
+the Q3.13 limit are left out of the comparison. The last three checks fail
+on the model without the shift limit and the range and weight tests. At
+shift 15 its w^H d was 16 away from 1, and the other two bins did not fall
+back.
 
 The unit test (``tests/unit/solver/run.sh``) simulates ``weight_solver``
 with ``recip_unit`` for one and two lanes, in Verilator and in Icarus, and
 compares every weight write with the model. Its vectors come from
 ``tests/unit/solver/make_vectors.py`` and are written under the build
-folder. Seven frames cover:
+folder. Ten frames cover:
 
 - two full-rate burst frames with different settings
 - a frame with ``cfg_steer_valid`` low, which must write nothing
@@ -501,8 +553,15 @@ folder. Seven frames cover:
   while that sweep is still running
 - a frame cut after 60 bins, whose sweep must end when the next frame
   (spread at 200 cycles per bin) starts
+- a frame spread at 229 cycles per bin whose last update comes 3 cycles
+  after the next frame start
+- a frame spread at 200 cycles per bin and cut after 120 bins, whose last
+  update comes 20 cycles after the next frame start
 - random, rank-one, indefinite, all-zero, full-scale, dead-microphone and
-  random-mantissa bins, 51 of the 1184 written bins falling back
+  random-mantissa bins, from frame 7 on an interferer near the left look
+  direction in every sixteenth bin, and three near-singular bins in the last
+  frame, 103 of the 1816 written bins falling back (29 on the weight test
+  alone and 3 on the range test alone)
 
 The memory responders grant after random waits, and a coherence requester
 sends 4096 reciprocals from the model through the shared unit. The test
@@ -512,7 +571,10 @@ waits for the reciprocal unit, a tick of the gated clock after a cycle with
 no bin in progress, or a bin over 192 cycles. All four runs pass. With a
 deliberate change to the model's weight rounding all four report
 mismatches, and with the clock gate's enable tied high the gating check
-fails.
+fails. The RTL from before the frame tags fails the test in both late-update
+frames. With the spread frame its sweep stops at bin 255 and the solver stays
+busy. With the spread frame made on time, the cut frame's last bin is never
+written and every later write is one bin off.
 
 Size
 ----
@@ -546,13 +608,20 @@ Known limits
   multipliers in the RTL, a scaling stage that hands A to the lane through
   its shifter instead of a matrix bank, and a serial load of the diagonal.
 
-- The accumulators wrap. Only a matrix that passes every pivot test while
-  far outside the bounds above can reach that, and the result is then
-  bit-exact but meaningless.
 - The end of a cut frame's sweep relies on ``covariance_update`` giving its
-  last pulses within 255 cycles of the cut.
+  last pulses within 255 cycles of the cut (it needs fewer than 32).
+- The frame tags of the solver and of ``covariance_update`` are two copies
+  that must leave reset together. Both are on the core reset.
+- The result range check (the guard bits) is not reached alone by any unit
+  test vector, because every overflow found so far shows first in a term.
+- A bin of a positive-definite R_n at a register shift of 13 to 15 is solved
+  with more load than the host asked for.
 - The floor test cannot act below 1 on a positive definite matrix, so with
   the suggested floor it only guards against numerical breakdown.
 - Not yet simulated: a third frame start while a frame is queued, a frame
   start in the same cycle as the end of a sweep, ``test_mode`` high, and a
   reset in the middle of a bin.
+- The size figures above predate the range flags, the guard bits and the
+  frame tag. A quick synthesis of the lane alone went from 8,500 to 8,535
+  cells. The totals have not been measured again, and neither has the
+  timing of the align stage with its range flag.

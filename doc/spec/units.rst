@@ -131,9 +131,14 @@ frame_cut           1      with frame_end, the frame ended early
 Words arrive at most once every two cycles (the rx port runs at 50 MHz), so
 a bin is complete at the earliest 16 cycles after the previous one.
 
-``covariance_update`` gives ``upd_done`` (pulse) and ``upd_bin`` (8 bits)
-once both covariances of a bin have been written (R_n left unchanged when
-its gate is closed). Bins complete in order.
+``covariance_update`` gives ``upd_done`` (pulse), ``upd_bin`` (8 bits) and
+``upd_frame`` (1 bit) once both covariances of a bin have been written (R_n
+left unchanged when its gate is closed). Bins complete in order, 32 cycles
+after their ``x_valid``. ``upd_frame`` is the frame tag of the bin's frame.
+The tag is 0 after reset and flips with every ``frame_start``, and a unit
+that needs it keeps its own copy in step. The last updates of a frame can
+come after the next ``frame_start``, and only the tag tells them apart from
+the new frame's updates.
 
 Reciprocal unit
 ---------------

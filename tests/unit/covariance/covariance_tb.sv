@@ -19,6 +19,7 @@ module covariance_tb;
     // DUT INPUTS
     reg [3:0]   alpha_y = 4'd0;
     reg [3:0]   alpha_n = 4'd0;
+    reg         frame_start = 1'b0;
     reg         x_valid = 1'b0;
     reg [7:0]   x_bin = 8'd0;
     reg [127:0] x_vector = 128'd0;
@@ -45,6 +46,7 @@ module covariance_tb;
     // WIRES
     wire         upd_done;
     wire [7:0]   upd_bin;
+    wire         upd_frame;
     wire         update_busy;
     wire         ry_hold, ry_en, ry_we, rn_hold, rn_en, rn_we;
     wire [8:0]   ry_addr, rn_addr;
@@ -81,6 +83,7 @@ module covariance_tb;
         .test_mode         (1'b0),
         .cfg_alpha_y_shift (alpha_y),
         .cfg_alpha_n_shift (alpha_n),
+        .frame_start       (frame_start),
         .x_valid           (x_valid),
         .x_bin             (x_bin),
         .x_vector          (x_vector),
@@ -89,6 +92,7 @@ module covariance_tb;
         .gate_open         (gate_open),
         .upd_done          (upd_done),
         .upd_bin           (upd_bin),
+        .upd_frame         (upd_frame),
         .busy              (update_busy),
         .ry_hold           (ry_hold),
         .ry_en             (ry_en),
@@ -238,6 +242,14 @@ module covariance_tb;
     reg [255:0] rn_shadow [0:511];
     integer    cycle = 0;
     integer    done_cycle [0:255];
+
+    // FRAME TAGS
+    // The tag flips at every frame start, as in the update. Each frame after the first
+    // starts 3 cycles after the previous frame's last x_valid, so that frame's last
+    // updates come after the new start and must still carry the old tag.
+    reg        frame_tag = 1'b0;
+    reg        bin_tag [0:255];
+    integer    late_updates = 0;
     integer    lag_max = 0;
     integer    queue_max = 0;
 
@@ -262,8 +274,17 @@ module covariance_tb;
             rn_shadow[rn_addr] <= rn_wdata;
             rn_index <= rn_index + 1;
         end
+        if (x_valid) begin
+            bin_tag[x_bin] <= frame_tag;
+        end
         if (upd_done) begin
             done_cycle[upd_bin] <= cycle;
+            if (upd_frame !== bin_tag[upd_bin]) begin
+                fail("upd_frame is not the tag of the bin's frame");
+            end
+            if (upd_frame !== frame_tag) begin
+                late_updates <= late_updates + 1;
+            end
             if (u_coherence.queue_count == 3'd4) begin
                 fail("coherence queue overflow");
             end
@@ -532,6 +553,7 @@ module covariance_tb;
                 rn_shadow[2 * k] = 256'd0;
                 rn_shadow[2 * k + 1] = 256'd0;
             end
+            frame_tag     = 1'b0;
             ry_index      = 0;
             rn_index      = 0;
             gain_index    = 0;
@@ -541,10 +563,22 @@ module covariance_tb;
 
     // A flagged bin gets a gate_valid that names the next bin, so its own
     // gate counts as closed.
+    task pulse_frame_start;
+        begin
+            frame_start <= 1'b1;
+            frame_tag = !frame_tag;
+            @(posedge clk);
+            frame_start <= 1'b0;
+        end
+    endtask
+
     task send_bins(input integer frame_number, input integer count);
         begin
             start_cycle = cycle;
             last_done = -1;
+            if (frame_number == 0) begin
+                pulse_frame_start;
+            end
             for (k = 0; k < count; k = k + 1) begin
                 index = next_stimulus;
                 next_stimulus = next_stimulus + 1;
@@ -565,6 +599,8 @@ module covariance_tb;
                 @(posedge clk);
                 x_valid  <= 1'b0;
             end
+            repeat (2) @(posedge clk);
+            pulse_frame_start;
         end
     endtask
 
@@ -640,6 +676,10 @@ module covariance_tb;
                      gain_index, counts[4 * last_frame + 4]);
             fail("write count differs from the model");
         end
+        if (late_updates < frames_run) begin
+            fail("too few updates came after the next frame start");
+        end
+        $display("FIGURE updates_after_next_frame_start %0d", late_updates);
         $display("FIGURE coherence_lag_cycles_max %0d", lag_max);
         $display("FIGURE coherence_queue_max %0d", queue_max);
         $display("FIGURE solver_read_wait_max %0d", solver_wait_max);

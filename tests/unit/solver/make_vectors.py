@@ -15,7 +15,8 @@ COHERENCE_REQUESTS = 4096
 BINS = 256
 PAIRS = covariance.PAIRS
 
-# Per frame: steering valid, bins updated, update spacing in cycles, and the solver settings.
+# Per frame: steering valid, bins updated, update spacing in cycles, the solver settings, and
+# late, the cycles from the next frame start to this frame's last update (0 when it comes first).
 SCHEDULE = [
     dict(steer=1, bins=256, spacing=16, cfg=dict(cfg_load_rel_shift=10, cfg_load_abs=40, cfg_dhrd_floor=0x0800)),
     dict(steer=0, bins=256, spacing=16, cfg=dict(cfg_load_rel_shift=10, cfg_load_abs=40, cfg_dhrd_floor=0x0800)),
@@ -24,7 +25,30 @@ SCHEDULE = [
     dict(steer=1, bins=256, spacing=16, cfg=dict(cfg_load_rel_shift=7, cfg_load_abs=65535, cfg_dhrd_floor=0x3000)),
     dict(steer=1, bins=60, spacing=16, cfg=dict(cfg_load_rel_shift=12, cfg_load_abs=43, cfg_dhrd_floor=0x0800)),
     dict(steer=1, bins=256, spacing=200, cfg=dict(cfg_load_rel_shift=9, cfg_load_abs=100, cfg_dhrd_floor=0x0800)),
+    dict(steer=1, bins=256, spacing=229, late=3, cfg=dict(cfg_load_rel_shift=10, cfg_load_abs=43, cfg_dhrd_floor=0x0800)),
+    dict(steer=1, bins=120, spacing=200, late=20, cfg=dict(cfg_load_rel_shift=14, cfg_load_abs=43, cfg_dhrd_floor=0x0800)),
+    dict(steer=1, bins=256, spacing=16, cfg=dict(cfg_load_rel_shift=12, cfg_load_abs=0, cfg_dhrd_floor=0x0010)),
 ]
+
+# From frame 7 on, some bins hold an interferer close to the bin's own left look direction,
+# whose weights lie beyond Q3.13, so the bin falls back on saturation alone.
+STEERED_FROM = 7
+STEERED_EVERY = 16
+
+# Near-singular bins of the last frame: the diagonal lies below a rank-one matrix by the
+# relative load, every pivot is barely positive, and a term of p = z / D (the first two) or
+# of L (the third) leaves 48 bits. They were found by a search with the model and use the
+# steering vector below for both ears.
+OVERFLOW_FRAME = 9
+OVERFLOW_BINS = {
+    250: ([77277929, 105540315, 70207507, 57574070, 19703993, 88210686, 70589847, 21293292,
+           29384898, 59963693, 42264241, -75075779, 75867264, -18235455, 43323073, 46632990], 10),
+    251: ([50974452, 34602596, 77154516, 117076917, -40590183, 11032993, 58606739, 22501212,
+           39920853, -66218872, -41745423, -30564214, -46063472, 44033661, 16646935, -93638869], 10),
+    252: ([95010880, 94004044, 54169203, 110435829, 82265474, 46687505, 48093847, -53349933,
+           -87148949, 53990501, 15412865, -69764266, -48884414, 89492748, -74364698, -21586600], 10),
+}
+OVERFLOW_STEERING = [(12902, -5905), (12986, 11335), (-19232, 17942)]
 
 
 def quantize(matrix, rng):
@@ -72,6 +96,13 @@ def special_case(kind, rng):
     raise ValueError(kind)
 
 
+def steered_case(rng_np, d_left):
+    d = np.array([1.0] + [complex(re, im) / 2**14 for re, im in d_left])
+    b = d.copy()
+    b[rng_np.integers(1, 4)] *= 1 + rng_np.uniform(0.05, 0.15)
+    return quantize(1e-2 * np.outer(b, b.conj()) + 1e-6 * np.eye(4), None)
+
+
 def covariance_for(rng, rng_np, frame, index):
     choice = rng.random()
     if choice < 0.05:
@@ -99,6 +130,9 @@ def main(folder):
     rng_np = np.random.default_rng(2)
 
     steering = [steering_for(rng) for _ in range(BINS)]
+    for index in OVERFLOW_BINS:
+        steering[index] = (OVERFLOW_STEERING, OVERFLOW_STEERING)
+    rng_steered = np.random.default_rng(3)
     with open(os.path.join(folder, "steering.hex"), "w") as out:
         for d_left, d_right in steering:
             for word in solver.pack_steering(d_left, d_right):
@@ -107,9 +141,9 @@ def main(folder):
     with open(os.path.join(folder, "schedule.hex"), "w") as out:
         for frame in SCHEDULE:
             cfg = frame["cfg"]
-            out.write("%x %03x %04x %x %04x %04x\n" % (
+            out.write("%x %03x %04x %x %04x %04x %04x\n" % (
                 frame["steer"], frame["bins"], frame["spacing"],
-                cfg["cfg_load_rel_shift"], cfg["cfg_load_abs"], cfg["cfg_dhrd_floor"]))
+                cfg["cfg_load_rel_shift"], cfg["cfg_load_abs"], cfg["cfg_dhrd_floor"], frame.get("late", 0)))
 
     fallbacks = []
     with open(os.path.join(folder, "covariance.hex"), "w") as cov_out, \
@@ -118,6 +152,10 @@ def main(folder):
             count = 0
             for index in range(BINS):
                 cov = covariance_for(rng, rng_np, number, index)
+                if number >= STEERED_FROM and index % STEERED_EVERY == 3:
+                    cov = steered_case(rng_steered, steering[index][0])
+                if number == OVERFLOW_FRAME and index in OVERFLOW_BINS:
+                    cov = OVERFLOW_BINS[index]
                 word_even, word_odd = covariance.pack(cov)
                 cov_out.write("%064x\n%064x\n" % (word_even, word_odd))
                 d_left, d_right = steering[index]

@@ -5,7 +5,7 @@ module solver_tb;
     parameter SOLVER_LANES = 1;
     parameter VECTORS = "build/unit/solver";
 
-    localparam FRAMES = 7;
+    localparam FRAMES = 10;
     localparam RECIP_LATENCY = 7;
     localparam COHERENCE_REQUESTS = 4096;
     localparam BIN_BUDGET = 192;
@@ -25,6 +25,7 @@ module solver_tb;
     reg          frame_cut = 1'b0;
     reg          upd_done = 1'b0;
     reg  [7:0]   upd_bin = 8'd0;
+    reg          upd_frame = 1'b0;
 
     wire         rn_req;
     wire [7:0]   rn_bin;
@@ -75,6 +76,7 @@ module solver_tb;
         .frame_cut          (frame_cut),
         .upd_done           (upd_done),
         .upd_bin            (upd_bin),
+        .upd_frame          (upd_frame),
         .rn_req             (rn_req),
         .rn_bin             (rn_bin),
         .rn_gnt             (rn_gnt),
@@ -131,6 +133,7 @@ module solver_tb;
     reg [3:0]   schedule_shift [0:FRAMES - 1];
     reg [15:0]  schedule_abs [0:FRAMES - 1];
     reg [15:0]  schedule_floor [0:FRAMES - 1];
+    reg [15:0]  schedule_late [0:FRAMES - 1];
     reg [255:0] expected [0:FRAMES * 256 - 1];
     reg         expected_fallback [0:FRAMES * 256 - 1];
     reg [64:0]  coherence_vectors [0:COHERENCE_REQUESTS - 1];
@@ -153,6 +156,7 @@ module solver_tb;
     reg [3:0]   shift_field;
     reg [15:0]  abs_field;
     reg [15:0]  floor_field;
+    reg [15:0]  late_field;
 
     task fail(input [8*64-1:0] text);
         begin
@@ -180,14 +184,15 @@ module solver_tb;
 
         file = $fopen({VECTORS, "/schedule.hex"}, "r");
         for (line = 0; line < FRAMES; line = line + 1) begin
-            status = $fscanf(file, "%h %h %h %h %h %h\n", steer_field, bins_field, spacing_field,
-                             shift_field, abs_field, floor_field);
+            status = $fscanf(file, "%h %h %h %h %h %h %h\n", steer_field, bins_field, spacing_field,
+                             shift_field, abs_field, floor_field, late_field);
             schedule_steer[line] = steer_field[0];
             schedule_bins[line] = bins_field;
             schedule_spacing[line] = spacing_field;
             schedule_shift[line] = shift_field;
             schedule_abs[line] = abs_field;
             schedule_floor[line] = floor_field;
+            schedule_late[line] = late_field;
         end
         $fclose(file);
 
@@ -387,11 +392,17 @@ module solver_tb;
     end
 
     // FRAME DRIVER
+    // The update tags each bin with a toggle that flips at every frame start.
     integer frame;
     integer bin;
     integer bin_total;
     integer spacing;
     integer gap;
+    reg     frame_tag = 1'b0;
+    reg     late_due = 1'b0;
+    integer late_frame;
+    integer late_bin;
+    reg     late_tag;
 
     task pulse_frame_start;
         begin
@@ -401,17 +412,19 @@ module solver_tb;
             cfg_dhrd_floor <= schedule_floor[frame];
             frame_start <= 1'b1;
             frame_started[frame] = cycle;
+            frame_tag = !frame_tag;
             @(posedge clk);
             frame_start <= 1'b0;
         end
     endtask
 
-    task update_bin(input integer number);
+    task update_bin(input integer source, input integer number, input tag);
         begin
-            noise_memory[2 * number] = covariance_words[frame * 512 + 2 * number];
-            noise_memory[2 * number + 1] = covariance_words[frame * 512 + 2 * number + 1];
+            noise_memory[2 * number] = covariance_words[source * 512 + 2 * number];
+            noise_memory[2 * number + 1] = covariance_words[source * 512 + 2 * number + 1];
             upd_done <= 1'b1;
             upd_bin <= number[7:0];
+            upd_frame <= tag;
             @(posedge clk);
             upd_done <= 1'b0;
         end
@@ -450,18 +463,35 @@ module solver_tb;
             bin_total = schedule_bins[frame];
             spacing = schedule_spacing[frame];
             pulse_frame_start;
+
+            // The last update of the previous frame, after this frame's start.
+            if (late_due) begin
+                repeat (schedule_late[late_frame] - 1) @(posedge clk);
+                update_bin(late_frame, late_bin, late_tag);
+                late_due = 1'b0;
+            end
+
             for (bin = 0; bin < bin_total; bin = bin + 1) begin
                 repeat (spacing - 1) @(posedge clk);
                 if (bin == bin_total - 1 && bin_total == 256)
                     end_frame(1'b0);
                 if (bin == bin_total - 1 && bin_total < 256)
                     end_frame(1'b1);
-                update_bin(bin);
+                if (bin == bin_total - 1 && schedule_late[frame] != 0) begin
+                    late_due = 1'b1;
+                    late_frame = frame;
+                    late_bin = bin;
+                    late_tag = frame_tag;
+                end else begin
+                    update_bin(frame, bin, frame_tag);
+                end
             end
 
-            // A cut frame ends its sweep by itself once no more updates can come (frame 2),
-            // or when the next frame starts (frame 5).
-            if (frame == 2) begin
+            // A cut frame ends its sweep by itself once no more updates can come (frames 2 and 5).
+            // A frame with a late update is followed at once by the next frame start (frames 7 and 8).
+            if (late_due) begin
+                @(posedge clk);
+            end else if (frame == 2) begin
                 repeat (20000) @(posedge clk);
                 if (busy)
                     fail("cut sweep did not end");
@@ -507,7 +537,7 @@ module solver_tb;
 
     // WATCHDOG
     initial begin
-        #5_000_000;
+        #8_000_000;
         $display("BENCH FAIL: watchdog");
         $finish;
     end
