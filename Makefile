@@ -29,6 +29,10 @@ signoff: flow-final
 signoff-own:
 	bash scripts/own_checks.sh
 
+# HAND-OFF VIEWS
+views: flow-final
+	bash scripts/write_views.sh
+
 clean:
 	rm -rf build/flow build/signoff build/unit build/bench
 
