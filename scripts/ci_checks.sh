@@ -30,7 +30,7 @@ done
 step model python3 -m pytest -q model
 step unit bash tests/unit/run_all.sh
 step xcheck bash scripts/xcheck.sh --self-test
-step function signoff run "$config" --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function
+step function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make flow-ci
 step early bash -c "signoff run $config --early \$(make -s flow-placed-odb) --out build/signoff/ci_early"
 step floorplan make flow-check-floorplan
