@@ -15,6 +15,7 @@ import palmchat_bf as chip_model  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "bench")
 BINS = chip_model.BINS
+WORDS_PER_FRAME = chip_model.WORDS_PER_BIN * BINS
 FULL_SCALE = 32767
 
 # ACOUSTICS
@@ -31,9 +32,27 @@ MIC_POSITIONS = np.array([
 TALKERS = 4
 
 # HOST PACING
+HOP = 25000              # rx_clk cycles from one frame start to the next
 BURST_GAP = 0
 SPREAD_GAP = 11          # 12 rx_clk cycles per word, 24,576 of the 25,000 in a hop
 GAP_LIMIT = (1 << 14) - 1
+
+# A frame that fills the hop ends 12 rx_clk cycles (28 clk_core cycles) before
+# the next start, inside the 32 cycles that bin 255's update takes.
+FILL_TAIL = 12
+
+# A frame that ends 24 rx_clk cycles (56 clk_core cycles) before the next
+# start has its last update written before that start, while its sweep is
+# still solving bin 255, so the next frame is queued behind it.
+QUEUE_TAIL = 24
+
+# 24,690 rx_clk cycles are 58,026 clk_core cycles, just past the early limit
+# of 58,000, so an rx_frame there cuts the frame in progress and is accepted.
+EARLY_LIMIT_START = 24690
+
+# Between two segments the host idles one rx_clk cycle more than between
+# two words of a segment.
+SEGMENT_IDLE = 1
 
 STIMULUS_DEPTH = 65536
 SEGMENT_END = (1 << 64) - 1
@@ -171,12 +190,18 @@ def entry(word, frame=False, early=False, gap=0):
     return (gap << 18) | (int(early) << 17) | (int(frame) << 16) | (word & 0xFFFF)
 
 
-def frame_entries(words, gap=BURST_GAP, early=False, gaps=None):
+def frame_entries(words, gap=BURST_GAP, early=False, gaps=None, lead=0):
     entries = []
     for index, word in enumerate(words):
-        before = 0 if index == 0 else (gaps[index] if gaps else gap)
+        before = lead if index == 0 else (gaps[index] if gaps else gap)
         entries.append(entry(word, frame=index == 0, early=early and index == 0, gap=before))
     return entries
+
+
+def even_gaps(words, span):
+    """Per-word gaps that spread words evenly from rx_clk cycle 0 to cycle span."""
+    positions = [index * span // (words - 1) for index in range(words)]
+    return [0] + [positions[index] - positions[index - 1] - 1 for index in range(1, words)]
 
 
 class Case:
@@ -299,7 +324,12 @@ def workload_case(rng):
 
 
 def pacing_case(rng):
-    """One burst frame, then frames spread over the hop, solver on."""
+    """Burst and spread frames in turn, then two frames that fill the hop, solver on.
+
+    Segments: 0 burst, 1 spread, 2 burst, 3 spread, 4 and 5 filling the hop,
+    6 burst. Frames 5 and 6 each start 12 rx_clk cycles after the last word
+    of the frame before, while the update of its bin 255 is still on its way.
+    """
     case = Case("pacing", ZERO_STEERING)
     frames = babble_frames(rng, 2)
     cfg = with_steering(OPEN_GATES)
@@ -307,12 +337,20 @@ def pacing_case(rng):
     case.frame(frames[1], cfg, gap=SPREAD_GAP)
     case.frame(frames[0], cfg, entries=case.replay(0))
     case.frame(frames[1], cfg, entries=case.replay(1))
+    filling = even_gaps(WORDS_PER_FRAME, HOP - FILL_TAIL)
+    for x in babble_frames(rng, 2):
+        case.frame(x, cfg, gaps=filling)
+    case.frame(frames[0], cfg, entries=case.replay(0))
     return case
 
 
 def level_case(rng):
-    """Level falling from full scale to zero, a dead mic, then -70 dBFS."""
-    case = Case("levels", ZERO_STEERING)
+    """Level falling from full scale to zero, a dead mic, then -70 dBFS.
+
+    Bin SATURATING_BIN carries the same rank-one noise in every frame, with
+    d all ones there, so that its exact weights lie outside Q3.13.
+    """
+    case = Case("levels", saturating_steering())
     signal = list(babble(rng, 2))
     signal.append(babble(rng, 1, -40.0)[0])
     signal.append(babble(rng, 1, -90.0)[0])
@@ -321,11 +359,72 @@ def level_case(rng):
     dead[:, 1] = 0.0
     signal.append(dead)
     signal.extend(babble(rng, 2, -70.0))
-    frames = quantize(np.array(signal))
+    signal = np.array(signal)
+    signal[:, SATURATING_BIN, :] = saturating_noise(rng, len(signal))
+    frames = quantize(signal)
     for x in frames:
+        before = case.chip.fallbacks
         case.frame(x, with_steering(OPEN_GATES))
+        check_saturating_bin(case, before)
     check_levels(case, frames)
     return case
+
+
+# The exact MVDR weights of R_n = 1e-2 b b^H + 1e-6 I with b = [1, 1, 1, 1.1]
+# and d all ones, loaded at the suggested settings, are [2.44, 2.44, 2.44,
+# -6.31], beyond the +-4 of a Q3.13 weight. The bin sits above the 4 kHz band
+# edge of the babble.
+SATURATING_BIN = 200
+SATURATING_DIRECTION = np.array([1.0, 1.0, 1.0, 1.1])
+SATURATING_AMPLITUDE = 0.1
+SATURATING_NOISE = 1e-6
+WEIGHT_LIMIT = 4.0
+
+
+def saturating_steering():
+    d_left, d_right = (list(half) for half in ZERO_STEERING)
+    d_left[SATURATING_BIN] = [(1 << 14, 0)] * 3
+    d_right[SATURATING_BIN] = [(1 << 14, 0)] * 3
+    return d_left, d_right
+
+
+def saturating_noise(rng, frames):
+    """0.1 b s + n per frame, with |s| = 1 and E|n_i|^2 = 1e-6."""
+    phases = np.exp(2j * np.pi * rng.uniform(size=frames))
+    noise = (rng.standard_normal((frames, 4)) + 1j * rng.standard_normal((frames, 4))) * np.sqrt(SATURATING_NOISE / 2)
+    return SATURATING_AMPLITUDE * phases[:, None] * SATURATING_DIRECTION[None, :] + noise
+
+
+def exact_weights(cov, cfg):
+    """Floating-point MVDR weights for d all ones from a stored R_n and the loads of cfg."""
+    mantissas, exponent = cov
+    values = [m - (1 << 30) if m >> 29 else m for m in (v & ((1 << 30) - 1) for v in mantissas)]
+    unit = 2.0 ** (exponent - 58)
+    matrix = np.diag(np.array(values[:4], dtype=float)).astype(complex)
+    position = 4
+    for row in range(4):
+        for column in range(row + 1, 4):
+            matrix[row, column] = values[position] + 1j * values[position + 1]
+            matrix[column, row] = np.conj(matrix[row, column])
+            position += 2
+    trace = sum(values[:4])
+    settings = chip_model.unit_config(cfg)
+    load = (trace / 2.0 ** settings["load_rel_shift"]) * unit + settings["load_abs"] * 2.0 ** -38
+    matrix = matrix * unit + load * np.eye(4)
+    steering_vector = np.ones(4)
+    solved = np.linalg.solve(matrix, steering_vector)
+    return solved / np.vdot(steering_vector, solved)
+
+
+def check_saturating_bin(case, fallbacks_before):
+    """The bin's exact weights must leave Q3.13, and the model must fall back there."""
+    weights = exact_weights(case.chip.r_n[SATURATING_BIN], with_steering(OPEN_GATES))
+    if max(np.max(np.abs(weights.real)), np.max(np.abs(weights.imag))) < WEIGHT_LIMIT:
+        raise SystemExit("levels: bin %d does not saturate, exact weights %s" % (SATURATING_BIN, weights))
+    passed = (case.chip.w_left[SATURATING_BIN] == chip_model.PASS_LEFT
+              and case.chip.w_right[SATURATING_BIN] == chip_model.PASS_RIGHT)
+    if not passed or case.chip.fallbacks == fallbacks_before:
+        raise SystemExit("levels: the model does not fall back in bin %d" % SATURATING_BIN)
 
 
 def check_levels(case, frames):
@@ -392,8 +491,19 @@ def errors_case(rng):
     return case
 
 
+LOUD_VECTOR = [(8000, 0), (-6000, 3000), (2000, -7000), (5000, 5000)]
+
+
 def truncation_case(rng):
-    """Frames cut after 1, 100 and 255 bins, each followed by whole frames, solver on."""
+    """Cut frames with the solver on, each followed by whole frames.
+
+    Segments: 0 and 1 whole, 2 to 4 cut by their deadline after 1, 100 and
+    255 bins, 5 whole. Then 6 a spread frame cut after bin 254 by an rx_frame
+    at the early limit, which starts 7, spread, and 8 a burst. Then 9 a frame
+    that ends 24 rx_clk cycles before the hop, 10 a frame cut after two bins
+    by an early rx_frame while the sweep of 9 is still running, and 11 a
+    burst.
+    """
     case = Case("truncation", ZERO_STEERING)
     frames = babble_frames(rng, 2)
     cfg = with_steering(OPEN_GATES)
@@ -402,6 +512,30 @@ def truncation_case(rng):
     for index, bins in enumerate((1, 100, 255)):
         source = index % 2
         case.frame(frames[source], cfg, bins=bins, entries=case.replay(source, 8 * bins))
+    case.frame(frames[0], cfg, entries=case.replay(0))
+
+    # Cut at the early limit, with the last word of bin 254 12 rx_clk cycles
+    # before the cut. Bin 254 carries a loud fixed vector, so the weights
+    # that its late update gives differ from the old ones by far more than
+    # rounding.
+    later = babble_frames(rng, 2)
+    kept = 8 * (BINS - 1)
+    cut = copy.deepcopy(frames[1])
+    cut[BINS - 2] = LOUD_VECTOR
+    words = chip_model.frame_words(cut)[:kept]
+    case.frame(cut, cfg, bins=BINS - 1,
+               entries=frame_entries(words, gaps=even_gaps(kept, EARLY_LIMIT_START - FILL_TAIL)))
+    words = chip_model.frame_words(later[0])
+    case.frame(later[0], cfg, entries=frame_entries(words, gap=SPREAD_GAP, early=True,
+                                                    lead=FILL_TAIL - 1 - SEGMENT_IDLE))
+    case.frame(frames[0], cfg, entries=case.replay(0))
+
+    # a frame cut while it waits for the sweep before it
+    words = chip_model.frame_words(later[1])
+    case.frame(later[1], cfg, entries=frame_entries(words, gaps=even_gaps(WORDS_PER_FRAME, HOP - QUEUE_TAIL)))
+    words = chip_model.frame_words(frames[1])[:16]
+    early = chip_model.frame_words(frames[0])[:8]
+    case.frame(frames[1], cfg, bins=2, entries=frame_entries(words) + frame_entries(early, early=True))
     case.frame(frames[0], cfg, entries=case.replay(0))
     return case
 
@@ -476,12 +610,21 @@ def resets_case(rng):
     return case
 
 
+# The control run loads its 30-degree vectors into the low bins only, which
+# takes 483 ring transactions (1.35 ms) and still spans two frames.
+CONTROL_STEERED_BINS = 40
+
+
 def control_case(rng):
     """Pass-through frames before and during a steering load, then the solver.
 
     Segments: 0 before the load, 1 and 2 during it, 3 and 4 with the mark set.
     """
-    case = Case("control", steering(30.0))
+    d_left, d_right = steering(30.0)
+    zero_left, zero_right = ZERO_STEERING
+    low_bins = (d_left[:CONTROL_STEERED_BINS] + zero_left[CONTROL_STEERED_BINS:],
+                d_right[:CONTROL_STEERED_BINS] + zero_right[CONTROL_STEERED_BINS:])
+    case = Case("control", low_bins)
     frames = babble_frames(rng, 2)
     case.frame(frames[0], OPEN_GATES)
     case.frame(frames[1], OPEN_GATES)

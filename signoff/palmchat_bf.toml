@@ -8,14 +8,15 @@ odb = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.gds"
 
 # MACROS
+# The 512x64 and gain macros take the testbench's own models, which can hold one bit stuck for the MBIST failure runs
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_fault_512x64.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The gain macro's model is the testbench's own, which can hold one bit stuck for the MBIST failure run
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 model = ["tb/models/sram_fault_256x16.v"]
@@ -34,3 +35,35 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+# One constraint file serves every mode. Sign-off sets SIGNOFF_MODE, which selects the clocks and the case analysis.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/palmchat_bf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palmchat_bf.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/palmchat_bf.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/palmchat_bf.sdc"]
+
+# TIMING EXCEPTIONS
+
+[[timing.offset]]
+name = ["u_core.u_tx_port.tx_clk*"]
+reason = "the tx_clk divider is clocked on the falling edge of clk_core, half a period from the tx port registers, so that tx_clk rises half a core period before its data changes"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after synthesis, joins its enable to scan_en and stitches four chains, whose tails replace the tie cells at the test muxes of tx_data[3:0]; the functional compare holds test mode off"

@@ -132,10 +132,12 @@ module palmchat_bf_tb;
         void'($value$plusargs("test=%s", test));
         case (test)
             "workload":   limit_us = 13000.0;
-            "control":    limit_us = 14000.0;
+            "control":    limit_us = 5000.0;
             "errors":     limit_us = 7000.0;
             "resets":     limit_us = 9000.0;
             "levels":     limit_us = 6000.0;
+            "pacing":     limit_us = 6000.0;
+            "truncation": limit_us = 9000.0;
             default:      limit_us = 4000.0;
         endcase
         void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -353,6 +355,25 @@ module palmchat_bf_tb;
         end
     endtask
 
+    // Only the words that differ from the zeros that MBIST leaves are written.
+    task automatic load_steering_rows();
+        logic [31:0] word;
+        int next_row;
+        for (int macro = 0; macro < 3; macro++) begin
+            next_row = -1;
+            for (int row = 0; row < 512; row++) begin
+                word = steering[row][32 * macro +: 32];
+                if (word != 32'd0) begin
+                    if (row != next_row)
+                        write_register(STEER_ADDR, 16'((macro << 9) | row));
+                    write_register(STEER_DATA_LO, word[15:0]);
+                    write_register(STEER_DATA_HI, word[31:16]);
+                    next_row = row + 1;
+                end
+            end
+        end
+    endtask
+
     // TAP AND MBIST
     logic [63:0] captured;
 
@@ -506,11 +527,15 @@ module palmchat_bf_tb;
     endtask
 
     // LEVELS
-    // Falling level, silence, a dead mic and -70 dBFS, with the solver on.
+    // Falling level, silence, a dead mic and -70 dBFS, with the solver on,
+    // and one bin whose weights leave the Q3.13 range.
     task automatic run_levels();
         open_case("levels", "");
+        open_steering("levels");
         power_on();
         clear_steering();
+        step = "steering of the saturating bin";
+        load_steering_rows();
         step = "frames";
         u_tx.level_check = 1'b1;
         play_checked(0, segment_count, "levels");
@@ -571,7 +596,8 @@ module palmchat_bf_tb;
     endtask
 
     // TRUNCATION
-    // Frames cut by their deadline after 1, 100 and 255 bins, solver on.
+    // Frames cut by their deadline after 1, 100 and 255 bins, by a frame
+    // start at the early limit, and while waiting for the sweep before them.
     task automatic run_truncation();
         open_case("truncation", "");
         power_on();
@@ -587,6 +613,17 @@ module palmchat_bf_tb;
         end
         step = "whole frame after the cuts";
         play_checked(5, 1, step);
+
+        // the update of bin 254 is written after the next frame has started
+        step = "frame cut at the early limit";
+        play_checked(6, 3, "frame cut at the early limit and two frames after it");
+        expect_errors(16'h1 << FRAME_CUT, step);
+        clear_errors();
+
+        step = "frame cut while queued";
+        play_checked(9, 3, "frame cut while queued behind a sweep, and a frame after it");
+        expect_errors((16'h1 << FRAME_CUT) | (16'h1 << FRAME_EARLY), step);
+        clear_errors();
         expect_fallbacks(segment_count - 1);
     endtask
 
@@ -892,6 +929,9 @@ module palmchat_bf_tb;
         check_tap();
         expect_status_pin(1'b0, 1'b0, "before any frame");
 
+        // The load covers the low bins only, so the rest must hold the zeros
+        // of a passing MBIST run.
+        clear_steering();
         step = "frame before the load";
         play_checked(0, 1, "frame before the steering load");
 
@@ -899,7 +939,7 @@ module palmchat_bf_tb;
         step = "frames during the load";
         expect_segments(1, 2);
         fork
-            load_steering();
+            load_steering_rows();
             begin
                 u_rx.play(stimulus_first(1), stimulus_count(1));
                 u_rx.play(stimulus_first(2), stimulus_count(2));
@@ -949,7 +989,7 @@ module palmchat_bf_tb;
         write_register(CONTROL, 16'h0000);
         mbist_request();
         started_ns = $realtime;
-        expect_mbist(19'h00001, 19'h00001, "run accepted");
+        expect_mbist(19'h00013, 19'h00001, "run accepted and busy, not refused");
         mbist_request();
         expect_mbist(19'h00011, 19'h00011, "second request while the run is busy");
         configure(0);
@@ -990,11 +1030,20 @@ module palmchat_bf_tb;
         expect_errors(16'h1 << MBIST_FAIL, "MBIST failure");
         expect_status_pin(1'b0, 1'b1, "MBIST failure");
 
+        // one stuck bit in each of the ten 512x64 macros
+        step = "MBIST with a fault in every 512x64 macro";
+        fault_512x64 = 1'b1;
+        mbist_run(result);
+        fault_512x64 = 1'b0;
+        if (result[4:0] !== 5'b01010 || result[18:5] !== MACROS_512X64)
+            fail($sformatf("MBIST status 0x%05h, expected fail in macros 0 to 9 only", result));
+        wait_init("second failed MBIST");
+
         // Test-Logic-Reset after a run starts nothing
         step = "Test-Logic-Reset after MBIST";
         u_tap.reset(5);
         u_tap.idle(50);
-        expect_mbist(19'h7FFFF, {14'(1 << GAIN_MACRO), 5'b01010}, "status after Test-Logic-Reset");
+        expect_mbist(19'h7FFFF, {MACROS_512X64, 5'b01010}, "status after Test-Logic-Reset");
         expect_register(STATUS, 16'h1 << MBIST_ACTIVE, 16'h0000, "no run after Test-Logic-Reset");
         clear_errors();
         expect_status_pin(1'b0, 1'b0, "errors cleared");

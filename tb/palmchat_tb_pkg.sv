@@ -51,6 +51,7 @@ package palmchat_tb_pkg;
     localparam logic [31:0] IDCODE_VALUE = 32'h1BF010FF;
     localparam logic [15:0] ID_VALUE = 16'hBF01;
     localparam int GAIN_MACRO = 10;             // fail_map bit of the gain macro
+    localparam logic [13:0] MACROS_512X64 = 14'h03FF;  // fail_map bits of R_n, R_y and weights
 
     // Configuration values of a segment in config.hex, in this order.
     localparam int CONFIG_FIELDS = 9;
@@ -61,6 +62,9 @@ package palmchat_tb_pkg;
     bit gain_macro_fault = 1'b0;        // stuck-at-1 cell in the gain macro
     int gain_fault_address = 77;
     int gain_fault_bit = 9;
+    bit fault_512x64 = 1'b0;            // stuck-at-1 cell in every 512x64 macro
+    int fault_512x64_address = 300;
+    int fault_512x64_bit = 41;
 
     // WEST PAD TIMES
     real bin_sampled_ns [0:255];        // rx_clk edge that took each bin's last word

@@ -11,15 +11,15 @@ runs="workload pacing levels errors truncation resets control mbist slots"
 [ $# -gt 0 ] && runs="$*"
 
 # SOURCES
-# The gain macro takes the bench's own model, which can inject a fault.
+# The 512x64 and gain macros take the bench's own models, which can inject a fault.
 sources="
   $kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   tb/palmchat_tb_pkg.sv
+  tb/models/sram_fault_512x64.v
   tb/models/sram_fault_256x16.v
   $(ls rtl/*.v)
   tb/rx_host.sv

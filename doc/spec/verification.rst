@@ -26,7 +26,7 @@ tx_sink             takes the east pads on each ``tx_clk`` rise and compares
                     output level
 ring_host           27-slot read and write transactions on ``ring_clk``
 tap_host            TAP state moves, IR and DR scans on TCK
-palmchat_tb_pkg     register map, shared pad times, fault switch
+palmchat_tb_pkg     register map, shared pad times, fault switches
 ==================  ===========================================================
 
 Clocks. ``clk_core`` takes its period from ``+period_ns`` (8.510 ns by
@@ -88,7 +88,9 @@ config.hex                per frame: enable, steer_valid and the seven
                           configuration registers in register order
 fallbacks.hex             per frame: the model's fallback count after its sweep
 steering.hex              the 512 rows of 96 bits of the steering memory, where
-                          the run loads it over the ring
+                          the run loads it over the ring (the workload run
+                          writes every word, the control and levels runs only
+                          the words that differ from zero)
 ========================  =====================================================
 
 A segment may point at entries that an earlier segment played, which keeps
@@ -102,7 +104,9 @@ one sample part in a thousand clips. The steering vectors are those of a far
 source in free field, straight ahead for the workload and at 30 degrees for
 the control run. Runs that need the solver but not a particular source take
 the steering memory as a passing MBIST run leaves it (all zero, so
-d_L = e0 and d_R = e2) and skip the 3,075 ring transactions of a load.
+d_L = e0 and d_R = e2) and skip the 3,075 ring transactions of a load. The
+control run loads its vectors into bins 0 to 39 only (483 transactions,
+1.35 ms), which still spans the two frames sent during the load.
 
 Where the solver runs, the bench writes the solver's suggested settings
 (LOAD_ABS 43, LOAD_REL_SHIFT 10, DHRD_FLOOR 0x0800). Where every gate must be
@@ -120,11 +124,13 @@ workload       rst_n, the frontal steering load over the ring, the mark set,
                FRAME_COUNT is 4. Prints the figures below.
 pacing         steering cleared by MBIST, then burst frames and frames spread
                over the hop (12 ``rx_clk`` cycles a word) in turn, two of
-               each, every word checked
+               each, then two frames that fill the hop and a burst frame,
+               every word checked
 levels         full scale, -40 dBFS, -90 dBFS, silence, a dead mic 1, and two
-               frames at -70 dBFS, solver on. Every word is checked, no ear's
-               energy in a frame exceeds twice that of its reference mic plus
-               512, and FALLBACK_COUNT equals the model's.
+               frames at -70 dBFS, solver on, with bin 200 saturating (see
+               below). Every word is checked, no ear's energy in a frame
+               exceeds twice that of its reference mic plus 512, and
+               FALLBACK_COUNT equals the model's.
 errors         a frame a burst after another (ERRORS.frame_early), a short
                frame of 100 bins (frame_late), a long frame with two extra
                bins (frame_long), ``rx_frame`` in the middle of bin 50
@@ -133,7 +139,10 @@ errors         a frame a burst after another (ERRORS.frame_early), a short
                host clock 100 ppm fast and slow (no error). Every word is
                checked.
 truncation     frames cut by their deadline after 1, 100 and 255 bins between
-               whole frames, solver on, every word and FALLBACK_COUNT checked
+               whole frames, a frame cut after bin 254 by a frame start at
+               the early limit, and a frame cut after two bins while it waits
+               for the sweep before it, solver on. Every word and
+               FALLBACK_COUNT are checked, and ERRORS after each cut.
 resets         each reset alone in bin 100 of a frame (rst_n at its minimum of
                200 ns, the core soft reset, the rx soft reset at five phases),
                both soft resets together, Test-Logic-Reset in a frame, and
@@ -144,16 +153,18 @@ resets         each reset alone in bin 100 of a frame (rst_n at its minimum of
                (ERRORS.rx_overflow).
 control        reset value of every register, read back of every RW register
                at its width, unlisted addresses, a transaction cut at slot 20,
-               IDCODE, BYPASS and an unused instruction, then frames before
-               and during a steering load (pass-through) and after the mark is
-               set (solved weights), and the ready pin
+               IDCODE, BYPASS and an unused instruction, then, after an MBIST
+               run, frames before and during a steering load (pass-through)
+               and after the mark is set (solved weights), and the ready pin
 mbist          a request during memory_init after rst_n (refused), a passing
-               run with a second request during it (refused), a frame started
-               during the memory_init after it (dropped), the first frame after
-               it, a request while enabled and one while the solver sweeps
-               (both refused), a run with a stuck bit in the gain macro (fail
-               map bit 10 only), Test-Logic-Reset after it (no new run), and
-               the first frame after the failed run
+               run (busy and not refused) with a second request during it
+               (refused), a frame started during the memory_init after it
+               (dropped), the first frame after it, a request while enabled
+               and one while the solver sweeps (both refused), a run with a
+               stuck bit in the gain macro (fail map bit 10 only), a run with
+               a stuck bit in each 512x64 macro (fail map bits 0 to 9 only),
+               Test-Logic-Reset after it (no new run), and the first frame
+               after the failed runs
 slots          steering cleared by MBIST, a burst frame, then frames at 5, 6
                and 12 ``rx_clk`` cycles a word, every word checked. At 5 and 6
                cycles a word the bins come every 94 and 113 ``clk_core``
@@ -161,6 +172,53 @@ slots          steering cleared by MBIST, a burst frame, then frames at 5, 6
                behind and its weight writes drift across the apply reads by
                the difference in every bin.
 =============  ================================================================
+
+Host timing at the limits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three cases place frames against the sweep of the frame before. Their
+timing is set in ``rx_clk`` cycles, of which a hop has 25,000.
+
+- Filling the hop (pacing). The 2,048 words are spread evenly over 24,988
+  cycles (12 or 13 cycles a word), so the next frame starts 12 cycles
+  (28 ``clk_core`` cycles) after the last word, before the update of bin 255
+  has been written (32 cycles after ``x_valid``). That update must count
+  for its own frame, and the next frame is queued behind the sweep.
+- Cut at the early limit (truncation). Bins 0 to 254 are spread over 24,678
+  cycles and the next ``rx_frame`` comes 12 cycles later, 24,690 cycles
+  (58,026 ``clk_core`` cycles) after the start. It cuts the frame after bin
+  254 (ERRORS.frame_cut) and is accepted. The late update of bin 254 must be
+  solved in the cut frame's sweep, and the new frame's sweep must wait for
+  its own updates. Bin 254 of the cut frame carries a loud fixed vector, so
+  the weights that this update gives differ from the old ones by far more
+  than rounding (bins above 4 kHz hold almost no babble).
+- Cut while queued (truncation). A frame ends 24 cycles before the hop, so
+  its sweep is still solving bin 255 when the next frame starts. That frame
+  sends two bins at the full rate and is then cut by an early ``rx_frame``
+  (ERRORS.frame_cut and frame_early), all before the sweep ahead of it ends.
+  Its two bins must be solved, and its sweep must end, which the bench
+  checks by polling STATUS.solver_busy at the end of the run.
+
+Saturating weights
+~~~~~~~~~~~~~~~~~~
+
+Bin 200 of every levels frame carries 0.1 b s + n with b = [1, 1, 1, 1.1],
+a random phase s and n of power 1e-6 per mic, and the steering memory holds
+d = [1, 1, 1, 1] for both ears in that bin (six words written over the ring
+after MBIST). R_n there is a multiple of 1e-2 b b^H plus a noise part that
+tends to 1e-6 I over the frames. The relative load at the suggested shift
+(trace / 1024, about 4e-5 at this scale) outweighs the noise part, so from
+the first sweep on the exact weights are near [2.44, 2.44, 2.44, -6.31],
+outside the +-4 of Q3.13. The bin must therefore fall back to pass-through
+and count a fallback in every sweep. The generator checks both facts after
+every frame, from the model's R_n and the model's weights, and stops when
+either fails. The bench then compares every word and FALLBACK_COUNT with the
+model. The bin lies above the 4 kHz band edge of the babble, so it replaces
+a bin that carries almost no babble. The silent frame and the dead mic frame
+are then not silent or dead in that one bin.
+
+Resets
+~~~~~~
 
 Frames disturbed by a reset are checked up to bin 97, two bins before the
 reset lands, because the bins still in the pipeline may or may not leave.
@@ -203,16 +261,30 @@ not the ``tx_clk`` edge that samples it). The bench fails the run when a
 figure is over its limit. Power for the IR and current-density checks is
 taken between ``peak_start_ns`` and ``peak_end_ns``.
 
-Injected MBIST fault
---------------------
+Injected MBIST faults
+---------------------
 
-``tb/models/sram_fault_256x16.v`` is a behavioural model of
-RM_IHPSG13_1P_256x16_c2_bm_bist with the kit's pins. It follows the kit's
+``tb/models/sram_fault_256x16.v`` and ``tb/models/sram_fault_512x64.v`` are
+behavioural models of RM_IHPSG13_1P_256x16_c2_bm_bist and
+RM_IHPSG13_1P_512x64_c2_bm_bist with the kit's pins. They follow the kit's
 functional model (BIST pins selected by A_BIST_EN, bit mask, read during
-write returns the new word, output held between reads) and adds one stuck-at-1
-cell, bit 9 of word 77, switched by ``gain_macro_fault`` in
-``palmchat_tb_pkg``. The switch is off except during the failing MBIST run.
-The sign-off configuration names this file as the model of that macro.
+write returns the new word, output held between reads) and add one stuck-at-1
+cell, switched in ``palmchat_tb_pkg``:
+
+================  ===================  ====================  ================
+model             cell                 switch                fail_map
+================  ===================  ====================  ================
+256x16 (gain)     bit 9 of word 77     ``gain_macro_fault``  bit 10
+512x64 (all ten)  bit 41 of word 300   ``fault_512x64``      bits 0 to 9
+================  ===================  ====================  ================
+
+Each switch is on only during its failing MBIST run. In the 512x64 model the
+fault shows on plain reads only, and a read during a write returns the word
+as written, as in the kit's model. A macro whose BIST reads had turned into
+writes would therefore pass, and the run catches that. The memory_init pass
+after the run writes the macros while the switch is still on, which the
+fault does not disturb. The sign-off configuration names both files as the
+models of their macros.
 
 Review findings
 ---------------
@@ -246,36 +318,48 @@ R4     a late bin cuts the frame, spread frames comply                 errors,
                                                                        pacing
 R5     a core soft reset in mid-traffic refuses a core access, then    resets
        the first access after it goes through
+C1-1   two frames that fill the hop, each followed 28 cycles after     pacing
+       its last word by the next start, and the frame after them give
+       the model's words
+C1-2   a frame cut after bin 254 at the early limit, whose last        truncation
+       update follows the next start, and the two frames after it
+       give the model's words
+C2-2   a bin whose exact weights leave Q3.13 gives pass-through        levels
+       output and counts a fallback in every sweep
 =====  ==============================================================  =============
 
 B1 to B4 are timing, power and layout findings, which the bench does not
-show. The bench gives B2 its power window.
+show. The bench gives B2 its power window. C1, C1-3, C2 and C2-1 are shown
+by the unit and model tests that the design review names.
 
 Results
 -------
 
-The last run of all nine runs on the RTL passed, 13.2 s in all. Times are
-seconds of wall clock on one thread, without the build of about 90 s.
+The last run of all nine runs on the RTL passed, 32.3 s in all. Times are
+seconds of wall clock on one thread from ``tests/bench.sh``, without the
+build of about 90 s, on a shared machine whose load moves them by about a
+fifth. Sign-off's own bench check passed the same runs with 21.8 s of
+simulation.
 
 =============  ======  =====  ==============================================
 run            result  time   notes
 =============  ======  =====  ==============================================
-workload       pass    3.3    includes the 8.6 ms steering load
-pacing         pass    0.7
-levels         pass    1.4    no fallback in the model or the chip
-errors         pass    1.4
-truncation     pass    1.0
-resets         pass    1.5    all five rx phases gave the 100-bin outcome
-control        pass    2.8    includes the steering load
-mbist          pass    0.4
-slots          pass    0.7
+workload       pass    8.1    includes the 8.6 ms steering load, 5 fallbacks
+pacing         pass    2.7    1 fallback
+levels         pass    3.0    32 fallbacks, 8 of them in bin 200
+errors         pass    4.3
+truncation     pass    5.7    4 fallbacks
+resets         pass    3.8    all five rx phases gave the 100-bin outcome
+control        pass    1.7    includes MBIST and the 483-transaction load
+mbist          pass    1.2
+slots          pass    1.8    1 fallback
 =============  ======  =====  ==============================================
 
 ===================  ============  ======
 figure               value         limit
 ===================  ============  ======
-solver_bin_cycles    129           192
-solver_frame_cycles  33,590        49,152
+solver_bin_cycles    159           192
+solver_frame_cycles  39,052        49,152
 apply_latency_ns     136.2         200
 peak_start_ns        10,141,362.9
 peak_end_ns          10,182,317.9
@@ -284,11 +368,85 @@ peak_end_ns          10,182,317.9
 The latency is taken at the pads of the RTL, so pad and clock tree delays of
 the layout come on top.
 
+Before the frame tag was added to the updates, we ran the same bench on the
+earlier RTL with vectors from the earlier solver model. The pacing run
+failed in the burst frame after the two frames that fill the hop (966 of
+7,168 words, since the sweep had stopped), the truncation run failed in
+bin 1 of the second frame after the cut at the early limit (4 words, whose
+weights had been solved from the old frame's R_n), and the levels run
+failed its level rule in four frames, where bin 200 carried saturated
+weights. The generator itself stops on the
+earlier solver model, because bin 200 does not fall back there.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/palmchat_bf.toml --only mutants`` draws 30 mutants
+over all modules and 20 in control logic. The figures below are from the
+RTL with the frame tag.
+
+===============  =================  ========  ======
+draw             caught             bar       result
+===============  =================  ========  ======
+all modules      27 of 30 (90%)     85%       pass
+control logic    14 of 20 (70%)     70%       pass
+===============  =================  ========  ======
+
+None of the nine survivors changes what the pads show for any input that
+the specification allows:
+
+- ``weight_solver.v``, ``result_slot``, ``index[0]`` stuck at 1. In the
+  netlist that sign-off mutates, the function's local variable ``slot`` is
+  one net with a driver for each of the 23 result slots. The mutant changes
+  one of these drivers and another one sets the net, so the simulated design
+  is unchanged. A slot computed without a local variable would make this
+  mutant reachable.
+- ``clock_gate.v``, clock inverted at the gate of result slot 14. The slot
+  then loads on the falling edge, half a cycle early, from an entry that is
+  stable since the rising edge. Its readers issue only after the entry's
+  valid bit, which is set at the normal edge, and every reader of p_2 issues
+  before the job that writes u_2 over it, so no read sees the difference.
+- ``memory_init.v``, ``ry_addr[7]`` inverted. The walk then visits the 512
+  R_y words in another order, each once, and ends after 512 grants as
+  before. The contents and the end of the pass are the same.
+- ``apply_path.v``, ``gain_pending`` stuck at 0. The gain arbiter grants an
+  apply read in every cycle but the first after reset, and no word reaches
+  the apply path until memory_init has finished, so a gain read is never
+  left pending.
+- ``coherence_gain.v``, ``g_gnt`` stuck at 0 in the take of the write
+  state. That path takes the next bin in the write cycle, which needs the
+  unit a whole bin behind. It finishes a bin 13 cycles after its R_y read,
+  and bins reach the update at least 18 cycles apart at the rx port's rate.
+  In an instrumented copy of the RTL the read buffer never waited more than
+  one cycle in the workload, pacing, slots and errors runs.
+- ``coherence_gain.v``, ``state == WRITE`` stuck at 1 in the same term.
+  ``g_gnt`` answers ``g_req``, which is high only in the write state, so the
+  term is redundant.
+- ``solver_lane.v``, ``operand_first`` not reset. It is loaded in every
+  cycle of the datapath clock outside a hold, and the accumulator uses it
+  only beside ``operand_valid``, which is reset.
+- ``solver_sweep.v``, ``next_grace`` cleared in every cycle of a sweep, and
+  ``next_grace`` starting at 1. Both move only the end of the grace time of
+  a frame cut while queued, by its wait in the queue (under 200 cycles) or by
+  one cycle. Its last update comes within 32 cycles of the cut and is
+  counted either way, and the next frame starts at least 58,000 cycles
+  later, so only STATUS.solver_busy changes for that time, which a ring read
+  can't place.
+
+The control draw meets its bar with no margin, because every control
+survivor is one of the cases above. The draw on the RTL before the frame
+tag left three more survivors that tests could reach: a BIST write enable
+inverted at one R_n macro, MBIST's refused bit set outside a request, and
+the cut flag of a queued frame inverted. The 512x64 fault run, the check
+that an accepted run is not refused, and the frame cut while queued now
+catch them. We confirmed this with the same changes made by hand in copies
+of the RTL, and the first of them is drawn again above and caught.
+
 Running
 -------
 
 ``tests/bench.sh`` builds the bench with the RTL, the kit's pad and SRAM
-models (``FUNCTIONAL``) and the fault model, and runs every run or those
+models (``FUNCTIONAL``) and the two fault models, and runs every run or those
 named on its command line. Sign-off runs the same bench with these plusargs:
 
 .. code-block:: text
@@ -320,6 +478,13 @@ Not covered
   unrelated.
 - The level rule (at most twice the reference mic's energy per frame and
   ear, plus 512) is our reading of "no output above the pass-through level".
-  The model meets it on every level case, and no case made the solver fall
-  back, so the fallback path is shown only by the solver's own tests.
+  The model meets it on every level case.
+- Every fallback of every run comes from the range and weight tests: in the
+  levels run bin 200 in each sweep and eight more bins from the dead mic
+  frame on, elsewhere a few babble bins. No case reaches the pivot test or
+  the floor test, which the solver's own tests cover. The pads can't tell
+  the tests apart anyway, since each gives pass-through weights and one
+  count.
+- The end of a cut frame's grace time shows only in STATUS.solver_busy,
+  which a ring read can't place to the cycle (see Mutants).
 - Scan shift and capture are not run by this bench.
