@@ -208,6 +208,7 @@ module covariance_update (
     wire signed [32:0] element_sum = product_subtract ? (product0 - product1) : (product0 + product1);
 
     integer stage;
+    integer slot;
 
     always @(posedge clk) begin
         line[16] <= element_sum;
@@ -409,8 +410,8 @@ module covariance_update (
 
     always @(posedge clk) begin
         result_line[7] <= lane_result;
-        for (stage = 0; stage < 7; stage = stage + 1) begin
-            result_line[stage] <= result_line[stage + 1];
+        for (slot = 0; slot < 7; slot = slot + 1) begin
+            result_line[slot] <= result_line[slot + 1];
         end
     end
 
