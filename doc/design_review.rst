@@ -38,8 +38,9 @@ Ordinary operation
      - medium
      - Two-cycle slots on the weight memories that always finish once
        started, and w_L and w_R written in the same slot.
-     - ``slots``: apply reads swept over every offset of a solver write slot,
-       with an assertion that each read pair comes from one solve
+     - ``slots`` lets solver writes drift across the apply reads and checks
+       every output word, and the stream unit test checks pair integrity at
+       every offset of a slot (the offsets are not visible at the pads)
    * - O3
      - A fixed-point covariance word had no fraction bits, so with
        a_n = 2^-8 a noise bin below about -63 dBFS lost its increments and
@@ -77,8 +78,9 @@ Limits, errors and mode changes
      - The rx soft reset clears both pointers and holds both sides until both
        have left reset. rx_port drops and flags words while either side is in
        reset, and frame_input discards words until the next rx_frame.
-     - ``resets``: each reset alone in mid-frame and at each cycle of a FIFO
-       transfer, then a clean frame against the model
+     - ``resets``: the rx soft reset at five phases in bin 100, then a clean
+       frame against the model, and the stream unit test's 600 random resets
+       a seed across FIFO transfers
    * - L2
      - After an MBIST run both toggles were 1. Test-Logic-Reset cleared the
        TAP's request, the core saw a toggle and ran an unrequested MBIST. A
@@ -86,8 +88,10 @@ Limits, errors and mode changes
      - high
      - Only rst_n clears a toggle pair. A side reset alone holds its toggle,
        and the ring refuses accesses during a core soft reset.
-     - ``resets``: Test-Logic-Reset after MBIST, a core soft reset in each
-       cycle of a ring write, each with exactly one transfer
+     - ``mbist`` and ``resets``: Test-Logic-Reset after an MBIST run starts
+       none. The control unit test sweeps a core soft reset over 16 offsets
+       around a transfer and Test-Logic-Reset over six points after an MBIST
+       start, each with exactly one transfer
    * - L3
      - MBIST waited for a frame start to see the core disabled, and
        memory_init or a waiting steering write could reach a macro next to
@@ -97,9 +101,10 @@ Limits, errors and mode changes
        steering window. A disable takes effect at once with no frame in
        progress, and A_MEN and A_BIST_MEN are low for one cycle around every
        A_BIST_EN edge.
-     - ``mbist`` with the stream stopped, during memory_init and with a
-       steering write waiting, and the memory unit test's assertion on the
-       macro pins
+     - ``mbist``: refused during memory_init, during a run and while
+       enabled, accepted with the stream stopped, and the memory unit test's
+       assertion on the macro pins. MBIST with a steering write waiting is
+       not reachable from the ring and is not tested
    * - L4
      - After loud noise stopped, rounding left the squared magnitude of R01 above R00 R11. Block
        scaling raised the residue to full range, a pivot came out negative
