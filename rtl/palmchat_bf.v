@@ -68,7 +68,8 @@ module palmchat_bf (
     sg13g2_IOPadIn u_pad_rx_data_15 (.pad(rx_data[15]), .p2c(core_rx_data[15]));
     sg13g2_IOPadIn u_pad_clk_core (.pad(clk_core), .p2c(core_clk_core));
     sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(core_rst_n));
-    sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
+    // Nothing in the RTL reads scan_en: the flow joins it to the scan flops, so keep its pad through synthesis.
+    (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
     sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode));
     sg13g2_IOPadIn u_pad_ring_clk (.pad(ring_clk), .p2c(core_ring_clk));
     sg13g2_IOPadIn u_pad_ring_sel (.pad(ring_sel), .p2c(core_ring_sel));

@@ -1,0 +1,158 @@
+# MODE
+# Sign-off names its mode in SIGNOFF_MODE. The flow leaves it unset, and then gets the functional clocks with
+# scan_en and test_mode free, so that shift paths are repaired for hold as well.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift capture bist}} {
+    error "palmchat_bf.sdc: unknown mode $mode"
+}
+set tester [expr {$mode in {shift capture}}]
+
+set rx_inputs [get_ports {rx_frame rx_valid rx_data[*]}]
+set tx_outputs [get_ports {tx_frame tx_valid tx_data[*]}]
+set ring_inputs [get_ports {ring_sel ring_di}]
+set tap_inputs [get_ports {tap_tms tap_tdi}]
+
+# CLK_CORE
+if {$tester} {
+    create_clock -name clk_core -period 40.0 [get_ports clk_core]
+} else {
+    create_clock -name clk_core -period 8.51 [get_ports clk_core]
+}
+
+# RING_CLK AND TCK
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+
+# RX_CLK AND TX_CLK
+# In shift and capture the rx domain runs on clk_core through its clock mux, and tx_clk is plain data.
+if {!$tester} {
+    create_clock -name rx_clk -period 20.0 [get_ports rx_clk]
+
+    # The divider toggles on the falling edge of clk_core, so tx_clk rises on falling edges 2, 4, 6 of its master.
+    create_generated_clock -name tx_clk -source [get_ports clk_core] -edges {2 4 6} [get_ports tx_clk]
+}
+
+# CLOCK QUALITY
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# BOARD
+set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_max_fanout 8 [current_design]
+
+# MODE PINS
+# Case analysis fixes the test controls for each sign-off mode.
+if {$mode eq "func" || $mode eq "bist"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+if {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Every bist_en_q register, in the controller and in each memory wrapper, holds the macros on their BIST ports.
+if {$mode eq "bist"} {
+    set_case_analysis 1 [get_pins -hierarchical *bist_en_q*/Q]
+}
+
+# The flow times the test controls against the functional clock with no board delay. That is stricter than
+# the tester's 30 ns, and it gives scan_en its buffer tree.
+if {$mode eq "flow"} {
+    set_input_delay -clock clk_core 0.0 [get_ports {scan_en test_mode}]
+}
+
+# WEST PORT
+# Every port budget counts from its clock at the pin, so no delay refers to the registers' mean clock arrival.
+if {!$tester} {
+    set_input_delay -clock rx_clk -max 9.0 $rx_inputs
+    set_input_delay -clock rx_clk -min 2.0 $rx_inputs
+}
+
+# EAST PORT
+if {!$tester} {
+    set_output_delay -clock tx_clk -max 8.0 $tx_outputs
+    set_output_delay -clock tx_clk -min 0.0 $tx_outputs
+
+    # Words leave only on the rising edge of clk_core that follows a tx_clk rise (the phase register enables
+    # the launch), and the board samples them on the next tx_clk rise, 12.765 ns later. Setup is therefore
+    # counted from one core cycle before the nearest launch edge.
+    set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks tx_clk]
+    # Hold stays on the tx_clk rise 4.255 ns before the launch.
+    set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks tx_clk]
+}
+
+# RING AND TAP
+if {!$tester} {
+    set_input_delay -clock ring_clk -max 50.0 $ring_inputs
+    set_input_delay -clock ring_clk -min 0.0 $ring_inputs
+    set_output_delay -clock ring_clk -max 50.0 [get_ports ring_do]
+    set_output_delay -clock ring_clk -min 0.0 [get_ports ring_do]
+}
+
+set_input_delay -clock ring_clk -max 25.0 $tap_inputs
+set_input_delay -clock ring_clk -min 0.0 $tap_inputs
+set_output_delay -clock ring_clk -max 25.0 [get_ports tap_tdo]
+set_output_delay -clock ring_clk -min 0.0 [get_ports tap_tdo]
+
+# TESTER PORTS
+if {$tester} {
+    set tester_inputs [get_ports {rx_clk rx_frame rx_valid rx_data[*] ring_sel ring_di rst_n scan_en test_mode}]
+    set tester_outputs [get_ports {tx_clk tx_frame tx_valid tx_data[*] ring_do status[*]}]
+    set_input_delay -clock clk_core -max 10.0 $tester_inputs
+    set_input_delay -clock clk_core -min 0.0 $tester_inputs
+    set_output_delay -clock clk_core -max 10.0 $tester_outputs
+    set_output_delay -clock clk_core -min 0.0 $tester_outputs
+}
+
+# ASYNCHRONOUS PORTS
+# rst_n and the status pins have no clock on the board, so each keeps a bound of one core cycle instead.
+if {!$tester} {
+    # rst_n is asserted asynchronously and released through a synchronizer in each domain.
+    set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+    # Hold has no meaning for an input with no clock.
+    set_false_path -hold -from [get_ports rst_n]
+    # status is read by the board without a clock.
+    set_max_delay 8.5 -ignore_clock_latency -to [get_ports {status[*]}]
+    # Hold has no meaning for an output with no clock.
+    set_false_path -hold -to [get_ports {status[*]}]
+}
+
+# CROSSINGS
+# Every path between the rx, ring and core domains ends in a synchronizer or in data that a synchronized
+# handshake qualifies. Each keeps a bound of one core cycle, and hold has no meaning across them.
+if {!$tester} {
+    # rx FIFO write pointer (Gray) and the FIFO words that it qualifies, into clk_core.
+    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+    # No hold relation between asynchronous clocks.
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
+    # rx FIFO read pointer (Gray), back into the rx domain.
+    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
+    # No hold relation between asynchronous clocks.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+    # rx soft reset from the ring, into the rx reset synchronizer.
+    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk]
+    # No hold relation between asynchronous clocks.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]
+}
+# Ring and TAP request toggles, their held data and the core soft reset, into clk_core.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+# No hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
+# Acknowledge toggles and the read data that they qualify, back to the ring and the TAP.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+# No hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]

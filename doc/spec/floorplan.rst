@@ -1,0 +1,281 @@
+Floorplan and physical design
+=============================
+
+The chip is built flat as one level. The core holds the fourteen macros in
+six rows and the logic between them, inside a ring of 69 pads. The floorplan
+follows the data flow: samples enter on the west pads, cross the core on the
+apply spine between the two weight macros and leave on the east pads. The
+noise covariance and two steering macros form the north rows, the noisy
+covariance, gain and third steering macro the south rows, and the solver and
+the covariance update sit in the two bands between them and the spine.
+
+.. figure:: spec/floorplan.png
+   :width: 100%
+
+   Floorplan after global placement: pads, bond pads, core ring, macro rows
+   and keep-outs. The picture is made by ``make flow-images``.
+
+Outline
+-------
+
+The core is sized for 53% utilization, counting standard cells and macros
+over the core area. The standard-cell area is taken from the floorplan
+database, after the ABC buffers are removed and every flop is swapped for its
+scan twin, because the swap adds about a tenth to the cell area and would
+otherwise push the utilization past the target.
+
+================================================  ========================
+quantity                                          value
+================================================  ========================
+standard cells, scan flops, no ABC buffers        77,812 cells
+standard-cell area                                1,225,290 um2
+macros (ten 512x64, three 512x32, one 256x16)     1,768,311 um2
+core area at 53%                                  5,648,304 um2
+core, 4,946 sites by 628 rows                     2,374.08 x 2,373.84 um
+utilization                                       53.12%
+pad ring depth (seal ring 70, bond pad 70, pad)   320 um
+space for the core ring                           at least 50.44 um
+die                                               3,119 x 3,119 um
+================================================  ========================
+
+The core was sized on an earlier integration of 77,187 cells and is kept
+while the netlist moves by under a point of utilization. The figures must be
+taken again from the netlist at RTL freeze, and ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config.mk`` changed to match. The core origin lies on the site grid
+(0.48 um) and on the row grid (3.78 um). Note that the netlist is about 2.4
+times the planned 32,000 cells, so the die is 3.12 mm against the plan's
+2.9 mm.
+
+Pad ring
+--------
+
+Each edge carries 80 um pads at an even spacing, with I/O fillers between
+them, so no supply pad abuts another pad. The core supply pairs split each
+edge into parts of about the same length, and the clocks sit near the middle
+of their buses. West and east pads are listed from south to north, north and
+south pads from west to east.
+
+=======  =====================================================================
+edge     pad order
+=======  =====================================================================
+west     rx_data[0] to rx_data[5], iovss_w, iovdd_w, rx_data[6], rx_data[7],
+         rx_frame, rx_clk, rx_valid, rx_data[8], rx_data[9], vdd_w, vss_w,
+         rx_data[10] to rx_data[15]
+east     tx_data[0] to tx_data[5], iovss_e, iovdd_e, tx_data[6], tx_data[7],
+         tx_frame, tx_clk, tx_valid, tx_data[8], tx_data[9], vdd_e, vss_e,
+         tx_data[10] to tx_data[15]
+north    scan_en, test_mode, vdd_n0, vss_n0, rst_n, clk_core, iovdd_n,
+         iovss_n, vdd_n1, vss_n1, status[0], status[1]
+south    ring_clk, ring_sel, vdd_s0, vss_s0, ring_di, ring_do, tap_tms,
+         vdd_s1, vss_s1, tap_tdi, tap_tdo
+=======  =====================================================================
+
+The pad instances are ``u_pad_NAME`` in ``rtl/palmchat_bf.v``. Every input
+pad must be kept through synthesis, even one whose output the core does not
+read yet (``scan_en`` before stitching), or the pad order can't be placed.
+
+Macro rows
+----------
+
+Every macro's pins lie on one long edge, and its supply pins stand upright on
+Metal4. The macros are therefore never rotated: north rows are placed R0 with
+their pins down, south rows MX with their pins up, so that every pin edge
+faces the logic that uses it.
+
+=====  ================================================  ======  ================
+row    macros, west to east                              orient  place
+=====  ================================================  ======  ================
+N1     R_n 0, R_n 1, steering 0                          R0      on the core top
+N2     R_n 2, R_n 3, steering 1                          R0      100 um below N1
+WL     weights_left                                      R0      75 um above the
+                                                                 core middle
+WR     weights_right                                     MX      75 um below the
+                                                                 core middle
+S2     R_y 2, R_y 3, gain                                MX      100 um above S1
+S1     R_y 0, R_y 1, steering 2                          MX      on the core
+                                                                 bottom
+=====  ================================================  ======  ================
+
+- The rows of three are centred across the core with 80 um between macros.
+  The outer rows face a 100 um channel at the back of their inner rows, where
+  their launch and capture registers are placed, and their buses leave that
+  channel through the gaps.
+- The weight macros leave a 150 um spine between their pin edges for the
+  apply path, and are centred from west to east.
+- The gain macro is shorter than its row, so it is placed with its pin edge in
+  line with the rest of S2.
+- Every macro has a hard placement keep-out of 10 um on each side. The gaps
+  between macros carry a soft blockage, which keeps global placement out of
+  the bus mouths and still lets repair buffers in.
+- ``flow/macro_place.tcl`` finds each macro by its instance name and places
+  it on the site and track grids.
+
+Power grid
+----------
+
+The grid has a core ring, TopMetal2 horizontal straps (power only),
+TopMetal1 vertical straps, Metal5 straps over the macros and Metal1 rails.
+Core supply enters from six pad pairs.
+
+=============  ==========  =========  ====================  ===================
+layer          direction   width      pitch per net         joins
+=============  ==========  =========  ====================  ===================
+TopMetal2      ring, h     20 um      core ring, 3 um       pad pins, TopMetal1
+                                      spacing
+TopMetal1      ring, v     20 um      core ring             pad pins, TopMetal2
+TopMetal2      h           20 um      100 um                TopMetal1
+TopMetal1      v           6 um       144 um, VDD and VSS   TopMetal2, Metal1,
+                                      4 um apart            Metal5
+Metal5         h, macros   3 um       24 um                 macro Metal4 pins,
+                                                            TopMetal1
+Metal1         rails       0.44 um    every row             TopMetal1
+=============  ==========  =========  ====================  ===================
+
+The TopMetal1 pitch is the spacing of the bus gaps in the outer rows (864 um,
+six pitches). ``flow/pdn.tcl`` reads the position of the first gap from the
+placed macros and sets the strap phase so that every gap lies midway between
+two strap pairs and stays free for signals.
+
+The straps are sized for a design current of 150 mA per rail (180 mW at
+1.2 V). No measured power figure exists yet. A hand estimate of the netlist
+gives about 60 mW: 77,000 cells at about 7 fJ a transition and 15% activity
+(10 mW), 9,600 flops with their clock tree (about 25 mW) and the 18 mW of
+SRAM burst power from the plan. The design current leaves a factor of
+three over that estimate. Sign-off's power and ir checks replace this estimate
+with the burst power of the workload, and the grid is judged there against
+the specification's 1.6%, which is 19.2 mV per rail at 1.2 V.
+
+The drop is estimated from the path that most of the current takes, from the
+north and south pads down the TopMetal1 straps to the middle of the core. The
+TopMetal2 straps, which carry current sideways to the west and east ring, only
+lower it.
+
+==========================================  ====================================  =========
+part                                        model                                 drop
+==========================================  ====================================  =========
+TopMetal1 strap (2,374 um, 16 per net)      9.4 mA x 8.31 ohm / 8, fed both ends  9.8 mV
+core ring from a north or south pad         12.5 mA over 594 um of 20 um          2.7 mV
+                                            TopMetal2, falling linearly
+via stacks and Metal1 rails                 0.024 mA a crossing, 144 um of        0.8 mV
+                                            0.44 um rail
+total                                                                             13.3 mV
+==========================================  ====================================  =========
+
+The total is 1.1% of the supply at the design current. For current density,
+the TopMetal1 straps carry 9.4 mA against a limit of 15 mA/um x 6 um x 56% =
+50 mA (56% is the specification's 70% at 1.25 times the load), and the ring
+and the pad pins carry under 30 mA on 20 um and 70 um of metal. Every
+crossing of a rail and a strap carries far less than one Via1 cut's 0.4 mA.
+
+Scan
+----
+
+Synthesis maps plain flops. After the floorplan, ``scan_replace`` swaps each
+for its scan twin (``sg13g2_sdfrbpq_1``) before the power grid is built, and
+every scan enable is joined to ``scan_en``. The TAP and its reset
+synchronizer stay on TCK and are not scanned: the flow finds their flops as
+those that the ``ring_clk`` pad reaches through buffers and inverters alone,
+and ties their scan enable and scan input low.
+
+After global placement the flops are stitched by location into four chains
+of equal length. Chain c shifts in on ``rx_data[c]`` and out through the test
+mux of ``tx_data[c]``, where its tail replaces the tie cell of the RTL.
+
+- Each chain starts on an rx-domain flop near the west pads (no synchronizer
+  stage). The path from ``rx_data`` to the chain head then stays on
+  ``rx_clk`` in the functional modes. A core flop at the head would make it a
+  crossing whose 9 ns input delay alone exceeds the 8.5 ns bound.
+- The other flops are taken in bands 60 um high, west to east and east to
+  west in turn, and the order is cut into four.
+- A chain never ends on the first stage of a synchronizer.
+
+=====  ===========  ============  =========
+chain  scan in      scan out      flops
+=====  ===========  ============  =========
+0      rx_data[0]   tx_data[0]    2,382
+1      rx_data[1]   tx_data[1]    2,382
+2      rx_data[2]   tx_data[2]    2,382
+3      rx_data[3]   tx_data[3]    2,382
+=====  ===========  ============  =========
+
+The falling-edge flop of the ``tx_clk`` divider is built from a rising-edge
+flop with an inverted clock, and it sits in a chain like the others. It
+captures the bit that the flop before it shifted in half a cycle earlier, so
+its chain is one stage shorter in effect than its flop count. Patterns must
+therefore be generated from the stitched netlist.
+
+Routing
+-------
+
+Signals use Metal2 to TopMetal1, and TopMetal2 carries only the supplies.
+Metal1 to Metal5 get tracks at 0.48 um in x and 0.42 um in y, on the site
+and row grid, so every cell pin lies on a track. The global router keeps 35%
+of Metal2, 50% of Metal3 and 85% of the layers above, because crowded Metal2
+slows detailed routing most.
+
+Timing constraints
+------------------
+
+``constraints/palmchat_bf.sdc`` serves the flow and the four sign-off modes.
+Sign-off names the mode in ``SIGNOFF_MODE``. The flow leaves it unset and gets
+the functional clocks with ``scan_en`` and ``test_mode`` free, so that scan
+shift paths are also repaired for hold.
+
+========  ========  =============  ============  ===================================
+clock     source    func, bist     shift,        notes
+                                   capture
+========  ========  =============  ============  ===================================
+clk_core  pad       8.51 ns        40 ns
+rx_clk    pad       20 ns          not defined   rx domain runs on clk_core in test
+                                                 mode
+tx_clk    tx_clk    17.02 ns       not defined   generated, rises on the falling
+          port                                   edges of clk_core
+ring_clk  pad       100 ns         100 ns        also TCK
+========  ========  =============  ============  ===================================
+
+Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and cells
+and nets are derated by 5% early and late. Ports are driven by
+``sg13g2_buf_4`` and loaded with 10 pF, and the fanout limit is 8. Port
+delays are counted against the clock at its pin, as the port budgets of the
+specification say, so no port delay refers to the mean arrival at the
+registers.
+
+In bist mode every ``bist_en_q`` register, in the controller and in each
+memory wrapper, is held at 1 by case analysis. That selects the macros' BIST
+ports and the wrappers' BIST read capture.
+
+The exceptions and their reasons:
+
+- The tx data leave on every second rising edge of ``clk_core``, half a core
+  period after ``tx_clk`` rises, and the board samples them on the next rise
+  of ``tx_clk``, 12.765 ns after the launch. A setup multicycle of 2 on the
+  launch clock gives exactly that window, and the hold check stays on the
+  ``tx_clk`` rise 4.255 ns before the launch. The launch register's enable
+  (``phase`` in ``tx_port``) is what makes the relation hold.
+- ``rst_n`` and ``status`` have no clock on the board. Each keeps a 8.5 ns
+  bound with no hold check.
+- Every path between ``rx_clk``, ``ring_clk`` and ``clk_core`` ends in a
+  synchronizer or in data that a synchronized handshake qualifies. Each
+  clock pair keeps an 8.5 ns bound, without clock latency, and no hold check.
+- In the flow only, ``scan_en`` and ``test_mode`` are timed against
+  ``clk_core`` with no board delay, which is stricter than the tester's 30 ns.
+
+Flow and checks
+---------------
+
+The flow is OpenROAD-flow-scripts with the hooks in ``flow/``. ``make
+flow-synth`` to ``make flow-final`` build each stage into ``build/flow``, and
+a stage is rerun only when the contents of its inputs, or of a stage before
+it, have changed. ``make flow-ci`` runs through global placement and then
+fails on any of these:
+
+- an SDC object query that matches nothing, in any of the five modes
+- an unconstrained endpoint, or a port with neither a delay nor a bound
+- a macro that is not fixed or that ``check_placement`` lists
+- a macro supply pin with no via from the grid, or a grid that
+  ``check_power_grid`` finds open
+- any of the floorplan rules that ``scripts/check_floorplan.tcl`` holds:
+  utilization within 3 points of 53%, macro rows, orientations, gaps and
+  keep-outs, pad sides and order, scan enables and chains, and the routing
+  layers
+

@@ -1,0 +1,71 @@
+# DESIGN
+export PROJECT_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export DESIGN_NAME      = palmchat_bf
+export DESIGN_NICKNAME  = palmchat_bf
+export PLATFORM         = ihp-sg13g2
+export FLOW_VARIANT     = base
+export NUM_CORES        = 8
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/palmchat_bf.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# MACROS AND PADS
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# Both corners are loaded in every stage, so repair sees setup at slow and hold at fast.
+export CORNERS = slow fast
+
+# SYNTHESIS
+# Yosys's own generic ABC pass ran for over 25 minutes on the flat netlist without finishing, so it is
+# skipped. The Liberty mapping that follows does the real mapping.
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep_pads.tcl
+
+# ABC must never map logic onto the pads. The platform adds its own cells to the list.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# FLOORPLAN
+# Die and core are derived in the floorplan section of the specification.
+export DIE_AREA    = 0 0 3119 3119
+export CORE_AREA   = 372 370.44 2746.08 2744.28
+
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pad_ring.tcl
+export MAKE_TRACKS         = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export DONT_BUFFER_PORTS   = 1
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ROUTING
+# TopMetal2 carries power only.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# FINISHING
+export USE_FILL = 1

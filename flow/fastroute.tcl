@@ -1,0 +1,11 @@
+# SIGNAL LAYERS
+# TopMetal2 carries power only.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# LAYER ADJUSTMENTS
+# Metal2 holds most pin access, so its capacity is cut hardest to keep the detailed router out of crowded Metal2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15

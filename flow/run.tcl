@@ -1,0 +1,110 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+cd $root
+
+set work $root/build/flow
+set results $work/results/ihp-sg13g2/palmchat_bf/base
+set stamps $work/stamps
+
+# STAGES
+# Each stage: its ORFS targets, its result, the config.mk sections and the files that it reads.
+set rtl_files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
+set stages {
+    synth        {clean_synth synth}
+    floorplan    {do-floorplan}
+    global_place {do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp}
+    place        {do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc}
+    cts          {do-cts}
+    route        {do-route}
+    final        {do-finish do-gds}
+}
+set result_of {
+    synth        1_synth.odb
+    floorplan    2_floorplan.odb
+    global_place 3_3_place_gp.odb
+    place        3_place.odb
+    cts          4_cts.odb
+    route        5_route.odb
+    final        6_final.odb
+}
+set sections_of {
+    synth        {DESIGN {MACROS AND PADS} SYNTHESIS}
+    floorplan    {FLOORPLAN}
+    global_place {PLACEMENT}
+    place        {PLACEMENT}
+    cts          {{CLOCK TREE}}
+    route        {ROUTING}
+    final        {FINISHING}
+}
+set files_of [list \
+    synth        [concat design.json $rtl_files [glob constraints/*.sdc] flow/synth_keep_pads.tcl] \
+    floorplan    {flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl} \
+    global_place {flow/scan_stitch.tcl} \
+    place        {} \
+    cts          {} \
+    route        {} \
+    final        {}]
+
+# INPUT DIGEST
+proc config_sections {names} {
+    set text ""
+    set keep 0
+    set config [open flow/config.mk]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^# ([A-Z ]+)$} $line -> heading]} {
+            set keep [expr {$heading in $names}]
+        }
+        if {$keep} {
+            append text $line \n
+        }
+    }
+    close $config
+    return $text
+}
+
+# A stage's digest includes the digest of the stage before it, so a change anywhere upstream reruns it.
+proc digest {stage upstream} {
+    set text "$upstream\n[config_sections [dict get $::sections_of $stage]]"
+    foreach name [dict get $::files_of $stage] {
+        set file [open $name]
+        append text "== $name\n" [read $file]
+        close $file
+    }
+    return [lindex [exec sha1sum << $text] 0]
+}
+
+# RUN
+set target [lindex $argv 0]
+if {![dict exists $stages $target]} {
+    puts stderr "run.tcl: unknown stage '$target', one of [dict keys $stages]"
+    exit 2
+}
+
+set orfs [list make -C /opt/orfs/flow DESIGN_CONFIG=$root/flow/config.mk WORK_HOME=$work FLOW_HOME=/opt/orfs/flow]
+file mkdir $stamps
+set rerun 0
+set upstream ""
+dict for {stage targets} $stages {
+    set stamp $stamps/$stage.sha1
+    set now [digest $stage $upstream]
+    set upstream $now
+    set before ""
+    if {[file exists $stamp]} {
+        set before [string trim [read [set handle [open $stamp]]]]
+        close $handle
+    }
+    if {!$rerun && $now eq $before && [file exists $results/[dict get $result_of $stage]]} {
+        puts "run.tcl: $stage is up to date"
+    } else {
+        puts "run.tcl: running $stage"
+        file delete $stamp
+        if {[catch {exec -ignorestderr {*}$orfs {*}$targets >@ stdout 2>@ stderr}]} {
+            puts stderr "run.tcl: $stage failed"
+            exit 1
+        }
+        set handle [open $stamp w]
+        puts $handle $now
+        close $handle
+        set rerun 1
+    }
+    if {$stage eq $target} break
+}

@@ -1,0 +1,43 @@
+The placement checks on bad inputs
+==================================
+
+Each check that CI runs after global placement was run once on a good
+database and once on a copy with one fault, on the trial placement. The
+copies and the scripts that made them stay in the build folder.
+
+``flow/ci_checks.tcl`` (``make flow-ci``) and ``scripts/check_floorplan.tcl``
+(``make flow-check-floorplan``) read the tools' own reports: the SDC as
+OpenSTA reads it, ``check_setup``, ``check_placement``, ``check_power_grid``
+and the database itself.
+
+==============================  ====================================================  ====
+fault                           what the check printed                                exit
+==============================  ====================================================  ====
+none, all five modes            ``CI CHECK PASS: flow`` (and func, shift,             0
+                                capture, bist)
+SDC names a pin that does not   ``get_pins u_core.u_tx_port.no_such_register/D``      1
+exist                           ``matches nothing``
+tx output delays deleted        ``check_setup reports 36 problems, first``            1
+                                ``tx_data[0]``
+R_n macro 0 moved 400 um east   ``macro u_core.u_noise_covariance.``                  1
+onto its neighbour, unfixed     ``macros\[0\].memory.macro is not fixed``
+1,119 grid vias removed over    ``u_core.u_weights.weights_left.macro/VSS!``          1
+weights_left                    ``has no via from the grid`` and
+                                ``VDD: PSM-0069``
+R_n macro 0 turned R180 in a    ``FLOORPLAN FAIL: macro u_core.u_noise_``             1
+copy of the DEF                 ``covariance.macros_0_.memory.macro is``
+                                ``turned R180, not R0``
+one scan input disconnected     ``scan chain 0 breaks after 1924 flops``,             1
+in a stitched copy (integrated  ``scan chains are not balanced`` and
+netlist)                        ``458 scan flops are in no chain``
+==============================  ====================================================  ====
+
+``check_placement`` did not list the moved macro's overlap with R_n macro 1,
+so ``flow/ci_checks.tcl`` reported it only as unfixed. We then added an
+overlap test to ``scripts/check_floorplan.tcl``, which on the same copy
+printed:
+
+::
+
+   FLOORPLAN FAIL: macros u_core.u_noise_covariance.macros_0_.memory.macro and u_core.u_noise_covariance.macros_1_.memory.macro overlap
+   FLOORPLAN FAIL: macro u_core.u_noise_covariance.macros_0_.memory.macro has no 10 um keep-out
