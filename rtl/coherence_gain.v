@@ -63,10 +63,11 @@ module coherence_gain (
     end
 
     // R_Y READ
-    // Word 2k holds R00, R22 and R02. The read of the next bin goes out while
-    // the current one is computed.
+    // Word 2k holds R00, R22 and R02. The read of the next bin goes out as
+    // soon as the current one has left the buffer.
     reg        read_wait;
     reg        buffer_full;
+    reg        buffer_ready;
     reg [7:0]  buffer_bin;
     reg [29:0] buffer_r00;
     reg [29:0] buffer_r22;
@@ -84,8 +85,9 @@ module coherence_gain (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_wait   <= 1'b0;
-            buffer_full <= 1'b0;
+            read_wait    <= 1'b0;
+            buffer_full  <= 1'b0;
+            buffer_ready <= 1'b0;
         end else begin
             if (rd_gnt) begin
                 read_wait <= 1'b1;
@@ -97,6 +99,7 @@ module coherence_gain (
             end else if (take) begin
                 buffer_full <= 1'b0;
             end
+            buffer_ready <= buffer_full & ~take;
         end
     end
 
@@ -114,40 +117,63 @@ module coherence_gain (
     end
 
     // REDUCTION TO 16 BITS
+    // The shift amounts are registered one cycle after the buffer is
+    // loaded, and buffer_ready follows them.
     wire [29:0] cross_or = buffer_re | buffer_im;
 
-    wire [4:0] left_shift;
-    wire [4:0] right_shift;
-    wire [4:0] cross_shift;
+    wire [4:0] left_amount;
+    wire [4:0] right_amount;
+    wire [4:0] cross_amount;
 
     coherence_reduce #(.WIDTH(30), .KEEP(16)) reduce_left (
         .value  (buffer_r00),
-        .amount (left_shift)
+        .amount (left_amount)
     );
 
     coherence_reduce #(.WIDTH(30), .KEEP(16)) reduce_right (
         .value  (buffer_r22),
-        .amount (right_shift)
+        .amount (right_amount)
     );
 
     coherence_reduce #(.WIDTH(30), .KEEP(16)) reduce_cross (
         .value  (cross_or),
-        .amount (cross_shift)
+        .amount (cross_amount)
     );
+
+    reg [4:0] left_shift;
+    reg [4:0] right_shift;
+    reg [4:0] cross_shift;
+
+    always @(posedge clk) begin
+        left_shift  <= left_amount;
+        right_shift <= right_amount;
+        cross_shift <= cross_amount;
+    end
 
     wire [29:0] left_reduced  = buffer_r00 >> left_shift;
     wire [29:0] right_reduced = buffer_r22 >> right_shift;
     wire [29:0] re_reduced    = buffer_re >> cross_shift;
     wire [29:0] im_reduced    = buffer_im >> cross_shift;
 
-    // MULTIPLIER
-    reg  [15:0] operand_x;
-    reg  [15:0] operand_y;
-    reg  [31:0] product;
+    // SEQUENCE
+    // A bin is taken with a b on the multiplier, then c^2 and d^2 follow in
+    // the next two cycles. a b goes to the reciprocal unit, and the ratio
+    // takes the multiplier once the result is back and the last gain word
+    // has been written. The next bin is taken in the cycle after that.
+    localparam [2:0] IDLE    = 3'd0;
+    localparam [2:0] FRONT   = 3'd1;
+    localparam [2:0] REQUEST = 3'd2;
+    localparam [2:0] WAIT    = 3'd3;
+    localparam [2:0] RATIO   = 3'd4;
 
-    always @(posedge clk) begin
-        product <= operand_x * operand_y;
-    end
+    reg [2:0] state;
+    reg [4:1] front_step;            // front_step[i] is high i cycles after take
+    reg [3:1] back_step;             // back_step[i] is high i cycles after the ratio load
+    reg       write_pending;
+
+    wire ratio_load = (state == RATIO) & ~write_pending;
+
+    assign take = buffer_ready & (state == IDLE);
 
     // WORKING REGISTERS
     reg               valid;
@@ -155,82 +181,41 @@ module coherence_gain (
     reg [15:0]        re_part;
     reg [15:0]        im_part;
     reg signed [6:0]  amount;        // power of two of the ratio, before the numerator is cut
-    reg [32:0]        numerator;
-    reg signed [6:0]  scale_amount;  // power of two of the ratio in Q1.15
-    reg [15:0]        gamma;         // Q1.15, 0x8000 is one
-    reg [15:0]        scaled;
-
-    wire [4:0] numerator_shift;
-
-    coherence_reduce #(.WIDTH(33), .KEEP(16)) reduce_numerator (
-        .value  (numerator),
-        .amount (numerator_shift)
-    );
-
-    wire [32:0]       numerator_reduced = numerator >> numerator_shift;
-    wire signed [6:0] ratio_amount      = amount + $signed({2'd0, numerator_shift})
-                                        + $signed({coh_exp[7], coh_exp[5:0]});
-
-    // SEQUENCE
-    // The denominator goes to the reciprocal unit first, and the numerator
-    // is formed while the reciprocal is computed. The result must come back
-    // at least four cycles after the grant.
-    localparam [3:0] IDLE       = 4'd0;
-    localparam [3:0] DENOMINATE = 4'd1;
-    localparam [3:0] REQUEST    = 4'd2;
-    localparam [3:0] SQUARE_RE  = 4'd3;
-    localparam [3:0] SQUARE_IM  = 4'd4;
-    localparam [3:0] SUM        = 4'd5;
-    localparam [3:0] WAIT       = 4'd6;
-    localparam [3:0] RATIO      = 4'd7;
-    localparam [3:0] SCALE      = 4'd8;
-    localparam [3:0] WRITE      = 4'd9;
-
-    reg [3:0] state;
-
-    assign take = buffer_full & ((state == IDLE) | ((state == WRITE) & g_gnt));
+    reg [15:0]        mant_held;     // top 16 bits of the reciprocal
+    reg signed [6:0]  exp_held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
+            state      <= IDLE;
+            front_step <= 4'd0;
+            back_step  <= 3'd0;
         end else begin
+            front_step <= {front_step[3:1], take};
+            back_step  <= {back_step[2:1], ratio_load};
             case (state)
                 IDLE: begin
-                    if (buffer_full) begin
-                        state <= DENOMINATE;
+                    if (take) begin
+                        state <= FRONT;
                     end
                 end
-                DENOMINATE: begin
-                    state <= valid ? REQUEST : SCALE;
+                FRONT: begin
+                    if (front_step[2]) begin
+                        state <= valid ? REQUEST : RATIO;
+                    end
                 end
                 REQUEST: begin
                     if (coh_gnt) begin
-                        state <= SQUARE_RE;
+                        state <= WAIT;
                     end
-                end
-                SQUARE_RE: begin
-                    state <= SQUARE_IM;
-                end
-                SQUARE_IM: begin
-                    state <= SUM;
-                end
-                SUM: begin
-                    state <= WAIT;
                 end
                 WAIT: begin
                     if (coh_rvalid) begin
                         state <= RATIO;
                     end
                 end
-                RATIO: begin
-                    state <= SCALE;
-                end
-                SCALE: begin
-                    state <= WRITE;
-                end
                 default: begin
-                    if (g_gnt) begin
-                        state <= buffer_full ? DENOMINATE : IDLE;
+                    if (ratio_load) begin
+                        state <= IDLE;
                     end
                 end
             endcase
@@ -239,54 +224,135 @@ module coherence_gain (
 
     always @(posedge clk) begin
         if (take) begin
-            valid     <= buffer_positive;
-            bin       <= buffer_bin;
-            re_part   <= re_reduced[15:0];
-            im_part   <= im_reduced[15:0];
-            amount    <= $signed({1'b0, cross_shift, 1'b0})
-                         - $signed({2'd0, left_shift}) - $signed({2'd0, right_shift});
-            operand_x <= left_reduced[15:0];
-            operand_y <= right_reduced[15:0];
-        end else begin
-            case (state)
-                REQUEST: begin
-                    if (coh_gnt) begin
-                        operand_x <= re_part;
-                        operand_y <= re_part;
-                    end
-                end
-                SQUARE_RE: begin
-                    operand_x <= im_part;
-                    operand_y <= im_part;
-                end
-                SQUARE_IM: begin
-                    numerator <= {1'b0, product};
-                end
-                SUM: begin
-                    numerator <= numerator + {1'b0, product};
-                end
-                // The last assignment here is made in the cycle of coh_rvalid.
-                WAIT: begin
-                    operand_x    <= numerator_reduced[15:0];
-                    operand_y    <= coh_mant[23:8];
-                    scale_amount <= ratio_amount;
-                end
-                SCALE: begin
-                    gamma <= valid ? scaled : 16'd0;
-                end
-                default: begin
-                end
-            endcase
+            valid   <= buffer_positive;
+            bin     <= buffer_bin;
+            re_part <= re_reduced[15:0];
+            im_part <= im_reduced[15:0];
+            amount  <= $signed({1'b0, cross_shift, 1'b0})
+                       - $signed({2'd0, left_shift}) - $signed({2'd0, right_shift});
+        end
+        if (coh_rvalid) begin
+            mant_held <= coh_mant[23:8];
+            exp_held  <= {coh_exp[7], coh_exp[5:0]};
         end
     end
 
+    // MULTIPLIER OPERANDS
+    reg [15:0] operand_x;
+    reg [15:0] operand_y;
+
+    reg  [32:0]       numerator;     // c^2 + d^2
+    reg  [4:0]        numerator_shift;
+    reg  [15:0]       numerator_reduced;
+    reg signed [6:0]  scale_amount;  // power of two of the ratio in Q1.15
+    reg               back_valid;
+    reg [7:0]         back_bin;
+
+    always @(posedge clk) begin
+        if (take) begin
+            operand_x <= left_reduced[15:0];
+            operand_y <= right_reduced[15:0];
+        end else if (front_step[1]) begin
+            operand_x <= re_part;
+            operand_y <= re_part;
+        end else if (front_step[2]) begin
+            operand_x <= im_part;
+            operand_y <= im_part;
+        end else if (ratio_load) begin
+            operand_x <= numerator_reduced;
+            operand_y <= mant_held;
+        end
+        if (ratio_load) begin
+            scale_amount <= amount + $signed({2'd0, numerator_shift}) + exp_held;
+            back_valid   <= valid;
+            back_bin     <= bin;
+        end
+    end
+
+    // MULTIPLIER TREE
+    // Sixteen rows of x y in carry-save form. Each carry-save adder takes the
+    // three oldest rows and appends two, which gives six levels, and the
+    // carry-propagating add waits for the next stage.
+    reg [31:0] row [0:43];
+    integer    term;
+    integer    adder;
+
+    always @(*) begin
+        for (term = 0; term < 16; term = term + 1) begin
+            row[term] = operand_y[term] ? ({16'd0, operand_x} << term) : 32'd0;
+        end
+        for (adder = 0; adder < 14; adder = adder + 1) begin
+            row[16 + 2 * adder] = row[3 * adder] ^ row[3 * adder + 1] ^ row[3 * adder + 2];
+            row[17 + 2 * adder] = ((row[3 * adder] & row[3 * adder + 1])
+                                 | (row[3 * adder] & row[3 * adder + 2])
+                                 | (row[3 * adder + 1] & row[3 * adder + 2])) << 1;
+        end
+    end
+
+    reg [31:0] tree_sum;
+    reg [31:0] tree_carry;
+
+    always @(posedge clk) begin
+        tree_sum   <= row[42];
+        tree_carry <= row[43];
+    end
+
+    // PRODUCT
+    // The numerator register is added to every product through one more
+    // carry-save level. It is cleared at take and after the ratio load, so
+    // it only adds d^2 to c^2. The add is split at bit 17 and its upper
+    // half formed for both carries, so that no carry chain in the stage is
+    // longer than 17 bits.
+    reg  [31:0] denominator;
+    reg  [31:0] ratio;
+
+    wire [32:0] merged_sum   = {1'b0, tree_sum} ^ {1'b0, tree_carry} ^ numerator;
+    wire [32:0] merged_carry = (({1'b0, tree_sum} & {1'b0, tree_carry}) | ({1'b0, tree_sum} & numerator)
+                              | ({1'b0, tree_carry} & numerator)) << 1;
+    wire [17:0] product_low   = {1'b0, merged_sum[16:0]} + {1'b0, merged_carry[16:0]};
+    wire [15:0] product_high0 = merged_sum[32:17] + merged_carry[32:17];
+    wire [16:0] product_high1 = {merged_sum[32:17], 1'b1} + {merged_carry[32:17], 1'b1};
+    wire [32:0] product       = {product_low[17] ? product_high1[16:1] : product_high0, product_low[16:0]};
+
+    always @(posedge clk) begin
+        if (front_step[2]) begin
+            denominator <= product[31:0];
+        end
+        if (take | back_step[1]) begin
+            numerator <= 33'd0;
+        end else if (front_step[3] | front_step[4]) begin
+            numerator <= product;
+        end
+        if (back_step[2]) begin
+            ratio <= product[31:0];
+        end
+    end
+
+    // The cut of the numerator to 16 bits is registered in every cycle, the
+    // shift first and the value next. Both are right two cycles after the
+    // sum, well before the reciprocal comes back.
+    wire [4:0]  numerator_amount;
+    wire [32:0] numerator_cut = numerator >> numerator_shift;
+
+    coherence_reduce #(.WIDTH(33), .KEEP(16)) reduce_numerator (
+        .value  (numerator),
+        .amount (numerator_amount)
+    );
+
+    always @(posedge clk) begin
+        numerator_shift   <= numerator_amount;
+        numerator_reduced <= numerator_cut[15:0];
+    end
+
     // Q1.15 AND CLAMP
-    wire [47:0] shifted_left  = {16'd0, product} << scale_amount[4:0];
-    wire [31:0] shifted_right = product >> (-scale_amount);
+    reg  [15:0] scaled;
+    reg  [15:0] gamma;               // Q1.15, 0x8000 is one
+    wire [47:0] shifted_left  = {16'd0, ratio} << scale_amount[4:0];
+    wire [31:0] shifted_right = ratio >> (-scale_amount);
 
     always @(*) begin
         if (!scale_amount[6]) begin
-            if ((product != 32'd0) & (scale_amount > 7'sd16)) begin
+            if ((ratio != 32'd0) & (scale_amount > 7'sd16)) begin
                 scaled = 16'h8000;
             end else if (shifted_left > 48'h8000) begin
                 scaled = 16'h8000;
@@ -300,22 +366,42 @@ module coherence_gain (
         end
     end
 
-    // RECIPROCAL REQUEST
-    // a b stays in the product register until the grant, because the
-    // operands are held.
-    assign coh_req = (state == REQUEST);
-    assign coh_op  = 1'b0;
-    assign coh_x   = product;
-
     // GAIN WRITE
+    // The word waits in its own register, so the grant only clears the
+    // request and the next bin goes ahead meanwhile.
+    reg [7:0] write_bin;
+
+    always @(posedge clk) begin
+        if (back_step[3]) begin
+            gamma     <= back_valid ? scaled : 16'd0;
+            write_bin <= back_bin;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+        end else if (back_step[3]) begin
+            write_pending <= 1'b1;
+        end else if (g_gnt) begin
+            write_pending <= 1'b0;
+        end
+    end
+
     wire [14:0] gamma_gain = gamma[15:1];
     wire [14:0] gain       = (gamma_gain > cfg_gain_min) ? gamma_gain : cfg_gain_min;
     wire        gate       = (gamma < cfg_gate_threshold);
 
-    assign g_req   = (state == WRITE);
-    assign g_bin   = bin;
+    assign g_req   = write_pending;
+    assign g_bin   = write_bin;
     assign g_wdata = {gate, gain};
 
-    assign busy = (queue_count != 3'd0) | read_wait | buffer_full | (state != IDLE);
+    // RECIPROCAL REQUEST
+    assign coh_req = (state == REQUEST);
+    assign coh_op  = 1'b0;
+    assign coh_x   = denominator;
+
+    assign busy = (queue_count != 3'd0) | read_wait | buffer_full | (state != IDLE)
+                | (|front_step) | (|back_step) | write_pending;
 
 endmodule

@@ -1,10 +1,11 @@
 // Common exponent of one covariance update and the two alignment amounts.
 module covariance_exponent (
+    input               clk,
     input  [119:0]      stored_diagonal,   // mantissas 0 to 3 of the even word
     input  [4:0]        stored_exponent,
     input  [4:0]        product_exponent,
     input  [3:0]        shift,
-    output [4:0]        common_exponent,
+    output [4:0]        common_exponent,   // one cycle after the word
     output [5:0]        old_shift,         // 28 + E - e
     output [4:0]        new_shift          // E
 );
@@ -25,9 +26,19 @@ module covariance_exponent (
         end
     end
 
+    // The read register sits at the macros, so the leading one is registered
+    // here before the exponent arithmetic.
+    reg [4:0] length_q;
+    reg [4:0] exponent_q;
+
+    always @(posedge clk) begin
+        length_q   <= length;
+        exponent_q <= stored_exponent;
+    end
+
     // SCALED AND RAISED EXPONENT
     // normal = e - (28 - length), within 0 to 31
-    wire [6:0] normal_sum      = {2'd0, stored_exponent} + {2'd0, length};
+    wire [6:0] normal_sum      = {2'd0, exponent_q} + {2'd0, length_q};
     wire [4:0] normal_exponent = (normal_sum < 7'd28) ? 5'd0
                                : (normal_sum > 7'd59) ? 5'd31
                                : normal_sum[4:0] - 5'd28;
@@ -38,7 +49,7 @@ module covariance_exponent (
 
     // ALIGNMENT AMOUNTS
     // The lanes place both values 28 bits up before one right shift.
-    assign old_shift = 6'd28 + {1'b0, common_exponent} - {1'b0, stored_exponent};
+    assign old_shift = 6'd28 + {1'b0, common_exponent} - {1'b0, exponent_q};
     assign new_shift = common_exponent;
 
 endmodule

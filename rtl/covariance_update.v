@@ -174,29 +174,79 @@ module covariance_update (
     // element above 3) is im_i re_j - re_i im_j.
     wire imaginary = product_element[0] & (product_element[3:2] != 2'd0);
 
+    // BOOTH DIGITS
+    // Both products are formed from radix-4 Booth digits, eight each, which
+    // are encoded here so that the tree stage starts from the row selects.
+    // The second product is negated for an imaginary part by flipping the
+    // sign of every digit.
+    wire [16:0] digits0 = {re_j, 1'b0};
+    wire [16:0] digits1 = {im_j, 1'b0};
+
     reg signed [15:0] operand_a0;
-    reg signed [15:0] operand_b0;
     reg signed [15:0] operand_a1;
-    reg signed [15:0] operand_b1;
-    reg               operand_subtract;
+    reg [7:0]         single0;       // digit is +-1
+    reg [7:0]         double0;       // digit is +-2
+    reg [7:0]         negative0;
+    reg [7:0]         single1;
+    reg [7:0]         double1;
+    reg [7:0]         negative1;
+    integer           digit;
 
     always @(posedge clk) begin
-        operand_a0       <= imaginary ? im_i : re_i;
-        operand_b0       <= re_j;
-        operand_a1       <= imaginary ? re_i : im_i;
-        operand_b1       <= im_j;
-        operand_subtract <= imaginary;
+        operand_a0 <= imaginary ? im_i : re_i;
+        operand_a1 <= imaginary ? re_i : im_i;
+        for (digit = 0; digit < 8; digit = digit + 1) begin
+            single0[digit]   <= digits0[2 * digit + 1] ^ digits0[2 * digit];
+            double0[digit]   <= (digits0[2 * digit + 2] != digits0[2 * digit + 1]) & (digits0[2 * digit + 1] == digits0[2 * digit]);
+            negative0[digit] <= digits0[2 * digit + 2];
+            single1[digit]   <= digits1[2 * digit + 1] ^ digits1[2 * digit];
+            double1[digit]   <= (digits1[2 * digit + 2] != digits1[2 * digit + 1]) & (digits1[2 * digit + 1] == digits1[2 * digit]);
+            negative1[digit] <= digits1[2 * digit + 2] ^ imaginary;
+        end
     end
 
-    // MULTIPLY
-    reg signed [31:0] product0;
-    reg signed [31:0] product1;
-    reg               product_subtract;
+    // ELEMENT TREE
+    // Rows are sign-extended to 33 bits and summed modulo 2^33, where the
+    // element always fits. The +1 of a negative row goes into a free bit of
+    // the row above it, and the +1 of each top row into row 16. Each
+    // carry-save adder takes the three oldest rows and appends two, and the
+    // carry-propagating add waits for the next stage.
+    wire [32:0] wide_a0 = {{17{operand_a0[15]}}, operand_a0};
+    wire [32:0] wide_a1 = {{17{operand_a1[15]}}, operand_a1};
+
+    reg [32:0] row [0:46];
+    integer    position;
+    integer    adder;
+
+    always @(*) begin
+        for (position = 0; position < 8; position = position + 1) begin
+            row[position]     = ((single0[position] ? wide_a0 : 33'd0) | (double0[position] ? (wide_a0 << 1) : 33'd0))
+                              ^ {33{negative0[position]}};
+            row[8 + position] = ((single1[position] ? wide_a1 : 33'd0) | (double1[position] ? (wide_a1 << 1) : 33'd0))
+                              ^ {33{negative1[position]}};
+            row[position]     = row[position] << (2 * position);
+            row[8 + position] = row[8 + position] << (2 * position);
+        end
+        for (position = 0; position < 7; position = position + 1) begin
+            row[position + 1][2 * position] = negative0[position];
+            row[9 + position][2 * position] = negative1[position];
+        end
+        row[16] = {17'd0, negative0[7] & negative1[7], negative0[7] ^ negative1[7], 14'd0};
+
+        for (adder = 0; adder < 15; adder = adder + 1) begin
+            row[17 + 2 * adder] = row[3 * adder] ^ row[3 * adder + 1] ^ row[3 * adder + 2];
+            row[18 + 2 * adder] = ((row[3 * adder] & row[3 * adder + 1])
+                                 | (row[3 * adder] & row[3 * adder + 2])
+                                 | (row[3 * adder + 1] & row[3 * adder + 2])) << 1;
+        end
+    end
+
+    reg [32:0] tree_sum;
+    reg [32:0] tree_carry;
 
     always @(posedge clk) begin
-        product0         <= operand_a0 * operand_b0;
-        product1         <= operand_a1 * operand_b1;
-        product_subtract <= operand_subtract;
+        tree_sum   <= row[45];
+        tree_carry <= row[46];
     end
 
     // PRODUCT LINE
@@ -205,13 +255,18 @@ module covariance_update (
     // noise lanes after the next bin has pushed its own first element in.
     reg signed [32:0] line [0:16];
 
-    wire signed [32:0] element_sum = product_subtract ? (product0 - product1) : (product0 + product1);
-
     integer stage;
     integer slot;
 
+    // The add is split at bit 17 and its upper half formed for both carries,
+    // so that no carry chain in the stage is longer than 17 bits.
+    wire [17:0] element_low   = {1'b0, tree_sum[16:0]} + {1'b0, tree_carry[16:0]};
+    wire [15:0] element_high0 = tree_sum[32:17] + tree_carry[32:17];
+    wire [16:0] element_high1 = {tree_sum[32:17], 1'b1} + {tree_carry[32:17], 1'b1};
+    wire [32:0] element       = {element_low[17] ? element_high1[16:1] : element_high0, element_low[16:0]};
+
     always @(posedge clk) begin
-        line[16] <= element_sum;
+        line[16] <= element;
         for (stage = 0; stage < 16; stage = stage + 1) begin
             line[stage] <= line[stage + 1];
         end
@@ -296,8 +351,9 @@ module covariance_update (
 
     // COMMON EXPONENT
     // The even word is in the read register in cycle 11 for R_y and 19 for
-    // R_n. Each memory has its own copy of the logic, so that the wide read
-    // buses need no select on this path.
+    // R_n, and the exponent follows one cycle later. Each memory has its own
+    // copy of the logic, so that the wide read buses need no select on this
+    // path.
     wire [4:0] y_exponent;
     wire [5:0] y_old_shift;
     wire [4:0] y_new_shift;
@@ -306,6 +362,7 @@ module covariance_update (
     wire [4:0] n_new_shift;
 
     covariance_exponent noisy_exponent (
+        .clk              (clk),
         .stored_diagonal  (ry_rdata[119:0]),
         .stored_exponent  (ry_rdata[244:240]),
         .product_exponent (product_exponent),
@@ -316,6 +373,7 @@ module covariance_update (
     );
 
     covariance_exponent noise_exponent (
+        .clk              (clk),
         .stored_diagonal  (rn_rdata[119:0]),
         .stored_exponent  (rn_rdata[244:240]),
         .product_exponent (product_exponent),
@@ -325,7 +383,7 @@ module covariance_update (
         .new_shift        (n_new_shift)
     );
 
-    // The lanes serve R_y in cycles 12 to 19 and R_n in 20 to 27, so one set
+    // The lanes align R_y in cycles 13 to 20 and R_n in 21 to 28, so one set
     // of settings is loaded for each in turn.
     reg [4:0] y_common;
     reg [4:0] n_common;
@@ -336,13 +394,13 @@ module covariance_update (
     reg [3:0] align_shift;
 
     always @(posedge clk) begin
-        if (step[11]) begin
+        if (step[12]) begin
             y_common        <= y_exponent;
             lane_old_shift  <= y_old_shift;
             lane_new_shift  <= y_new_shift;
             lane_keep_old   <= (shift_y != 4'd0);
             lane_shift      <= shift_y;
-        end else if (step[19]) begin
+        end else if (step[20]) begin
             n_common        <= n_exponent;
             lane_old_shift  <= n_old_shift;
             lane_new_shift  <= n_new_shift;
@@ -402,22 +460,22 @@ module covariance_update (
     );
 
     // RESULT LINE
-    // Pair k of R_y enters at the top at the end of cycle 14+k. The line
-    // shifts every cycle, so in cycle 22 pairs 0 to 7 sit in stages 0 to 7
-    // and in cycle 23 pairs 4 to 7 sit in stages 3 to 6. R_n follows eight
+    // Pair k of R_y enters at the top at the end of cycle 15+k. The line
+    // shifts every cycle, so in cycle 22 pairs 0 to 3 sit in stages 1 to 4
+    // and in cycle 23 pairs 4 to 7 sit in stages 4 to 7. R_n follows eight
     // cycles later.
-    reg [59:0] result_line [0:7];
+    reg [59:0] result_line [1:7];
 
     always @(posedge clk) begin
         result_line[7] <= lane_result;
-        for (slot = 0; slot < 7; slot = slot + 1) begin
+        for (slot = 1; slot < 7; slot = slot + 1) begin
             result_line[slot] <= result_line[slot + 1];
         end
     end
 
     wire [239:0] write_word = write_odd
-                            ? {result_line[6], result_line[5], result_line[4], result_line[3]}
-                            : {result_line[3], result_line[2], result_line[1], result_line[0]};
+                            ? {result_line[7], result_line[6], result_line[5], result_line[4]}
+                            : {result_line[4], result_line[3], result_line[2], result_line[1]};
 
     // WRITE DATA
     assign ry_wdata = {11'd0, y_odd_q ? 5'd0 : y_common, write_word};

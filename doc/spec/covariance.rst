@@ -128,38 +128,68 @@ bin at a time.
 cycle    action
 =======  ==========================================================================
 0        x_vector, bin, both shifts and the gate are taken
-1-16     element i of x x^H enters the two multipliers at 1+i, in layout order
+1-16     element i of x x^H has its operands and Booth digits registered at 1+i,
+         in layout order
+2-17     element i in carry-save form at 2+i
 4-19     element i enters the product line at 4+i
 7        product exponent from the four diagonal elements
 8, 13    R_y even and odd word read
-11       R_y even word in the read register, common exponent of R_y
+11       R_y even word in the read register, leading one of its diagonal
+12       common exponent of R_y
 12-19    lanes take R_y pair k (elements 2k and 2k+1) at 12+k
 22, 23   R_y even and odd word written
 16, 21   R_n even and odd word read (gate open only)
-19       R_n even word in the read register, common exponent of R_n
+19       R_n even word in the read register, leading one of its diagonal
+20       common exponent of R_n
 20-27    lanes take R_n pair k at 20+k
 30, 31   R_n even and odd word written (gate open only)
 32       ``upd_done`` with ``upd_bin``
 =======  ==========================================================================
 
-The two multipliers form one element per cycle (a diagonal element is
+One multiplier tree forms an element per cycle (a diagonal element is
 ``re^2 + im^2``, an off-diagonal element two products and their sum or
-difference). Each product is used twice, by R_y and eight cycles later by
-R_n, so the elements pass through a line of 17 registers of 33 bits that
+difference). Both products of the element go into one carry-save tree of
+seventeen rows: eight radix-4 Booth rows each and one row that holds the +1
+of the two top rows. The second product of an imaginary part is
+subtracted by flipping the sign of each of its digits. The tree has six
+levels of carry-save adders, and the element leaves it as a sum and a
+carry word of 33 bits. The carry-propagating add is the next stage, so the
+element enters the product line in the same cycle as before the split.
+
+Each product is used twice, by R_y and eight cycles later by R_n, so the
+elements pass through a line of 17 registers of 33 bits that
 shifts every cycle. In cycle c, element i of the bin is in stage
 ``20 + i - c``, and the lanes take element 2k from stage ``8 + k`` for R_y
 and from stage ``k`` for R_n. Stage 0 exists only because element 0 of the
 next bin enters the line in cycle 19 at the highest bin rate, one cycle
 before R_n needs element 0 of this bin.
 
-A lane has three stages: alignment, step and sum. Both lanes take their old
-mantissas straight from the memory's read register, which holds the even
-word in cycles 11 to 15 and the odd word from cycle 16 (R_y). No copy of the
-stored block is kept. The results enter a line of eight 60-bit registers
-(one pair each) that also shifts every cycle. In cycle 22 it holds pairs 0
-to 7 of R_y in stages 0 to 7, and in cycle 23 pairs 4 to 7 in stages 3 to 6,
-so both words are written from it in consecutive cycles. R_n follows eight
-cycles later.
+A lane has four stages: operands, alignment, step and sum. The operand
+stage registers the old mantissa and the product selected for the pair, so
+the wide selects and the shifters fall in different cycles. Both lanes take
+their old mantissas straight from the memory's read register, which holds
+the even word in cycles 11 to 15 and the odd word from cycle 16 (R_y). No
+copy of the stored block is kept. The common exponent is needed only by the
+alignment stage in cycle 13, so the exponent logic registers the leading one
+of the stored diagonal in cycle 11 and forms the exponent in cycle 12.
+
+The step stage does not subtract before it shifts. With ``n`` and ``o`` the
+aligned new and old values, ``(n - o) >> s`` is ``(n >> s) - (o >> s)``,
+less one when the low ``s`` bits of ``n`` are below those of ``o``. The
+stage registers both shifted values, that borrow and the rounding bit. The
+sum stage adds the old value, the two shifted values and the two single
+bits through two carry-save levels and one add.
+
+The results enter a line of seven 60-bit registers (one pair each, stages 1
+to 7) that also shifts every cycle. Pair k of R_y enters stage 7 at the end
+of cycle 15+k. In cycle 22 the line holds pairs 0 to 3 of R_y in stages 1 to
+4, and in cycle 23 pairs 4 to 7 in stages 4 to 7, so both words are written
+from it in consecutive cycles. R_n follows eight cycles later.
+
+The memory accesses cannot move later. The next bin's R_y read can come in
+cycle 24 (bins 16 cycles apart), so the writes must be done by cycle 23,
+and the last product (element 15) enters the line only in cycle 19. That
+leaves four lane stages for pair 7, which is why the lane has no more.
 
 The gate is taken from the last ``gate_valid``. When its ``gate_bin`` is not
 the ``x_bin`` of the update, the gate counts as closed and R_n is left
@@ -330,32 +360,52 @@ Against the exact ratio, G is within ``2 + G * 2^-12`` LSBs (model test over
 Sequence
 ~~~~~~~~
 
-Completed bins wait in a queue of 4. The read of the next bin goes out while
-the current one is computed, so up to 6 bins can be in the unit. One 16x16
-multiplier forms ``a b`` first, which goes to the reciprocal unit, and then
-``c^2`` and ``d^2`` while the reciprocal is computed. The ratio takes the
-multiplier last.
+Completed bins wait in a queue of 4. The read of the next bin goes out as
+soon as the current one has left the read buffer, so up to 6 bins can be in
+the unit. The shift amounts that cut the buffer to 16 bits are registered
+one cycle after the buffer is loaded, and the bin can be taken from the
+cycle after that.
+
+The 16x16 multiplier is a carry-save tree of sixteen rows (six levels) with
+its add in the next stage, so a product comes two cycles after its
+operands. The add stage also takes the numerator register through one more
+carry-save level. That register is cleared when a bin is taken and after the
+ratio is loaded, so it adds ``d^2`` to ``c^2`` and nothing to the other
+products. One operand pair is loaded per cycle: ``a b`` at take, then
+``c c`` and ``d d``, and the ratio once the reciprocal is back.
 
 ==========  ==============================================================
 cycle       action
 ==========  ==============================================================
-0           bin taken from the read buffer, reduced to 16 bits
-1           ``a b``
-2           ``coh_req`` until ``coh_gnt`` (cycle g)
-g+1, g+2    ``c^2``, ``d^2``
-g+3         numerator
-g+L         ``coh_rvalid``, numerator reduced
-g+L+1       ratio
-g+L+2       shift and clamp to Q1.15
-g+L+3       ``g_req`` until ``g_gnt``, next bin taken in the same cycle
+0           bin taken from the read buffer, ``a b`` to the multiplier
+1, 2        ``c c``, ``d d`` to the multiplier
+2           ``a b`` in the denominator register
+3           ``coh_req`` until ``coh_gnt`` (cycle g), numerator ``c^2``
+4           numerator ``c^2 + d^2``
+5, 6        shift of the numerator to 16 bits, then the cut value
+g+L         ``coh_rvalid``, mantissa and exponent held
+g+L+1       ratio to the multiplier, unless the last gain word still waits
+g+L+2       next bin can be taken
+g+L+3       ratio
+g+L+4       shift and clamp to Q1.15, gain word ready
+g+L+5       ``g_req`` until ``g_gnt``
 ==========  ==============================================================
 
-L is ``RECIP_LATENCY`` and must be at least 4. With L = 7 a bin takes 12
-cycles plus the waits for the two grants, so the unit keeps the 16-cycle bin
-rate while those waits stay below 4 cycles per bin on average. The queue
-absorbs short runs of longer waits. A bin that finds the queue full loses its
-gain update. The unit bench fails on that event, and it does fail when the
-gain grant comes in one cycle of 16.
+A bin whose R00 or R22 is not positive skips the reciprocal. It goes from
+cycle 3 straight to the ratio step and writes Gamma^2 = 0.
+
+The gain word has its own register, and ``g_gnt`` only clears the request,
+so the next bin goes ahead while the word waits. The ratio of the next bin
+is held back until the word has been written, which leaves the gain grant
+about eight cycles at L = 7 before it costs time.
+
+L is ``RECIP_LATENCY`` and must be at least 3, so that the cut numerator is
+ready for the ratio. A bin takes 5 + L cycles plus the wait for
+``coh_gnt``, 12 cycles at L = 7, so the unit keeps the 16-cycle bin rate
+while that wait stays below 4 cycles per bin on average. Every cycle added
+to the reciprocal latency takes one cycle from that margin. The queue
+absorbs short runs of longer waits. A bin that finds the queue full loses
+its gain update, and the unit bench fails on that event.
 
 Configuration
 -------------
@@ -375,31 +425,64 @@ value                       bits   meaning
 Size and timing
 ---------------
 
-Cell counts come from a trial synthesis of each module alone: Yosys
-``synth -flatten``, then ``dfflibmap`` and ``abc -D 8000`` on the kit's
-slow Liberty, counted by ``stat``. The flow's own runs replace them.
+Cell counts and slack come from a timing run of each module alone: Yosys
+``synth -flatten`` with the flow's Kogge-Stone adder map, ``dfflibmap`` and
+``abc -D 8510`` on the kit's slow Liberty, a placement of the module alone,
+``repair_design``, and setup at 8.51 ns with 0.25 ns of uncertainty and 5%
+derates. The run counts neither the chip's long wires nor scan, so each
+module is held to a worst slack of +1.0 ns there. The flow's own runs
+replace these figures.
 
-======================  ===============  ======  ==========
-module                  schedule         cells   flip-flops
-======================  ===============  ======  ==========
-``covariance_update``   four lanes       17,028  1,780
-``covariance_update``   two lanes        9,633   1,697
-``coherence_gain``      unchanged        4,365   341
-======================  ===============  ======  ==========
+======================  ============  ======  ==========  ==========  ===========
+module                  version       cells   flip-flops  area um2    worst slack
+======================  ============  ======  ==========  ==========  ===========
+``covariance_update``   one stage     9,929   1,702       174,000     -2.15 ns
+                        per multiply
+``covariance_update``   carry-save    9,723   1,860       179,000     +1.36 ns
+                        tree
+``coherence_gain``      one stage     4,406   341         59,100      -0.95 ns
+                        per multiply
+``coherence_gain``      carry-save    5,064   517         72,500      +1.14 ns
+                        tree
+======================  ============  ======  ==========  ==========  ===========
 
-In the two-lane update the two multipliers take about 1,670 cells each and
-the two lanes about 1,160 each. The product line (561 flip-flops) and the
-result line (480) hold most of the rest. Each lane aligns an old and a new
-value with one right shifter each, on the value placed 28 bits up, which
-gives the same floor shift as the separate left and right shifters it
-replaces.
+The paths that failed, and what cut them:
 
-Each 16x16 multiply has a stage of its own, with its sum in the next stage.
-In the four-lane trial the multiply stage missed 8.51 ns at the slow corner
-by 0.7 ns with Yosys' generic multiplier and a ripple final adder, and the
-sum of two products met with 0.37 ns of slack. The two-lane netlist has the
-same stages plus a 16-to-1 select on the product line ahead of the lane's
-shifter. Its timing has not been run.
+- The 16x16 multiplies (-2.15 ns in the update, -0.95 ns in the coherence
+  unit). Yosys maps ``*`` to an array of adders, which ABC turns into carry
+  chains about 30 gates deep. The update now forms both products of an
+  element as Booth rows in one carry-save tree, with the digits encoded in
+  the operand stage. The coherence unit uses a plain carry-save tree. In
+  both, the carry-propagating add is the next stage.
+- Wide adds. ABC maps every stage for area up to its 8.51 ns target, and a
+  33-bit add came out as a ripple chain of about 7.5 ns once placed, however
+  it was written. The adds into the product line, of the lane sum and of the
+  coherence product are therefore split at bit 16 or 17, with the upper
+  half formed for both carries. No carry chain in these stages is longer
+  than 17 bits.
+- The 16-to-1 select on the product line ahead of the lane shifter (+0.54 ns
+  before). It has its own stage now, with the select of the old mantissa.
+- The common exponent from the read register (-0.53 ns). The leading one of
+  the stored diagonal is registered first.
+- The lane's subtract ahead of its step shift (+0.04 ns), which the split
+  form of the step removes.
+- In the coherence unit, the leading-one detection and shift from the read
+  buffer to the operands (+0.69 ns). The amounts are registered one cycle
+  after the buffer is loaded, and the numerator's cut is registered in two
+  steps.
+
+The gain grant and the reciprocal result no longer steer wide selects. In
+the first placement of the chip the coherence unit's worst path ran from the
+apply path's gain request through ``g_gnt`` to the operand select (-3.24 ns).
+``g_gnt`` now clears one flip-flop, and ``coh_rvalid`` only loads the held
+mantissa and exponent.
+
+The update keeps its memory schedule, ``upd_done`` 32 cycles after
+``x_valid`` and its hold windows, so neither the arbiter nor a reader sees
+a change. The coherence unit keeps 12 cycles per bin at L = 7. The larger
+flip-flop count of the coherence unit is mostly the carry-save registers,
+the denominator, which no longer shares the product register, and the held
+reciprocal result.
 
 Verification
 ------------
@@ -455,7 +538,7 @@ solver pair reads checked          121             76              121          
 solver request offsets (of 16)     16              16              16              16
 worst reader wait for a grant      12 cycles       12 cycles       12 cycles       12 cycles
 updates after a new frame start    8               4               8               8
-worst upd_done to gain write       30 cycles       28 cycles       32 cycles       38 cycles
+worst upd_done to gain write       33 cycles       33 cycles       35 cycles       47 cycles
 largest queue occupancy            1               1               1               2
 =================================  ==============  ==============  ==============  ==============
 
@@ -468,10 +551,15 @@ that covers only 8 offsets. Earlier it failed as
 it should on a model with a changed gain rounding, on RTL with the step
 rounding removed, on an arbiter that grants during reset, on swapped BIST
 data slices, on an update that ignores ``gate_bin``, and with a gain grant
-starved to one cycle in 16.
+starved to one cycle in 16. On the carry-save datapath it failed as it
+should with the sign flip of the imaginary digits removed (R_y and R_n
+writes differ), with the borrow of the lane step held at zero (R_n writes
+differ) and with the numerator left uncleared after the ratio load (gain
+writes differ). The starved gain grant has not been run again since the
+gain word got its own register.
 
 Not covered yet: the gain arbiter is a random grant, and ``test_mode`` has
-no function here. The coherence reads of R_y met 12 of the 16 request
+no function here. The coherence reads of R_y met 13 of the 16 request
 offsets in the sweep, because the unit cannot be held back at the highest
 bin rate (see "Sharing a memory with the readers"). The R_y and R_n hold
 patterns come from the same schedule eight cycles apart, and the R_n

@@ -2,7 +2,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD="$ROOT/build/covariance"
+BUILD="${COVARIANCE_BUILD:-$ROOT/build/covariance}"
 SRAM="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cd "$ROOT"
 mkdir -p "$BUILD"
