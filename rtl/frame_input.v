@@ -29,8 +29,8 @@ module frame_input (
 
   localparam [16:0] EARLY_LIMIT    = 17'd58000;
   localparam [16:0] LOCK_LIMIT     = 17'd117500;
-  localparam [15:0] DEADLINE_FIRST = 16'd2230;
-  localparam [15:0] DEADLINE_STEP  = 16'd230;
+  localparam [16:0] DEADLINE_FIRST = 17'd2230;
+  localparam [16:0] DEADLINE_STEP  = 17'd230;
   localparam [16:0] ELAPSED_MAX    = 17'h1ffff;
 
   localparam [1:0] MODE_DISCARD = 2'd0;
@@ -41,7 +41,7 @@ module frame_input (
   reg         pending_start;             // start word held back one cycle behind a cut
   reg  [1:0]  read_block;
   reg  [16:0] elapsed;                   // cycles since the last accepted frame start
-  reg  [15:0] deadline;
+  reg  [16:0] margin;                    // deadline less elapsed, negative when the bin is late
   reg  [7:0]  bin;
   reg  [2:0]  index;
 
@@ -51,7 +51,7 @@ module frame_input (
   wire [15:0] word_in    = fifo_word[15:0];
 
   wire in_frame = (mode == MODE_FRAME);
-  wire overdue  = in_frame & (elapsed > {1'b0, deadline});
+  wire overdue  = in_frame & margin[16];
   wire take     = fifo_valid & (read_block == 2'd0) & ~overdue & ~pending_start;
   wire judge    = take & accept_enable;
 
@@ -76,6 +76,13 @@ module frame_input (
   wire any_error   = early_error | cut_frame | cut_lost | cut_late | long_word;
 
   wire [16:0] elapsed_next = start_ok ? 17'd1 : (elapsed == ELAPSED_MAX) ? ELAPSED_MAX : elapsed + 17'd1;
+  wire        lock_alive = start_ok | (elapsed < LOCK_LIMIT - 17'd1);
+
+  // The deadline is kept as a margin that counts down, so that the late check
+  // is one register bit. Elapsed cannot saturate within a frame, because the
+  // frame is cut once the margin goes negative.
+  wire [16:0] margin_count = margin - 17'd1;
+  wire [16:0] margin_step  = margin + DEADLINE_STEP - 17'd1;
 
   // FRAME STATE
   always @(posedge clk or negedge rst_n) begin
@@ -84,7 +91,7 @@ module frame_input (
       pending_start <= 1'b0;
       read_block <= 2'd1;
       elapsed <= ELAPSED_MAX;
-      deadline <= 16'd0;
+      margin <= 17'd0;
       bin <= 8'd0;
       index <= 3'd0;
       locked <= 1'b0;
@@ -106,18 +113,22 @@ module frame_input (
         read_block <= read_block - 2'd1;
 
       elapsed <= elapsed_next;
-      locked <= (locked | frame_done) & ~any_error & accept_enable & (elapsed_next < LOCK_LIMIT);
+      locked <= (locked | frame_done) & ~any_error & accept_enable & lock_alive;
+
+      if (start_ok)
+        margin <= DEADLINE_FIRST - 17'd1;
+      else if (bin_done)
+        margin <= margin_step;
+      else
+        margin <= margin_count;
 
       if (start_ok) begin
         bin <= 8'd0;
         index <= 3'd1;
-        deadline <= DEADLINE_FIRST;
       end else if (data_word) begin
         index <= index + 3'd1;
-        if (bin_done) begin
+        if (bin_done)
           bin <= bin + 8'd1;
-          deadline <= deadline + DEADLINE_STEP;
-        end
       end
     end
   end

@@ -75,19 +75,27 @@ module rx_port (
   reg         core_request;              // core reset not yet acknowledged by the rx side
   reg         core_held;                 // read pointer is held at zero
   reg         core_lost_pending;         // a hold may have skipped words
+  reg         recent_read;               // the read pointer moved or was held in the last cycle
+  reg  [17:0] head;
 
   wire [3:0]  write_gray_core;
   wire        rx_request_core;
   wire        rx_held_core;
 
   wire core_hold = core_request | rx_request_core;
-  wire [17:0] head = storage[read_binary[2:0]];
   wire read = fifo_read & fifo_valid;
 
   wire [3:0] read_binary_next = read_binary + 4'd1;
 
-  assign fifo_valid = ~core_hold & (read_gray != write_gray_core);
+  // The head word is registered before it is shown, to keep the read
+  // multiplexer out of frame_input's paths. The register lags a pointer move
+  // by one cycle, so no word is shown in the cycle after a read or a hold.
+  assign fifo_valid = ~core_hold & ~recent_read & (read_gray != write_gray_core);
   assign fifo_word = {head[17] | core_lost_pending, head[16:0]};
+
+  always @(posedge clk) begin
+    head <= storage[read_binary[2:0]];
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,6 +104,7 @@ module rx_port (
       core_request <= 1'b1;
       core_held <= 1'b1;
       core_lost_pending <= 1'b1;
+      recent_read <= 1'b1;
       overflow <= 1'b0;
     end else begin
       if (rx_soft_reset_core)
@@ -104,6 +113,7 @@ module rx_port (
         core_request <= 1'b0;
 
       core_held <= core_hold;
+      recent_read <= read | core_hold;
 
       if (core_hold) begin
         read_binary <= 4'd0;

@@ -27,11 +27,11 @@ module tx_port (
       phase <= ~phase;
   end
 
-  always @(negedge clk or negedge rst_n) begin
-    if (!rst_n)
-      tx_clk <= 1'b0;
-    else
-      tx_clk <= phase;
+  // The falling-edge flop has no reset, because a release on the rising edge
+  // would leave it half a period of recovery. It follows phase, so it is low
+  // from the first falling edge in reset.
+  always @(negedge clk) begin
+    tx_clk <= phase;
   end
 
   // BIN BUFFER
@@ -44,12 +44,20 @@ module tx_port (
   wire launch = phase;
   wire first_frame = (out_bin == 8'd0);
 
+  // out_right arrives one cycle after out_valid. It is first sent two launches
+  // after word 0.
+  reg right_due;
+
   always @(posedge clk) begin
+    right_due <= out_valid;
+
     if (out_valid) begin
       held_frame <= first_frame;
       held_left <= out_left;
-      held_right <= out_right;
     end
+
+    if (right_due)
+      held_right <= out_right;
   end
 
   always @(posedge clk or negedge rst_n) begin

@@ -21,13 +21,20 @@ rx_port has an rx side on ``clk_rx`` and a core side on ``clk``. The rx side
 writes ``{lost, rx_frame, rx_data}`` into the FIFO on every rising edge of
 ``rx_clk`` that has ``rx_valid``. There is no back-pressure. The core side
 shows the oldest word on ``fifo_word`` with ``fifo_valid``, and moves on when
-``fifo_read`` is high in the same cycle.
+``fifo_read`` is high in the same cycle. ``fifo_valid`` is low in the cycle
+after a read and in the first cycle after a hold, so a word is shown at most
+every other cycle.
 
 The pointers are 4-bit Gray counters, and each bit crosses through its own
-``sync_cell``. The FIFO memory is 8 flip-flop words in the rx domain, read
-through a multiplexer by the core side. A word is stable for at least two
-core cycles before its write pointer is seen, so the data path needs only a
-``set_max_delay`` of one core period.
+``sync_cell``. The FIFO memory is 8 flip-flop words in the rx domain. The core
+side reads it through a multiplexer into a head register on every clock edge,
+and ``fifo_word`` comes from that register, so no rx-domain path reaches
+``frame_input``. The register follows the read pointer one cycle late, which
+is why ``fifo_valid`` is held low in the cycle after the pointer moves. A word
+is sampled no earlier than the second core edge after its write, because its
+write pointer needs two synchronizer stages, so the data path needs only a
+``set_max_delay`` of one core period (8.5 ns, against about 1.5 ns of
+multiplexer).
 
 A word is dropped when the FIFO is full or when the rx side is held. The next
 word written then carries ``lost = 1``. ``overflow`` pulses in the core
@@ -93,6 +100,8 @@ their value until the next word is accepted.
 A counter of cycles since the last accepted frame start (saturating at
 131,071, and at that value after reset) serves every timing rule. A frame is
 in progress from its accepted start until bin 255 is complete or it is cut.
+The bin limit below is kept as a count of the cycles left before the current
+bin is late, so the late check is the sign bit of one register.
 
 Frame rules
 ~~~~~~~~~~~
@@ -184,14 +193,30 @@ value               format     notes
 ==================  =========  ==============================================
 x                   Q1.15      16 bits
 w                   Q3.13      16 bits
-x w                 Q4.28      32 bits, one 16x16 multiply
+x w                 Q4.28      32 bits, sum of four byte by byte products
 accumulator         Q7.28      35 bits, starts at 2^12 (half an LSB of y)
 y                   Q3.15      18 bits, accumulator bits 30:13, saturated
 g                   Q1.14      15 bits unsigned, 16-bit signed operand
-g y                 Q4.29      33 bits, one 18x16 multiply
+g y                 Q4.29      33 bits, sum of four partial products
 g y truncated       Q4.16      bits 32:13, 20 bits, registered
 z                   Q1.15      (bits 19:1) + bit 0, saturated to 16 bits
 ==================  =========  ==============================================
+
+The datapath computes these values in a different order, with the same
+result bit for bit:
+
+- The Im term of a real word is added as the ones' complement of w_im x_re,
+  which is one LSB short. The Im accumulator therefore starts at 2^12 + 4,
+  which makes up for the four real words of a bin.
+- Each accumulator is kept as an 18-bit low half, a 17-bit high half and the
+  carry out of the low half, which is added into the high half with the ear's
+  next word. The value is (high + carry) 2^18 + low.
+- After the last word the carry is added to y as 2^5 inside the gain
+  multiply. The saturation check of y looks at bits 34:30 of the value and
+  needs the carry only when bits 29:18 of the stored sum are all ones.
+- A saturated y gives z from two registers that hold the rounded and
+  saturated g y for y = 2^17 - 1 and y = -2^17. They follow the gain latched
+  at word 7 within three cycles.
 
 The accumulator cannot overflow: eight products of at most 2^30 and the
 starting 2^12 stay below 2^34. y saturates at plus or minus 4, which changes
@@ -218,21 +243,38 @@ Pipeline
 
 Two multipliers serve both ears in turn, left in the first cycle of a word
 and right in the second, which the two-cycle word spacing allows. Two more
-multipliers apply the gain, again left then right. Counted from the cycle
-``t`` in which frame_input shows word 7:
+multipliers apply the gain, again left then right. Each multiply takes two
+stages: four partial products in the first and their sum in the second. For
+an imaginary part word the weight operands of the two multipliers are
+swapped, so that multiplier a always feeds Re y and multiplier b always feeds
+Im y. Counted from the cycle ``t`` in which frame_input shows word 7:
 
 =========  ===================================================================
 cycle      step
 =========  ===================================================================
 t          word 7 enters the delay line, the bin's gain is latched
 t+5        left operands are selected and registered
-t+6        left products x w_re, x w_im; right operands registered
-t+7        left accumulate and y saturate; right products
-t+8        right accumulate and y saturate; left gain products
-t+9        left z round and saturate; right gain products
-t+10       right z round and saturate
-t+11       ``out_valid`` with ``out_left``, ``out_right`` and ``out_bin``
+t+6        left weight partial products; right operands registered
+t+7        left product sums, Im term inverted for a real word; right
+           partial products
+t+8        left accumulate; right product sums
+t+9        left y range check and gain partial products; right accumulate
+t+10       left gain product sums; right range check and gain partial
+           products
+t+11       left z round and saturate; right gain product sums
+t+12       ``out_valid`` with ``out_left`` and ``out_bin``; right z round
+           and saturate
+t+13       ``out_right``
 =========  ===================================================================
+
+The two accumulators of each part (Re and Im) rotate, so that the adder
+always takes the ear whose word is next. The one in front is loaded with the
+start value one cycle before a bin's word 0 reaches the adder, and again as
+the left product of that word is added, ready for the right one. This does
+not depend on the previous bin having finished, since a cut bin can leave a
+partial sum behind. The x operand is held twice, one copy per multiplier,
+and the gain three times (latched, and one copy per multiplier), so that no
+register drives more than one multiplier.
 
 The weight registers are reloaded while the previous bin is still in the
 pipeline. Word 2k+1 of the next bin can land in the edge that loads the last
@@ -261,9 +303,17 @@ Each bin is sent as z_L re, z_L im, z_R re, z_R im on four ``tx_clk`` cycles
 with ``tx_valid``. ``tx_frame`` is high with the first word of bin 0. Between
 bins ``tx_valid`` is low and ``tx_data`` keeps its last value. When
 ``out_valid`` meets a launch edge, word 0 is sent directly from apply_path.
-Otherwise the bin waits one cycle in a one-bin buffer. Bins come at least 16
-cycles apart and leave in at most 9, so one bin of buffering is enough. In
-test mode the chip top replaces ``tx_data[3:0]`` with the scan outputs.
+Otherwise the bin waits one cycle in a one-bin buffer. ``out_right`` comes one
+cycle after ``out_valid`` and is taken into the buffer then, which is at least
+three cycles before word 2 leaves. Bins come at least 16 cycles apart and
+leave in at most 9, so one bin of buffering is enough. In test mode the chip
+top replaces ``tx_data[3:0]`` with the scan outputs.
+
+The ``tx_clk`` register has no reset. A reset released on the rising edge
+would leave its falling-edge flop half a period for recovery. It copies the
+phase register, which is cleared by the reset, so ``tx_clk`` is low from the
+first falling edge of ``clk`` in reset and rises half a period before the
+first launch edge after the reset, as in normal operation.
 
 Weight and gain arbiters
 ------------------------
@@ -306,7 +356,8 @@ rx soft reset                 reset                held, FIFO emptied   running,
 ============================  ===================  ===================  ==========================
 
 After a reset frame_input discards words until the next rx_frame, and
-``tx_clk`` stops low until the reset ends. The memories keep their contents.
+``tx_clk`` is low from the first falling edge of ``clk`` in the reset until
+the reset ends. The memories keep their contents.
 
 Apply latency
 -------------
@@ -325,21 +376,22 @@ synchronizer first stage resolving late                        1       8.5
 synchronizer second stage                                      1       8.5
 read into frame_input                                          1       8.5
 read waits behind a read one cycle earlier                     1       8.5
-apply_path, word 7 to ``out_valid``                            11      93.6
+apply_path, word 7 to ``out_valid``                            12      102.1
 wait for a launch edge                                         2       17.0
 core clock tree and clock to output                                    1.5
 tx pad at 10 pF                                                        4.3
-total                                                          18      162.5
+total                                                          19      171.0
 =============================================================  ======  =======
 
-The margin is 37.5 ns. Counted instead from the moment the last word is first
+The margin is 29.0 ns. Counted instead from the moment the last word is first
 driven on the pads, up to 18 ns more apply (2 ns after one ``rx_clk`` edge
-to the next), and the worst case is 180.5 ns. Pipeline stages that placement
-may need on the way east come out of this margin, at 8.5 ns each.
+to the next), and the worst case is 189.0 ns. Pipeline stages that placement
+may need on the way east come out of this margin, at 8.5 ns each, so at most
+one such stage fits in the stricter count.
 
-The core edges in the table (18 cycles, 153.2 ns) are what the unit test
-bounds. It measures 119 to 136 ns from the sampling edge to the launch edge,
-and exactly 11 cycles from word 7 to ``out_valid`` for every bin.
+The core edges in the table (19 cycles, 161.7 ns) are what the unit test
+bounds. It measures 127.7 to 144.7 ns from the sampling edge to the launch
+edge, and exactly 12 cycles from word 7 to ``out_valid`` for every bin.
 
 Unit tests
 ----------

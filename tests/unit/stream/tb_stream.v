@@ -3,8 +3,8 @@
 module tb_stream;
 
   localparam real CORE_NS = 8.510;
-  localparam integer APPLY_CYCLES = 11;          // last word out of frame_input to out_valid
-  localparam real LATENCY_BOUND_NS = 18 * 8.510; // rx sampling edge to tx launch, without pads or tree
+  localparam integer APPLY_CYCLES = 12;          // last word out of frame_input to out_valid
+  localparam real LATENCY_BOUND_NS = 19 * 8.510; // rx sampling edge to tx launch, without pads or tree
 
   reg clk = 1'b0;
   reg clk_rx = 1'b0;
