@@ -36,7 +36,7 @@ foreach iterm [$scan_enable getITerms] {
 set order [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $flop 2}]
 
 set chains 4
-set length [expr {([llength $order] + $chains - 1) / $chains}]
+set count [llength $order]
 
 # STITCHING
 # Chain c shifts in on rx_data[c] and out through the test mux of tx_data[c], in place of that mux's tie cell.
@@ -46,7 +46,10 @@ proc plain_name {inst} {
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [concat [lindex $heads $chain] [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+    # Chains differ by one flop at most where the count does not divide by four.
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [concat [lindex $heads $chain] [lrange $order $first $last]]
     if {[string match *sync*stage\[0\]* [plain_name [lindex $members end]]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }

@@ -73,6 +73,29 @@ def test_rsqrt_every_mantissa():
     check_range(1, 1 << 22, 1 << 23, RSQRT_LIMIT)
 
 
+def newton_error(op, odd):
+    """E of the Newton step for every 20-bit operand mantissa of one case."""
+    operand = np.arange(1 << 19, 1 << 20, dtype=np.int64)
+    index = (operand >> 12) & 0x7F
+    if op == 0:
+        estimate = np.array(rc.SEED_RECIP)[index]
+        return ((1 << 32) + (rc.RECIP_BIAS << 8) - operand * estimate) >> 12
+    if odd:
+        estimate = np.array(rc.SEED_RSQRT_ODD)[index]
+        mantissa_in = operand
+    else:
+        estimate = np.array(rc.SEED_RSQRT_EVEN)[index]
+        mantissa_in = operand >> 1
+    return ((3 << 30) + (rc.RSQRT_BIAS << 8) - ((mantissa_in * estimate) >> 12) * estimate) >> 12
+
+
+def test_newton_error_range():
+    # The RTL keeps E - 2^19 in 13 bits signed.
+    for op, odd in ((0, 0), (1, 1), (1, 0)):
+        offset = newton_error(op, odd) - (1 << 19)
+        assert offset.min() >= -(1 << 12) and offset.max() < (1 << 12), (op, odd)
+
+
 def test_full_input_range():
     rng = random.Random(5)
     samples = [1, 2, 3, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF]

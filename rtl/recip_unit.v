@@ -225,12 +225,14 @@ module recip_unit (
         end
     end
 
+    // E = error_full[31:12] lies within 2^19 +- 2077 for every normalized operand of both
+    // functions, so only E - 2^19 is kept and the last multiply shrinks to 12 x 13.
     wire [32:0] error_full = (square_op ? RSQRT_BASE : RECIP_BASE) - {1'b0, square};
 
     reg        error_valid;
     reg        error_port;
     reg        error_zero;
-    reg [19:0] error_term;
+    reg [12:0] error_term;             // E - 2^19, signed
     reg [11:0] error_estimate;
     reg [4:0]  error_scale;
 
@@ -239,18 +241,22 @@ module recip_unit (
             error_valid <= 1'b0;
             error_port <= 1'b0;
             error_zero <= 1'b0;
-            error_term <= 20'd0;
+            error_term <= 13'd0;
             error_estimate <= 12'd0;
             error_scale <= 5'd0;
         end else begin
             error_valid <= square_valid;
             error_port <= square_port;
             error_zero <= square_zero;
-            error_term <= error_full[31:12];
+            error_term <= error_full[24:12];
             error_estimate <= square_estimate;
             error_scale <= square_scale;
         end
     end
+
+    wire signed [12:0] error_signed = error_term;
+    wire signed [12:0] estimate_signed = {1'b0, error_estimate};
+    wire signed [25:0] refined_offset = estimate_signed * error_signed;
 
     reg        refined_valid;
     reg        refined_port;
@@ -269,7 +275,7 @@ module recip_unit (
             refined_valid <= error_valid;
             refined_port <= error_port;
             refined_zero <= error_zero;
-            refined <= error_estimate * error_term;
+            refined <= {error_estimate, 19'd0} + {{6{refined_offset[25]}}, refined_offset};
             refined_scale <= error_scale;
         end
     end

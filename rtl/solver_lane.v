@@ -49,18 +49,14 @@ module solver_lane (
     localparam [1:0] POST_WEIGHT = 2'd3;
 
     // OPERAND STAGE
-    wire signed [11:0] shift_sum = {{2{a_exp[9]}}, a_exp} + {{2{b_exp[9]}}, b_exp} + {6'd0, sigma} - 12'sd32;
-    wire signed [6:0]  shift_clamped = (shift_sum > 12'sd63)  ? 7'sd63 :
-                                       (shift_sum < -12'sd63) ? -7'sd63 :
-                                       shift_sum[6:0];
-
     reg               operand_valid;
     reg               operand_second;
     reg signed [17:0] operand_a_re;
     reg signed [17:0] operand_a_im;
     reg signed [17:0] operand_b_re;
     reg signed [17:0] operand_b_im;
-    reg signed [6:0]  operand_shift;
+    reg signed [9:0]  operand_a_exp;
+    reg signed [9:0]  operand_b_exp;
     reg [1:0]         operand_mode;
     reg               operand_conj;
     reg               operand_negate;
@@ -95,7 +91,8 @@ module solver_lane (
             operand_a_im <= a_im;
             operand_b_re <= b_re;
             operand_b_im <= b_im;
-            operand_shift <= shift_clamped;
+            operand_a_exp <= a_exp;
+            operand_b_exp <= b_exp;
             operand_mode <= mode;
             operand_conj <= conj;
             operand_negate <= negate;
@@ -106,6 +103,13 @@ module solver_lane (
     end
 
     // MULTIPLY STAGE
+    // The term shift is formed beside the multipliers, which keeps the adder off the operand select.
+    wire signed [11:0] shift_sum = {{2{operand_a_exp[9]}}, operand_a_exp} + {{2{operand_b_exp[9]}}, operand_b_exp} +
+                                   {6'd0, operand_sigma} - 12'sd32;
+    wire signed [6:0]  shift_clamped = (shift_sum > 12'sd63)  ? 7'sd63 :
+                                       (shift_sum < -12'sd63) ? -7'sd63 :
+                                       shift_sum[6:0];
+
     // The two multipliers give ac and bd for the real part, then ad and bc for the imaginary part.
     wire               imaginary_half = operand_second;
     wire signed [17:0] factor_one = imaginary_half ? operand_b_im : operand_b_re;
@@ -146,7 +150,7 @@ module solver_lane (
         product_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
         product_combine <= (operand_mode != MODE_SCALE);
         product_conj <= operand_conj;
-        product_shift <= operand_shift;
+        product_shift <= shift_clamped;
         product_negate <= operand_negate;
         product_sigma <= operand_sigma;
         product_post <= operand_post;

@@ -50,8 +50,13 @@ module solver_scale (
     end
 
     // LOADED DIAGONAL
+    // The even word is taken at least two cycles before the start, so the trace and the load
+    // sum are already settled when the diagonal is formed, and their register costs no cycle.
     wire signed [31:0] relative = (trace > 32'sd0) ? (trace >>> load_rel_shift) : 32'sd0;
-    wire signed [37:0] load_total = {2'b00, absolute} + {{6{relative[31]}}, relative};
+    reg  signed [37:0] load_total;
+
+    always @(posedge clk)
+        load_total <= {2'b00, absolute} + {{6{relative[31]}}, relative};
 
     reg               diagonal_valid;
     reg signed [37:0] diagonal [0:3];

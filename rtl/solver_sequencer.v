@@ -8,14 +8,14 @@ module solver_sequencer #(
     input  wire       a_ready,
     input  wire       b_ready,
     input  wire       hold,
-    output wire [5:0] a_index,
-    output wire [5:0] b_index,
+    output reg  [5:0] a_index,
+    output reg  [5:0] b_index,
     output wire       issue,
-    output wire [1:0] mode,
-    output wire       conj,
-    output wire       negate,
-    output wire       first,
-    output wire       last,
+    output reg  [1:0] mode,
+    output reg        conj,
+    output reg        negate,
+    output reg        first,
+    output reg        last,
     output reg  [5:0] sigma,
     output reg  [1:0] post,
     output reg  [5:0] dest
@@ -50,64 +50,60 @@ module solver_sequencer #(
 
     // JOB LIST
     // Fields: type, row, column, ear (0 left, 1 right), shared by both ears.
-    reg [8:0] job;
-    reg [5:0] pointer;
-
-    always @* begin
-        case (pointer)
-            6'd0:  job = {PIVOT,    2'd0, 2'd0, 1'b0, 1'b1};
-            6'd1:  job = {LSCALE,   2'd1, 2'd0, 1'b0, 1'b1};
-            6'd2:  job = {LSCALE,   2'd2, 2'd0, 1'b0, 1'b1};
-            6'd3:  job = {LSCALE,   2'd3, 2'd0, 1'b0, 1'b1};
-            6'd4:  job = {PIVOT,    2'd1, 2'd1, 1'b0, 1'b1};
-            6'd5:  job = {VCOL,     2'd2, 2'd1, 1'b0, 1'b1};
-            6'd6:  job = {VCOL,     2'd3, 2'd1, 1'b0, 1'b1};
-            6'd7:  job = {FORWARD,  2'd1, 2'd0, 1'b0, 1'b0};
-            6'd8:  job = {FORWARD,  2'd1, 2'd0, 1'b1, 1'b0};
-            6'd9:  job = {LSCALE,   2'd2, 2'd1, 1'b0, 1'b1};
-            6'd10: job = {PIVOT,    2'd2, 2'd2, 1'b0, 1'b1};
-            6'd11: job = {LSCALE,   2'd3, 2'd1, 1'b0, 1'b1};
-            6'd12: job = {VCOL,     2'd3, 2'd2, 1'b0, 1'b1};
-            6'd13: job = {FORWARD,  2'd2, 2'd0, 1'b0, 1'b0};
-            6'd14: job = {FORWARD,  2'd2, 2'd0, 1'b1, 1'b0};
-            6'd15: job = {PSCALE,   2'd0, 2'd0, 1'b0, 1'b0};
-            6'd16: job = {PSCALE,   2'd0, 2'd0, 1'b1, 1'b0};
-            6'd17: job = {PSCALE,   2'd1, 2'd0, 1'b0, 1'b0};
-            6'd18: job = {PSCALE,   2'd1, 2'd0, 1'b1, 1'b0};
-            6'd19: job = {LSCALE,   2'd3, 2'd2, 1'b0, 1'b1};
-            6'd20: job = {PIVOT,    2'd3, 2'd3, 1'b0, 1'b1};
-            6'd21: job = {FORWARD,  2'd3, 2'd0, 1'b0, 1'b0};
-            6'd22: job = {FORWARD,  2'd3, 2'd0, 1'b1, 1'b0};
-            6'd23: job = {PSCALE,   2'd2, 2'd0, 1'b0, 1'b0};
-            6'd24: job = {PSCALE,   2'd2, 2'd0, 1'b1, 1'b0};
-            6'd25: job = {PSCALE,   2'd3, 2'd0, 1'b0, 1'b0};
-            6'd26: job = {PSCALE,   2'd3, 2'd0, 1'b1, 1'b0};
-            6'd27: job = {SUM,      2'd0, 2'd0, 1'b0, 1'b0};
-            6'd28: job = {SUM,      2'd0, 2'd0, 1'b1, 1'b0};
-            6'd29: job = {BACKWARD, 2'd3, 2'd0, 1'b0, 1'b0};
-            6'd30: job = {BACKWARD, 2'd3, 2'd0, 1'b1, 1'b0};
-            6'd31: job = {BACKWARD, 2'd2, 2'd0, 1'b0, 1'b0};
-            6'd32: job = {BACKWARD, 2'd2, 2'd0, 1'b1, 1'b0};
-            6'd33: job = {WEIGHT,   2'd3, 2'd0, 1'b0, 1'b0};
-            6'd34: job = {WEIGHT,   2'd3, 2'd0, 1'b1, 1'b0};
-            6'd35: job = {BACKWARD, 2'd1, 2'd0, 1'b0, 1'b0};
-            6'd36: job = {BACKWARD, 2'd1, 2'd0, 1'b1, 1'b0};
-            6'd37: job = {WEIGHT,   2'd2, 2'd0, 1'b0, 1'b0};
-            6'd38: job = {WEIGHT,   2'd2, 2'd0, 1'b1, 1'b0};
-            6'd39: job = {BACKWARD, 2'd0, 2'd0, 1'b0, 1'b0};
-            6'd40: job = {BACKWARD, 2'd0, 2'd0, 1'b1, 1'b0};
-            6'd41: job = {WEIGHT,   2'd1, 2'd0, 1'b0, 1'b0};
-            6'd42: job = {WEIGHT,   2'd1, 2'd0, 1'b1, 1'b0};
-            6'd43: job = {WEIGHT,   2'd0, 2'd0, 1'b0, 1'b0};
-            default: job = {WEIGHT, 2'd0, 2'd0, 1'b1, 1'b0};
-        endcase
-    end
-
-    wire [2:0] job_type = job[8:6];
-    wire [1:0] row = job[5:4];
-    wire [1:0] column = job[3:2];
-    wire       ear = job[1];
-    wire       shared = job[0];
+    function [8:0] job_entry;
+        input [5:0] position;
+        reg   [8:0] job;
+        begin
+            case (position)
+                6'd0:  job = {PIVOT,    2'd0, 2'd0, 1'b0, 1'b1};
+                6'd1:  job = {LSCALE,   2'd1, 2'd0, 1'b0, 1'b1};
+                6'd2:  job = {LSCALE,   2'd2, 2'd0, 1'b0, 1'b1};
+                6'd3:  job = {LSCALE,   2'd3, 2'd0, 1'b0, 1'b1};
+                6'd4:  job = {PIVOT,    2'd1, 2'd1, 1'b0, 1'b1};
+                6'd5:  job = {VCOL,     2'd2, 2'd1, 1'b0, 1'b1};
+                6'd6:  job = {VCOL,     2'd3, 2'd1, 1'b0, 1'b1};
+                6'd7:  job = {FORWARD,  2'd1, 2'd0, 1'b0, 1'b0};
+                6'd8:  job = {FORWARD,  2'd1, 2'd0, 1'b1, 1'b0};
+                6'd9:  job = {LSCALE,   2'd2, 2'd1, 1'b0, 1'b1};
+                6'd10: job = {PIVOT,    2'd2, 2'd2, 1'b0, 1'b1};
+                6'd11: job = {LSCALE,   2'd3, 2'd1, 1'b0, 1'b1};
+                6'd12: job = {VCOL,     2'd3, 2'd2, 1'b0, 1'b1};
+                6'd13: job = {FORWARD,  2'd2, 2'd0, 1'b0, 1'b0};
+                6'd14: job = {FORWARD,  2'd2, 2'd0, 1'b1, 1'b0};
+                6'd15: job = {PSCALE,   2'd0, 2'd0, 1'b0, 1'b0};
+                6'd16: job = {PSCALE,   2'd0, 2'd0, 1'b1, 1'b0};
+                6'd17: job = {PSCALE,   2'd1, 2'd0, 1'b0, 1'b0};
+                6'd18: job = {PSCALE,   2'd1, 2'd0, 1'b1, 1'b0};
+                6'd19: job = {LSCALE,   2'd3, 2'd2, 1'b0, 1'b1};
+                6'd20: job = {PIVOT,    2'd3, 2'd3, 1'b0, 1'b1};
+                6'd21: job = {FORWARD,  2'd3, 2'd0, 1'b0, 1'b0};
+                6'd22: job = {FORWARD,  2'd3, 2'd0, 1'b1, 1'b0};
+                6'd23: job = {PSCALE,   2'd2, 2'd0, 1'b0, 1'b0};
+                6'd24: job = {PSCALE,   2'd2, 2'd0, 1'b1, 1'b0};
+                6'd25: job = {PSCALE,   2'd3, 2'd0, 1'b0, 1'b0};
+                6'd26: job = {PSCALE,   2'd3, 2'd0, 1'b1, 1'b0};
+                6'd27: job = {SUM,      2'd0, 2'd0, 1'b0, 1'b0};
+                6'd28: job = {SUM,      2'd0, 2'd0, 1'b1, 1'b0};
+                6'd29: job = {BACKWARD, 2'd3, 2'd0, 1'b0, 1'b0};
+                6'd30: job = {BACKWARD, 2'd3, 2'd0, 1'b1, 1'b0};
+                6'd31: job = {BACKWARD, 2'd2, 2'd0, 1'b0, 1'b0};
+                6'd32: job = {BACKWARD, 2'd2, 2'd0, 1'b1, 1'b0};
+                6'd33: job = {WEIGHT,   2'd3, 2'd0, 1'b0, 1'b0};
+                6'd34: job = {WEIGHT,   2'd3, 2'd0, 1'b1, 1'b0};
+                6'd35: job = {BACKWARD, 2'd1, 2'd0, 1'b0, 1'b0};
+                6'd36: job = {BACKWARD, 2'd1, 2'd0, 1'b1, 1'b0};
+                6'd37: job = {WEIGHT,   2'd2, 2'd0, 1'b0, 1'b0};
+                6'd38: job = {WEIGHT,   2'd2, 2'd0, 1'b1, 1'b0};
+                6'd39: job = {BACKWARD, 2'd0, 2'd0, 1'b0, 1'b0};
+                6'd40: job = {BACKWARD, 2'd0, 2'd0, 1'b1, 1'b0};
+                6'd41: job = {WEIGHT,   2'd1, 2'd0, 1'b0, 1'b0};
+                6'd42: job = {WEIGHT,   2'd1, 2'd0, 1'b1, 1'b0};
+                6'd43: job = {WEIGHT,   2'd0, 2'd0, 1'b0, 1'b0};
+                default: job = {WEIGHT, 2'd0, 2'd0, 1'b1, 1'b0};
+            endcase
+            job_entry = job;
+        end
+    endfunction
 
     // REGISTER FILE INDICES
     function [5:0] index_a;
@@ -156,8 +152,6 @@ module solver_sequencer #(
         end
     endfunction
 
-    wire [5:0] ear_base = ear ? 6'd40 : 6'd24;
-
     function [5:0] index_z;
         input [5:0] base;
         input [1:0] i;
@@ -167,141 +161,180 @@ module solver_sequencer #(
     endfunction
 
     // TERM DECODE
-    reg  [2:0] term;
-    wire [2:0] term_minus_one = term - 3'd1;
-    wire [1:0] k_up = term_minus_one[1:0];
-    wire [1:0] k_down = 2'd0 - term[1:0];      // 4 - term, for the backward solve
-    wire [1:0] k_sum = term[1:0];
-    reg  [2:0] term_count;
-    reg  [5:0] index_first;
-    reg  [5:0] index_second;
-    reg        conj_term;
-    reg        negate_term;
+    // Fields, high to low: active, owned, a and b index, mode, conj, negate, first, last, sigma, post, dest.
+    localparam FIELDS = 34;
 
-    always @* begin
-        term_count = 3'd1;
-        index_first = INDEX_ONE;
-        index_second = INDEX_ONE;
-        conj_term = 1'b0;
-        negate_term = 1'b0;
-        sigma = SIGMA_FACTOR;
-        post = POST_NORMALIZE;
-        dest = 6'd0;
-        case (job_type)
-            PIVOT: begin
-                term_count = {1'b0, column} + 3'd1;
-                post = POST_PIVOT;
-                dest = 6'd19 + {4'd0, column};
-                if (term == 3'd0) begin
-                    index_first = index_a(column, column);
-                end else begin
-                    index_first = index_v(column, k_up);
-                    index_second = index_l(column, k_up);
+    function [FIELDS - 1:0] decode;
+        input [5:0] position;
+        input [2:0] term;
+        reg   [8:0] job;
+        reg   [2:0] job_type;
+        reg   [1:0] row;
+        reg   [1:0] column;
+        reg         ear;
+        reg         shared;
+        reg   [5:0] ear_base;
+        reg   [2:0] term_minus_one;
+        reg   [1:0] k_up;
+        reg   [1:0] k_down;
+        reg   [1:0] k_sum;
+        reg   [2:0] term_count;
+        reg   [5:0] index_first;
+        reg   [5:0] index_second;
+        reg         conj_term;
+        reg         negate_term;
+        reg   [5:0] job_sigma;
+        reg   [1:0] job_post;
+        reg   [5:0] job_dest;
+        reg         job_owned;
+        reg         b_real;
+        reg         real_only;
+        reg   [1:0] term_mode;
+        begin
+            job = job_entry(position);
+            job_type = job[8:6];
+            row = job[5:4];
+            column = job[3:2];
+            ear = job[1];
+            shared = job[0];
+            ear_base = ear ? 6'd40 : 6'd24;
+            term_minus_one = term - 3'd1;
+            k_up = term_minus_one[1:0];
+            k_down = 2'd0 - term[1:0];             // 4 - term, for the backward solve
+            k_sum = term[1:0];
+            term_count = 3'd1;
+            index_first = INDEX_ONE;
+            index_second = INDEX_ONE;
+            conj_term = 1'b0;
+            negate_term = 1'b0;
+            job_sigma = SIGMA_FACTOR;
+            job_post = POST_NORMALIZE;
+            job_dest = 6'd0;
+            case (job_type)
+                PIVOT: begin
+                    term_count = {1'b0, column} + 3'd1;
+                    job_post = POST_PIVOT;
+                    job_dest = 6'd19 + {4'd0, column};
+                    if (term == 3'd0) begin
+                        index_first = index_a(column, column);
+                    end else begin
+                        index_first = index_v(column, k_up);
+                        index_second = index_l(column, k_up);
+                        conj_term = 1'b1;
+                        negate_term = 1'b1;
+                    end
+                end
+                VCOL: begin
+                    term_count = {1'b0, column} + 3'd1;
+                    job_dest = index_v(row, column);
+                    if (term == 3'd0) begin
+                        index_first = index_a(row, column);
+                    end else begin
+                        index_first = index_v(row, k_up);
+                        index_second = index_l(column, k_up);
+                        conj_term = 1'b1;
+                        negate_term = 1'b1;
+                    end
+                end
+                LSCALE: begin
+                    job_dest = index_l(row, column);
+                    index_first = index_v(row, column);
+                    index_second = 6'd19 + {4'd0, column};
+                end
+                FORWARD: begin
+                    term_count = {1'b0, row} + 3'd1;
+                    job_sigma = SIGMA_SOLVE;
+                    job_dest = index_z(ear_base, row);
+                    if (term == 3'd0) begin
+                        index_first = ear_base + {4'd0, row};
+                    end else begin
+                        index_first = index_z(ear_base, k_up);
+                        index_second = index_l(row, k_up);
+                        negate_term = 1'b1;
+                    end
+                end
+                PSCALE: begin
+                    job_sigma = SIGMA_SOLVE;
+                    job_dest = ear_base + 6'd7 + {4'd0, row};
+                    index_first = index_z(ear_base, row);
+                    index_second = 6'd19 + {4'd0, row};
+                end
+                SUM: begin
+                    term_count = 3'd4;
+                    job_sigma = SIGMA_SOLVE;
+                    job_post = POST_SUM;
+                    job_dest = ear_base + 6'd15;
+                    index_first = index_z(ear_base, k_sum);
+                    index_second = ear_base + 6'd7 + {4'd0, k_sum};
                     conj_term = 1'b1;
-                    negate_term = 1'b1;
                 end
-            end
-            VCOL: begin
-                term_count = {1'b0, column} + 3'd1;
-                dest = index_v(row, column);
-                if (term == 3'd0) begin
-                    index_first = index_a(row, column);
-                end else begin
-                    index_first = index_v(row, k_up);
-                    index_second = index_l(column, k_up);
-                    conj_term = 1'b1;
-                    negate_term = 1'b1;
+                BACKWARD: begin
+                    term_count = 3'd4 - {1'b0, row};
+                    job_sigma = SIGMA_BACKWARD;
+                    job_dest = ear_base + 6'd11 + {4'd0, row};
+                    if (term == 3'd0) begin
+                        index_first = ear_base + 6'd7 + {4'd0, row};
+                    end else begin
+                        index_first = ear_base + 6'd11 + {4'd0, k_down};
+                        index_second = index_l(k_down, row);
+                        conj_term = 1'b1;
+                        negate_term = 1'b1;
+                    end
                 end
-            end
-            LSCALE: begin
-                dest = index_l(row, column);
-                index_first = index_v(row, column);
-                index_second = 6'd19 + {4'd0, column};
-            end
-            FORWARD: begin
-                term_count = {1'b0, row} + 3'd1;
-                sigma = SIGMA_SOLVE;
-                dest = index_z(ear_base, row);
-                if (term == 3'd0) begin
-                    index_first = ear_base + {4'd0, row};
-                end else begin
-                    index_first = index_z(ear_base, k_up);
-                    index_second = index_l(row, k_up);
-                    negate_term = 1'b1;
+                default: begin
+                    job_sigma = SIGMA_WEIGHT;
+                    job_post = POST_WEIGHT;
+                    job_dest = {3'd0, ear, row};
+                    index_first = ear_base + 6'd11 + {4'd0, row};
+                    index_second = ear_base + 6'd15;
                 end
-            end
-            PSCALE: begin
-                sigma = SIGMA_SOLVE;
-                dest = ear_base + 6'd7 + {4'd0, row};
-                index_first = index_z(ear_base, row);
-                index_second = 6'd19 + {4'd0, row};
-            end
-            SUM: begin
-                term_count = 3'd4;
-                sigma = SIGMA_SOLVE;
-                post = POST_SUM;
-                dest = ear_base + 6'd15;
-                index_first = index_z(ear_base, k_sum);
-                index_second = ear_base + 6'd7 + {4'd0, k_sum};
-                conj_term = 1'b1;
-            end
-            BACKWARD: begin
-                term_count = 3'd4 - {1'b0, row};
-                sigma = SIGMA_BACKWARD;
-                dest = ear_base + 6'd11 + {4'd0, row};
-                if (term == 3'd0) begin
-                    index_first = ear_base + 6'd7 + {4'd0, row};
-                end else begin
-                    index_first = ear_base + 6'd11 + {4'd0, k_down};
-                    index_second = index_l(k_down, row);
-                    conj_term = 1'b1;
-                    negate_term = 1'b1;
-                end
-            end
-            default: begin
-                sigma = SIGMA_WEIGHT;
-                post = POST_WEIGHT;
-                dest = {3'd0, ear, row};
-                index_first = ear_base + 6'd11 + {4'd0, row};
-                index_second = ear_base + 6'd15;
-            end
-        endcase
-    end
+            endcase
+
+            job_owned = (LANE_SELECT == 0) ||
+                        (LANE_SELECT == 1 && (shared || !ear)) ||
+                        (LANE_SELECT == 2 && !shared && ear);
+
+            // Products with 1.0, a reciprocal or r need one cycle, and so do those of which only the real part is kept.
+            b_real = (index_second == INDEX_ONE) || (job_type == LSCALE) || (job_type == PSCALE) || (job_type == WEIGHT);
+            real_only = (job_type == PIVOT) || (job_type == SUM);
+            term_mode = b_real ? MODE_SCALE : (real_only ? MODE_REAL : MODE_FULL);
+
+            decode = {position < JOB_COUNT, job_owned, index_first, index_second, term_mode, conj_term, negate_term,
+                      term == 3'd0, term == term_count - 3'd1, job_sigma, job_post, job_dest};
+        end
+    endfunction
 
     // ISSUE
-    wire owned = (LANE_SELECT == 0) ||
-                 (LANE_SELECT == 1 && (shared || !ear)) ||
-                 (LANE_SELECT == 2 && !shared && ear);
-    wire active = (pointer < JOB_COUNT);
-    wire last_term = (term == term_count - 3'd1);
+    // The fields of the term at the pointer are held in registers and loaded with those of the
+    // following term, which is decoded ahead, so the operand select starts from a flop.
+    reg  [5:0] pointer;
+    reg  [2:0] term;
+    reg        active;
+    reg        owned;
 
-    // Products with 1.0, a reciprocal or r need one cycle, and so do those of which only the real part is kept.
-    wire b_real = (index_second == INDEX_ONE) || (job_type == LSCALE) || (job_type == PSCALE) || (job_type == WEIGHT);
-    wire real_only = (job_type == PIVOT) || (job_type == SUM);
+    wire [FIELDS - 1:0] fields_start = decode(6'd0, 3'd0);
+    wire [FIELDS - 1:0] fields_next_job = decode(pointer + 6'd1, 3'd0);
+    wire [FIELDS - 1:0] fields_next_term = decode(pointer, term + 3'd1);
+    wire [FIELDS - 1:0] fields_idle = decode(JOB_COUNT, 3'd0);
 
-    assign mode = b_real ? MODE_SCALE : (real_only ? MODE_REAL : MODE_FULL);
     assign issue = active && owned && a_ready && b_ready && !hold;
-    assign a_index = index_first;
-    assign b_index = index_second;
-    assign conj = conj_term;
-    assign negate = negate_term;
-    assign first = (term == 3'd0);
-    assign last = last_term;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pointer <= JOB_COUNT;
             term <= 3'd0;
+            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_idle;
         end else if (start) begin
             pointer <= 6'd0;
             term <= 3'd0;
-        end else if (active && !owned) begin
-            pointer <= pointer + 6'd1;
-        end else if (issue && last_term) begin
+            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_start;
+        end else if ((active && !owned) || (issue && last)) begin
             pointer <= pointer + 6'd1;
             term <= 3'd0;
+            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_job;
         end else if (issue) begin
             term <= term + 3'd1;
+            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_term;
         end
     end
 

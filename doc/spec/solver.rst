@@ -150,7 +150,9 @@ scaling:
    17 bits signed, and the largest lies in [0.5, 1) as Q1.16. An all-zero
    matrix stays zero.
 
-Steps 1 to 4 and the leading one take three cycles. The shifted elements
+Steps 1 to 4 and the leading one take three cycles. The load sum of step 4
+has a register of its own, which costs no cycle because the even word is
+taken at least two cycles before the scaling starts. The shifted elements
 then leave one complex pair per cycle through a single pair of shifters, in
 the order the first jobs need them (A00, A10, A20, A30, A11, A21, A31, A22,
 A32, A33), and the lanes start with the first.
@@ -319,12 +321,19 @@ adds follow in the next. A term is issued in one of three modes:
 =====  =====================================================================
 stage  work
 =====  =====================================================================
-issue  operands read from the register file, shift amount formed, registered
-mult   two 18 x 18 products
+issue  operands read from the register file, registered
+mult   two 18 x 18 products, term shift from the two exponents and sigma
 align  one 37-bit add per part, a single right shift to 48 bits, range flag
 acc    add or subtract into the 50-bit accumulator, or load a first term
 post   normalize, pivot, sum or weight step, written at the end of the cycle
 =====  =====================================================================
+
+The sequencer keeps the fields of the term at its pointer (indices, mode,
+sigma, post step, destination) in registers. It decodes the next term of the
+job and the first term of the next job ahead, and the issue decision only
+selects which of them loads. The operand select and the ready test therefore
+start from flops, and the cycle of every issue is the same as with a decode
+from the pointer.
 
 The align stage moves the sum 47 places up and then right by 47 minus the
 shift, so one shifter serves both directions. A result can be used by a term
@@ -440,8 +449,11 @@ taken at full width.
 4. Renormalize. If bit 30 of R is set, ``mant = R[30:7]`` and
    ``exp = -k - 1``. Otherwise ``mant = R[29:6]`` and ``exp = -k - 2``.
 
-The operand is cut to 20 bits, so the multipliers are 20 x 12, 20 x 12 and
-12 x 20. The 24-bit mantissa keeps its width at the ports, and its low bits
+The operand is cut to 20 bits, so the first two multipliers are 20 x 12.
+For every normalized operand of both functions E lies within 2^19 +- 2077
+(checked over all 2^19 operand mantissas), so the RTL keeps only
+``E - 2^19`` as 13 bits signed and forms ``R = Y 2^19 + Y (E - 2^19)``, which
+makes the last multiplier 12 x 13. The 24-bit mantissa keeps its width at the ports, and its low bits
 carry less than full precision. The solver uses bits 23 to 7 and
 ``coherence_gain`` bits 23 to 8.
 
@@ -522,6 +534,7 @@ check                                       limit               result
 ==========================================  ==================  ===========
 1/x, every 24-bit operand                   1.0e-5 relative     9.73e-6
 1/sqrt(x), every 24-bit operand             7.0e-6 relative     6.90e-6
+E - 2^19, every operand mantissa            13 bits signed      -2077, 2052
 w^H d on 600 well-conditioned ear cases     within 1e-3 of 1    3.0e-4
 weights against float MVDR, same cases      1 LSB of Q3.13      0.77 LSB
 indefinite R (R00 = R11 = M, R01 = M + jM)  falls back          passes
@@ -602,6 +615,14 @@ for the solver and the reciprocal unit together.
 
 Known limits
 ------------
+
+- Timing at the unit level (quick placement of the unit alone, slow corner,
+  8.51 ns) is not closed. The worst paths left are the lane's 18 x 18
+  multipliers (about 10.4 ns), the align stage, the accumulator, the post
+  stage into the result bank and the trace of the scaling stage in
+  ``weight_solver``, and the 20 x 12 multipliers of ``recip_unit``. Each
+  needs a further pipeline stage, which lengthens the pivot loop and, for
+  ``recip_unit``, RECIP_LATENCY.
 
 - The solver and reciprocal unit take about 23,400 cells as instantiated,
   against a plan of 15,000. The remaining steps we see are Booth-coded
