@@ -21,22 +21,22 @@ module solver_lane (
     input  wire [15:0]        dhrd_floor,
     output wire               hold,
 
-    output wire               write_valid,
-    output wire [5:0]         write_index,
-    output wire [17:0]        write_re,
-    output wire [17:0]        write_im,
-    output wire [9:0]         write_exp,
+    output reg                write_valid,
+    output reg  [5:0]         write_index,
+    output reg  [17:0]        write_re,
+    output reg  [17:0]        write_im,
+    output reg  [9:0]         write_exp,
 
-    output wire               recip_valid,
-    output wire [31:0]        recip_x,
-    output wire [5:0]         recip_index,
-    output wire [9:0]         recip_offset,
-    output wire               fail,
+    output reg                recip_valid,
+    output reg  [31:0]        recip_x,
+    output reg  [5:0]         recip_index,
+    output reg  [9:0]         recip_offset,
+    output reg                fail,
 
-    output wire               weight_valid,
-    output wire [2:0]         weight_slot,
-    output wire [15:0]        weight_re,
-    output wire [15:0]        weight_im
+    output reg                weight_valid,
+    output reg  [2:0]         weight_slot,
+    output reg  [15:0]        weight_re,
+    output reg  [15:0]        weight_im
 );
 
     // Mode 1 keeps only the real part and needs no code of its own here.
@@ -53,8 +53,8 @@ module solver_lane (
     reg               operand_second;
     reg signed [17:0] operand_a_re;
     reg signed [17:0] operand_a_im;
-    reg signed [17:0] operand_b_re;
-    reg signed [17:0] operand_b_im;
+    reg signed [17:0] operand_factor_one;   // b_re, then b_im for the imaginary half
+    reg signed [17:0] operand_factor_two;   // b_im, then b_re
     reg signed [9:0]  operand_a_exp;
     reg signed [9:0]  operand_b_exp;
     reg [1:0]         operand_mode;
@@ -85,12 +85,17 @@ module solver_lane (
         end
     end
 
+    // The operands load whenever the stage is not held, so the issue decision stays off their enable.
+    // A held full product swaps its two factors for the imaginary half.
     always @(posedge clk) begin
-        if (issue && !hold) begin
+        if (hold) begin
+            operand_factor_one <= operand_factor_two;
+            operand_factor_two <= operand_factor_one;
+        end else begin
             operand_a_re <= a_re;
             operand_a_im <= a_im;
-            operand_b_re <= b_re;
-            operand_b_im <= b_im;
+            operand_factor_one <= b_re;
+            operand_factor_two <= (mode == MODE_SCALE) ? b_re : b_im;
             operand_a_exp <= a_exp;
             operand_b_exp <= b_exp;
             operand_mode <= mode;
@@ -102,8 +107,10 @@ module solver_lane (
         end
     end
 
-    // MULTIPLY STAGE
-    // The term shift is formed beside the multipliers, which keeps the adder off the operand select.
+    // PARTIAL PRODUCT STAGE
+    // Each 18 x 18 product is reduced from nine radix-4 Booth rows to a sum and a carry word,
+    // added in the combine stage. Rows are 37 bits wide and summed modulo 2^37, where every
+    // product and every combined part fits.
     wire signed [11:0] shift_sum = {{2{operand_a_exp[9]}}, operand_a_exp} + {{2{operand_b_exp[9]}}, operand_b_exp} +
                                    {6'd0, operand_sigma} - 12'sd32;
     wire signed [6:0]  shift_clamped = (shift_sum > 12'sd63)  ? 7'sd63 :
@@ -111,18 +118,123 @@ module solver_lane (
                                        shift_sum[6:0];
 
     // The two multipliers give ac and bd for the real part, then ad and bc for the imaginary part.
-    wire               imaginary_half = operand_second;
-    wire signed [17:0] factor_one = imaginary_half ? operand_b_im : operand_b_re;
-    wire signed [17:0] factor_two = (imaginary_half || operand_mode == MODE_SCALE) ? operand_b_re : operand_b_im;
+    wire        imaginary_half = operand_second;
+
+    // A subtracted product is negated by flipping the sign of each of its Booth digits, so
+    // the combine stage only ever adds.
+    wire        combined = (operand_mode != MODE_SCALE);
+    wire        flip_one = combined && imaginary_half && operand_conj;
+    wire        flip_two = combined && !imaginary_half && !operand_conj;
+    wire [18:0] digits_one = {operand_factor_one, 1'b0};
+    wire [18:0] digits_two = {operand_factor_two, 1'b0};
+    wire [36:0] wide_a_re = {{19{operand_a_re[17]}}, operand_a_re};
+    wire [36:0] wide_a_im = {{19{operand_a_im[17]}}, operand_a_im};
+
+    reg [36:0] row_one [0:25];
+    reg [36:0] row_two [0:25];
+    reg        single_one;
+    reg        double_one;
+    reg        negative_one;
+    reg        single_two;
+    reg        double_two;
+    reg        negative_two;
+    integer    digit;
+    integer    adder;
+
+    // Row 9 collects the +1 of every negative row, each in a bit of its own.
+    always @* begin
+        row_one[9] = 37'd0;
+        row_two[9] = 37'd0;
+        for (digit = 0; digit < 9; digit = digit + 1) begin
+            single_one = digits_one[2 * digit + 1] ^ digits_one[2 * digit];
+            double_one = (digits_one[2 * digit + 2] != digits_one[2 * digit + 1]) && (digits_one[2 * digit + 1] == digits_one[2 * digit]);
+            negative_one = digits_one[2 * digit + 2] ^ flip_one;
+            single_two = digits_two[2 * digit + 1] ^ digits_two[2 * digit];
+            double_two = (digits_two[2 * digit + 2] != digits_two[2 * digit + 1]) && (digits_two[2 * digit + 1] == digits_two[2 * digit]);
+            negative_two = digits_two[2 * digit + 2] ^ flip_two;
+            row_one[digit] = (((single_one ? wide_a_re : 37'd0) | (double_one ? (wide_a_re << 1) : 37'd0)) ^ {37{negative_one}}) << (2 * digit);
+            row_two[digit] = (((single_two ? wide_a_im : 37'd0) | (double_two ? (wide_a_im << 1) : 37'd0)) ^ {37{negative_two}}) << (2 * digit);
+            row_one[9][2 * digit] = negative_one;
+            row_two[9][2 * digit] = negative_two;
+        end
+
+        for (adder = 0; adder < 8; adder = adder + 1) begin
+            row_one[10 + 2 * adder] = row_one[3 * adder] ^ row_one[3 * adder + 1] ^ row_one[3 * adder + 2];
+            row_one[11 + 2 * adder] = ((row_one[3 * adder] & row_one[3 * adder + 1]) |
+                                       (row_one[3 * adder] & row_one[3 * adder + 2]) |
+                                       (row_one[3 * adder + 1] & row_one[3 * adder + 2])) << 1;
+            row_two[10 + 2 * adder] = row_two[3 * adder] ^ row_two[3 * adder + 1] ^ row_two[3 * adder + 2];
+            row_two[11 + 2 * adder] = ((row_two[3 * adder] & row_two[3 * adder + 1]) |
+                                       (row_two[3 * adder] & row_two[3 * adder + 2]) |
+                                       (row_two[3 * adder + 1] & row_two[3 * adder + 2])) << 1;
+        end
+    end
+
+    reg               partial_valid;
+    reg [36:0]        one_sum;            // a_re times factor one, as sum and carry
+    reg [36:0]        one_carry;
+    reg [36:0]        two_sum;            // a_im times factor two
+    reg [36:0]        two_carry;
+    reg               partial_update_re;
+    reg               partial_update_im;
+    reg               partial_combine;
+    reg [7:0]         partial_down;       // right shift of the placed sum
+    reg               partial_negate;
+    reg               partial_first;
+    reg               partial_last;
+    reg [5:0]         partial_sigma;
+    reg [1:0]         partial_post;
+    reg [5:0]         partial_dest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+            partial_first <= 1'b0;
+            partial_last <= 1'b0;
+        end else begin
+            partial_valid <= operand_valid;
+            partial_first <= operand_first;
+            partial_last <= operand_last && (operand_mode != MODE_FULL || operand_second);
+        end
+    end
+
+    // Stage registers after the operands load in every cycle, since only the valid bits are looked at.
+    always @(posedge clk) begin
+        one_sum <= row_one[24];
+        one_carry <= row_one[25];
+        two_sum <= row_two[24];
+        two_carry <= row_two[25];
+        partial_update_re <= !imaginary_half;
+        partial_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
+        partial_combine <= combined;
+        partial_down <= 8'd47 - {shift_clamped[6], shift_clamped};
+        partial_negate <= operand_negate;
+        partial_sigma <= operand_sigma;
+        partial_post <= operand_post;
+        partial_dest <= operand_dest;
+    end
+
+    // COMBINE STAGE
+    // A real or full term adds both products in two carry-save steps and one adder. A scale
+    // term keeps them apart. Both sums are formed and the select comes last, off the adders.
+    wire [36:0] first_sum = one_sum ^ one_carry ^ two_sum;
+    wire [36:0] first_majority = (one_sum & one_carry) | (one_sum & two_sum) | (one_carry & two_sum);
+    wire [36:0] first_carry = {first_majority[35:0], 1'b0};
+    wire [36:0] second_sum = first_sum ^ first_carry ^ two_carry;
+    wire [36:0] second_majority = (first_sum & first_carry) | (first_sum & two_carry) | (first_carry & two_carry);
+    wire [36:0] second_carry = {second_majority[35:0], 1'b0};
+    wire signed [36:0] sum_both = second_sum + second_carry;
+    wire signed [36:0] sum_one = one_sum + one_carry;
+    wire signed [36:0] sum_two = two_sum + two_carry;
+    wire signed [36:0] sum_re = partial_combine ? sum_both : sum_one;
+    wire signed [36:0] sum_im = partial_combine ? sum_both : sum_two;
 
     reg               product_valid;
-    reg signed [35:0] product_one;
-    reg signed [35:0] product_two;
+    reg signed [36:0] product_re;
+    reg signed [36:0] product_im;
     reg               product_update_re;
     reg               product_update_im;
-    reg               product_combine;
-    reg               product_conj;
-    reg signed [6:0]  product_shift;
+    reg [7:0]         product_down;
     reg               product_negate;
     reg               product_first;
     reg               product_last;
@@ -136,43 +248,30 @@ module solver_lane (
             product_first <= 1'b0;
             product_last <= 1'b0;
         end else begin
-            product_valid <= operand_valid;
-            product_first <= operand_first;
-            product_last <= operand_last && (operand_mode != MODE_FULL || operand_second);
+            product_valid <= partial_valid;
+            product_first <= partial_first;
+            product_last <= partial_last;
         end
     end
 
-    // Stage registers after the operands load in every cycle, since only the valid bits are looked at.
     always @(posedge clk) begin
-        product_one <= operand_a_re * factor_one;
-        product_two <= operand_a_im * factor_two;
-        product_update_re <= !imaginary_half;
-        product_update_im <= imaginary_half || (operand_mode == MODE_SCALE);
-        product_combine <= (operand_mode != MODE_SCALE);
-        product_conj <= operand_conj;
-        product_shift <= shift_clamped;
-        product_negate <= operand_negate;
-        product_sigma <= operand_sigma;
-        product_post <= operand_post;
-        product_dest <= operand_dest;
+        product_re <= sum_re;
+        product_im <= sum_im;
+        product_update_re <= partial_update_re;
+        product_update_im <= partial_update_im;
+        product_down <= partial_down;
+        product_negate <= partial_negate;
+        product_sigma <= partial_sigma;
+        product_post <= partial_post;
+        product_dest <= partial_dest;
     end
 
-    // COMBINE AND ALIGN STAGE
-    // Each part is one adder: the subtracted product is inverted and the carry in set.
-    wire               subtract_re = product_combine && !product_conj;
-    wire               subtract_im = product_combine && product_conj;
-    wire signed [36:0] wide_one = {product_one[35], product_one};
-    wire signed [36:0] wide_two = {product_two[35], product_two};
-    wire signed [36:0] addend_re = product_combine ? (wide_two ^ {37{subtract_re}}) : 37'sd0;
-    wire signed [36:0] first_im = product_combine ? wide_one : 37'sd0;
-    wire signed [36:0] sum_re = wide_one + addend_re + {36'd0, subtract_re};
-    wire signed [36:0] sum_im = wide_two + (first_im ^ {37{subtract_im}}) + {36'd0, subtract_im};
-
+    // ALIGN STAGE
     // One right shift serves both directions: the sum is placed 47 places up and moved
     // down by 47 minus the shift. A left shift past 47 leaves nothing in 48 bits.
-    wire [7:0]         down_amount = 8'd47 - {product_shift[6], product_shift};
-    wire signed [83:0] placed_re = {sum_re, 47'd0};
-    wire signed [83:0] placed_im = {sum_im, 47'd0};
+    wire [7:0]         down_amount = product_down;
+    wire signed [83:0] placed_re = {product_re, 47'd0};
+    wire signed [83:0] placed_im = {product_im, 47'd0};
     wire signed [83:0] moved_re = placed_re >>> down_amount[6:0];
     wire signed [83:0] moved_im = placed_im >>> down_amount[6:0];
     wire signed [47:0] aligned_re = down_amount[7] ? 48'sd0 : moved_re[47:0];
@@ -181,12 +280,12 @@ module solver_lane (
     // A term that does not fit 48 bits is flagged, and its bin falls back.
     wire [36:0] spill_re = moved_re[83:47];
     wire [36:0] spill_im = moved_im[83:47];
-    wire        beyond_re = down_amount[7] ? (sum_re != 37'sd0) : ((spill_re != 37'd0) && (spill_re != {37{1'b1}}));
-    wire        beyond_im = down_amount[7] ? (sum_im != 37'sd0) : ((spill_im != 37'd0) && (spill_im != {37{1'b1}}));
+    wire        beyond_re = down_amount[7] ? (product_re != 37'sd0) : ((spill_re != 37'd0) && (spill_re != {37{1'b1}}));
+    wire        beyond_im = down_amount[7] ? (product_im != 37'sd0) : ((spill_im != 37'd0) && (spill_im != {37{1'b1}}));
 
     reg               term_valid;
-    reg signed [47:0] term_re;
-    reg signed [47:0] term_im;
+    reg signed [49:0] term_re;            // inverted when negated, the carry in is term_negate
+    reg signed [49:0] term_im;
     reg               term_over_re;
     reg               term_over_im;
     reg               term_update_re;
@@ -194,6 +293,7 @@ module solver_lane (
     reg               term_negate;
     reg               term_first;
     reg               term_last;
+    reg               term_rounded;       // weight job, starts from half an output LSB
     reg [5:0]         term_sigma;
     reg [1:0]         term_post;
     reg [5:0]         term_dest;
@@ -211,13 +311,14 @@ module solver_lane (
     end
 
     always @(posedge clk) begin
-        term_re <= aligned_re;
-        term_im <= aligned_im;
+        term_re <= {{2{aligned_re[47]}}, aligned_re} ^ {50{product_negate}};
+        term_im <= {{2{aligned_im[47]}}, aligned_im} ^ {50{product_negate}};
         term_over_re <= beyond_re;
         term_over_im <= beyond_im;
         term_update_re <= product_update_re;
         term_update_im <= product_update_im;
         term_negate <= product_negate;
+        term_rounded <= (product_post == POST_WEIGHT);
         term_sigma <= product_sigma;
         term_post <= product_post;
         term_dest <= product_dest;
@@ -236,12 +337,7 @@ module solver_lane (
     reg [5:0]         done_dest;
 
     // A weight job starts from half an output LSB, which rounds the Q3.13 result without an adder.
-    wire signed [49:0] start_value = (term_post == POST_WEIGHT) ? (50'sd1 <<< 16) : 50'sd0;
-    wire signed [49:0] base_re = term_first ? start_value : accumulator_re;
-    wire signed [49:0] base_im = term_first ? start_value : accumulator_im;
-    wire signed [49:0] addend_term_re = {{2{term_re[47]}}, term_re} ^ {50{term_negate}};
-    wire signed [49:0] addend_term_im = {{2{term_im[47]}}, term_im} ^ {50{term_negate}};
-
+    wire signed [49:0] start_value = {33'd0, term_rounded, 16'd0};
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             done <= 1'b0;
@@ -249,8 +345,14 @@ module solver_lane (
             done <= term_valid & term_last;
     end
 
-    wire signed [49:0] next_re = base_re + addend_term_re + {49'd0, term_negate};
-    wire signed [49:0] next_im = base_im + addend_term_im + {49'd0, term_negate};
+    // The first term and the running sum are both added, and the select comes last, off the
+    // adders. The carry in rides below bit 0, which keeps each sum to one adder.
+    wire [50:0] restarted_re = {start_value, 1'b1} + {term_re, term_negate};
+    wire [50:0] restarted_im = {start_value, 1'b1} + {term_im, term_negate};
+    wire [50:0] continued_re = {accumulator_re, 1'b1} + {term_re, term_negate};
+    wire [50:0] continued_im = {accumulator_im, 1'b1} + {term_im, term_negate};
+    wire signed [49:0] next_re = term_first ? restarted_re[50:1] : continued_re[50:1];
+    wire signed [49:0] next_im = term_first ? restarted_im[50:1] : continued_im[50:1];
 
     always @(posedge clk) begin
         if (term_valid && term_update_re) begin
@@ -294,11 +396,6 @@ module solver_lane (
     wire signed [47:0] normal_im = result_im >>> leading;
     wire [9:0]         normal_exp = {4'd0, leading} - {4'd0, done_sigma} + 10'd16;
 
-    assign write_valid = done && (done_post == POST_NORMALIZE);
-    assign write_index = done_dest;
-    assign write_re = normal_re[17:0];
-    assign write_im = normal_im[17:0];
-    assign write_exp = normal_exp;
 
     // PIVOT AND SUM OPERANDS
     // The pivot leaves as a 32-bit fraction, the factorization scale being 2^36.
@@ -321,10 +418,6 @@ module solver_lane (
     wire [31:0] sum_x = sum_positive ? sum_normal[31:0] : 32'd0;
     wire [4:0]  sum_offset_shift = sum_positive ? sum_shift : 5'd0;
 
-    assign recip_valid = done && (done_post == POST_PIVOT || done_post == POST_SUM);
-    assign recip_x = (done_post == POST_PIVOT) ? pivot[31:0] : sum_x;
-    assign recip_index = done_dest;
-    assign recip_offset = (done_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
 
     // WEIGHT ROUNDING
     // A weight beyond Q3.13 makes the bin fall back, so the weight needs no saturation.
@@ -333,14 +426,37 @@ module solver_lane (
     wire        weight_clipped = ((weight_top_re != 16'd0) && (weight_top_re != 16'hFFFF)) ||
                                  ((weight_top_im != 16'd0) && (weight_top_im != 16'hFFFF));
 
-    assign weight_valid = done && (done_post == POST_WEIGHT);
-    assign weight_slot = done_dest[2:0];
-    assign weight_re = result_re[32:17];
-    assign weight_im = result_im[32:17];
+    // RESULT REGISTERS
+    // The results are registered before they reach the register file and the reciprocal queue,
+    // which adds a cycle to every dependency but keeps the normalize shift off the bank inputs.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+            recip_valid <= 1'b0;
+            weight_valid <= 1'b0;
+            fail <= 1'b0;
+        end else begin
+            write_valid <= done && (done_post == POST_NORMALIZE);
+            recip_valid <= done && (done_post == POST_PIVOT || done_post == POST_SUM);
+            weight_valid <= done && (done_post == POST_WEIGHT);
+            fail <= done && (overflow ||
+                             ((done_post == POST_PIVOT) && pivot_bad) ||
+                             ((done_post == POST_SUM) && sum_low) ||
+                             ((done_post == POST_WEIGHT) && weight_clipped));
+        end
+    end
 
-    assign fail = done && (overflow ||
-                           ((done_post == POST_PIVOT) && pivot_bad) ||
-                           ((done_post == POST_SUM) && sum_low) ||
-                           ((done_post == POST_WEIGHT) && weight_clipped));
+    always @(posedge clk) begin
+        write_index <= done_dest;
+        write_re <= normal_re[17:0];
+        write_im <= normal_im[17:0];
+        write_exp <= normal_exp;
+        recip_x <= (done_post == POST_PIVOT) ? pivot[31:0] : sum_x;
+        recip_index <= done_dest;
+        recip_offset <= (done_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
+        weight_slot <= done_dest[2:0];
+        weight_re <= result_re[32:17];
+        weight_im <= result_im[32:17];
+    end
 
 endmodule

@@ -307,26 +307,31 @@ Datapath
 Lane pipeline
 ~~~~~~~~~~~~~
 
-A lane has two 18 x 18 multipliers. Each multiply has its own stage and the
-adds follow in the next. A term is issued in one of three modes:
+A lane has two 18 x 18 multipliers. Each multiplier reduces nine radix-4
+Booth rows and a row of their +1 corrections to a sum and a carry word in
+its own stage, and the adds follow in the next. A term is issued in one of
+three modes:
 
 - scale (b is 1.0, a pivot reciprocal or r): ``a_re b`` and ``a_im b`` in one
   cycle
 - real (pivot and sum terms, of which only the real part is used): ``ac - bd``
   (``ac + bd`` for conj(b)) in one cycle
 - full (all other terms): the real part, then ``ad + bc`` (``bc - ad`` for
-  conj(b)) in the next cycle, while the operand register holds and the
-  sequencer waits
+  conj(b)) in the next cycle, while the operand register holds with its two
+  factors swapped and the sequencer waits
 
-=====  =====================================================================
-stage  work
-=====  =====================================================================
-issue  operands read from the register file, registered
-mult   two 18 x 18 products, term shift from the two exponents and sigma
-align  one 37-bit add per part, a single right shift to 48 bits, range flag
-acc    add or subtract into the 50-bit accumulator, or load a first term
-post   normalize, pivot, sum or weight step, written at the end of the cycle
-=====  =====================================================================
+=========  =================================================================
+stage      work
+=========  =================================================================
+issue      operands read from the register file, registered
+partial    Booth rows of both products reduced to sum and carry words, term
+           shift from the two exponents and sigma
+combine    sum of both products (two carry-save steps, one add) and each
+           product alone, selected by mode
+align      a single right shift to 48 bits, range flag, negation
+acc        add into the 50-bit accumulator, or load a first term
+post       normalize, pivot, sum or weight step into the result registers
+=========  =================================================================
 
 The sequencer keeps the fields of the term at its pointer (indices, mode,
 sigma, post step, destination) in registers. It decodes the next term of the
@@ -335,11 +340,23 @@ selects which of them loads. The operand select and the ready test therefore
 start from flops, and the cycle of every issue is the same as with a decode
 from the pointer.
 
+The products are summed modulo 2^37, where each product and each combined
+part fits, so the Booth rows need no sign handling beyond their extension.
+A subtracted product is negated in the partial stage by flipping the sign of
+each of its Booth digits, so the combine stage only adds. It forms both the
+combined sum and each product alone, and the mode selects after the adders,
+which keeps the select fanout off the carry chains. In the same way the
+accumulator adds the term both to the running sum and to the start value,
+and the first-term select comes last. The align stage inverts a negated
+term, and its +1 enters the accumulator as the carry in below bit 0.
+
 The align stage moves the sum 47 places up and then right by 47 minus the
-shift, so one shifter serves both directions. A result can be used by a term
-issued five cycles after the job's last term. The stage registers behind the
-operand register load in every cycle, because only the valid bits travel
-with a term.
+shift, so one shifter serves both directions. The post stage ends in
+registers, which feed the register file, the reciprocal queue and the weight
+registers in the next cycle. A result can be used by a term issued seven
+cycles after the job's last term. The operand register loads in every cycle
+in which it is not held, and the stage registers behind it load in every
+cycle, because only the valid bits travel with a term.
 
 Register file and job list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,16 +406,16 @@ queue until ``rc_rvalid``, because results return in order.
 Schedule
 --------
 
-The loop from one pivot to the next is 18 cycles:
+The loop from one pivot to the next is 22 cycles:
 
-===================================================  ======
-step                                                 cycles
-===================================================  ======
-last term of pivot c through mult, align, acc, post  5
-request queue to ``rc_req``                          1
-``recip_unit`` (RECIP_LATENCY)                       7
-job L(c+1, c) through the lane                       5
-===================================================  ======
+=============================================================  ======
+step                                                           cycles
+=============================================================  ======
+last term of pivot c from issue to the result registers        7
+request queue to ``rc_req``                                    1
+``recip_unit`` (RECIP_LATENCY)                                 7
+job L(c+1, c) through the lane                                 7
+=============================================================  ======
 
 Pivot 3 has one term more than the others, so the four columns take three
 loops plus one reciprocal. With two multipliers the lane needs 113 issue
@@ -411,13 +428,15 @@ up to three cycles on R_n and one on the weights:
 =================================  ==========  ==========
 figure                             1 lane      2 lanes
 =================================  ==========  ==========
-worst bin (``perf_bin_cycles``)    155         131
-full-rate burst frame, last write  40,025      33,883
+worst bin (``perf_bin_cycles``)    173         151
+full-rate burst frame, last write  44,631      39,008
 =================================  ==========  ==========
 
-The margin is 37 cycles with one lane and 61 with two against the budget of
-192, and the full-rate frame fits in 49,152 cycles with 9,100 to spare. The
-four-multiplier lane took 134 cycles in the same test.
+The margin is 19 cycles with one lane and 41 with two against the budget of
+192, and the full-rate frame fits in 49,152 cycles with 4,500 to spare. The
+two lane stages added for timing cost 18 cycles per bin at one lane (155
+before). In the chip testbench, with the chip's own arbitration, the worst
+bin is 178 cycles and the burst frame 43,632.
 
 Reciprocal unit
 ---------------
@@ -617,12 +636,27 @@ Known limits
 ------------
 
 - Timing at the unit level (quick placement of the unit alone, slow corner,
-  8.51 ns) is not closed. The worst paths left are the lane's 18 x 18
-  multipliers (about 10.4 ns), the align stage, the accumulator, the post
-  stage into the result bank and the trace of the scaling stage in
-  ``weight_solver``, and the 20 x 12 multipliers of ``recip_unit``. Each
-  needs a further pipeline stage, which lengthens the pivot loop and, for
-  ``recip_unit``, RECIP_LATENCY.
+  8.51 ns) is not closed. The worst slack of ``weight_solver`` went from
+  -4.24 ns to -3.03 ns with the Booth partial stage, the combine stage and the
+  result registers. The paths left are:
+
+  ==========================================  ===========
+  endpoint                                    slack (ns)
+  ==========================================  ===========
+  lane accumulator (50-bit add)               -3.03
+  scaling load sum, diagonal and trace        -2.24
+  lane operand select from the register file  -2.03
+  scaling element shifter                     -1.46
+  lane combine stage (37-bit add)             -1.00
+  lane normalize into the result registers    -0.38
+  ==========================================  ===========
+
+  Synthesis maps the 50-bit and 37-bit adds as near-ripple chains because
+  its delay target is the whole period. A carry-select split of both adds
+  (blocks of at most 19 bits) gave no clear gain in the quick run and was
+  left out. The accumulator is a true loop, so it needs a faster adder
+  rather than a further stage. The scaling paths can take a register each
+  at the cost of one cycle per bin.
 
 - The solver and reciprocal unit take about 23,400 cells as instantiated,
   against a plan of 15,000. The remaining steps we see are Booth-coded
@@ -644,5 +678,7 @@ Known limits
   reset in the middle of a bin.
 - The size figures above predate the range flags, the guard bits and the
   frame tag. A quick synthesis of the lane alone went from 8,500 to 8,535
-  cells. The totals have not been measured again, and neither has the
-  timing of the align stage with its range flag.
+  cells. In the unit timing run (one lane, Kogge-Stone adder mapping) the
+  one-lane ``weight_solver`` has 19,758 cells with the Booth lane, against
+  21,396 with the array multipliers before it. The table above has not been
+  measured again.

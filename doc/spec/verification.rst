@@ -358,8 +358,8 @@ slots          pass    1.8    1 fallback
 ===================  ============  ======
 figure               value         limit
 ===================  ============  ======
-solver_bin_cycles    159           192
-solver_frame_cycles  39,052        49,152
+solver_bin_cycles    178           192
+solver_frame_cycles  43,632        49,152
 apply_latency_ns     144.7         200
 peak_start_ns        10,141,362.9
 peak_end_ns          10,182,317.9
