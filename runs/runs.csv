@@ -3,3 +3,4 @@ synth_generic_abc,trial copy of the RTL,synthesis stopped in generic ABC,not mea
 trial_placement,trial copy of the RTL,global placement,not measured,not measured,not measured,not measured,not routed,3642439
 first_integrated,integrated RTL before scan stitching,placement and trial global route,-9.64,-3328.52,-0.74,0,not routed,3068174
 scan_head_crossing,integrated RTL with scan chains,placement and trial global route,-9.56,-3654.77,-0.70,0,not routed,3070056
+placed_timing_round1,RTL after the first timing round (commit 03db583),detailed placement and trial global route,-5.70,-1235.07,-0.70,0,not routed,3123385
