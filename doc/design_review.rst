@@ -266,7 +266,7 @@ Each was reviewed the same way, and the faults found are listed under it.
      - Each update carries its frame's tag (``upd_frame``) and the solver
        counts it for that frame. A cut frame's sweep waits out its grace time
        of 255 cycles even when the next frame has started.
-     - solver unit test with the reviewer's case, and the ``pacing`` run
+     - solver unit test with the failing case, and the ``pacing`` run
        with frames that fill the hop
    * - C1-2
      - A frame cut at the early limit sent a late ``upd_done`` after the next
@@ -298,10 +298,10 @@ Each was reviewed the same way, and the faults found are listed under it.
      - high
      - The solver uses a shift of at most 12, the headroom table is
        corrected, and an accumulator overflow makes the bin fall back.
-     - solver model test with the reviewer's matrix
+     - solver model test with the failing matrix
    * - C2-2
      - An interferer 10% off the look direction gave an exact weight of
        -6.31, which saturated at -4, so w^H d was 3.31 with no fallback.
      - medium
      - Saturation in the weight step makes the bin fall back and count.
-     - solver model test with the reviewer's matrix, and the ``levels`` run
+     - solver model test with the failing matrix, and the ``levels`` run
