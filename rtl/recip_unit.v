@@ -20,7 +20,7 @@ module recip_unit (
     output wire [7:0]  coh_exp
 );
 
-    localparam RECIP_LATENCY = 7;
+    localparam RECIP_LATENCY = 8;
     localparam [32:0] RECIP_BASE = (33'd1 << 32) + (33'd67 << 8);
     localparam [32:0] RSQRT_BASE = (33'd3 << 30) + (33'd28 << 8);
 
@@ -75,26 +75,11 @@ module recip_unit (
     assign sol_gnt = sol_req;
     assign coh_gnt = coh_req & ~sol_req;
 
-    reg        in_valid;
-    reg        in_port;
-    reg        in_op;
-    reg [31:0] in_x;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            in_valid <= 1'b0;
-            in_port <= 1'b0;
-            in_op <= 1'b0;
-            in_x <= 32'd0;
-        end else begin
-            in_valid <= sol_req | coh_req;
-            in_port <= ~sol_req;
-            in_op <= sol_req ? sol_op : coh_op;
-            in_x <= sol_req ? sol_x : coh_x;
-        end
-    end
-
     // NORMALIZE
+    // The leading-one search works on the selected operand directly, since both ports come
+    // from registers.
+    wire [31:0] in_x = sol_req ? sol_x : coh_x;
+
     reg [4:0] position;
     integer scan;
     always @* begin
@@ -122,9 +107,9 @@ module recip_unit (
             norm_value <= 32'd0;
             norm_position <= 5'd0;
         end else begin
-            norm_valid <= in_valid;
-            norm_port <= in_port;
-            norm_op <= in_op;
+            norm_valid <= sol_req | coh_req;
+            norm_port <= ~sol_req;
+            norm_op <= sol_req ? sol_op : coh_op;
             norm_zero <= (in_x == 32'd0);
             norm_value <= normalized;
             norm_position <= position;
@@ -169,6 +154,39 @@ module recip_unit (
     end
 
     // NEWTON STEP
+    // Each multiply is split on the seed's two 6-bit halves, and the halves are added in the
+    // stage after, since a whole 20 x 12 product does not fit one period at the slow corner.
+    reg        partial_valid;
+    reg        partial_port;
+    reg        partial_op;
+    reg        partial_zero;
+    reg [25:0] partial_high;           // operand times seed bits 11:6
+    reg [25:0] partial_low;            // operand times seed bits 5:0
+    reg [11:0] partial_estimate;
+    reg [4:0]  partial_scale;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+            partial_port <= 1'b0;
+            partial_op <= 1'b0;
+            partial_zero <= 1'b0;
+            partial_high <= 26'd0;
+            partial_low <= 26'd0;
+            partial_estimate <= 12'd0;
+            partial_scale <= 5'd0;
+        end else begin
+            partial_valid <= seed_valid;
+            partial_port <= seed_port;
+            partial_op <= seed_op;
+            partial_zero <= seed_zero;
+            partial_high <= seed_operand * seed_estimate[11:6];
+            partial_low <= seed_operand * seed_estimate[5:0];
+            partial_estimate <= seed_estimate;
+            partial_scale <= seed_scale;
+        end
+    end
+
     reg        product_valid;
     reg        product_port;
     reg        product_op;
@@ -187,21 +205,26 @@ module recip_unit (
             product_estimate <= 12'd0;
             product_scale <= 5'd0;
         end else begin
-            product_valid <= seed_valid;
-            product_port <= seed_port;
-            product_op <= seed_op;
-            product_zero <= seed_zero;
-            product <= seed_operand * seed_estimate;
-            product_estimate <= seed_estimate;
-            product_scale <= seed_scale;
+            product_valid <= partial_valid;
+            product_port <= partial_port;
+            product_op <= partial_op;
+            product_zero <= partial_zero;
+            product <= {partial_high, 6'd0} + {6'd0, partial_low};
+            product_estimate <= partial_estimate;
+            product_scale <= partial_scale;
         end
     end
+
+    // The reciprocal passes its product through as the low half of the square.
+    wire [25:0] root_high = product[31:12] * product_estimate[11:6];
+    wire [25:0] root_low = product[31:12] * product_estimate[5:0];
 
     reg        square_valid;
     reg        square_port;
     reg        square_op;
     reg        square_zero;
-    reg [31:0] square;
+    reg [25:0] square_high;
+    reg [31:0] square_low;
     reg [11:0] square_estimate;
     reg [4:0]  square_scale;
 
@@ -211,7 +234,8 @@ module recip_unit (
             square_port <= 1'b0;
             square_op <= 1'b0;
             square_zero <= 1'b0;
-            square <= 32'd0;
+            square_high <= 26'd0;
+            square_low <= 32'd0;
             square_estimate <= 12'd0;
             square_scale <= 5'd0;
         end else begin
@@ -219,7 +243,8 @@ module recip_unit (
             square_port <= product_port;
             square_op <= product_op;
             square_zero <= product_zero;
-            square <= product_op ? product[31:12] * product_estimate : product;
+            square_high <= product_op ? root_high : 26'd0;
+            square_low <= product_op ? {6'd0, root_low} : product;
             square_estimate <= product_estimate;
             square_scale <= product_scale;
         end
@@ -227,7 +252,7 @@ module recip_unit (
 
     // E = error_full[31:12] lies within 2^19 +- 2077 for every normalized operand of both
     // functions, so only E - 2^19 is kept and the last multiply shrinks to 12 x 13.
-    wire [32:0] error_full = (square_op ? RSQRT_BASE : RECIP_BASE) - {1'b0, square};
+    wire [32:0] error_full = (square_op ? RSQRT_BASE : RECIP_BASE) - {1'b0, square_high, 6'd0} - {1'b0, square_low};
 
     reg        error_valid;
     reg        error_port;
@@ -255,8 +280,36 @@ module recip_unit (
     end
 
     wire signed [12:0] error_signed = error_term;
-    wire signed [12:0] estimate_signed = {1'b0, error_estimate};
-    wire signed [25:0] refined_offset = estimate_signed * error_signed;
+    wire signed [6:0]  estimate_high = {1'b0, error_estimate[11:6]};
+    wire signed [6:0]  estimate_low = {1'b0, error_estimate[5:0]};
+
+    reg               offset_valid;
+    reg               offset_port;
+    reg               offset_zero;
+    reg signed [19:0] offset_high;
+    reg signed [19:0] offset_low;
+    reg [11:0]        offset_estimate;
+    reg [4:0]         offset_scale;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_valid <= 1'b0;
+            offset_port <= 1'b0;
+            offset_zero <= 1'b0;
+            offset_high <= 20'sd0;
+            offset_low <= 20'sd0;
+            offset_estimate <= 12'd0;
+            offset_scale <= 5'd0;
+        end else begin
+            offset_valid <= error_valid;
+            offset_port <= error_port;
+            offset_zero <= error_zero;
+            offset_high <= error_signed * estimate_high;
+            offset_low <= error_signed * estimate_low;
+            offset_estimate <= error_estimate;
+            offset_scale <= error_scale;
+        end
+    end
 
     reg        refined_valid;
     reg        refined_port;
@@ -272,11 +325,11 @@ module recip_unit (
             refined <= 32'd0;
             refined_scale <= 5'd0;
         end else begin
-            refined_valid <= error_valid;
-            refined_port <= error_port;
-            refined_zero <= error_zero;
-            refined <= {error_estimate, 19'd0} + {{6{refined_offset[25]}}, refined_offset};
-            refined_scale <= error_scale;
+            refined_valid <= offset_valid;
+            refined_port <= offset_port;
+            refined_zero <= offset_zero;
+            refined <= {offset_estimate, 19'd0} + {{6{offset_high[19]}}, offset_high, 6'd0} + {{12{offset_low[19]}}, offset_low};
+            refined_scale <= offset_scale;
         end
     end
 

@@ -23,9 +23,9 @@ module solver_lane (
 
     output reg                write_valid,
     output reg  [5:0]         write_index,
-    output reg  [17:0]        write_re,
-    output reg  [17:0]        write_im,
-    output reg  [9:0]         write_exp,
+    output wire [17:0]        write_re,
+    output wire [17:0]        write_im,
+    output wire [9:0]         write_exp,
 
     output reg                recip_valid,
     output reg  [31:0]        recip_x,
@@ -215,23 +215,35 @@ module solver_lane (
     end
 
     // COMBINE STAGE
-    // A real or full term adds both products in two carry-save steps and one adder. A scale
-    // term keeps them apart. Both sums are formed and the select comes last, off the adders.
+    // A real or full term adds both products in two carry-save steps. A scale term keeps them
+    // apart. The mode picks the carry-save pair of each part, and the add is split at bit 19:
+    // the low half is added here and the high half is formed for both carries, so the align
+    // stage only picks one. The forced carry rides below bit 0, which keeps each sum to one adder.
     wire [36:0] first_sum = one_sum ^ one_carry ^ two_sum;
     wire [36:0] first_majority = (one_sum & one_carry) | (one_sum & two_sum) | (one_carry & two_sum);
     wire [36:0] first_carry = {first_majority[35:0], 1'b0};
     wire [36:0] second_sum = first_sum ^ first_carry ^ two_carry;
     wire [36:0] second_majority = (first_sum & first_carry) | (first_sum & two_carry) | (first_carry & two_carry);
     wire [36:0] second_carry = {second_majority[35:0], 1'b0};
-    wire signed [36:0] sum_both = second_sum + second_carry;
-    wire signed [36:0] sum_one = one_sum + one_carry;
-    wire signed [36:0] sum_two = two_sum + two_carry;
-    wire signed [36:0] sum_re = partial_combine ? sum_both : sum_one;
-    wire signed [36:0] sum_im = partial_combine ? sum_both : sum_two;
+    wire [36:0] pair_sum_re = partial_combine ? second_sum : one_sum;
+    wire [36:0] pair_carry_re = partial_combine ? second_carry : one_carry;
+    wire [36:0] pair_sum_im = partial_combine ? second_sum : two_sum;
+    wire [36:0] pair_carry_im = partial_combine ? second_carry : two_carry;
+
+    wire [19:0] sum_low_re = {1'b0, pair_sum_re[18:0]} + {1'b0, pair_carry_re[18:0]};
+    wire [19:0] sum_low_im = {1'b0, pair_sum_im[18:0]} + {1'b0, pair_carry_im[18:0]};
+    wire [17:0] sum_high_re = pair_sum_re[36:19] + pair_carry_re[36:19];
+    wire [17:0] sum_high_im = pair_sum_im[36:19] + pair_carry_im[36:19];
+    wire [18:0] sum_carried_re = {pair_sum_re[36:19], 1'b1} + {pair_carry_re[36:19], 1'b1};
+    wire [18:0] sum_carried_im = {pair_sum_im[36:19], 1'b1} + {pair_carry_im[36:19], 1'b1};
 
     reg               product_valid;
-    reg signed [36:0] product_re;
-    reg signed [36:0] product_im;
+    reg [19:0]        product_low_re;
+    reg [19:0]        product_low_im;
+    reg [17:0]        product_high_re;
+    reg [17:0]        product_high_im;
+    reg [17:0]        product_high_carried_re;
+    reg [17:0]        product_high_carried_im;
     reg               product_update_re;
     reg               product_update_im;
     reg [7:0]         product_down;
@@ -255,8 +267,12 @@ module solver_lane (
     end
 
     always @(posedge clk) begin
-        product_re <= sum_re;
-        product_im <= sum_im;
+        product_low_re <= sum_low_re;
+        product_low_im <= sum_low_im;
+        product_high_re <= sum_high_re;
+        product_high_im <= sum_high_im;
+        product_high_carried_re <= sum_carried_re[18:1];
+        product_high_carried_im <= sum_carried_im[18:1];
         product_update_re <= partial_update_re;
         product_update_im <= partial_update_im;
         product_down <= partial_down;
@@ -265,6 +281,9 @@ module solver_lane (
         product_post <= partial_post;
         product_dest <= partial_dest;
     end
+
+    wire signed [36:0] product_re = {product_low_re[19] ? product_high_carried_re : product_high_re, product_low_re[18:0]};
+    wire signed [36:0] product_im = {product_low_im[19] ? product_high_carried_im : product_high_im, product_low_im[18:0]};
 
     // ALIGN STAGE
     // One right shift serves both directions: the sum is placed 47 places up and moved
@@ -283,90 +302,104 @@ module solver_lane (
     wire        beyond_re = down_amount[7] ? (product_re != 37'sd0) : ((spill_re != 37'd0) && (spill_re != {37{1'b1}}));
     wire        beyond_im = down_amount[7] ? (product_im != 37'sd0) : ((spill_im != 37'd0) && (spill_im != {37{1'b1}}));
 
-    reg               term_valid;
-    reg signed [49:0] term_re;            // inverted when negated, the carry in is term_negate
-    reg signed [49:0] term_im;
-    reg               term_over_re;
-    reg               term_over_im;
-    reg               term_update_re;
-    reg               term_update_im;
-    reg               term_negate;
-    reg               term_first;
-    reg               term_last;
-    reg               term_rounded;       // weight job, starts from half an output LSB
-    reg [5:0]         term_sigma;
-    reg [1:0]         term_post;
-    reg [5:0]         term_dest;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            term_valid <= 1'b0;
-            term_first <= 1'b0;
-            term_last <= 1'b0;
-        end else begin
-            term_valid <= product_valid;
-            term_first <= product_first;
-            term_last <= product_last;
-        end
-    end
-
-    always @(posedge clk) begin
-        term_re <= {{2{aligned_re[47]}}, aligned_re} ^ {50{product_negate}};
-        term_im <= {{2{aligned_im[47]}}, aligned_im} ^ {50{product_negate}};
-        term_over_re <= beyond_re;
-        term_over_im <= beyond_im;
-        term_update_re <= product_update_re;
-        term_update_im <= product_update_im;
-        term_negate <= product_negate;
-        term_rounded <= (product_post == POST_WEIGHT);
-        term_sigma <= product_sigma;
-        term_post <= product_post;
-        term_dest <= product_dest;
-    end
-
     // ACCUMULATE STAGE
-    // Two guard bits hold any sum of four 48-bit terms, so a job never wraps and its
-    // result is checked against 48 bits once, in the post stage.
-    reg               done;
-    reg signed [49:0] accumulator_re;
-    reg signed [49:0] accumulator_im;
-    reg               over_re;            // a term of the job overflowed
-    reg               over_im;
-    reg [5:0]         done_sigma;
-    reg [1:0]         done_post;
-    reg [5:0]         done_dest;
+    // The aligned term goes straight into a carry-save accumulator, so the loop is one
+    // full-adder level. Two guard bits hold any sum of four 48-bit terms, so a job never
+    // wraps and its result is checked against 48 bits once, in the post stage.
+    wire [49:0] term_re = {{2{aligned_re[47]}}, aligned_re} ^ {50{product_negate}};
+    wire [49:0] term_im = {{2{aligned_im[47]}}, aligned_im} ^ {50{product_negate}};
 
     // A weight job starts from half an output LSB, which rounds the Q3.13 result without an adder.
-    wire signed [49:0] start_value = {33'd0, term_rounded, 16'd0};
+    wire [49:0] start_value = {33'd0, product_post == POST_WEIGHT, 16'd0};
+
+    reg        done;
+    reg [49:0] running_sum_re;       // carry-save accumulator
+    reg [49:0] running_carry_re;
+    reg [49:0] running_sum_im;
+    reg [49:0] running_carry_im;
+    reg        over_re;              // a term of the job overflowed
+    reg        over_im;
+    reg [5:0]  done_sigma;
+    reg [1:0]  done_post;
+    reg [5:0]  done_dest;
+
+    wire [49:0] feed_sum_re = product_first ? start_value : running_sum_re;
+    wire [49:0] feed_sum_im = product_first ? start_value : running_sum_im;
+    wire [49:0] feed_carry_re = product_first ? 50'd0 : running_carry_re;
+    wire [49:0] feed_carry_im = product_first ? 50'd0 : running_carry_im;
+    wire [49:0] majority_re = (feed_sum_re & feed_carry_re) | (feed_sum_re & term_re) | (feed_carry_re & term_re);
+    wire [49:0] majority_im = (feed_sum_im & feed_carry_im) | (feed_sum_im & term_im) | (feed_carry_im & term_im);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             done <= 1'b0;
         else
-            done <= term_valid & term_last;
+            done <= product_valid & product_last;
     end
 
-    // The first term and the running sum are both added, and the select comes last, off the
-    // adders. The carry in rides below bit 0, which keeps each sum to one adder.
-    wire [50:0] restarted_re = {start_value, 1'b1} + {term_re, term_negate};
-    wire [50:0] restarted_im = {start_value, 1'b1} + {term_im, term_negate};
-    wire [50:0] continued_re = {accumulator_re, 1'b1} + {term_re, term_negate};
-    wire [50:0] continued_im = {accumulator_im, 1'b1} + {term_im, term_negate};
-    wire signed [49:0] next_re = term_first ? restarted_re[50:1] : continued_re[50:1];
-    wire signed [49:0] next_im = term_first ? restarted_im[50:1] : continued_im[50:1];
+    // The carry in of a negated term takes the free bit 0 of the carry word.
+    always @(posedge clk) begin
+        if (product_valid && product_update_re) begin
+            running_sum_re <= feed_sum_re ^ feed_carry_re ^ term_re;
+            running_carry_re <= {majority_re[48:0], product_negate};
+            over_re <= beyond_re || (over_re && !product_first);
+        end
+        if (product_valid && product_update_im) begin
+            running_sum_im <= feed_sum_im ^ feed_carry_im ^ term_im;
+            running_carry_im <= {majority_im[48:0], product_negate};
+            over_im <= beyond_im || (over_im && !product_first);
+        end
+        done_sigma <= product_sigma;
+        done_post <= product_post;
+        done_dest <= product_dest;
+    end
+
+    // RESOLVE STAGE
+    // The carry-save words are added in two 25-bit halves. The high half is formed for both
+    // carries of the low half, and the post stage picks one.
+    wire [25:0] low_re = {1'b0, running_sum_re[24:0]} + {1'b0, running_carry_re[24:0]};
+    wire [25:0] low_im = {1'b0, running_sum_im[24:0]} + {1'b0, running_carry_im[24:0]};
+    wire [24:0] high_re = running_sum_re[49:25] + running_carry_re[49:25];
+    wire [24:0] high_im = running_sum_im[49:25] + running_carry_im[49:25];
+    wire [25:0] high_carried_re = {running_sum_re[49:25], 1'b1} + {running_carry_re[49:25], 1'b1};
+    wire [25:0] high_carried_im = {running_sum_im[49:25], 1'b1} + {running_carry_im[49:25], 1'b1};
+
+    reg        resolved;
+    reg [25:0] low_part_re;
+    reg [25:0] low_part_im;
+    reg [24:0] high_part_re;
+    reg [24:0] high_part_im;
+    reg [24:0] high_carried_part_re;
+    reg [24:0] high_carried_part_im;
+    reg        resolved_over_re;
+    reg        resolved_over_im;
+    reg [5:0]  resolved_sigma;
+    reg [1:0]  resolved_post;
+    reg [5:0]  resolved_dest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            resolved <= 1'b0;
+        else
+            resolved <= done;
+    end
 
     always @(posedge clk) begin
-        if (term_valid && term_update_re) begin
-            accumulator_re <= next_re;
-            over_re <= term_over_re || (over_re && !term_first);
-        end
-        if (term_valid && term_update_im) begin
-            accumulator_im <= next_im;
-            over_im <= term_over_im || (over_im && !term_first);
-        end
-        done_sigma <= term_sigma;
-        done_post <= term_post;
-        done_dest <= term_dest;
+        low_part_re <= low_re;
+        low_part_im <= low_im;
+        high_part_re <= high_re;
+        high_part_im <= high_im;
+        high_carried_part_re <= high_carried_re[25:1];
+        high_carried_part_im <= high_carried_im[25:1];
+        resolved_over_re <= over_re;
+        resolved_over_im <= over_im;
+        resolved_sigma <= done_sigma;
+        resolved_post <= done_post;
+        resolved_dest <= done_dest;
     end
+
+    wire [49:0] accumulator_re = {low_part_re[25] ? high_carried_part_re : high_part_re, low_part_re[24:0]};
+    wire [49:0] accumulator_im = {low_part_im[25] ? high_carried_part_im : high_part_im, low_part_im[24:0]};
 
     // RANGE CHECK
     // Pivot and sum jobs leave the imaginary accumulator as it was, so only the
@@ -375,8 +408,8 @@ module solver_lane (
     wire signed [47:0] result_im = accumulator_im[47:0];
     wire               wide_re = (accumulator_re[49:47] != 3'b000) && (accumulator_re[49:47] != 3'b111);
     wire               wide_im = (accumulator_im[49:47] != 3'b000) && (accumulator_im[49:47] != 3'b111);
-    wire               complex_job = (done_post == POST_NORMALIZE) || (done_post == POST_WEIGHT);
-    wire               overflow = over_re || wide_re || (complex_job && (over_im || wide_im));
+    wire               complex_job = (resolved_post == POST_NORMALIZE) || (resolved_post == POST_WEIGHT);
+    wire               overflow = resolved_over_re || wide_re || (complex_job && (resolved_over_im || wide_im));
 
     // NORMALIZE
     wire [47:0] magnitude_re = result_re ^ {48{result_re[47]}};
@@ -392,9 +425,6 @@ module solver_lane (
                 leading = scan[5:0] - 6'd16;
     end
 
-    wire signed [47:0] normal_re = result_re >>> leading;
-    wire signed [47:0] normal_im = result_im >>> leading;
-    wire [9:0]         normal_exp = {4'd0, leading} - {4'd0, done_sigma} + 10'd16;
 
 
     // PIVOT AND SUM OPERANDS
@@ -427,8 +457,20 @@ module solver_lane (
                                  ((weight_top_im != 16'd0) && (weight_top_im != 16'hFFFF));
 
     // RESULT REGISTERS
-    // The results are registered before they reach the register file and the reciprocal queue,
-    // which adds a cycle to every dependency but keeps the normalize shift off the bank inputs.
+    // The normalize shift and the exponent are formed after these registers, on the way into
+    // the register file, so the post stage ends at the leading-one search.
+    reg signed [47:0] write_value_re;
+    reg signed [47:0] write_value_im;
+    reg [5:0]         write_shift;
+    reg [5:0]         write_sigma;
+
+    wire signed [47:0] normal_re = write_value_re >>> write_shift;
+    wire signed [47:0] normal_im = write_value_im >>> write_shift;
+
+    assign write_re = normal_re[17:0];
+    assign write_im = normal_im[17:0];
+    assign write_exp = {4'd0, write_shift} - {4'd0, write_sigma} + 10'd16;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
@@ -436,25 +478,26 @@ module solver_lane (
             weight_valid <= 1'b0;
             fail <= 1'b0;
         end else begin
-            write_valid <= done && (done_post == POST_NORMALIZE);
-            recip_valid <= done && (done_post == POST_PIVOT || done_post == POST_SUM);
-            weight_valid <= done && (done_post == POST_WEIGHT);
-            fail <= done && (overflow ||
-                             ((done_post == POST_PIVOT) && pivot_bad) ||
-                             ((done_post == POST_SUM) && sum_low) ||
-                             ((done_post == POST_WEIGHT) && weight_clipped));
+            write_valid <= resolved && (resolved_post == POST_NORMALIZE);
+            recip_valid <= resolved && (resolved_post == POST_PIVOT || resolved_post == POST_SUM);
+            weight_valid <= resolved && (resolved_post == POST_WEIGHT);
+            fail <= resolved && (overflow ||
+                             ((resolved_post == POST_PIVOT) && pivot_bad) ||
+                             ((resolved_post == POST_SUM) && sum_low) ||
+                             ((resolved_post == POST_WEIGHT) && weight_clipped));
         end
     end
 
     always @(posedge clk) begin
-        write_index <= done_dest;
-        write_re <= normal_re[17:0];
-        write_im <= normal_im[17:0];
-        write_exp <= normal_exp;
-        recip_x <= (done_post == POST_PIVOT) ? pivot[31:0] : sum_x;
-        recip_index <= done_dest;
-        recip_offset <= (done_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
-        weight_slot <= done_dest[2:0];
+        write_index <= resolved_dest;
+        write_value_re <= result_re;
+        write_value_im <= result_im;
+        write_shift <= leading;
+        write_sigma <= resolved_sigma;
+        recip_x <= (resolved_post == POST_PIVOT) ? pivot[31:0] : sum_x;
+        recip_index <= resolved_dest;
+        recip_offset <= (resolved_post == POST_PIVOT) ? 10'd32 : 10'd25 - {5'd0, sum_offset_shift};
+        weight_slot <= resolved_dest[2:0];
         weight_re <= result_re[32:17];
         weight_im <= result_im[32:17];
     end

@@ -27,13 +27,41 @@ module solver_scale (
     endgenerate
 
     // TRACE AND ABSOLUTE LOAD
-    wire signed [31:0] trace_sum = {{2{mantissa[0][29]}}, mantissa[0]} + {{2{mantissa[1][29]}}, mantissa[1]} +
-                                  {{2{mantissa[2][29]}}, mantissa[2]} + {{2{mantissa[3][29]}}, mantissa[3]};
-    wire [35:0]        absolute_shifted = {load_abs, 20'd0} >> exponent;
+    // Wide adds are kept in carry-save form and resolved in halves of at most 19 bits, one
+    // register apart. The words hold still from the start of the scaling to the end of the bin,
+    // so every register up to the loaded diagonal reloads in every cycle without an enable.
+    wire [31:0] trace_term [0:3];
+    genvar term;
+    generate
+        for (term = 0; term < 4; term = term + 1) begin : trace_terms
+            assign trace_term[term] = {{2{mantissa[term][29]}}, mantissa[term]};
+        end
+    endgenerate
+
+    wire [31:0] trace_first_sum = trace_term[0] ^ trace_term[1] ^ trace_term[2];
+    wire [31:0] trace_first_majority = (trace_term[0] & trace_term[1]) | (trace_term[0] & trace_term[2]) |
+                                       (trace_term[1] & trace_term[2]);
+    wire [31:0] trace_first_carry = {trace_first_majority[30:0], 1'b0};
+    wire [31:0] trace_second_sum = trace_first_sum ^ trace_first_carry ^ trace_term[3];
+    wire [31:0] trace_second_majority = (trace_first_sum & trace_first_carry) | (trace_first_sum & trace_term[3]) |
+                                        (trace_first_carry & trace_term[3]);
+    wire [31:0] trace_second_carry = {trace_second_majority[30:0], 1'b0};
+    wire [16:0] trace_low_sum = {1'b0, trace_second_sum[15:0]} + {1'b0, trace_second_carry[15:0]};
+
+    reg [16:0] trace_low;
+    reg [15:0] trace_high_sum;
+    reg [15:0] trace_high_carry;
+    reg [35:0] absolute;
+
+    always @(posedge clk) begin
+        trace_low <= trace_low_sum;
+        trace_high_sum <= trace_second_sum[31:16];
+        trace_high_carry <= trace_second_carry[31:16];
+        absolute <= {load_abs, 20'd0} >> exponent;
+    end
 
     reg               trace_valid;
     reg signed [31:0] trace;
-    reg [35:0]        absolute;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -42,46 +70,106 @@ module solver_scale (
             trace_valid <= start;
     end
 
-    // The words hold still from the start of the scaling to the end of the bin, so the
-    // trace, the loads and the loaded diagonal are reloaded in every cycle without an enable.
-    always @(posedge clk) begin
-        trace <= trace_sum;
-        absolute <= absolute_shifted;
-    end
+    always @(posedge clk)
+        trace <= {trace_high_sum + trace_high_carry + {15'd0, trace_low[16]}, trace_low[15:0]};
 
     // LOADED DIAGONAL
-    // The even word is taken at least two cycles before the start, so the trace and the load
-    // sum are already settled when the diagonal is formed, and their register costs no cycle.
-    wire signed [31:0] relative = (trace > 32'sd0) ? (trace >>> load_rel_shift) : 32'sd0;
-    reg  signed [37:0] load_total;
+    // The even word is taken at least one cycle before the start, so the first trace stage has
+    // settled when the start comes.
+    reg               relative_valid;
+    reg signed [31:0] relative;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            relative_valid <= 1'b0;
+        else
+            relative_valid <= trace_valid;
+    end
 
     always @(posedge clk)
-        load_total <= {2'b00, absolute} + {{6{relative[31]}}, relative};
+        relative <= (trace > 32'sd0) ? (trace >>> load_rel_shift) : 32'sd0;
+
+    wire [37:0] absolute_wide = {2'b00, absolute};
+    wire [37:0] relative_wide = {{6{relative[31]}}, relative};
+
+    reg        split_valid;
+    reg [19:0] diagonal_low [0:3];
+    reg [18:0] diagonal_high_sum [0:3];
+    reg [18:0] diagonal_high_carry [0:3];
+    integer element;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            split_valid <= 1'b0;
+        else
+            split_valid <= relative_valid;
+    end
+
+    generate
+        for (term = 0; term < 4; term = term + 1) begin : loads
+            wire [37:0] load_term = {{8{mantissa[term][29]}}, mantissa[term]};
+            wire [37:0] load_sum = load_term ^ absolute_wide ^ relative_wide;
+            wire [36:0] load_majority = (load_term[36:0] & absolute_wide[36:0]) | (load_term[36:0] & relative_wide[36:0]) |
+                                        (absolute_wide[36:0] & relative_wide[36:0]);
+            wire [37:0] load_carry = {load_majority, 1'b0};
+
+            always @(posedge clk) begin
+                diagonal_low[term] <= {1'b0, load_sum[18:0]} + {1'b0, load_carry[18:0]};
+                diagonal_high_sum[term] <= load_sum[37:19];
+                diagonal_high_carry[term] <= load_carry[37:19];
+            end
+        end
+    endgenerate
 
     reg               diagonal_valid;
     reg signed [37:0] diagonal [0:3];
-    integer element;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             diagonal_valid <= 1'b0;
         else
-            diagonal_valid <= trace_valid;
+            diagonal_valid <= split_valid;
     end
 
     always @(posedge clk)
         for (element = 0; element < 4; element = element + 1)
-            diagonal[element] <= {{8{mantissa[element][29]}}, mantissa[element]} + load_total;
+            diagonal[element] <= {diagonal_high_sum[element] + diagonal_high_carry[element] +
+                                  {18'd0, diagonal_low[element][19]}, diagonal_low[element][18:0]};
 
     // BLOCK EXPONENT
-    reg [37:0] combined;
+    // The off-diagonal magnitudes are ORed as soon as the odd word is in, which leaves only the
+    // loaded diagonals for the cycle of the leading-one search.
+    reg [29:0] off_diagonal;
+    reg [29:0] off_diagonal_next;
+
     always @* begin
-        combined = 38'd0;
-        for (element = 0; element < 4; element = element + 1)
-            combined = combined | (diagonal[element] ^ {38{diagonal[element][37]}});
+        off_diagonal_next = 30'd0;
         for (element = 4; element < 16; element = element + 1)
-            combined = combined | {8'd0, mantissa[element] ^ {30{mantissa[element][29]}}};
+            off_diagonal_next = off_diagonal_next | (mantissa[element] ^ {30{mantissa[element][29]}});
     end
+
+    always @(posedge clk)
+        off_diagonal <= off_diagonal_next;
+
+    reg [37:0] combined_next;
+    always @* begin
+        combined_next = {8'd0, off_diagonal};
+        for (element = 0; element < 4; element = element + 1)
+            combined_next = combined_next | (diagonal[element] ^ {38{diagonal[element][37]}});
+    end
+
+    reg        combined_valid;
+    reg [37:0] combined;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            combined_valid <= 1'b0;
+        else
+            combined_valid <= diagonal_valid;
+    end
+
+    always @(posedge clk)
+        combined <= combined_next;
 
     reg [5:0] leading;
     integer scan;
@@ -92,17 +180,45 @@ module solver_scale (
                 leading = scan[5:0] + 6'd1;
     end
 
+    // ELEMENT SELECTION
     // Elements leave in the order the first jobs need them: A00, A10, A20, A30, A11, A21, A31, A22, A32, A33.
+    function [3:0] element_order;
+        input [3:0] position;
+        begin
+            case (position)
+                4'd0: element_order = 4'd0;
+                4'd1: element_order = 4'd4;
+                4'd2: element_order = 4'd5;
+                4'd3: element_order = 4'd6;
+                4'd4: element_order = 4'd1;
+                4'd5: element_order = 4'd7;
+                4'd6: element_order = 4'd8;
+                4'd7: element_order = 4'd2;
+                4'd8: element_order = 4'd9;
+                default: element_order = 4'd3;
+            endcase
+        end
+    endfunction
+
+    // The element of the next step is decoded a cycle ahead, so the shifters start from flops.
     reg [3:0] step;
     reg       stepping;
     reg [5:0] right_shift;         // element << 16 >> right_shift, 0 to 38
+    reg [3:0] entry;
+    reg       is_diagonal;
+    reg [1:0] diagonal_index;
+    reg [3:0] pair_index;
+
+    wire [3:0] next_step = combined_valid ? 4'd0 : step + 4'd1;
+    wire [3:0] next_entry = element_order(next_step);
+    wire [3:0] next_pair = 4'd4 + ((next_entry - 4'd4) << 1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stepping <= 1'b0;
             step <= 4'd0;
             right_shift <= 6'd0;
-        end else if (diagonal_valid) begin
+        end else if (combined_valid) begin
             stepping <= 1'b1;
             step <= 4'd0;
             right_shift <= leading;
@@ -113,28 +229,11 @@ module solver_scale (
         end
     end
 
-    // ELEMENT SELECTION
-    reg [3:0] entry;
-    reg       is_diagonal;
-    reg [1:0] diagonal_index;
-    reg [3:0] pair_index;
-
-    always @* begin
-        case (step)
-            4'd0: entry = 4'd0;
-            4'd1: entry = 4'd4;
-            4'd2: entry = 4'd5;
-            4'd3: entry = 4'd6;
-            4'd4: entry = 4'd1;
-            4'd5: entry = 4'd7;
-            4'd6: entry = 4'd8;
-            4'd7: entry = 4'd2;
-            4'd8: entry = 4'd9;
-            default: entry = 4'd3;
-        endcase
-        is_diagonal = (entry < 4'd4);
-        diagonal_index = entry[1:0];
-        pair_index = 4'd4 + ((entry - 4'd4) << 1);
+    always @(posedge clk) begin
+        entry <= next_entry;
+        is_diagonal <= (next_entry < 4'd4);
+        diagonal_index <= next_entry[1:0];
+        pair_index <= next_pair;
     end
 
     wire signed [37:0] source_re = is_diagonal ? diagonal[diagonal_index] :

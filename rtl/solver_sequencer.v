@@ -4,12 +4,15 @@ module solver_sequencer #(
 ) (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       test_mode,
     input  wire       start,
     input  wire       a_ready,
     input  wire       b_ready,
     input  wire       hold,
-    output reg  [5:0] a_index,
-    output reg  [5:0] b_index,
+    output reg  [55:0] a_valid_pick,
+    output reg  [55:0] b_valid_pick,
+    output reg  [39:0] a_pick,
+    output reg  [29:0] b_pick,
     output wire       issue,
     output reg  [1:0] mode,
     output reg        conj,
@@ -160,12 +163,99 @@ module solver_sequencer #(
         end
     endfunction
 
+    // OPERAND PICKS
+    // Each operand's source is decoded with the term into a one-hot pick, so the operand
+    // multiplexers in front of the lane are an AND-OR of flops. First operands: diagonal of A
+    // (bits 3:0), lower elements of A (9:4), the reference 1 of d (10), stored elements of d
+    // (16:11) and the lane results (39:17). Second operands: 1.0 (bit 0), reciprocals (6:1)
+    // and the lane results (29:7).
+    function [4:0] result_slot;
+        input [5:0] index;
+        reg   [5:0] slot;
+        begin
+            if (index < 6'd19)
+                slot = index - 6'd10;
+            else if (index < 6'd35)
+                slot = index - 6'd19;
+            else if (index < 6'd40)
+                slot = index - 6'd23;
+            else if (index < 6'd51)
+                slot = index - 6'd28;
+            else
+                slot = index - 6'd32;
+            result_slot = slot[4:0];
+        end
+    endfunction
+
+    function [39:0] pick_a;
+        input [5:0] index;
+        begin
+            pick_a = 40'd0;
+            case (index)
+                6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9:
+                    pick_a[index] = 1'b1;
+                6'd24, 6'd42:
+                    pick_a[10] = 1'b1;
+                6'd25:
+                    pick_a[11] = 1'b1;
+                6'd26:
+                    pick_a[12] = 1'b1;
+                6'd27:
+                    pick_a[13] = 1'b1;
+                6'd40:
+                    pick_a[14] = 1'b1;
+                6'd41:
+                    pick_a[15] = 1'b1;
+                6'd43:
+                    pick_a[16] = 1'b1;
+                6'd10, 6'd11, 6'd12,
+                6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38,
+                6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54:
+                    pick_a[6'd17 + {1'b0, result_slot(index)}] = 1'b1;
+                default:
+                    pick_a = 40'd0;
+            endcase
+        end
+    endfunction
+
+    function [29:0] pick_b;
+        input [5:0] index;
+        reg   [5:0] position;
+        begin
+            pick_b = 30'd0;
+            position = index - 6'd18;
+            case (index)
+                INDEX_ONE:
+                    pick_b[0] = 1'b1;
+                6'd19, 6'd20, 6'd21, 6'd22:
+                    pick_b[position[4:0]] = 1'b1;
+                6'd39:
+                    pick_b[5] = 1'b1;
+                6'd55:
+                    pick_b[6] = 1'b1;
+                6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18,
+                6'd31, 6'd32, 6'd33, 6'd34, 6'd47, 6'd48, 6'd49, 6'd50:
+                    pick_b[5'd7 + result_slot(index)] = 1'b1;
+                default:
+                    pick_b = 30'd0;
+            endcase
+        end
+    endfunction
+
     // TERM DECODE
-    // Fields, high to low: active, owned, a and b index, mode, conj, negate, first, last, sigma, post, dest.
-    localparam FIELDS = 34;
+    // Fields, high to low: active, owned, a and b entry (one-hot, for the ready test), a and b
+    // source pick, mode, conj, negate, first, last, sigma, post, dest.
+    localparam FIELDS = 204;
+
+    function [9:0] job_lookup;
+        input [5:0] position;
+        begin
+            job_lookup = {position < JOB_COUNT, job_entry(position)};
+        end
+    endfunction
 
     function [FIELDS - 1:0] decode;
-        input [5:0] position;
+        input [9:0] job_word;          // in the list, then the job entry
         input [2:0] term;
         reg   [8:0] job;
         reg   [2:0] job_type;
@@ -191,7 +281,7 @@ module solver_sequencer #(
         reg         real_only;
         reg   [1:0] term_mode;
         begin
-            job = job_entry(position);
+            job = job_word[8:0];
             job_type = job[8:6];
             row = job[5:4];
             column = job[3:2];
@@ -299,42 +389,64 @@ module solver_sequencer #(
             real_only = (job_type == PIVOT) || (job_type == SUM);
             term_mode = b_real ? MODE_SCALE : (real_only ? MODE_REAL : MODE_FULL);
 
-            decode = {position < JOB_COUNT, job_owned, index_first, index_second, term_mode, conj_term, negate_term,
+            decode = {job_word[9], job_owned, 56'd1 << index_first, 56'd1 << index_second,
+                      pick_a(index_first), pick_b(index_second), term_mode, conj_term, negate_term,
                       term == 3'd0, term == term_count - 3'd1, job_sigma, job_post, job_dest};
         end
     endfunction
 
     // ISSUE
     // The fields of the term at the pointer are held in registers and loaded with those of the
-    // following term, which is decoded ahead, so the operand select starts from a flop.
+    // following term, which is decoded ahead, so the operand select starts from a flop. The
+    // entries of the current and the next job are kept in registers as well, which takes the
+    // job list lookup off the decode.
     reg  [5:0] pointer;
     reg  [2:0] term;
+    reg  [9:0] job_now;
+    reg  [9:0] job_next;
     reg        active;
     reg        owned;
 
-    wire [FIELDS - 1:0] fields_start = decode(6'd0, 3'd0);
-    wire [FIELDS - 1:0] fields_next_job = decode(pointer + 6'd1, 3'd0);
-    wire [FIELDS - 1:0] fields_next_term = decode(pointer, term + 3'd1);
-    wire [FIELDS - 1:0] fields_idle = decode(JOB_COUNT, 3'd0);
+    wire [FIELDS - 1:0] fields_start = decode(job_lookup(6'd0), 3'd0);
+    wire [FIELDS - 1:0] fields_next_job = decode(job_next, 3'd0);
+    wire [FIELDS - 1:0] fields_next_term = decode(job_now, term + 3'd1);
+    wire [FIELDS - 1:0] fields_idle = decode(job_lookup(JOB_COUNT), 3'd0);
 
     assign issue = active && owned && a_ready && b_ready && !hold;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The term registers load through a clock gate, so the issue decision drives one enable
+    // instead of a hold multiplexer in front of every field.
+    wire fields_clk;
+
+    clock_gate fields_gate (
+        .clk         (clk),
+        .enable      (start || (active && !owned) || issue),
+        .test_enable (test_mode),
+        .gclk        (fields_clk)
+    );
+
+    always @(posedge fields_clk or negedge rst_n) begin
         if (!rst_n) begin
             pointer <= JOB_COUNT;
             term <= 3'd0;
-            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_idle;
+            job_now <= job_lookup(JOB_COUNT);
+            job_next <= job_lookup(JOB_COUNT);
+            {active, owned, a_valid_pick, b_valid_pick, a_pick, b_pick, mode, conj, negate, first, last, sigma, post, dest} <= fields_idle;
         end else if (start) begin
             pointer <= 6'd0;
             term <= 3'd0;
-            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_start;
-        end else if ((active && !owned) || (issue && last)) begin
+            job_now <= job_lookup(6'd0);
+            job_next <= job_lookup(6'd1);
+            {active, owned, a_valid_pick, b_valid_pick, a_pick, b_pick, mode, conj, negate, first, last, sigma, post, dest} <= fields_start;
+        end else if (!owned || last) begin
             pointer <= pointer + 6'd1;
             term <= 3'd0;
-            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_job;
-        end else if (issue) begin
+            job_now <= job_next;
+            job_next <= job_lookup(pointer + 6'd2);
+            {active, owned, a_valid_pick, b_valid_pick, a_pick, b_pick, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_job;
+        end else begin
             term <= term + 3'd1;
-            {active, owned, a_index, b_index, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_term;
+            {active, owned, a_valid_pick, b_valid_pick, a_pick, b_pick, mode, conj, negate, first, last, sigma, post, dest} <= fields_next_term;
         end
     end
 

@@ -118,6 +118,7 @@ module weight_solver #(
     reg [244:0] word_even;         // mantissas 0 to 7 and the exponent
     reg [239:0] word_odd;          // mantissas 8 to 15
     reg [3:0]   weight_count;
+    reg [3:0]   weight_additions;
     reg         failed;
     wire [31:0] weight [0:7];
 
@@ -172,7 +173,7 @@ module weight_solver #(
                         state <= RUN;
                 end
                 RUN: begin
-                    if (weight_count == 4'd8)
+                    if (weight_count + weight_additions == 4'd8)
                         state <= WRITE;
                 end
                 default: begin
@@ -282,20 +283,6 @@ module weight_solver #(
         end
     endfunction
 
-    function [2:0] steer_slot;
-        input [5:0] index;
-        begin
-            case (index)
-                6'd25: steer_slot = 3'd0;
-                6'd26: steer_slot = 3'd1;
-                6'd27: steer_slot = 3'd2;
-                6'd40: steer_slot = 3'd3;
-                6'd41: steer_slot = 3'd4;
-                default: steer_slot = 3'd5;
-            endcase
-        end
-    endfunction
-
     function [2:0] recip_slot;
         input [5:0] index;
         begin
@@ -308,9 +295,37 @@ module weight_solver #(
         end
     endfunction
 
+    // OPERAND SOURCES
+    // First operands come from A, v, d, z, p and u, second operands from 1.0, L, inv, p and r,
+    // numbered as the picks of the sequencer.
+    wire [45:0] first_source [0:39];
+    wire [45:0] second_source [0:29];
+
+    genvar source_index;
+    generate
+        for (source_index = 0; source_index < 4; source_index = source_index + 1) begin : diagonal_sources
+            assign first_source[source_index] = {matrix_diagonal[source_index][16], matrix_diagonal[source_index], 18'd0, 10'd0};
+        end
+        for (source_index = 0; source_index < 6; source_index = source_index + 1) begin : pair_sources
+            assign first_source[4 + source_index] = {matrix_re[source_index][16], matrix_re[source_index], matrix_im[source_index], 10'd0};
+        end
+        for (source_index = 0; source_index < 6; source_index = source_index + 1) begin : steering_sources
+            assign first_source[11 + source_index] = {{2{steer_re[source_index][15]}}, steer_re[source_index],
+                                                      {2{steer_im[source_index][15]}}, steer_im[source_index], STEER_EXP};
+        end
+        for (source_index = 0; source_index < 6; source_index = source_index + 1) begin : reciprocal_sources
+            assign second_source[1 + source_index] = {1'b0, recip_mant[source_index], 18'd0, recip_exp[source_index]};
+        end
+        for (source_index = 0; source_index < 23; source_index = source_index + 1) begin : result_sources
+            assign first_source[17 + source_index] = {result_re[source_index], result_im[source_index], result_exp[source_index]};
+            assign second_source[7 + source_index] = {result_re[source_index], result_im[source_index], result_exp[source_index]};
+        end
+    endgenerate
+
+    assign first_source[10] = {STEER_ONE, 18'd0, STEER_EXP};
+    assign second_source[0] = ENTRY_ONE;
+
     // LANES
-    wire [5:0]  a_index [0:SOLVER_LANES-1];
-    wire [5:0]  b_index [0:SOLVER_LANES-1];
     wire        lane_write_valid [0:SOLVER_LANES-1];
     wire [5:0]  lane_write_index [0:SOLVER_LANES-1];
     wire [45:0] lane_write_entry [0:SOLVER_LANES-1];
@@ -334,56 +349,28 @@ module weight_solver #(
             wire [5:0]  sigma;
             wire [1:0]  post;
             wire [5:0]  dest;
-            wire [5:0]  a_select = a_index[lane];
-            wire [5:0]  b_select = b_index[lane];
-            wire [5:0]  pair = a_select - 6'd4;
-            wire [5:0]  pivot = b_select - 6'd19;
-            wire [4:0]  a_slot = result_slot(a_select);
-            wire [4:0]  b_slot = result_slot(b_select);
-            wire [2:0]  steer = steer_slot(a_select);
+            wire [39:0] a_pick;
+            wire [29:0] b_pick;
             reg  [45:0] a_entry;
             reg  [45:0] b_entry;
+            integer     pick;
 
-            // First operands come from A, v, d, z, p and u, second operands from 1.0, L, inv, p and r.
             always @* begin
-                case (a_select)
-                    6'd0, 6'd1, 6'd2, 6'd3:
-                        a_entry = {matrix_diagonal[a_select[1:0]][16], matrix_diagonal[a_select[1:0]], 18'd0, 10'd0};
-                    6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9:
-                        a_entry = {matrix_re[pair[2:0]][16], matrix_re[pair[2:0]], matrix_im[pair[2:0]], 10'd0};
-                    6'd24, 6'd42:
-                        a_entry = {STEER_ONE, 18'd0, STEER_EXP};
-                    6'd25, 6'd26, 6'd27, 6'd40, 6'd41, 6'd43:
-                        a_entry = {{2{steer_re[steer][15]}}, steer_re[steer], {2{steer_im[steer][15]}}, steer_im[steer], STEER_EXP};
-                    6'd10, 6'd11, 6'd12,
-                    6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38,
-                    6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54:
-                        a_entry = {result_re[a_slot], result_im[a_slot], result_exp[a_slot]};
-                    default:
-                        a_entry = 46'd0;
-                endcase
+                a_entry = 46'd0;
+                for (pick = 0; pick < 40; pick = pick + 1)
+                    a_entry = a_entry | ({46{a_pick[pick]}} & first_source[pick]);
             end
 
             always @* begin
-                case (b_select)
-                    INDEX_ONE:
-                        b_entry = ENTRY_ONE;
-                    6'd19, 6'd20, 6'd21, 6'd22:
-                        b_entry = {1'b0, recip_mant[pivot[2:0]], 18'd0, recip_exp[pivot[2:0]]};
-                    6'd39:
-                        b_entry = {1'b0, recip_mant[4], 18'd0, recip_exp[4]};
-                    6'd55:
-                        b_entry = {1'b0, recip_mant[5], 18'd0, recip_exp[5]};
-                    6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18,
-                    6'd31, 6'd32, 6'd33, 6'd34, 6'd47, 6'd48, 6'd49, 6'd50:
-                        b_entry = {result_re[b_slot], result_im[b_slot], result_exp[b_slot]};
-                    default:
-                        b_entry = 46'd0;
-                endcase
+                b_entry = 46'd0;
+                for (pick = 0; pick < 30; pick = pick + 1)
+                    b_entry = b_entry | ({46{b_pick[pick]}} & second_source[pick]);
             end
 
-            wire        a_ready = valid[a_index[lane]];
-            wire        b_ready = (b_index[lane] == INDEX_ONE) || valid[b_index[lane]];
+            wire [55:0] a_valid_pick;
+            wire [55:0] b_valid_pick;
+            wire        a_ready = |(a_valid_pick & valid);
+            wire        b_ready = b_valid_pick[INDEX_ONE] || |(b_valid_pick & valid);
             wire [17:0] write_re;
             wire [17:0] write_im;
             wire [9:0]  write_exp;
@@ -396,23 +383,26 @@ module weight_solver #(
             solver_sequencer #(
                 .LANE_SELECT ((SOLVER_LANES == 1) ? 0 : lane + 1)
             ) sequencer (
-                .clk     (clk),
-                .rst_n   (rst_n),
-                .start   (sequence_start),
-                .a_ready (a_ready),
-                .b_ready (b_ready),
-                .hold    (hold),
-                .a_index (a_index[lane]),
-                .b_index (b_index[lane]),
-                .issue   (issue),
-                .mode    (mode),
-                .conj    (conj),
-                .negate  (negate),
-                .first   (first),
-                .last    (last),
-                .sigma   (sigma),
-                .post    (post),
-                .dest    (dest)
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .test_mode    (test_mode),
+                .start        (sequence_start),
+                .a_ready      (a_ready),
+                .b_ready      (b_ready),
+                .hold         (hold),
+                .a_valid_pick (a_valid_pick),
+                .b_valid_pick (b_valid_pick),
+                .a_pick       (a_pick),
+                .b_pick       (b_pick),
+                .issue        (issue),
+                .mode         (mode),
+                .conj         (conj),
+                .negate       (negate),
+                .first        (first),
+                .last         (last),
+                .sigma        (sigma),
+                .post         (post),
+                .dest         (dest)
             );
 
             solver_lane datapath (
@@ -458,6 +448,9 @@ module weight_solver #(
     endgenerate
 
     // RECIPROCAL REQUESTS
+    // A request from a lane goes straight to the reciprocal unit when the queue is empty, and
+    // waits in the queue otherwise. The destinations wait in the tag queue until rc_rvalid,
+    // because results return in order.
     reg [47:0] request_queue [0:3];
     reg [1:0]  request_write;
     reg [1:0]  request_read;
@@ -466,23 +459,46 @@ module weight_solver #(
     reg [2:0]  tag_write;
     reg [2:0]  tag_read;
 
-    wire        request_pop = rc_req && rc_gnt;
-    wire [47:0] request_head = request_queue[request_read];
+    reg        bypass_valid;
+    reg [47:0] bypass_entry;
+    integer    source;
+
+    always @* begin
+        bypass_valid = 1'b0;
+        bypass_entry = lane_recip_entry[0];
+        for (source = SOLVER_LANES - 1; source >= 0; source = source - 1) begin
+            if (lane_recip_valid[source]) begin
+                bypass_valid = 1'b1;
+                bypass_entry = lane_recip_entry[source];
+            end
+        end
+    end
+
+    wire        request_empty = (request_count == 3'd0);
+    wire        request_grant = rc_req && rc_gnt;
+    wire        request_pop = request_grant && !request_empty;
+    wire        bypass_taken = request_grant && request_empty;
+    wire [47:0] request_head = request_empty ? bypass_entry : request_queue[request_read];
     wire [15:0] tag_head = tag_queue[tag_read];
 
-    assign rc_req = (request_count != 3'd0);
+    assign rc_req = !request_empty || bypass_valid;
     assign rc_op = 1'b0;
     assign rc_x = request_head[47:16];
 
     reg [2:0] request_pushes;
     reg [1:0] push_slot [0:SOLVER_LANES-1];
-    integer source;
+    reg       push [0:SOLVER_LANES-1];
+    reg       skipped;
 
     always @* begin
         request_pushes = 3'd0;
+        skipped = !bypass_taken;
         for (source = 0; source < SOLVER_LANES; source = source + 1) begin
             push_slot[source] = request_write + request_pushes[1:0];
+            push[source] = lane_recip_valid[source] && skipped;
             if (lane_recip_valid[source])
+                skipped = 1'b1;
+            if (push[source])
                 request_pushes = request_pushes + 3'd1;
         end
     end
@@ -497,10 +513,10 @@ module weight_solver #(
         end else begin
             request_write <= request_write + request_pushes[1:0];
             request_count <= request_count + request_pushes - {2'd0, request_pop};
-            if (request_pop) begin
+            if (request_pop)
                 request_read <= request_read + 2'd1;
+            if (request_grant)
                 tag_write <= tag_write + 3'd1;
-            end
             if (rc_rvalid)
                 tag_read <= tag_read + 3'd1;
         end
@@ -508,9 +524,9 @@ module weight_solver #(
 
     always @(posedge datapath_clk) begin
         for (source = 0; source < SOLVER_LANES; source = source + 1)
-            if (lane_recip_valid[source])
+            if (push[source])
                 request_queue[push_slot[source]] <= lane_recip_entry[source];
-        if (request_pop)
+        if (request_grant)
             tag_queue[tag_write] <= request_head[15:0];
     end
 
@@ -651,7 +667,6 @@ module weight_solver #(
     endgenerate
 
     // WEIGHTS
-    reg [3:0] weight_additions;
 
     always @* begin
         weight_additions = 4'd0;

@@ -150,12 +150,23 @@ scaling:
    17 bits signed, and the largest lies in [0.5, 1) as Q1.16. An all-zero
    matrix stays zero.
 
-Steps 1 to 4 and the leading one take three cycles. The load sum of step 4
-has a register of its own, which costs no cycle because the even word is
-taken at least two cycles before the scaling starts. The shifted elements
-then leave one complex pair per cycle through a single pair of shifters, in
-the order the first jobs need them (A00, A10, A20, A30, A11, A21, A31, A22,
-A32, A33), and the lanes start with the first.
+Steps 1 to 4 and the leading one take six cycles. No carry chain in them is
+longer than 19 bits:
+
+- the trace is reduced to a sum and a carry word and added in two 16-bit
+  halves, one register apart
+- the relative load of step 2 has a register of its own
+- each loaded diagonal of step 4 is a carry-save sum of the mantissa and both
+  loads, added in two 19-bit halves, one register apart
+- the OR of step 5 is registered before the leading-one search. The OR of the
+  twelve off-diagonal magnitudes is formed as soon as the odd word is in.
+
+The first trace stage costs no cycle, because the even word is taken at least
+one cycle before the scaling starts. The shifted elements then leave one
+complex pair per cycle through a single pair of shifters, in the order the
+first jobs need them (A00, A10, A20, A30, A11, A21, A31, A22, A32, A33), and
+the lanes start with the first. The element of the next step is decoded a
+cycle ahead, so the shifters start from registers.
 
 The scaled matrix is called A. The layout stores the upper triangle, so the
 solver keeps ``A_rc = conj(R_cr)`` for r > c. Negating the imaginary part of
@@ -320,43 +331,64 @@ three modes:
   conj(b)) in the next cycle, while the operand register holds with its two
   factors swapped and the sequencer waits
 
-=========  =================================================================
-stage      work
-=========  =================================================================
-issue      operands read from the register file, registered
-partial    Booth rows of both products reduced to sum and carry words, term
-           shift from the two exponents and sigma
-combine    sum of both products (two carry-save steps, one add) and each
-           product alone, selected by mode
-align      a single right shift to 48 bits, range flag, negation
-acc        add into the 50-bit accumulator, or load a first term
-post       normalize, pivot, sum or weight step into the result registers
-=========  =================================================================
+==========  ================================================================
+stage       work
+==========  ================================================================
+issue       operands picked from the register file, registered
+partial     Booth rows of both products reduced to sum and carry words, term
+            shift from the two exponents and sigma
+combine     both products merged in two carry-save steps, the carry-save pair
+            of each part picked by mode, low 19 bits added, high 18 bits
+            added for both carries
+accumulate  high half picked, single right shift to 48 bits, range flag,
+            negation, one carry-save step into the accumulator
+resolve     low 25 bits of the accumulator added, high 25 bits added for both
+            carries
+post        high half picked, leading one, pivot, sum or weight step into the
+            result registers
+==========  ================================================================
 
-The sequencer keeps the fields of the term at its pointer (indices, mode,
-sigma, post step, destination) in registers. It decodes the next term of the
-job and the first term of the next job ahead, and the issue decision only
-selects which of them loads. The operand select and the ready test therefore
-start from flops, and the cycle of every issue is the same as with a decode
-from the pointer.
+No stage has a carry chain longer than 25 bits. The quick unit synthesis
+maps a wide add as a near-ripple chain, because its delay target is the
+whole period, so a longer chain would not fit.
+
+The sequencer keeps the fields of the term at its pointer (source picks,
+mode, sigma, post step, destination) in registers. It decodes the next term
+of the job and the first term of the next job ahead, and the issue decision
+only selects which of them loads. The entries of the current and the next
+job are held in registers too, so the job list lookup is not part of that
+decode. Each operand source is a one-hot pick, and each entry for the ready
+test is a one-hot as well. The operand multiplexers and the ready test are
+therefore AND-OR trees of flops, and the cycle of every issue is the same as
+with a decode from the pointer. The term registers load through a
+``clock_gate`` enabled by the issue decision, so the ready test ends in one
+gate enable rather than in a multiplexer in front of each of the 204 field
+bits.
 
 The products are summed modulo 2^37, where each product and each combined
 part fits, so the Booth rows need no sign handling beyond their extension.
 A subtracted product is negated in the partial stage by flipping the sign of
-each of its Booth digits, so the combine stage only adds. It forms both the
-combined sum and each product alone, and the mode selects after the adders,
-which keeps the select fanout off the carry chains. In the same way the
-accumulator adds the term both to the running sum and to the start value,
-and the first-term select comes last. The align stage inverts a negated
-term, and its +1 enters the accumulator as the carry in below bit 0.
+each of its Booth digits, so the combine stage only adds. Where a high half
+is formed for both carries, the forced carry enters below bit 0, so each
+half is one adder.
 
-The align stage moves the sum 47 places up and then right by 47 minus the
+The accumulator is a sum word and a carry word. A term is added in one
+carry-save step, so the loop from the accumulator back to itself is one
+full-adder level and a multiplexer, which loads the start value (zero, or
+half an output LSB for a weight job) with the first term. The inverted
+negated term takes its +1 in bit 0 of the carry word, which the shift leaves
+free. The resolve stage adds the two words in halves, and the post stage
+picks the high half with the carry of the low one.
+
+The align shift moves the sum 47 places up and then right by 47 minus the
 shift, so one shifter serves both directions. The post stage ends in
-registers, which feed the register file, the reciprocal queue and the weight
-registers in the next cycle. A result can be used by a term issued seven
-cycles after the job's last term. The operand register loads in every cycle
-in which it is not held, and the stage registers behind it load in every
-cycle, because only the valid bits travel with a term.
+registers, which feed the register file, the reciprocal unit and the weight
+registers in the next cycle. The normalize shift and the result exponent
+are formed after those registers, on the way into the register file. A
+result can be used by a term issued seven cycles after the job's last term.
+The operand register loads in every cycle in which it is not held, and the
+stage registers behind it load in every cycle, because only the valid bits
+travel with a term.
 
 Register file and job list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,9 +405,9 @@ reciprocals        inv0 to inv3, r for each ear               6      162
 lane results       v, L, and per ear z, p and u               23     1058
 =================  =========================================  =====  ======
 
-Every slot (and each of the two covariance words and the eight weights) is
-loaded through its own ``clock_gate``, so the flops need no hold
-multiplexer. The gates run on ``clk`` with ``test_mode`` as their test
+Every slot (and each of the two covariance words, the eight weights and the
+term registers of each sequencer) is loaded through its own ``clock_gate``,
+so the flops need no hold multiplexer. The gates run on ``clk`` with ``test_mode`` as their test
 enable.
 
 Each ear's u_i is written into the slot of its p_i, so the 31 lane results
@@ -399,9 +431,12 @@ factorization and the left ear and lane 1 the right ear, each taking its own
 jobs from the list in order. The terms of a job are issued in an order that
 puts the most recently produced operand last.
 
-Reciprocal requests from the post stage wait in a 4-entry queue (two lanes
-can finish a sum in the same cycle). Their destinations wait in an 8-entry
-queue until ``rc_rvalid``, because results return in order.
+A reciprocal request goes from the lane's result registers straight to
+``rc_req`` when the request queue is empty. Otherwise it waits in the
+4-entry queue (two lanes can finish a sum in the same cycle). The
+destinations wait in an 8-entry queue until ``rc_rvalid``, because results
+return in order. Eight entries hold every request that can be in flight
+with RECIP_LATENCY 8.
 
 Schedule
 --------
@@ -412,8 +447,8 @@ The loop from one pivot to the next is 22 cycles:
 step                                                           cycles
 =============================================================  ======
 last term of pivot c from issue to the result registers        7
-request queue to ``rc_req``                                    1
-``recip_unit`` (RECIP_LATENCY)                                 7
+result registers to ``rc_req`` (queue empty)                   0
+``recip_unit`` (RECIP_LATENCY)                                 8
 job L(c+1, c) through the lane                                 7
 =============================================================  ======
 
@@ -428,15 +463,22 @@ up to three cycles on R_n and one on the weights:
 =================================  ==========  ==========
 figure                             1 lane      2 lanes
 =================================  ==========  ==========
-worst bin (``perf_bin_cycles``)    173         151
-full-rate burst frame, last write  44,631      39,008
+worst bin (``perf_bin_cycles``)    175         153
+full-rate burst frame, last write  45,177      39,548
 =================================  ==========  ==========
 
-The margin is 19 cycles with one lane and 41 with two against the budget of
-192, and the full-rate frame fits in 49,152 cycles with 4,500 to spare. The
-two lane stages added for timing cost 18 cycles per bin at one lane (155
-before). In the chip testbench, with the chip's own arbitration, the worst
-bin is 178 cycles and the burst frame 43,632.
+The margin is 17 cycles with one lane and 39 with two against the budget of
+192, and the full-rate frame fits in 49,152 cycles with 3,900 to spare.
+Against the design before the second timing round (173 cycles at one lane)
+the scaling stage takes three cycles more and the earlier weight write saves
+one. The pivot loop is unchanged, because the direct reciprocal request pays
+for the reciprocal unit's extra stage.
+In the chip testbench, with the chip's own arbitration, the worst bin is
+178 cycles (as before the round) and the burst frame 44,183 (43,632 before).
+
+The bin state machine moves to the weight write in the cycle after the
+last weight result, since the weight count is compared together with the
+weights that arrive in that cycle.
 
 Reciprocal unit
 ---------------
@@ -518,10 +560,30 @@ port (sol_* and coh_*)      width  dir  meaning
 
 ``sol_gnt`` equals ``sol_req``, and ``coh_gnt`` is ``coh_req`` while
 ``sol_req`` is low, so the solver never waits and the coherence unit waits
-only for cycles in which the solver asks. RECIP_LATENCY is 7, so a request
-granted in cycle g has its result in cycle g + 7, after one stage each for
-the input register, normalization, seed lookup, the three multiplies and the
-subtraction. The renormalizing multiplexer sits after the last register.
+only for cycles in which the solver asks. RECIP_LATENCY is 8, so a request
+granted in cycle g has its result in cycle g + 8:
+
+========  ==============================================================
+stage     work
+========  ==============================================================
+1         port select and leading-one search in the grant cycle, then the
+          normalizing shift
+2         seed lookup, operand cut
+3         ``M`` times each 6-bit half of ``Y``
+4         sum of the halves (``t``)
+5         for 1/sqrt(x), ``t >> 12`` times each half of ``Y``, for 1/x
+          ``t`` passed on
+6         subtraction from the base, which also adds the halves
+7         ``E - 2^19`` times each half of ``Y``
+8         ``Y 2^19`` plus both halves (``R``)
+========  ==============================================================
+
+Each multiply is split on the seed's two 6-bit halves and its halves are
+added in the stage after, because a whole 20 x 12 product with its add does
+not fit one period at the slow corner. The unit has no input register, so
+both requesters must drive ``*_req``, ``*_op`` and ``*_x`` from registers
+(the solver through its request queue multiplexer). The renormalizing
+multiplexer sits after the last register.
 Both ports see the same ``*_mant`` and ``*_exp`` wires, and only ``*_rvalid``
 tells them apart.
 
@@ -636,27 +698,39 @@ Known limits
 ------------
 
 - Timing at the unit level (quick placement of the unit alone, slow corner,
-  8.51 ns) is not closed. The worst slack of ``weight_solver`` went from
-  -4.24 ns to -3.03 ns with the Booth partial stage, the combine stage and the
-  result registers. The paths left are:
+  8.51 ns, no scan and no chip wires) must reach +1.0 ns to leave room for
+  the chip. The second timing round moved every wide add to carry chains of
+  at most 25 bits, registered the decode of the operand picks and of the
+  scaling steps, gated the sequencer's term registers and split the
+  multiplies of ``recip_unit``:
 
-  ==========================================  ===========
-  endpoint                                    slack (ns)
-  ==========================================  ===========
-  lane accumulator (50-bit add)               -3.03
-  scaling load sum, diagonal and trace        -2.24
-  lane operand select from the register file  -2.03
-  scaling element shifter                     -1.46
-  lane combine stage (37-bit add)             -1.00
-  lane normalize into the result registers    -0.38
-  ==========================================  ===========
+  ==================  ===============  ===============  ===========
+  unit                worst slack      worst slack      cells
+                      before           after            (after)
+  ==================  ===============  ===============  ===========
+  ``weight_solver``   -3.25 ns         0.00 ns          21,346
+  ``recip_unit``      -1.26 ns         +1.06 ns         5,055
+  ==================  ===============  ===============  ===========
 
-  Synthesis maps the 50-bit and 37-bit adds as near-ripple chains because
-  its delay target is the whole period. A carry-select split of both adds
-  (blocks of at most 19 bits) gave no clear gain in the quick run and was
-  left out. The accumulator is a true loop, so it needs a faster adder
-  rather than a further stage. The scaling paths can take a register each
-  at the cost of one cycle per bin.
+  Before the round the cell counts were 19,740 and 4,748. Every
+  register-to-register path of ``weight_solver`` now has at least +1.05 ns.
+  Its worst figure of 0.00 ns is the time borrowed at the latches of the
+  clock-gate stand-ins that the quick run uses, and the gating checks
+  themselves have at least +3.52 ns. The quick placement moves single paths
+  by up to 0.5 ns from run to run. The paths nearest the limit are:
+
+  =================================================  ===========
+  path                                               slack (ns)
+  =================================================  ===========
+  register file pick to the lane operand registers   +1.05
+  ``recip_unit`` multiply halves (stage 3)           +1.06
+  lane combine stage, low half                       +1.08
+  scaling, low half of a loaded diagonal             +1.13
+  lane Booth partial stage                           +1.14
+  =================================================  ===========
+
+  No lane stage was added in the round. A trial with a separate select stage
+  in front of the operand registers cost nine cycles of the bin at one lane.
 
 - The solver and reciprocal unit take about 23,400 cells as instantiated,
   against a plan of 15,000. The remaining steps we see are Booth-coded

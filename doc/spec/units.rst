@@ -149,4 +149,8 @@ nonzero) and ``*_gnt`` (pulse, taken). The result comes back with a pulse
 ``*_rvalid`` a fixed ``RECIP_LATENCY`` cycles after the grant, as
 ``*_mant`` (24-bit, normalized, 1.0 <= value < 2.0, Q1.23) and ``*_exp``
 (8-bit signed), so the result is ``mant * 2^(exp - 23)`` with ``mant`` read
-as an integer.
+as an integer. ``RECIP_LATENCY`` is 8.
+
+The unit has no input register. It searches the leading one of the granted
+operand in the grant cycle, so ``*_req``, ``*_op`` and ``*_x`` must come
+from registers with little logic in between.

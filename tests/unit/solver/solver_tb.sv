@@ -6,7 +6,7 @@ module solver_tb;
     parameter VECTORS = "build/unit/solver";
 
     localparam FRAMES = 10;
-    localparam RECIP_LATENCY = 7;
+    localparam RECIP_LATENCY = 8;
     localparam COHERENCE_REQUESTS = 4096;
     localparam BIN_BUDGET = 192;
 
