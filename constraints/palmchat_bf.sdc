@@ -34,6 +34,30 @@ if {!$tester} {
     create_generated_clock -name tx_clk -source [get_ports clk_core] -edges {2 4 6} [get_ports tx_clk]
 }
 
+# TEST CLOCK MUXES
+# The flow leaves test_mode free, so both clk_core and the functional clock pass each test clock mux.
+# Once the tree is built, each mux output gets one clock for each input. The two can never run at once,
+# and the functional one joins its master in the crossing bounds below.
+set rx_clocks {}
+set ring_clocks [get_clocks ring_clk]
+if {!$tester} {
+    set rx_clocks [get_clocks rx_clk]
+}
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach {mux functional} {rx_clock_mux rx_clk ring_clock_mux ring_clk} {
+        set cell u_core.u_clock_reset.$mux.mux_cell
+        create_generated_clock -name ${functional}_mux -combinational -add -master_clock $functional \
+            -source [get_pins $cell/A0] [get_pins $cell/X]
+        create_generated_clock -name ${functional}_test -combinational -add -master_clock clk_core \
+            -source [get_pins $cell/A1] [get_pins $cell/X]
+        # The mux output carries clk_core only in test mode, where the functional clock does not run
+        # the domain (ring_clk stays on the TAP alone).
+        set_clock_groups -physically_exclusive -group [list ${functional}_mux $functional] -group ${functional}_test
+    }
+    set rx_clocks [get_clocks {rx_clk rx_clk_mux}]
+    set ring_clocks [get_clocks {ring_clk ring_clk_mux}]
+}
+
 # CLOCK QUALITY
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -136,23 +160,23 @@ if {!$tester} {
 # handshake qualifies. Each keeps a bound of one core cycle, and hold has no meaning across them.
 if {!$tester} {
     # rx FIFO write pointer (Gray) and the FIFO words that it qualifies, into clk_core.
-    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+    set_max_delay 8.5 -ignore_clock_latency -from $rx_clocks -to [get_clocks clk_core]
     # No hold relation between asynchronous clocks.
-    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
+    set_false_path -hold -from $rx_clocks -to [get_clocks clk_core]
     # rx FIFO read pointer (Gray), back into the rx domain.
-    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
+    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to $rx_clocks
     # No hold relation between asynchronous clocks.
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+    set_false_path -hold -from [get_clocks clk_core] -to $rx_clocks
     # rx soft reset from the ring, into the rx reset synchronizer.
-    set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk]
+    set_max_delay 8.5 -ignore_clock_latency -from $ring_clocks -to $rx_clocks
     # No hold relation between asynchronous clocks.
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]
+    set_false_path -hold -from $ring_clocks -to $rx_clocks
 }
 # Ring and TAP request toggles, their held data and the core soft reset, into clk_core.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay 8.5 -ignore_clock_latency -from $ring_clocks -to [get_clocks clk_core]
 # No hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_false_path -hold -from $ring_clocks -to [get_clocks clk_core]
 # Acknowledge toggles and the read data that they qualify, back to the ring and the TAP.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_clocks
 # No hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk_core] -to $ring_clocks

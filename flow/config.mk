@@ -57,6 +57,13 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+# The macros' clock pins are taken off clk_core before the tree and hung on an early branch after it.
+# Timing repair runs in the hook, once the branch exists and the constraints have been read again.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_macros.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/palmchat_bf.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.03
@@ -66,6 +73,10 @@ export SETUP_SLACK_MARGIN     = 0.0
 # TopMetal2 carries power only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Fill cells go in before detailed routing, without decap, which breaks M1.b.
+export FILL_CELLS         =
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fill_cells.tcl
 
 # FINISHING
 export USE_FILL = 1

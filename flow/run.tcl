@@ -40,8 +40,8 @@ set files_of [list \
     floorplan    {flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl} \
     global_place {flow/scan_stitch.tcl} \
     place        {} \
-    cts          {} \
-    route        {} \
+    cts          {flow/clock_macros.tcl flow/clock_tree.tcl} \
+    route        {flow/fill_cells.tcl} \
     final        {}]
 
 # INPUT DIGEST

@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCK BRANCH
+# A spine of buffers runs down the core below the clock pad, with one buffer at each macro row. Each spine
+# buffer drives the next one and a row buffer in the channel that the row's clock pins face, and the row
+# buffer drives those pins. The branch skips the register tree's levels, so the macros are clocked early.
+set pad_box [[$block findInst u_pad_clk_core] getBBox]
+set spine_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 - 5000}]
+set core [$block getCoreArea]
+
+proc clock_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set instance [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    [$instance findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$instance findITerm X] connect $net
+    return $net
+}
+
+# Rows by the y of their clock pins: R0 macros face down, MX macros face up. The row buffer sits 10 um
+# into the channel. The pins are the macros' clock pins that have no net, since the tree was built without them.
+set rows [dict create]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set pin_y [$box yMin]
+        set buffer_y [expr {$pin_y - 10000}]
+    } else {
+        set pin_y [$box yMax]
+        set buffer_y [expr {$pin_y + 10000}]
+    }
+    set row [expr {round($pin_y / 20000.0)}]
+    foreach name {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $name]
+        if {[$iterm getNet] ne "NULL"} continue
+        dict set row_buffer_y $row $buffer_y
+        dict lappend rows $row $iterm
+        lappend macro_clock_pins "[$inst getName]/$name"
+    }
+}
+
+set spine [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set buffers 0
+foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set y [dict get $row_buffer_y $row]
+    set spine [clock_buffer macro_clock_spine_$row $spine_x $y $spine]
+    set row_net [clock_buffer macro_clock_row_$row [expr {$spine_x + 20000}] $y $spine]
+    foreach iterm [dict get $rows $row] {
+        $iterm connect $row_net
+    }
+    incr buffers 2
+}
+global_connect
+puts "clock_tree: macro branch of $buffers buffers over [llength $macro_clock_pins] clock pins"
+
+# Legalise the new buffers beside their channels.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# PORT BUDGETS
+# The constraints are read again now that the tree exists, so that any budget that refers to the clock
+# arrival at the registers follows the built tree.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCK OFFSET
+# Each macro is held against the registers of its own wrapper, which launch its inputs and capture DOUT.
+# Max arrivals are the slow corner's and min arrivals the fast corner's, since both are loaded.
+set wrapper_registers [dict create]
+foreach name $macro_clock_pins {
+    dict set wrapper_registers [string map {\\ ""} [regsub {\.macro/.*$} $name ""]] {}
+}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set full_name [string map {\\ ""} [get_full_name $pin]]
+    foreach wrapper [dict keys $wrapper_registers] {
+        if {[string first "$wrapper." $full_name] == 0 && ![string match *.macro/* $full_name]} {
+            dict lappend wrapper_registers $wrapper $pin
+        }
+    }
+}
+
+set worst_slow 1e9
+set worst_fast 1e9
+foreach name $macro_clock_pins {
+    set registers [dict get $wrapper_registers [string map {\\ ""} [regsub {\.macro/.*$} $name ""]]]
+    if {[llength $registers] == 0} {
+        error "clock_tree: no registers found beside $name"
+    }
+    set macro_pin [get_pins $name]
+    set early_slow 1e9
+    set early_fast 1e9
+    foreach register $registers {
+        set early_slow [expr {min($early_slow, [get_property $register arrival_max_rise] - [get_property $macro_pin arrival_max_rise])}]
+        set early_fast [expr {min($early_fast, [get_property $register arrival_min_rise] - [get_property $macro_pin arrival_min_rise])}]
+    }
+    puts [format "clock_tree: %-60s early by %.3f ns slow, %.3f ns fast" $name $early_slow $early_fast]
+    set worst_slow [expr {min($worst_slow, $early_slow)}]
+    set worst_fast [expr {min($worst_fast, $early_fast)}]
+}
+puts [format "clock_tree: macros early by at least %.3f ns slow (target 0.80), %.3f ns fast (target 0.35)" $worst_slow $worst_fast]
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

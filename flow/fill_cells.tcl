@@ -1,0 +1,4 @@
+# FILL CELLS
+# Plain fill only: the decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
