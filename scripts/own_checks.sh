@@ -26,10 +26,11 @@ missing() {
 
 check reset_xcheck bash scripts/xcheck.sh --self-test
 check floorplan make -s flow-check-floorplan
-check scan_shift missing "scan shift simulation through every chain on the final netlist"
-check current_density missing "current density of every strap, via and pad connection at 1.25 times the burst load"
-check apply_latency missing "apply latency pad to pad with the routed pad and tree delays"
-check mbist_power missing "power of the MBIST run against the functional peak"
+check scan_shift bash scripts/scan_shift.sh --self-test
+check current_density python3 scripts/current_density.py
+check apply_latency openroad -exit -no_init -no_splash scripts/apply_latency.tcl
+check utilization openroad -exit -no_init -no_splash scripts/utilization.tcl
+check mbist_power sh scripts/mbist_power.sh
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -86,6 +86,8 @@ module palmchat_bf_tb;
     );
 
     tx_sink u_tx (
+        .clk_core(clk_core),
+        .rst_n(rst_n),
         .tx_clk(tx_clk),
         .tx_frame(tx_frame),
         .tx_valid(tx_valid),
@@ -117,6 +119,13 @@ module palmchat_bf_tb;
     endtask
 
     task automatic finish();
+        step = "end";
+        $display("tx launch phase: %0d pin changes and %0d tx_clk edges on their clk_core edges, %0d reset clears",
+                 u_tx.launches_checked, u_tx.tx_clk_edges_checked, u_tx.reset_clears);
+        if (u_tx.phase_violations > 0)
+            fail($sformatf("%0d east pin changes off their clk_core edge", u_tx.phase_violations));
+        if (u_tx.launches_checked == 0 || u_tx.tx_clk_edges_checked == 0)
+            fail("the tx launch phase was never checked");
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -257,7 +266,9 @@ module palmchat_bf_tb;
     bit          known [0:127];         // written since the last rst_n
 
     task automatic write_register(input logic [6:0] address, input logic [15:0] value);
+        u_tx.core_reset_write = address == RESET && value[CORE_SOFT_RESET];
         u_ring.write(address, value);
+        u_tx.core_reset_write = 1'b0;
         written[address] = value;
         known[address] = 1'b1;
     endtask

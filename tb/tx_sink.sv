@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
 module tx_sink (
+    input        clk_core,
+    input        rst_n,
     input        tx_clk,
     input        tx_frame,
     input        tx_valid,
@@ -49,6 +51,86 @@ module tx_sink (
             @(tx_frame or tx_valid or tx_data);
             changed_ns = $realtime;
         end
+
+    // LAUNCH PHASE
+    // The timing constraints give clk_core to tx_clk a two-cycle setup path,
+    // which holds only if the port launches on the clk_core rise that follows
+    // a tx_clk rise and tx_clk moves only on clk_core falls. Both are checked
+    // at the pads in every run. A netlist with delays moves the pins a little
+    // after their edge, so a change counts for the edge up to 4 ns before it.
+    localparam realtime EDGE_WINDOW_NS = 4.0;
+    realtime core_rise_ns = -1.0;
+    realtime core_fall_ns = -1.0;
+    realtime tx_clk_rise_ns = -1.0;
+    bit      launch_phase = 1'b0;       // tx_clk rose at the fall just before this rise
+    bit      phase_armed = 1'b0;
+    bit      core_reset_write = 1'b0;   // a ring write that sets core_soft_reset is under way
+    reg [17:0] last_word = 18'd0;       // tx_frame, tx_valid, tx_data
+    int      launches_checked = 0;
+    int      tx_clk_edges_checked = 0;
+    int      reset_clears = 0;
+    int      phase_violations = 0;
+
+    // Checks start at the first clk_core rise with rst_n released and every
+    // east pin at 0 or 1. Before that the pins hold whatever the flops powered
+    // up with, and rst_n clears them at its own edge, not at a clock edge.
+    always @(posedge clk_core) begin
+        core_rise_ns = $realtime;
+        launch_phase = tx_clk === 1'b1 && tx_clk_rise_ns >= core_fall_ns;
+        if (!phase_armed && rst_n === 1'b1 && ^{tx_clk, tx_frame, tx_valid, tx_data} !== 1'bx) begin
+            phase_armed = 1'b1;
+            last_word = {tx_frame, tx_valid, tx_data};
+        end
+    end
+
+    always @(negedge clk_core)
+        core_fall_ns = $realtime;
+
+    always @(tx_clk) begin
+        if (tx_clk === 1'b1)
+            tx_clk_rise_ns = $realtime;
+        if (phase_armed) begin
+            if ($realtime - core_fall_ns < EDGE_WINDOW_NS)
+                tx_clk_edges_checked++;
+            else
+                phase_failure($sformatf("tx_clk changed to %b away from a clk_core fall", tx_clk));
+        end
+    end
+
+    // rst_n and the core soft reset clear the port asynchronously, at their
+    // own edge. While either is being asserted, a change away from the launch
+    // edge is taken as the reset if it leaves tx_valid and tx_frame low.
+    always @(tx_frame or tx_valid or tx_data) begin
+        if (phase_armed) begin
+            if ($realtime - core_rise_ns < EDGE_WINDOW_NS && launch_phase)
+                launches_checked++;
+            else if ((rst_n !== 1'b1 || core_reset_write) && tx_valid === 1'b0 && tx_frame === 1'b0)
+                reset_clears++;
+            else if ($realtime - core_rise_ns >= EDGE_WINDOW_NS)
+                phase_failure({changed_pins(), " changed away from a clk_core rise"});
+            else
+                phase_failure({changed_pins(), " changed at a clk_core rise with no tx_clk rise half a period before"});
+        end
+        last_word = {tx_frame, tx_valid, tx_data};
+    end
+
+    function automatic string changed_pins();
+        string names;
+        names = "";
+        if (tx_frame !== last_word[17])
+            names = "tx_frame";
+        if (tx_valid !== last_word[16])
+            names = {names, names == "" ? "" : ", ", "tx_valid"};
+        if (tx_data !== last_word[15:0])
+            names = {names, names == "" ? "" : ", ", "tx_data"};
+        return names;
+    endfunction
+
+    task automatic phase_failure(input string what);
+        if (phase_violations < 8)
+            $display("BENCH FAIL %s at %0.3f ns", what, $realtime);
+        phase_violations++;
+    endtask
 
     task automatic load(input string file, input string alternative_file);
         $readmemh(file, expected);

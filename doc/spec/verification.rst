@@ -41,6 +41,17 @@ of ``ring_clk`` and ``ring_do`` is read on the falling edge inside its slot.
 TMS and TDI change on the falling edge of TCK and TDO is taken on the rising
 edge. The east pads are taken on each rising edge of ``tx_clk``.
 
+Launch phase. In every run ``tx_sink`` checks that ``tx_frame``,
+``tx_valid`` and ``tx_data`` change only at a rising edge of ``clk_core`` at
+which ``tx_clk`` is high, having risen at the falling edge just before, and
+that ``tx_clk`` changes only at falling edges of ``clk_core``. This check is
+the evidence for the two-cycle setup path from ``clk_core`` to ``tx_clk`` in
+the functional constraints, which holds only for words launched on that
+phase. A violation fails the run, each run prints how many changes it
+checked, and a change made by the asynchronous assertion of rst_n or of the
+core soft reset is counted apart when it leaves ``tx_valid`` and
+``tx_frame`` low.
+
 Reference model
 ---------------
 
@@ -488,3 +499,80 @@ Not covered
 - The end of a cut frame's grace time shows only in STATUS.solver_busy,
   which a ring read can't place to the cycle (see Mutants).
 - Scan shift and capture are not run by this bench.
+
+Own sign-off scripts
+--------------------
+
+These scripts cover the targets that the sign-off command does not measure.
+``scripts/own_checks.sh`` runs each of them. Every script prints its figure
+and PASS or FAIL, and exits non-zero on a miss or on an input that it cannot
+read.
+
+Current density. ``scripts/current_density.py`` reads the current of every
+segment, via and pin of each supply net that sign-off's ir check writes
+(``ir/NET.current.csv``, in amperes, at the burst power). It scales each
+current by 1.25 and compares it with 70% of the technology LEF's
+``DCCURRENTDENSITY`` (mA per um of width for a metal, mA per cut for a via).
+The widths and cut counts come from the routed database, because the file
+gives only the two end nodes of a segment. A segment that lies on no listed
+shape, which is mostly the short link from a rail into a cell pin, is taken at
+the layer's minimum width, and a via resistor with no via under it as one cut.
+The worst item of each layer and cut layer and of each pad connection is
+printed. ``--self-test`` runs three small synthetic grids and must see the two
+overloaded ones fail.
+
+Apply latency. The bench's figure (144.7 ns for the RTL) counts from the
+``rx_clk`` edge at the pads that takes a bin's last word to the launch of the
+bin's first word at the east pads, with ideal clocks and no pad delays.
+``scripts/apply_latency.tcl`` adds what the routed chip puts in front of and
+behind those cycles. On the west side the word is taken when the later of its
+data (input pad and wire) and the ``rx_clk`` edge (pad and clock tree) reaches
+the capture register. On the east side the ``clk_core`` tree latency of the tx
+register, its clock-to-output delay and the output pad into 10 pF come after
+the launch edge. Both are read from OpenSTA in func mode at the slow corner
+with the extracted SPEF, the pad library included, and summed with the bench
+figure against the 200 ns bound. The crossing into ``clk_core`` is already
+counted at its worst phase by the bench, so the west delay only moves which
+``clk_core`` edge takes the word. Setting ``APPLY_LATENCY_BENCH`` to a log
+that reads ``FIGURE apply_latency_ns 190`` shows the script fail.
+
+Utilization. ``scripts/utilization.tcl`` adds the standard cells and the
+macros of the final database and divides by the core area, as the floorplan
+section does. Fill and decap cells (LEF class ``CORE SPACER``) are left out,
+and IHP needs no tap cells. The bound is 53% plus the 3 points that the
+floorplan checks allow the placed design, so 56%, which leaves the clock tree
+and the repair buffers within the same margin. ``UTILIZATION_LAYOUT`` names
+another database, and a missing one shows the script fail.
+
+MBIST power. ``scripts/mbist_power.sh`` runs the bench's mbist run with
+``tests/power/mbist_window.sv`` as its top, which records a VCD of the chip over
+20 us of the first march, starting 2 us after the controller turns busy. That
+window lies in group 0, where three 512x64 macros are marched together. The
+RTL names in this VCD do not match the flat netlist (OpenSTA annotated only
+the 51 port pins), so the SRAM power is estimated. Every rising macro clock in
+the window is classed by its enable, write and read pins, and the energy of
+that access is taken from the macro's typical Liberty, the corner of
+sign-off's power check. The rest of the chip is taken at its share of the
+functional peak (``power_mw`` less ``macro_power_mw`` in sign-off's
+``report.json``), which is an upper bound because the datapath is idle during
+MBIST. The check therefore passes when the SRAM power of the march is below
+the macros' power in the burst. ``--self-test`` runs synthetic windows with
+three and with fourteen active macros and must see the second fail.
+
+Scan shift. ``scripts/scan_shift.sh`` simulates the final netlist in Icarus
+with the kit's cell, pad and SRAM models. It holds ``test_mode``, ``scan_en``
+and ``rst_n`` high and shifts 160 bits per chain into ``rx_data[3:0]`` on a
+25 MHz ``clk_core``, a walking one followed by a 16-bit LFSR sequence that
+differs per chain. Every bit must come back unchanged on ``tx_data`` of the
+same chain after exactly the chain's shift length, and an unknown bit counts
+as a mismatch. The chains are traced in the final database
+(``tests/scan/chains.tcl``) from each ``rx_data`` pad through the SCD and Q
+pins, buffers included, to the scan-out mux. There must be exactly four, on
+bits 0 to 3, and together they must hold every flop whose SCE is not tied. A
+flop on the falling edge of ``clk_core`` takes its bit half a cycle after the
+rising-edge flop before it, so the shift length is one cycle less than the
+flop count for each such step (at present the ``tx_clk`` flop in chain 1). The kit's
+specify blocks are stripped for Icarus and each flop output gets a 0.1 ns
+delay, because with zero delay a flop behind a deeper clock tree would take
+its neighbour's new bit. ``--self-test`` swaps the scan inputs of flop 100 of
+chains 0 and 2 in a copy of the netlist and must see both chains fail.
