@@ -97,6 +97,9 @@ if {$mode eq "bist"} {
 # the tester's 30 ns, and it gives scan_en its buffer tree.
 if {$mode eq "flow"} {
     set_input_delay -clock clk_core 0.0 [get_ports {scan_en test_mode}]
+    # Both are constants in every sign-off mode and change only between tester cycles, so they need no hold
+    # buffers, which would otherwise line the scan_en tree.
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # WEST PORT
