@@ -39,8 +39,8 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # FLOORPLAN
 # Die and core are derived in the floorplan section of the specification.
-export DIE_AREA    = 0 0 3119 3119
-export CORE_AREA   = 372 370.44 2746.08 2744.28
+export DIE_AREA    = 0 0 3172 3172
+export CORE_AREA   = 372 370.44 2798.4 2797.2
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pad_ring.tcl
 export MAKE_TRACKS         = $(PROJECT_ROOT)/flow/tracks.tcl

@@ -22,29 +22,29 @@ The core is sized for 53% utilization, counting standard cells and macros
 over the core area. The standard-cell area is taken from the floorplan
 database, after the ABC buffers are removed and every flop is swapped for its
 scan twin, because the swap adds about a tenth to the cell area and would
-otherwise push the utilization past the target.
+otherwise push the utilization past the target. The figures below are those
+of the frozen RTL.
 
 ================================================  ========================
 quantity                                          value
 ================================================  ========================
-standard cells, scan flops, no ABC buffers        77,812 cells
-standard-cell area                                1,225,290 um2
+standard cells, scan flops, no ABC buffers        81,399 cells
+standard-cell area                                1,348,428 um2
 macros (ten 512x64, three 512x32, one 256x16)     1,768,311 um2
-core area at 53%                                  5,648,304 um2
-core, 4,946 sites by 628 rows                     2,374.08 x 2,373.84 um
-utilization                                       53.12%
+core area at 53%                                  5,880,640 um2
+core, 5,055 sites by 642 rows                     2,426.40 x 2,426.76 um
+core area                                         5,888,290 um2
+utilization                                       52.93%
 pad ring depth (seal ring 70, bond pad 70, pad)   320 um
-space for the core ring                           at least 50.44 um
-die                                               3,119 x 3,119 um
+space for the core ring                           at least 53.6 um
+die                                               3,172 x 3,172 um
 ================================================  ========================
 
-The core was sized on an earlier integration of 77,187 cells and is kept
-while the netlist moves by under a point of utilization. The figures must be
-taken again from the netlist at RTL freeze, and ``DIE_AREA`` and ``CORE_AREA`` in
-``flow/config.mk`` changed to match. The core origin lies on the site grid
-(0.48 um) and on the row grid (3.78 um). Note that the netlist is about 2.4
-times the planned 32,000 cells, so the die is 3.12 mm against the plan's
-2.9 mm.
+The core origin lies on the site grid (0.48 um) and on the row grid
+(3.78 um), at 372 um and 370.44 um. Clock tree, hold and repair buffers come
+on top of the floorplan's cells, so the routed design reads a few points
+higher. Note that the netlist is about 2.5 times the planned 32,000 cells,
+so the die is 3.17 mm against the plan's 2.9 mm.
 
 Pad ring
 --------
