@@ -397,12 +397,12 @@ cycle 3 straight to the ratio step and writes Gamma^2 = 0.
 The gain word has its own register, and ``g_gnt`` only clears the request,
 so the next bin goes ahead while the word waits. The ratio of the next bin
 is held back until the word has been written, which leaves the gain grant
-about eight cycles at L = 7 before it costs time.
+about seven cycles at L = 8 before it costs time.
 
 L is ``RECIP_LATENCY`` and must be at least 3, so that the cut numerator is
 ready for the ratio. A bin takes 5 + L cycles plus the wait for
-``coh_gnt``, 12 cycles at L = 7, so the unit keeps the 16-cycle bin rate
-while that wait stays below 4 cycles per bin on average. Every cycle added
+``coh_gnt``, 13 cycles at L = 8, so the unit keeps the 16-cycle bin rate
+while that wait stays below 3 cycles per bin on average. Every cycle added
 to the reciprocal latency takes one cycle from that margin. The queue
 absorbs short runs of longer waits. A bin that finds the queue full loses
 its gain update, and the unit bench fails on that event.
@@ -479,7 +479,7 @@ mantissa and exponent.
 
 The update keeps its memory schedule, ``upd_done`` 32 cycles after
 ``x_valid`` and its hold windows, so neither the arbiter nor a reader sees
-a change. The coherence unit keeps 12 cycles per bin at L = 7. The larger
+a change. The coherence unit keeps 13 cycles per bin at L = 8. The larger
 flip-flop count of the coherence unit is mostly the carry-save registers,
 the denominator, which no longer shares the product register, and the held
 reciprocal result.
