@@ -22,9 +22,12 @@ bench:
 	bash tests/bench.sh
 
 # FULL BUILD AND SIGN-OFF
+# The own scripts run even when sign-off fails, since several read its results. Either failure fails the target.
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) signoff-own
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
 
 signoff-own:
 	bash scripts/own_checks.sh

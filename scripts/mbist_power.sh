@@ -1,51 +1,52 @@
-#!/bin/sh
-set -u
+#!/usr/bin/env bash
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/own_power/bench}
-kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
-threads=3
+main_report=${MBIST_POWER_MAIN:-build/signoff/palmchat_bf/report.json}
+mbist_out=build/signoff/palmchat_bf_mbist
+
+# COMPARE
+# Both figures are sign-off's own power_mw: the main run over the burst window, the MBIST run over 20 us of
+# the first march group (design review finding B4).
+compare() {
+    python3 - "$1" "$2" <<'PY'
+import json
+import sys
+
+def power(path):
+    try:
+        with open(path) as handle:
+            return float(json.load(handle)["figures"]["power_mw"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        sys.exit(f"mbist_power: cannot read power_mw from {path}: {error}")
+
+functional = power(sys.argv[1])
+mbist = power(sys.argv[2])
+verdict = "PASS" if mbist < functional else "FAIL"
+print(f"mbist_power {mbist:.2f} mW against the functional peak {functional:.2f} mW {verdict}")
+sys.exit(verdict != "PASS")
+PY
+}
 
 if [ "${1:-}" = "--self-test" ]; then
-    exec python3 scripts/mbist_power.py --self-test
-fi
-
-# SOURCES
-# The bench's own source list, with the window recorder as the top.
-eval "$(sed -n '/^sources="/,/palmchat_bf_tb.sv"$/p' tests/bench.sh)"
-case "$sources" in
-    *tb/palmchat_bf_tb.sv*) ;;
-    *) echo "mbist_power: cannot read the source list of tests/bench.sh"; echo "mbist_power FAIL"; exit 1 ;;
-esac
-for file in $sources tests/power/mbist_window.sv; do
-    if [ ! -f "$file" ]; then
-        echo "mbist_power: missing source $file"
-        echo "mbist_power FAIL"
+    scratch=$(mktemp -d)
+    echo '{"figures": {"power_mw": 60.0}}' > $scratch/main.json
+    echo '{"figures": {"power_mw": 106.0}}' > $scratch/mbist.json
+    if compare $scratch/main.json $scratch/mbist.json; then
+        echo "mbist_power: the self-test passed a march above the functional peak"
         exit 1
     fi
-done
+    echo "mbist_power: the self-test failed the march above the functional peak, as it must"
+    rm -rf $scratch
+    shift
+fi
 
-# BUILD
-mkdir -p $build
-if ! verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL \
-        --timescale 1ns/1ps --top-module mbist_window -j $threads \
-        -Mdir $build/obj -o mbist_window $sources tests/power/mbist_window.sv > $build/build.log 2>&1; then
-    tail -20 $build/build.log
-    echo "mbist_power: the recorder does not build (see $build/build.log)"
+if [ ! -f "$main_report" ]; then
+    echo "mbist_power: no main sign-off report at $main_report"
     echo "mbist_power FAIL"
     exit 1
 fi
 
-# WINDOW
-# The recorder ends the run at the end of its window, so the bench's own verdict is never printed.
-rm -f $build/mbist_window.vcd
-timeout 600 $build/obj/mbist_window +test=mbist +period_ns=8.510 +vcd=$build/mbist_window.vcd > $build/mbist_window.log 2>&1
-if ! grep -q '^MBIST WINDOW' $build/mbist_window.log || [ ! -s $build/mbist_window.vcd ]; then
-    tail -5 $build/mbist_window.log
-    echo "mbist_power: no MBIST window was recorded (see $build/mbist_window.log)"
-    echo "mbist_power FAIL"
-    exit 1
-fi
-
-# POWER
-exec python3 scripts/mbist_power.py --vcd $build/mbist_window.vcd "$@"
+# MBIST RUN
+signoff run signoff/palmchat_bf_mbist.toml --only power --out $mbist_out > $mbist_out.log 2>&1
+compare "$main_report" "$mbist_out/report.json"

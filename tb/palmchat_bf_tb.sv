@@ -1000,6 +1000,13 @@ module palmchat_bf_tb;
         write_register(CONTROL, 16'h0000);
         mbist_request();
         started_ns = $realtime;
+
+        // The power check of the MBIST run reads its window from these
+        // figures: 20 us inside the first group of three 512x64 macros.
+        if ($test$plusargs("power_window")) begin
+            $display("FIGURE peak_start_ns %0.1f", started_ns + 2000.0);
+            $display("FIGURE peak_end_ns %0.1f", started_ns + 22000.0);
+        end
         expect_mbist(19'h00013, 19'h00001, "run accepted and busy, not refused");
         mbist_request();
         expect_mbist(19'h00011, 19'h00011, "second request while the run is busy");

@@ -204,6 +204,42 @@ captures the bit that the flop before it shifted in half a cycle earlier, so
 its chain is one stage shorter in effect than its flop count. Patterns must
 therefore be generated from the stitched netlist.
 
+Clock tree
+----------
+
+The register tree of ``clk_core`` is built by the flow's tree builder with
+clusters of at most 8 sinks (the Liberty fanout limit) and buffers every
+100 um. The macros are kept out of it. Their clock pins (``A_CLK`` and
+``A_BIST_CLK``) are taken off ``clk_core`` before the tree is built
+(``flow/clock_macros.tcl``), and afterwards ``flow/clock_tree.tcl`` hangs them
+on a branch of their own that leaves the clock pad's output directly. A spine
+of ``sg13g2_buf_16`` runs down the core below the pad with one buffer at each
+macro row, and each spine buffer drives a row buffer in the channel that the
+row's pins face. The macros therefore skip the register tree's levels and
+are clocked before the registers that launch their inputs and capture DOUT.
+
+The script measures each macro against the registers of its own wrapper and
+prints the smallest lead at both corners. The target is 0.8 ns at the slow
+corner and 0.35 ns at the fast one, which covers the DIN and BM hold of about
+1 ns without delay cells in the macro channels.
+
+==========================  =====================  =====================
+figure (CTS stage)          slow                   fast
+==========================  =====================  =====================
+register tree, mean         3.65 ns                1.69 ns
+smallest macro lead         1.20 ns (steering 2)   0.52 ns (steering 2)
+largest macro lead          2.32 ns (steering 0)   1.12 ns (steering 0)
+==========================  =====================  =====================
+
+The figures come from the first full run (``runs/first_full_pass.rst``),
+with placement parasitics. The north rows lead most because the pad is on
+the north edge.
+
+After the branch is built, the constraints are read again with
+``::clock_tree_built`` set, and timing is repaired for setup and hold with
+both corners loaded. The tree builder puts the solver's clock gates on a
+tree of their own, balanced against the registers that run free.
+
 Routing
 -------
 
@@ -259,6 +295,14 @@ The exceptions and their reasons:
   clock pair keeps an 8.5 ns bound, without clock latency, and no hold check.
 - In the flow only, ``scan_en`` and ``test_mode`` are timed against
   ``clk_core`` with no board delay, which is stricter than the tester's 30 ns.
+  They get no hold check there, because both are constants in every
+  sign-off mode and change only between tester cycles.
+- In the flow only, once the tree is built, each test clock mux output gets
+  one generated clock for its functional input and one for ``clk_core``.
+  The two are physically exclusive, since the mux passes ``clk_core`` only in
+  test mode, where the functional clock does not run the domain. Without
+  them the flow would time ring flops clocked from ``clk_core`` against the
+  ring port budgets, and miss by about 48 ns.
 
 Flow and checks
 ---------------

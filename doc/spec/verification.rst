@@ -544,20 +544,15 @@ floorplan checks allow the placed design, so 56%, which leaves the clock tree
 and the repair buffers within the same margin. ``UTILIZATION_LAYOUT`` names
 another database, and a missing one shows the script fail.
 
-MBIST power. ``scripts/mbist_power.sh`` runs the bench's mbist run with
-``tests/power/mbist_window.sv`` as its top, which records a VCD of the chip over
-20 us of the first march, starting 2 us after the controller turns busy. That
-window lies in group 0, where three 512x64 macros are marched together. The
-RTL names in this VCD do not match the flat netlist (OpenSTA annotated only
-the 51 port pins), so the SRAM power is estimated. Every rising macro clock in
-the window is classed by its enable, write and read pins, and the energy of
-that access is taken from the macro's typical Liberty, the corner of
-sign-off's power check. The rest of the chip is taken at its share of the
-functional peak (``power_mw`` less ``macro_power_mw`` in sign-off's
-``report.json``), which is an upper bound because the datapath is idle during
-MBIST. The check therefore passes when the SRAM power of the march is below
-the macros' power in the burst. ``--self-test`` runs synthetic windows with
-three and with fourteen active macros and must see the second fail.
+MBIST power. ``signoff/palmchat_bf_mbist.toml`` is the main sign-off
+configuration with the bench's mbist run as the power workload. With the
+plusarg ``power_window`` that run prints the window figures for 20 us of the
+first march group, where three 512x64 macros run together.
+``scripts/mbist_power.sh`` runs sign-off's power check on that configuration
+(final netlist, extracted parasitics, typical corner) and holds its
+``power_mw`` below the ``power_mw`` of the main run over the burst. Both
+figures are therefore measured the same way. ``--self-test`` first compares
+a made-up pair with the march at 106 mW against 60 mW and must see it fail.
 
 Scan shift. ``scripts/scan_shift.sh`` simulates the final netlist in Icarus
 with the kit's cell, pad and SRAM models. It holds ``test_mode``, ``scan_en``
