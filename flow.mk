@@ -20,8 +20,9 @@ flow-cts:
 flow-route:
 	tclsh flow/run.tcl route
 
+# The last stage adds the seal ring and the fill that the kit's density rules need to the streamed GDS.
 flow-final:
-	tclsh flow/run.tcl final
+	tclsh flow/run.tcl seal
 
 # CI
 # Global placement is the last stage in CI. The checks fail it on an unconstrained endpoint, a constraint that

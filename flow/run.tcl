@@ -16,6 +16,7 @@ set stages {
     cts          {do-cts}
     route        {do-route}
     final        {do-finish do-gds}
+    seal         {}
 }
 set result_of {
     synth        1_synth.odb
@@ -25,6 +26,7 @@ set result_of {
     cts          4_cts.odb
     route        5_route.odb
     final        6_final.odb
+    seal         6_final_finished.gds
 }
 set sections_of {
     synth        {DESIGN {MACROS AND PADS} SYNTHESIS}
@@ -34,6 +36,7 @@ set sections_of {
     cts          {{CLOCK TREE}}
     route        {ROUTING}
     final        {FINISHING}
+    seal         {FINISHING}
 }
 set files_of [list \
     synth        [concat design.json $rtl_files [glob constraints/*.sdc] flow/synth_keep_pads.tcl] \
@@ -42,7 +45,8 @@ set files_of [list \
     place        {} \
     cts          {flow/clock_macros.tcl flow/clock_tree.tcl} \
     route        {flow/fill_cells.tcl} \
-    final        {}]
+    final        {} \
+    seal         {flow/gds_finish.py}]
 
 # INPUT DIGEST
 proc config_sections {names} {
@@ -97,7 +101,13 @@ dict for {stage targets} $stages {
     } else {
         puts "run.tcl: running $stage"
         file delete $stamp
-        if {[catch {exec -ignorestderr {*}$orfs {*}$targets >@ stdout 2>@ stderr}]} {
+        set command [list {*}$orfs {*}$targets]
+        if {$stage eq "seal"} {
+            set command [list env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+                klayout -n sg13g2 -zz -r flow/gds_finish.py -rd threads=8 \
+                -rd input=$results/6_final.gds -rd output=$results/6_final_finished.gds]
+        }
+        if {[catch {exec -ignorestderr {*}$command >@ stdout 2>@ stderr}]} {
             puts stderr "run.tcl: $stage failed"
             exit 1
         }

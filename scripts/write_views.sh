@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/ihp-sg13g2/palmchat_bf/base
 out=build/views
 mkdir -p "$out"
-for file in 6_final.odb 6_final.gds; do
+for file in 6_final.odb 6_final_finished.gds; do
     [ -f "$results/$file" ] || { echo "views: $results/$file is missing, run make flow-final"; exit 1; }
 done
 
@@ -16,6 +16,6 @@ for corner in typ slow fast; do
         || { echo "views: the $corner session failed, see $out/views_$corner.log"; exit 1; }
 done
 
-cp "$results/6_final.gds" "$out/palmchat_bf.gds"
+cp "$results/6_final_finished.gds" "$out/palmchat_bf.gds"
 cp constraints/palmchat_bf.sdc "$out/palmchat_bf.sdc"
 ls -l "$out"

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/palmchat_bf/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final_finished.gds"
 
 # MACROS
 # The 512x64 and gain macros take the testbench's own models, which can hold one bit stuck for the MBIST failure runs

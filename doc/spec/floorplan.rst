@@ -249,6 +249,22 @@ and row grid, so every cell pin lies on a track. The global router keeps 35%
 of Metal2, 50% of Metal3 and 85% of the layers above, because crowded Metal2
 slows detailed routing most.
 
+Seal ring and fill
+------------------
+
+ORFS streams ``6_final.gds`` with OpenROAD's metal fill from the platform's
+``fill.json``. ``flow/gds_finish.py`` then writes ``6_final_finished.gds``,
+the file that sign-off reads and the hand-off takes. It places the kit's seal
+ring PCell at the die edge, flattened into the top cell, and fills every
+layer that the kit's density deck would fail. Activ and GatPoly are always
+filled, on 6.6 x 4.8 um tiles that hold a 3.6 um Activ square and a GatPoly
+bar 1.1 um clear of it, so no fill transistor is formed. Cell outlines,
+widened by 1.5 um, keep the fill out. A metal is filled only when its global
+density lies less than 3 points above its minimum. The fill stays 40 um
+inside the die edge. The step writes a new file rather than editing
+``6_final.gds``, because ORFS copies that file again whenever it remakes the
+merged GDS, and a second run would stack a second seal ring.
+
 Timing constraints
 ------------------
 

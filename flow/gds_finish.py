@@ -1,0 +1,266 @@
+import os
+import time
+
+import klayout.db as db
+import pya
+
+# INPUTS
+# Run as: klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=IN.gds -rd output=OUT.gds
+# KLayout passes each -rd value in as a global variable.
+input_path = globals().get("input", "")
+if callable(input_path):
+    input_path = ""
+output_path = str(globals().get("output", ""))
+thread_count = int(globals().get("threads", 3))
+
+if not input_path or not output_path:
+    raise RuntimeError("usage: -rd input=IN.gds -rd output=OUT.gds")
+if not os.path.isfile(input_path):
+    raise RuntimeError(f"input GDS not found: {input_path}")
+if os.path.abspath(input_path) == os.path.abspath(output_path):
+    raise RuntimeError("output must differ from input, so that a second run never stacks a second seal ring")
+
+start = time.time()
+
+
+def log(message):
+    print(f"[gds_finish {time.time() - start:6.1f} s] {message}", flush=True)
+
+
+layout = db.Layout()
+layout.read(input_path)
+if len(layout.top_cells()) != 1:
+    raise RuntimeError(f"expected one top cell, found {[c.name for c in layout.top_cells()]}")
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# LAYERS
+# Numbers follow the kit's layer table (sg13g2 layer map).
+ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, NBULAY = 1, 5, 6, 7, 14, 31, 32
+SALBLOCK, TRANS, PWELL, EDGESEAL, TEXT = 28, 26, 46, 39, 63
+NO_METAL_FILLER = 160
+DRAWING, PIN, BLOCK, FILLER, NOFILL = 0, 2, 21, 22, 23
+METALS = {
+    "Metal1": 8,
+    "Metal2": 10,
+    "Metal3": 30,
+    "Metal4": 50,
+    "Metal5": 67,
+    "TopMetal1": 126,
+    "TopMetal2": 134,
+}
+
+if not top.shapes(layer(EDGESEAL, DRAWING)).is_empty():
+    raise RuntimeError("input already has a seal ring in its top cell")
+
+# DIE
+# The DEF die area is streamed as prBoundary.boundary (189/4), otherwise the extent is taken.
+die_shapes = db.Region(top.shapes(layer(189, 4)))
+die = die_shapes.bbox() if not die_shapes.is_empty() else top.bbox()
+log(f"top {top.name}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um at ({die.left * dbu}, {die.bottom * dbu})")
+
+# SEAL RING
+# The kit's sealring PCell is placed at the die edge and flattened into the top cell,
+# because sign-off takes extra shapes only in the top cell. Its text labels are dropped.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    raise RuntimeError("SG13_dev PCell library missing: run klayout -n sg13g2 with PDK and KLAYOUT_PATH set")
+declaration = library.layout().pcell_declaration("sealring")
+defaults = {parameter.name: parameter.default for parameter in declaration.get_parameters()}
+edge_box = float(str(defaults["edgeBox"]).rstrip("u"))
+ring_width = die.width() * dbu - 2 * edge_box
+ring_height = die.height() * dbu - 2 * edge_box
+variant = layout.add_pcell_variant(library, declaration.id(), {"l": f"{ring_width}u", "w": f"{ring_height}u"})
+ring_instance = top.insert(db.CellInstArray(variant, db.Trans(db.Vector(die.left, die.bottom))))
+seal = db.Region()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer != TEXT and info.datatype != 4:
+        seal.insert(db.Region(layout.cell(variant).begin_shapes_rec(index)).moved(die.left, die.bottom))
+ring_instance.flatten()
+for index in layout.layer_indexes():
+    if layout.get_info(index).layer == TEXT:
+        top.shapes(index).clear()
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+if len(layout.top_cells()) != 1:
+    raise RuntimeError("seal ring left a second top cell")
+
+seal_box = db.Region(top.shapes(layer(EDGESEAL, 4))).bbox()
+if seal_box != die:
+    raise RuntimeError(f"seal ring boundary {seal_box} does not match the die {die}")
+log(f"seal ring drawn, edgeBox {edge_box} um, {seal.count()} shapes")
+
+# Nothing may come within 5 um of the ring, and every fill stays 40 um inside the die edge,
+# which is clear of the stepped ring corners.
+fill_area = db.Region(die).sized(-um(40)) - seal.sized(um(5))
+
+# CELL OUTLINES
+# Every instance except the routing vias and the flow's metal fill is a cell: standard cells,
+# fillers, SRAMs, pads and bond pads.
+# Anything taller than a standard cell row is kept free of metal fill as well.
+cell_boxes = db.Region()
+macro_boxes = db.Region()
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
+        continue
+    box = instance.bbox()
+    cell_boxes.insert(box)
+    if box.height() > um(10.0):
+        macro_boxes.insert(box)
+cell_boxes.merge()
+macro_boxes.merge()
+log(f"{cell_boxes.count()} merged cell outlines, {macro_boxes.count()} macro and pad outlines")
+
+
+# DENSITY BEFORE FILL
+# Areas are merged in deep (hierarchical) mode, which is minutes faster than flat on this die.
+# Only the global density is computed here; the 800 um windows are left to the kit's density deck.
+store = db.DeepShapeStore()
+store.threads = thread_count
+
+
+def deep(number, datatypes):
+    region = db.Region()
+    for datatype in datatypes:
+        region += db.Region(top.begin_shapes_rec(layer(number, datatype)), store)
+    return region
+
+
+DENSITY_LAYERS = {"Activ": (ACTIV, (DRAWING, FILLER, 20)), "GatPoly": (GATPOLY, (DRAWING, FILLER))}
+DENSITY_LAYERS.update({name: (number, (DRAWING, FILLER)) for name, number in METALS.items()})
+
+# Global minimum and maximum from the kit's density deck.
+LIMITS = {
+    "Activ": (0.35, 0.55),
+    "GatPoly": (0.15, 1.0),
+    "Metal1": (0.35, 0.60),
+    "Metal2": (0.35, 0.60),
+    "Metal3": (0.35, 0.60),
+    "Metal4": (0.35, 0.60),
+    "Metal5": (0.35, 0.60),
+    "TopMetal1": (0.25, 0.70),
+    "TopMetal2": (0.25, 0.70),
+}
+# A metal below its minimum plus this margin gets fill, which leaves room for 800 um windows
+# that are thinner than the die as a whole.
+MARGIN = 0.03
+
+die_area = die.width() * die.height() * dbu * dbu
+before = {}
+for name, (number, datatypes) in DENSITY_LAYERS.items():
+    before[name] = deep(number, datatypes).area() * dbu * dbu / die_area
+    log(f"before {name:10s} {before[name] * 100:5.1f} %")
+added = {name: 0.0 for name in DENSITY_LAYERS}
+
+
+def fill_with(pattern_cell, region, pitch_x, pitch_y):
+    """Place the pattern on a die-aligned grid inside the region, flatten it into the top cell
+    and return the number of fill shapes and their area in um2 per layer number."""
+    scratch = layout.create_cell("FILL_SCRATCH")
+    box = db.Box(0, 0, um(pitch_x), um(pitch_y))
+    origin = db.Point(die.left, die.bottom)
+    scratch.fill_region(region, pattern_cell.cell_index(), box, origin)
+    name = pattern_cell.name
+    scratch.flatten(True)
+    shapes = 0
+    areas = {}
+    for index in layout.layer_indexes():
+        found = scratch.shapes(index)
+        if not found.is_empty():
+            shapes += found.size()
+            number = layout.get_info(index).layer
+            areas[number] = areas.get(number, 0.0) + db.Region(found).area() * dbu * dbu
+    if shapes == 0:
+        raise RuntimeError(f"no room for {name}")
+    top.copy_shapes(scratch)
+    scratch.delete()
+    return shapes, areas
+
+
+# ACTIV AND GATPOLY FILL
+# A 6.6 x 4.8 um tile holds a 3.6 um Activ square and a 0.8 x 3.8 um GatPoly bar beside it.
+# The bar keeps 1.1 um from Activ fill on both sides, so no fill transistor is formed, and 1.0 um
+# from the next bar (GFil.c is 0.8). Activ squares are 1.2 um apart (AFil.b is 0.42).
+# Cell outlines are widened by 1.5 um, the largest Activ and GatPoly filler spacing to a device
+# layer (AFil.i), which also keeps the fill off every cell.
+front_keepout = cell_boxes.dup()
+for number in (ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, NBULAY, SALBLOCK, TRANS, PWELL):
+    for datatype in (DRAWING, BLOCK):
+        front_keepout.insert(top.shapes(layer(number, datatype)))
+for number in (ACTIV, GATPOLY):
+    front_keepout.insert(top.shapes(layer(number, NOFILL)))
+front_region = fill_area - front_keepout.merged().sized(um(1.5))
+
+pattern = layout.create_cell("ACTIV_GATPOLY_FILL")
+pattern.shapes(layer(ACTIV, FILLER)).insert(db.Box(um(0.6), um(0.6), um(4.2), um(4.2)))
+pattern.shapes(layer(GATPOLY, FILLER)).insert(db.Box(um(5.3), um(0.5), um(6.1), um(4.3)))
+shapes, areas = fill_with(pattern, front_region, 6.6, 4.8)
+added["Activ"] = areas[ACTIV] / die_area
+added["GatPoly"] = areas[GATPOLY] / die_area
+log(f"Activ and GatPoly fill: {shapes} shapes")
+
+# METAL FILL
+# A metal gets fill only where the check above finds it short, since the routed GDS already carries
+# the flow's own density fill. Boxes, spacings and orientations follow the platform's fill rules:
+# 2 x 5 um on Metal1 to Metal5 (turned with the preferred direction), 1.0 um to other metal and
+# 1.2 um between boxes, and 5 x 10 um on the top metals, 4.9 um to other metal and 3.0 um between.
+# The spacing to other metal also serves as the spacing to TRANS (MnFil.d, TMnFil.d).
+# Fill keeps off SRAMs and pads entirely.
+METAL_FILL = {
+    "Metal1": (2.0, 5.0, 1.0, 1.2),
+    "Metal2": (5.0, 2.0, 1.0, 1.2),
+    "Metal3": (2.0, 5.0, 1.0, 1.2),
+    "Metal4": (5.0, 2.0, 1.0, 1.2),
+    "Metal5": (2.0, 5.0, 1.0, 1.2),
+    "TopMetal1": (10.0, 5.0, 4.9, 3.0),
+    "TopMetal2": (5.0, 10.0, 4.9, 3.0),
+}
+trans = deep(TRANS, (DRAWING,))
+no_metal_fill = deep(NO_METAL_FILLER, (DRAWING,))
+for name, number in METALS.items():
+    if before[name] >= LIMITS[name][0] + MARGIN:
+        log(f"{name}: no fill needed")
+        continue
+    width, height, space_other, space_fill = METAL_FILL[name]
+    obstacles = deep(number, (DRAWING, PIN, FILLER, NOFILL)).sized(um(space_other))
+    obstacles += trans.sized(um(space_other))
+    obstacles += no_metal_fill
+    region = fill_area - macro_boxes.sized(um(space_other)) - obstacles
+    pattern = layout.create_cell(f"{name.upper()}_FILL")
+    half = space_fill / 2
+    pattern.shapes(layer(number, FILLER)).insert(db.Box(um(half), um(half), um(half + width), um(half + height)))
+    shapes, areas = fill_with(pattern, region, width + space_fill, height + space_fill)
+    added[name] = areas[number] / die_area
+    log(f"{name}: {shapes} fill boxes")
+
+# CHECK AND WRITE
+# Fill never overlaps other shapes, so its area adds to the density as it stands.
+short = []
+for name, was in before.items():
+    now = was + added[name]
+    log(f"after  {name:10s} {now * 100:5.1f} % (was {was * 100:5.1f})")
+    if not LIMITS[name][0] <= now <= LIMITS[name][1]:
+        short.append(name)
+layout.cleanup()
+if len(layout.top_cells()) != 1 or layout.top_cell().cell_index() != top.cell_index():
+    raise RuntimeError("fill left an extra top cell")
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+temporary = output_path + ".part"
+layout.write(temporary, options)
+os.replace(temporary, output_path)
+log(f"wrote {output_path}")
+if short:
+    raise RuntimeError(f"global density still outside the deck's limits on: {' '.join(short)}")
