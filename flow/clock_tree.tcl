@@ -14,7 +14,8 @@ proc clock_buffer {name x y input} {
     $instance setLocation $x $y
     $instance setPlacementStatus PLACED
     [$instance findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    # A net named like a cell stops Yosys from reading the final netlist.
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$instance findITerm X] connect $net
     return $net
