@@ -67,6 +67,50 @@ reason = "the tx_clk divider is clocked on the falling edge of clk_core, half a 
 name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "u_pad_tx_valid/pad", "u_pad_tx_data_*/pad", "u_pad_status_*/pad", "u_pad_ring_do/pad", "u_pad_tap_tdo/pad"]
 reason = "each output pad drives the 10 pF board load, which lies inside its delay tables but above its own Liberty capacitance limit"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_core_control.mbist_ack", "u_core.u_core_control.refuse_ack", "u_core.u_core_control.ring_ack", "u_core.u_core_control.status_req", "u_core.u_register_ring.core_req", "u_core.u_register_ring.refuse_req", "u_core.u_rx_port.core_held", "u_core.u_rx_port.core_request", "u_core.u_rx_port.read_gray", "u_core.u_rx_port.rx_held", "u_core.u_rx_port.rx_request", "u_core.u_rx_port.write_gray", "u_core.u_tap_controller.mbist_req", "u_core.u_tap_controller.status_ack", "u_core.u_clock_reset.core_reset_sync.stage[1]"]
+reason = "request and acknowledge toggles of the ring, TAP and rx handshakes, the rx FIFO Gray pointers and the core reset state, each into a two-stage sync_cell of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_register_ring.core_soft_reset", "u_core.u_register_ring.rx_soft_reset"]
+modes = ["func", "bist"]
+reason = "rst_n and the ring's soft reset bits assert the reset synchronizers of each domain asynchronously, and each releases in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.tck_reset_sync.stage"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers of the scanned domains are bypassed and rst_n is a tester input timed against clk_core, so only the TAP's synchronizer on TCK is left, released by the tester with TCK stopped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_port.storage"]
+to = ["u_core.u_rx_port.head"]
+reason = "rx FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_core_control.mbist_status"]
+to = ["u_core.u_tap_controller.status_copy"]
+reason = "MBIST status held by the core and copied by the TAP when the synchronized status request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_core_control.ring_rdata"]
+to = ["u_core.u_register_ring.core_wdata", "u_core.u_register_ring.ring_do"]
+reason = "ring read data held by the core and taken by the ring when the synchronized acknowledge toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_ring.core_write", "u_core.u_register_ring.core_wdata", "u_core.u_register_ring.core_address"]
+to = ["u_core.u_core_control.access_write", "u_core.u_core_control.access_data", "u_core.u_core_control.access_address"]
+reason = "ring access held by the ring and taken by the core when the synchronized request toggle arrives"
+
 # SCAN
 
 [[inserted]]
