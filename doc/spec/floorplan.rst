@@ -192,11 +192,14 @@ mux of ``tx_data[c]``, where its tail replaces the tie cell of the RTL.
 =====  ===========  ============  =========
 chain  scan in      scan out      flops
 =====  ===========  ============  =========
-0      rx_data[0]   tx_data[0]    2,382
-1      rx_data[1]   tx_data[1]    2,382
-2      rx_data[2]   tx_data[2]    2,382
-3      rx_data[3]   tx_data[3]    2,382
+0      rx_data[0]   tx_data[0]    2,854
+1      rx_data[1]   tx_data[1]    2,855
+2      rx_data[2]   tx_data[2]    2,854
+3      rx_data[3]   tx_data[3]    2,855
 =====  ===========  ============  =========
+
+The counts are those of the frozen RTL after the clock tree, where
+``scripts/scan_shift.sh`` shifted 160 bits through every chain.
 
 The falling-edge flop of the ``tx_clk`` divider is built from a rising-edge
 flop with an inverted clock, and it sits in a chain like the others. It
