@@ -74,9 +74,12 @@ export SETUP_SLACK_MARGIN     = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Fill cells go in before detailed routing, without decap, which breaks M1.b.
-export FILL_CELLS         =
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fill_cells.tcl
+# DETAILED ROUTING
+# Fill cells go in after the router and its antenna diodes, since the diodes need free sites. Plain fill
+# only: the decap cells break M1.b next to some cells.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/supply_pins.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export POST_FILLCELL_TCL    = $(PROJECT_ROOT)/flow/supply_pins.tcl
 
 # FINISHING
 export USE_FILL = 1

@@ -14,7 +14,8 @@ set stages {
     global_place {do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp}
     place        {do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc}
     cts          {do-cts}
-    route        {do-route}
+    global_route {do-5_1_grt}
+    route        {do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc}
     final        {do-finish do-gds}
     seal         {}
 }
@@ -24,6 +25,7 @@ set result_of {
     global_place 3_3_place_gp.odb
     place        3_place.odb
     cts          4_cts.odb
+    global_route 5_1_grt.odb
     route        5_route.odb
     final        6_final.odb
     seal         6_final_finished.gds
@@ -34,7 +36,8 @@ set sections_of {
     global_place {PLACEMENT}
     place        {PLACEMENT}
     cts          {{CLOCK TREE}}
-    route        {ROUTING}
+    global_route {ROUTING}
+    route        {{DETAILED ROUTING}}
     final        {FINISHING}
     seal         {FINISHING}
 }
@@ -44,7 +47,8 @@ set files_of [list \
     global_place {flow/scan_stitch.tcl} \
     place        {} \
     cts          {flow/clock_macros.tcl flow/clock_tree.tcl} \
-    route        {flow/fill_cells.tcl} \
+    global_route {} \
+    route        {flow/supply_pins.tcl} \
     final        {} \
     seal         {flow/gds_finish.py}]
 
