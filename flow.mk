@@ -3,7 +3,7 @@
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/palmchat_bf/base
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-ci
-.PHONY: flow-placed-odb flow-check-floorplan flow-report-placed flow-images
+.PHONY: flow-placed-odb flow-check-floorplan flow-report-placed flow-images flow-picture
 
 flow-synth:
 	tclsh flow/run.tcl synth
@@ -47,3 +47,8 @@ flow-report-placed: flow-place
 # The GUI renders off screen, so images can be made without a display.
 flow-images:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/save_images.tcl
+
+# The README's layout picture, from the finished GDS.
+flow-picture:
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -zz -r flow/layout_picture.py \
+	    -rd input=$(FLOW_RESULTS)/6_final_finished.gds -rd output=runs/layout.png

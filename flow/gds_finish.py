@@ -107,8 +107,8 @@ fill_area = db.Region(die).sized(-um(40)) - seal.sized(um(5))
 
 # CELL OUTLINES
 # Every instance except the routing vias and the flow's metal fill is a cell: standard cells,
-# fillers, SRAMs, pads and bond pads.
-# Anything taller than a standard cell row is kept free of metal fill as well.
+# fillers, SRAMs, pads and bond pads. Only the SRAMs are kept free of metal fill as well, since the pad
+# ring takes about a third of the die and Metal1 and Metal2 miss their density without fill there.
 cell_boxes = db.Region()
 macro_boxes = db.Region()
 for instance in top.each_inst():
@@ -117,11 +117,11 @@ for instance in top.each_inst():
         continue
     box = instance.bbox()
     cell_boxes.insert(box)
-    if box.height() > um(10.0):
+    if cell.name.startswith("RM_IHPSG13"):
         macro_boxes.insert(box)
 cell_boxes.merge()
 macro_boxes.merge()
-log(f"{cell_boxes.count()} merged cell outlines, {macro_boxes.count()} macro and pad outlines")
+log(f"{cell_boxes.count()} merged cell outlines, {macro_boxes.count()} SRAM outlines")
 
 
 # DENSITY BEFORE FILL
@@ -213,17 +213,17 @@ log(f"Activ and GatPoly fill: {shapes} shapes")
 
 # METAL FILL
 # A metal gets fill only where the check above finds it short, since the routed GDS already carries
-# the flow's own density fill. Boxes, spacings and orientations follow the platform's fill rules:
-# 2 x 5 um on Metal1 to Metal5 (turned with the preferred direction), 1.0 um to other metal and
-# 1.2 um between boxes, and 5 x 10 um on the top metals, 4.9 um to other metal and 3.0 um between.
-# The spacing to other metal also serves as the spacing to TRANS (MnFil.d, TMnFil.d).
-# Fill keeps off SRAMs and pads entirely.
+# the flow's own density fill. Boxes are 2 x 5 um on Metal1 to Metal5, turned with the preferred
+# direction, 0.6 um from other metal and from each other (MnFil.b and MnFil.c ask for 0.42) and
+# 1.0 um from TRANS (MnFil.d). The top metals take 5 x 10 um boxes, 4.9 um from other metal and 3.0 um
+# apart, as the platform's fill rules give. The platform's 1.0 and 1.2 um on the lower metals left
+# Metal2 at 26.6% on the routed chip. Fill keeps off the SRAMs entirely.
 METAL_FILL = {
-    "Metal1": (2.0, 5.0, 1.0, 1.2),
-    "Metal2": (5.0, 2.0, 1.0, 1.2),
-    "Metal3": (2.0, 5.0, 1.0, 1.2),
-    "Metal4": (5.0, 2.0, 1.0, 1.2),
-    "Metal5": (2.0, 5.0, 1.0, 1.2),
+    "Metal1": (2.0, 5.0, 0.6, 0.6),
+    "Metal2": (5.0, 2.0, 0.6, 0.6),
+    "Metal3": (2.0, 5.0, 0.6, 0.6),
+    "Metal4": (5.0, 2.0, 0.6, 0.6),
+    "Metal5": (2.0, 5.0, 0.6, 0.6),
     "TopMetal1": (10.0, 5.0, 4.9, 3.0),
     "TopMetal2": (5.0, 10.0, 4.9, 3.0),
 }
@@ -235,7 +235,7 @@ for name, number in METALS.items():
         continue
     width, height, space_other, space_fill = METAL_FILL[name]
     obstacles = deep(number, (DRAWING, PIN, FILLER, NOFILL)).sized(um(space_other))
-    obstacles += trans.sized(um(space_other))
+    obstacles += trans.sized(um(max(space_other, 1.0)))
     obstacles += no_metal_fill
     region = fill_area - macro_boxes.sized(um(space_other)) - obstacles
     pattern = layout.create_cell(f"{name.upper()}_FILL")
