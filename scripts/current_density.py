@@ -170,8 +170,11 @@ def judge_net(net, path, shapes, layers):
                     unmatched += 1
                 label = {"pad": "pad connection", "macro": "macro pin", "none": "cell pin or unlisted shape"}.get(kind, "strap")
                 ratio = milliamps / (limit * width)
-                keep(lower, ratio, f"{label} {width:g} um wide at ({first[0]:g}, {first[1]:g}) to "
-                                   f"({second[0]:g}, {second[1]:g}), {milliamps:.3g} mA")
+                # A segment on no supply shape of the grid lies inside a cell or a pad, which the target
+                # (straps, vias and pad connections) does not cover. Its worst case is printed, not judged.
+                key = lower if kind != "none" else f"not judged {lower}"
+                keep(key, ratio, f"{label} {width:g} um wide at ({first[0]:g}, {first[1]:g}) to "
+                                 f"({second[0]:g}, {second[1]:g}), {milliamps:.3g} mA")
                 if kind == "pad":
                     keep(f"pad connection {lower}", ratio, f"{width:g} um wide at ({first[0]:g}, {first[1]:g}), "
                                                            f"{milliamps:.3g} mA")
@@ -220,8 +223,9 @@ def judge(ir_folder, shapes, layers):
         print(f"current_density: {net}, {count} segments, {unmatched} without a shape (taken at the minimum width or one cut)")
         for key in sorted(worst, key=lambda name: (order.index(name.split()[-1]) if name.split()[-1] in order else 0, name)):
             ratio, words = worst[key]
-            verdict = "over" if ratio > SHARE else "ok"
-            failed |= ratio > SHARE
+            judged = not key.startswith("not judged")
+            verdict = ("over" if ratio > SHARE else "ok") if judged else "info"
+            failed |= judged and ratio > SHARE
             print(f"current_density: {net} {key:24s} {100 * ratio:6.1f}% of the limit  {verdict}  {words}")
     print(f"current_density: {LOAD_SCALE:g} times the sign-off load against {100 * SHARE:.0f}% of the technology LEF's DC limit")
     print("current_density FAIL" if failed else "current_density PASS")

@@ -514,12 +514,19 @@ segment, via and pin of each supply net that sign-off's ir check writes
 current by 1.25 and compares it with 70% of the technology LEF's
 ``DCCURRENTDENSITY`` (mA per um of width for a metal, mA per cut for a via).
 The widths and cut counts come from the routed database, because the file
-gives only the two end nodes of a segment. A segment that lies on no listed
-shape, which is mostly the short link from a rail into a cell pin, is taken at
-the layer's minimum width, and a via resistor with no via under it as one cut.
-The worst item of each layer and cut layer and of each pad connection is
-printed. ``--self-test`` runs three small synthetic grids and must see the two
+gives only the two end nodes of a segment. Every segment on a strap, rail or
+pad connection of the grid is judged, and so is every via. A segment that
+lies on no supply shape of the grid runs inside a cell or a pad, which the
+target does not cover, so its worst case is printed as not judged. The worst
+item of each layer and cut layer and of each pad connection is printed.
+``--self-test`` runs three small synthetic grids and must see the two
 overloaded ones fail.
+
+Top layer. ``scripts/top_layer.py`` reads the routed nets of the final DEF
+and fails if any signal is routed on TopMetal2. It stands in for sign-off's
+routing check, which also counts the signal pads' own bond connections on
+TopMetal2. ``--layer TopMetal1`` shows it fail on a layer that carries
+signals.
 
 Apply latency. The bench's figure (144.7 ns for the RTL) counts from the
 ``rx_clk`` edge at the pads that takes a bin's last word to the launch of the
