@@ -11,59 +11,99 @@ interaural coherence to the gain and the noise gate. The chip is one flat
 level, `palmchat_bf`, in IHP SG13G2: a 69-pad ring, fourteen single-port SRAM
 macros and the logic, at 117.5 MHz.
 
-<img src="runs/placement.png" width="360" alt="palmchat_bf after detailed placement">
+<img src="runs/layout.png" width="360" alt="palmchat_bf, finished GDS">
 
-The picture is the chip after detailed placement (run `placed_timing_round1`
-in `runs/`): cell density in grey, macros in green, the pad ring in red, drawn
-by `flow/placement_map.py`. It is **not signed off**: the flow has run through detailed
-placement only, and placed setup timing is several nanoseconds short in the
-weight solver. What is closed and what is open is listed below.
+The picture is the finished GDS of run `freeze_pass` (`runs/freeze_pass.rst`):
+pad ring with bond pads and seal ring, the fourteen macros in their rows and
+the routed core, drawn by `flow/layout_picture.py` (`make flow-picture`).
+
+The chip is **not signed off**. It has been taken from the frozen RTL to a
+routed GDS with seal ring and fill, and `signoff run` has run whole on it in
+all four modes at the three corners. What failed is listed below and in
+`signoff/pending`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b322044, the second timing round of the solver
+and the reciprocal unit. The outline was derived from that RTL for 53%
+utilization at the floorplan (`doc/spec/floorplan.rst`, Outline): core
+2,426.40 x 2,426.76 um, die 3,172 x 3,172 um. Later RTL changes need a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
 Targets
 -------
 
-Figures are from the runs named, on commit 03db583 or the run record named.
+Figures are from run `freeze_pass` on the frozen RTL unless another run is
+named.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | solver cycles per bin (worst bin) | 192 | 178 | bench `workload`, sign-off bench check |
-| solver cycles per burst frame | 49,152 | 43,632 | bench `workload` |
-| apply latency, west pads to east pads | 200 ns | 144.7 ns at the RTL pads; routed pad and tree delays not yet added | bench `workload` |
-| clk_core period, slow corner, every mode | 8.510 ns | placed WNS -5.70 ns, TNS -1,235 ns in func mode, ideal clocks, before timing repair | `runs/placed_timing_round1.rst` |
-| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | not measured; hand estimate 1.1% at an assumed 150 mA | `doc/spec/floorplan.rst` |
-| current density, 1.25x load | 70% of LEF DC limit | not measured; hand estimate under 20% on the straps | `doc/spec/floorplan.rst` |
-| core utilization at RTL freeze | 53% | 53.1% at the floorplan, 55% after placement (RTL not frozen) | `runs/first_integrated.rst`, `runs/placed_timing_round1.rst` |
-| macro area | at least 1,768,000 um2 | 1,768,311 um2 (fourteen macros placed) | `doc/spec/floorplan.rst` |
-| standard cells | about 32,000 planned, 96,000 allowed | 69,308 logic cells at one solver lane (sign-off size check, before the second solver round) | `runs/synthesis_size.rst` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | sign-off mutants check in `make ci` |
-| coverage | 90% lines and branches | pass | sign-off coverage check in `make ci` |
+| solver cycles per burst frame | 49,152 | 44,183 | bench `workload` |
+| apply latency, west pads to east pads | 200 ns | 157.72 ns (bench 144.70 ns plus 4.07 ns west and 8.96 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
+| clk_core period, slow corner, func and bist | 8.510 ns | setup WNS -1.58 ns, TNS -276.5 ns, 560 endpoints | sign-off slack |
+| hold, every corner, func and bist | 0 ns | WNS -0.21 ns, 16 endpoints at the fast corner | sign-off slack |
+| shift and capture | 40 ns | rst_n recovery -3.25 ns and removal -2.00 ns, rx input hold -2.72 ns | sign-off slack |
+| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | pass | sign-off ir |
+| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 37.1% (VSS Metal1 rail), pad connections at most 17.9% | `scripts/current_density.py` |
+| core utilization at RTL freeze | 53% | 52.93% at the floorplan, 57.64% on the final database | floorplan database, `scripts/utilization.tcl` |
+| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.34 ns, 0.56 ns | `flow/clock_tree.tcl` at the tree stage |
+| standard cells | about 32,000 planned | 81,399 at the floorplan, 97,669 routed | floorplan and final databases |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, in `make ci` |
+| coverage | 90% lines and branches | 98.8% lines, 95.2% branches | sign-off coverage, in `make ci` |
+| DRC, LVS | no marker, clean | LVS clean; DRC misses density (GatPoly, Metal1, Metal2) | sign-off lvs and drc |
 
 Closed and open
 ---------------
 
 Closed:
-- Specification (`doc/spec.rst`), host interface (`doc/interface.rst`),
-  integration notes and the design review table with its later changes.
-- Bit-exact Python model (`model/`) and the full RTL at full size, every
-  unit of the plan, one solver lane.
-- Self-checking top-level testbench (nine runs, every east-pad word against
-  the model), unit testbenches of every unit, coverage and mutants at their
-  bars.
-- Constraints by mode, the ORFS flow with the team's own pad ring, macro
-  rows, power grid, scan swap and stitching, and placement on the designed
-  floorplan with no global-route overflow.
+- Specification, host interface, integration notes and the design review
+  table. Bit-exact Python model and the full RTL, frozen.
+- Self-checking top-level testbench (nine runs), unit testbenches, coverage
+  and mutants in CI. Every bench run passes on the synthesized and the final
+  netlists (sign-off gatesim), and the final netlist is equivalent to the
+  synthesized one and to the RTL (sign-off equiv and rtl).
+- Floorplan, pad ring, macro rows, power grid, scan (four chains, shifted
+  through on the final netlist), clock tree with the macros on an early
+  branch, routing with no DRC violation in the router and no antenna, GDS
+  with the kit's seal ring and fill. LVS, IR drop, crossings, structure,
+  placement, macros, antenna and power pass in sign-off.
 
-Open (each with its row in `signoff/pending`):
-- Placed setup timing: the weight solver's lane and accumulator paths still
-  need pipeline stages. The other units meet the unit-level target.
-- Clock tree with the macros clocked early, routing, GDS with seal ring and
-  fill, and every sign-off check that needs them.
-- Own scripts still to write: the scan shift simulation, current density,
-  the pad-to-pad latency and the MBIST power estimate.
-- RTL freeze has not been declared.
+Open (each with its row in `signoff/pending`, diagnosed in
+`runs/freeze_pass.rst`):
+- Setup at the slow corner in func and bist: weak cells on long routed nets.
+  A scripted post-route repair on the routed database is next.
+- Shift and capture: rst_n removal and recovery, and hold of the rx inputs
+  behind the test clock mux.
+- Clock pin slew on the 32 sinks of one solver clock gate.
+- Density: GatPoly needs decap cells before detailed routing; Metal1 and
+  Metal2 are met by the changed fill script, which has not been through
+  sign-off yet.
+- Utilization on the final database is 57.64%, above 53% and its 3-point
+  margin.
+- Sign-off's routing check counts the signal pads' bond connections on
+  TopMetal2. That row is a tool item; `scripts/top_layer.py` stands in and
+  finds no routed signal wire on TopMetal2.
 
 With one level there is no partition, so there is no separate flat-timing
 script: sign-off's own timing is the flat timing.
+
+Own sign-off scripts
+--------------------
+
+`make signoff-own` runs them (`scripts/own_checks.sh`); each fails on its own
+bad input, as `doc/spec/verification.rst` describes.
+
+| script | what it holds |
+|---|---|
+| `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) |
+| `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist |
+| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit |
+| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays |
+| `scripts/utilization.tcl` | core utilization of the final database |
+| `scripts/top_layer.py` | no routed signal wire on TopMetal2 |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) |
 
 Use
 ---
@@ -78,7 +118,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make model` | the model's own tests |
 | `make bench` | the top-level testbench outside sign-off (`tests/bench.sh`) |
 | `make unit` | every unit testbench |
-| `make flow-place` | synthesis, floorplan, power grid, scan, placement (`flow-synth` to `flow-final` for single stages) |
+| `make flow-place` | synthesis, floorplan, power grid, scan, placement (`flow-synth` to `flow-final` for single stages; `flow-final` ends with the seal ring and fill) |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/palmchat_bf.toml` and the own scripts |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final database |
 
