@@ -50,10 +50,11 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
             -source [get_pins $cell/A0] [get_pins $cell/X]
         create_generated_clock -name ${functional}_test -combinational -add -master_clock clk_core \
             -source [get_pins $cell/A1] [get_pins $cell/X]
-        # The mux output carries clk_core only in test mode, where the functional clock does not run
-        # the domain (ring_clk stays on the TAP alone).
-        set_clock_groups -physically_exclusive -group [list ${functional}_mux $functional] -group ${functional}_test
     }
+    # Both muxes share test_mode, so the test clocks never run together with the functional clocks of
+    # either domain (ring_clk stays on the TAP alone in test mode).
+    set_clock_groups -physically_exclusive -group {rx_clk rx_clk_mux ring_clk ring_clk_mux} \
+        -group {rx_clk_test ring_clk_test}
     set rx_clocks [get_clocks {rx_clk rx_clk_mux}]
     set ring_clocks [get_clocks {ring_clk ring_clk_mux}]
 }
@@ -82,6 +83,8 @@ if {$mode eq "func" || $mode eq "bist"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    # The tester holds rst_n high while the chains shift.
+    set_case_analysis 1 [get_ports rst_n]
 }
 if {$mode eq "capture"} {
     set_case_analysis 1 [get_ports test_mode]
@@ -120,6 +123,16 @@ if {!$tester} {
     set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks tx_clk]
     # Hold stays on the tx_clk rise 4.255 ns before the launch.
     set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks tx_clk]
+}
+
+# FLOW ONLY, AFTER THE TREE
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # With both corners loaded the flow gives tx_clk the slow corner's latency at the fast corner too, and
+    # sees hold misses at the tx pads that sign-off, one corner at a time, does not. Sign-off times them.
+    set_false_path -hold -to $tx_outputs
+    # In test mode the tester drives the rx inputs against clk_core. Their hold into the rx domain's test
+    # clock is timed here, so that repair pads them.
+    set_input_delay -clock clk_core -min 0.0 -add_delay $rx_inputs
 }
 
 # RING AND TAP

@@ -318,10 +318,19 @@ The exceptions and their reasons:
   sign-off mode and change only between tester cycles.
 - In the flow only, once the tree is built, each test clock mux output gets
   one generated clock for its functional input and one for ``clk_core``.
-  The two are physically exclusive, since the mux passes ``clk_core`` only in
-  test mode, where the functional clock does not run the domain. Without
+  The test clocks of both muxes are physically exclusive with the functional
+  clocks of both, since one ``test_mode`` selects both muxes and the
+  functional clocks do not run the domains in test mode. Without
   them the flow would time ring flops clocked from ``clk_core`` against the
   ring port budgets, and miss by about 48 ns.
+- In the flow only, once the tree is built, the tx outputs get no hold
+  check, because with both corners loaded the generated ``tx_clk`` takes the
+  slow corner's latency at the fast corner as well. Sign-off times them one
+  corner at a time. The rx inputs get a zero minimum delay against
+  ``clk_core`` as well, which times their hold into the rx test clock, so
+  that repair pads them for the tester.
+- In shift mode ``rst_n`` is held high by case analysis, because the tester
+  holds it there while the chains shift.
 
 Flow and checks
 ---------------
