@@ -135,3 +135,21 @@ utilization        57.64% against 53% and 3 points                    fail
 top_layer          0 signal nets routed on TopMetal2                  pass
 mbist_power        not run: it needs the main run's report.json       open
 =================  =================================================  ======
+
+After the run
+-------------
+
+Two changes were committed after this run, for the next one, and have not
+been through the flow or sign-off. ``flow/gds_finish.py`` spaces its metal
+fill by the kit's rules and fills over the pad ring (Density above). The
+constraints hold ``rst_n`` high in shift mode, make the flow's test clocks
+exclusive with every functional mux clock, drop the flow's hold check at the
+tx pads and time the rx inputs for hold into the test clock, so that the
+next run's repair pads them. Read on the tree database at the slow corner
+with placement parasitics, the flow mode's false -4.4 ns recovery path is
+gone (WNS -0.09 ns) and shift mode keeps no removal miss. Because the
+constraints are an input of every stage, ``make`` rebuilds the chip from
+synthesis on.
+
+Not run: the MBIST power check (``scripts/mbist_power.sh``), which needs
+the whole run's report, and an ECO for the setup misses.
