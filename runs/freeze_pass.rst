@@ -38,8 +38,11 @@ The final database holds 97,669 cells with 1,625,650 um2 of standard cells,
 Sign-off
 --------
 
-``signoff run signoff/palmchat_bf.toml -j 12 --record`` ran every check.
-Lock, design, size, bench, mutants, coverage, gatesim (every bench run on
+``signoff run signoff/palmchat_bf.toml -j 12 --record`` was started on the
+finished chip. After 1 hour 50 minutes the kit's extra DRC rules were still
+running, so the checks electrical, grid, parasitics, goals and record had
+not reported, and ``runs/signoff.csv`` was not written when this record was
+made. Lock, design, size, bench, mutants, coverage, gatesim (every bench run on
 both netlists), equiv, rtl, structure, crossings, placement, macros,
 antenna, power, ir and lvs passed. Every pending row above a passing check
 then failed as it should ("nothing fails under the pending row"), and those
@@ -152,4 +155,7 @@ constraints are an input of every stage, ``make`` rebuilds the chip from
 synthesis on.
 
 Not run: the MBIST power check (``scripts/mbist_power.sh``), which needs
-the whole run's report, and an ECO for the setup misses.
+the whole run's report, and an ECO for the setup misses. The drc check's
+main and density tables had finished: the back end showed only the kit's
+Pad.fR markers between bond pad and I/O cell, which sign-off notes and does
+not count, the front end and wells none, and density the misses above.

@@ -18,9 +18,11 @@ pad ring with bond pads and seal ring, the fourteen macros in their rows and
 the routed core, drawn by `flow/layout_picture.py` (`make flow-picture`).
 
 The chip is **not signed off**. It has been taken from the frozen RTL to a
-routed GDS with seal ring and fill, and `signoff run` has run whole on it in
-all four modes at the three corners. What failed is listed below and in
-`signoff/pending`.
+routed GDS with seal ring and fill, and `signoff run` has run on it in all
+four modes at the three corners. Every check reported except electrical,
+grid, parasitics, goals and record, which were still waiting behind the
+kit's extra DRC rules when this was written. What failed is listed below and
+in `signoff/pending`.
 
 RTL freeze
 ----------
