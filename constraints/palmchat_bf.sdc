@@ -156,6 +156,14 @@ if {$tester} {
     set_input_delay -clock clk_core -min 0.0 $tester_inputs
     set_output_delay -clock clk_core -max 10.0 $tester_outputs
     set_output_delay -clock clk_core -min 0.0 $tester_outputs
+
+    # The TAP stays on TCK, and its reset synchronizer takes the tester's rst_n asynchronously. That crossing is
+    # bounded from the pin, with no clk_core budget in front of it.
+    set_input_delay -clock ring_clk 0.0 -add_delay [get_ports rst_n]
+    set_false_path -from [get_clocks clk_core] -through [get_pins u_pad_rst_n/p2c] -to [get_clocks ring_clk]
+    set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+    # Hold has no meaning for an asynchronous release into a synchronizer.
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
 }
 
 # ASYNCHRONOUS PORTS
@@ -163,8 +171,14 @@ if {$tester} {
 if {!$tester} {
     # rst_n is asserted asynchronously and released through a synchronizer in each domain.
     set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
-    # Hold has no meaning for an input with no clock.
-    set_false_path -hold -from [get_ports rst_n]
+    if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        # In capture the tester drives rst_n straight to the synchronizers' and every scan flop's reset pins.
+        # The flow times its removal against clk_core, so that repair pads the short paths to the synchronizers.
+        set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
+    } else {
+        # Hold has no meaning for an input with no clock.
+        set_false_path -hold -from [get_ports rst_n]
+    }
     # status is read by the board without a clock.
     set_max_delay 8.5 -ignore_clock_latency -to [get_ports {status[*]}]
     # Hold has no meaning for an output with no clock.

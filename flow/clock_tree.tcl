@@ -108,6 +108,10 @@ foreach name $macro_clock_pins {
 puts [format "clock_tree: macros early by at least %.3f ns slow (target 0.80), %.3f ns fast (target 0.35)" $worst_slow $worst_fast]
 
 # TIMING REPAIR
+# Placement parasitics do not see the routes around the macros, which made nets up to four times longer
+# than their estimate on the first routed chip, so setup is repaired here with 0.3 ns in hand.
+repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -22,8 +22,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
-# Both corners are loaded in every stage, so repair sees setup at slow and hold at fast.
+# Both corners are loaded in every stage, so repair sees setup at slow and hold at fast. Wire parasitics
+# are fitted to sign-off's extraction, at max RC for the slow corner and min RC for the fast one.
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/wire_rc.tcl
 
 # SYNTHESIS
 # Yosys's own generic ABC pass ran for over 25 minutes on the flat netlist without finishing, so it is
@@ -56,6 +58,11 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Slew and capacitance are repaired to 20% inside their limits after placement and after global route, so
+# that nets which the router lengthens around the macros still meet them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # CLOCK TREE
 # The macros' clock pins are taken off clk_core before the tree and hung on an early branch after it.
 # Timing repair runs in the hook, once the branch exists and the constraints have been read again.
@@ -66,8 +73,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.0
+# Setup is repaired with 0.1 ns in hand at global route. flow/clock_tree.tcl repairs with 0.3 ns after the
+# tree, since placement parasitics cannot see the routes around the macros. Hold keeps 0.1 ns at the fast corner.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.1
 
 # ROUTING
 # TopMetal2 carries power only.
@@ -75,9 +84,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # DETAILED ROUTING
-# Fill cells go in after the router and its antenna diodes, since the diodes need free sites. Plain fill
-# only: the decap cells break M1.b next to some cells.
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/supply_pins.tcl
+# Decap cells go in before the router (flow/decap.tcl), which then keeps Metal1 clear of them. Plain fill
+# cells go in after the router and its antenna diodes, since decap placed after routing breaks M1.b.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL    = $(PROJECT_ROOT)/flow/supply_pins.tcl
 

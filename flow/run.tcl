@@ -42,13 +42,13 @@ set sections_of {
     seal         {FINISHING}
 }
 set files_of [list \
-    synth        [concat design.json $rtl_files [glob constraints/*.sdc] flow/synth_keep_pads.tcl] \
+    synth        [concat design.json $rtl_files [glob constraints/*.sdc] flow/synth_keep_pads.tcl flow/wire_rc.tcl] \
     floorplan    {flow/pad_ring.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl} \
     global_place {flow/scan_stitch.tcl} \
     place        {} \
     cts          {flow/clock_macros.tcl flow/clock_tree.tcl} \
     global_route {} \
-    route        {flow/supply_pins.tcl} \
+    route        {flow/decap.tcl flow/supply_pins.tcl} \
     final        {} \
     seal         {flow/gds_finish.py}]
 

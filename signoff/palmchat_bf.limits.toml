@@ -1,7 +1,7 @@
 # Palmchat-BF, the whole chip with its pad ring, as one level
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000: synthesis settings alone move the count by half
+cells = 64000                      # ceiling on the synthesized netlist, 1.5 times this; one solver lane synthesizes to about 69,000
 
 [limits]
 ir_drop_pct = 1.6                  # 2% at 1.25 times the peak workload's power; static drop is linear in current
@@ -115,6 +115,10 @@ max = 49152
 [[goal]]
 figure = "bench_apply_latency_ns"
 max = 200
+
+[[goal]]
+figure = "die_area_um2"
+max = 10061584                     # 3,172 um square: the core for 53% utilization of the frozen netlist, inside the pad ring
 
 [[goal]]
 figure = "macro_area_um2"
