@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/palmchat_bf.toml
 
-.PHONY: all test ci model unit bench signoff signoff-own views clean
+.PHONY: all test ci model unit bench signoff signoff-own views pinout clean
 
 all: flow-final
 
@@ -33,10 +33,16 @@ signoff-own:
 	bash scripts/own_checks.sh
 
 # HAND-OFF VIEWS
+# Every view is loaded once in the tool that uses it, and a view that fails to load fails the target.
 views: flow-final
 	bash scripts/write_views.sh
 
+# The table is written from the final database. The target fails on a pad that differs from the RTL,
+# the edge rules or the frozen order.
+pinout: flow-final
+	openroad -no_init -no_splash -exit scripts/pinout.tcl
+
 clean:
-	rm -rf build/flow build/signoff build/unit build/bench
+	rm -rf build/flow build/signoff build/unit build/bench build/views
 
 -include flow.mk

@@ -13,16 +13,24 @@ Views
 ``make views`` builds every hand-off view from a clean checkout into
 ``build/views/``. None of them is committed, because each is generated.
 
-==============================  ================================================
+==============================  ===================================================
 view                            contents
-==============================  ================================================
+==============================  ===================================================
 ``palmchat_bf.gds``             final layout with seal ring and metal fill
-``palmchat_bf.lef``             abstract of the die, pads as pins
-``palmchat_bf_CORNER.lib``      timing view at each sign-off corner
-``palmchat_bf.v``               final netlist, scan stitched
-``palmchat_bf_CORNER.spef``     extracted parasitics at each corner
-``palmchat_bf.sdc``             constraints, one file for all modes
-==============================  ================================================
+``palmchat_bf.lef``             abstract of the die, bond pads as pins
+``palmchat_bf_CORNER.lib``      timing model in func mode, one session a corner
+``palmchat_bf.v``               final netlist, scan stitched, logic cells only
+``palmchat_bf.pg.v``            final netlist with supply pins, every cell
+``palmchat_bf_CORNER.spef``     sign-off extraction, capacitance scaled by corner
+``palmchat_bf_MODE.sdc``        constraints of func, shift, capture and bist
+==============================  ===================================================
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. Each view is
+loaded once in the tool that would use it, and the table of what was written
+and loaded is kept in ``build/views/views_table.txt``. The timing models are
+written without the driving cell and without the generated tx_clk, so tx_clk
+has its arc from the falling edge of clk_core. They list the four supplies as
+plain inputs.
 
 The views are written from the final database, so ``make views`` runs the
 whole flow first where it has not run. The README says whether that database
@@ -33,7 +41,8 @@ Pins and supplies
 
 The pins, their functions and the host's rules are in the host interface
 document. The pad order of each edge is in the specification (Floorplan and
-physical design, Pad ring). Core supply pads are ``sg13g2_IOPadVdd`` and
+physical design, Pad ring), and the table of all 69 pads in the pinout
+document (Pinout), written by ``make pinout``. Core supply pads are ``sg13g2_IOPadVdd`` and
 ``sg13g2_IOPadVss`` (1.2 V), I/O supply pads ``sg13g2_IOPadIOVdd`` and
 ``sg13g2_IOPadIOVss`` (3.3 V).
 

@@ -13,6 +13,7 @@ LOAD_SCALE = 1.25
 SHARE = 0.70
 BUCKET_UM = 50.0
 TOLERANCE_UM = 0.002
+KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 
 class InputError(Exception):
@@ -117,9 +118,17 @@ class Shapes:
 
 # CURRENTS
 
+def neighbour_cuts(layers, metal):
+    """The cut layers just below and above a metal layer."""
+    names = [name for name, _, _, _ in layers]
+    index = names.index(metal)
+    return [name for name, kind, _, _ in layers[max(0, index - 1):index + 2] if kind == "CUT"]
+
+
 def judge_net(net, path, shapes, layers):
-    """Worst item per layer and per cut layer, as (ratio to the limit, words)."""
+    """Worst item of each class on one net: {class: (ratio to the limit, words)}."""
     limits = {name: (limit, width) for name, _, limit, width in layers}
+    rails = next(name for name, kind, _, _ in layers if kind == "ROUTING")
     worst = {}
     via_current = {}
     unmatched = 0
@@ -142,10 +151,13 @@ def judge_net(net, path, shapes, layers):
         count = 0
         for row in rows:
             count += 1
-            lower, upper = row[0], row[3]
-            first = (float(row[1]), float(row[2]))
-            second = (float(row[4]), float(row[5]))
-            milliamps = abs(float(row[6])) * 1e3 * LOAD_SCALE
+            try:
+                lower, upper = row[0], row[3]
+                first = (float(row[1]), float(row[2]))
+                second = (float(row[4]), float(row[5]))
+                milliamps = abs(float(row[6])) * 1e3 * LOAD_SCALE
+            except (IndexError, ValueError):
+                raise InputError(f"{path} line {count + 1} cannot be read: {','.join(row)}")
             if lower == upper:
                 if first == second:
                     continue
@@ -153,14 +165,18 @@ def judge_net(net, path, shapes, layers):
                 if limit is None:
                     raise InputError(f"the technology LEF gives no DC limit for {lower}")
                 across = abs(first[1] - second[1]) < abs(first[0] - second[0])
+
                 def widest(found):
                     return max(((entry[0][3] - entry[0][1]) if across else (entry[0][2] - entry[0][0]), entry[1])
                                for _, entry in found)
 
                 # A segment can run from one shape into an abutting one, and then the narrower of the two counts.
+                # One that lies on no wire or pin can still lie on the metal of a via stack.
                 found = shapes.containing(net, lower, [first, second])
                 at_first = shapes.containing(net, lower, [first])
                 at_second = shapes.containing(net, lower, [second])
+                if not found and not (at_first and at_second):
+                    found = [hit for cut in neighbour_cuts(layers, lower) for hit in shapes.containing(net, cut, [first, second])]
                 if found:
                     width, kind = widest(found)
                 elif at_first and at_second:
@@ -168,16 +184,18 @@ def judge_net(net, path, shapes, layers):
                 else:
                     width, kind = minimum, "none"
                     unmatched += 1
-                label = {"pad": "pad connection", "macro": "macro pin", "none": "cell pin or unlisted shape"}.get(kind, "strap")
+                label = {"pad": "pad connection", "macro": "macro pin", "via": "via metal",
+                         "none": "cell pin or unlisted shape"}.get(kind, "rail" if lower == rails else "strap")
                 ratio = milliamps / (limit * width)
-                # A segment on no supply shape of the grid lies inside a cell or a pad, which the target
-                # (straps, vias and pad connections) does not cover. Its worst case is printed, not judged.
-                key = lower if kind != "none" else f"not judged {lower}"
-                keep(key, ratio, f"{label} {width:g} um wide at ({first[0]:g}, {first[1]:g}) to "
-                                 f"({second[0]:g}, {second[1]:g}), {milliamps:.3g} mA")
-                if kind == "pad":
-                    keep(f"pad connection {lower}", ratio, f"{width:g} um wide at ({first[0]:g}, {first[1]:g}), "
-                                                           f"{milliamps:.3g} mA")
+                place = f"{label} on {lower}, {width:g} um wide at ({first[0]:g}, {first[1]:g}) to ({second[0]:g}, {second[1]:g})"
+                # A segment on no supply shape of the grid lies inside a cell, which the target (straps, vias and
+                # pad connections) does not cover. Its worst case is printed, not judged.
+                if kind == "none":
+                    keep(f"not judged {lower}", ratio, f"{place}, {milliamps:.3g} mA")
+                elif kind == "pad":
+                    keep("pad connections", ratio, f"{place}, {milliamps:.3g} mA")
+                else:
+                    keep(lower, ratio, f"{place}, {milliamps:.3g} mA")
                 continue
             cut = cut_between(layers, lower, upper)
             found = shapes.containing(net, cut, [first]) or shapes.containing(net, cut, [second])
@@ -207,80 +225,79 @@ def judge_net(net, path, shapes, layers):
     return worst, count, unmatched
 
 
-def judge(ir_folder, shapes, layers):
+def evaluate(ir_folder, shapes, layers, nets=None):
+    """Worst item of each class over the nets, as {class: (ratio, net, words)}, and a line per net."""
     files = sorted(glob.glob(os.path.join(ir_folder, "*.current.csv")))
+    if nets:
+        files = [os.path.join(ir_folder, f"{net}.current.csv") for net in nets]
     if not files:
         raise InputError(f"no *.current.csv in {ir_folder}")
-    failed = False
-    order = [name for name, _, _, _ in layers]
+    classes = {}
+    notes = []
     for path in files:
         stem = os.path.basename(path)[:-len(".current.csv")]
-        nets = [net for net in shapes.nets() if re.sub(r"[^\w.!-]", "_", net) == stem]
-        if len(nets) != 1:
+        matching = [net for net in shapes.nets() if re.sub(r"[^\w.!-]", "_", net) == stem]
+        if len(matching) != 1:
             raise InputError(f"{path} names no supply net of the layout")
-        net = nets[0]
+        net = matching[0]
         worst, count, unmatched = judge_net(net, path, shapes, layers)
-        print(f"current_density: {net}, {count} segments, {unmatched} without a shape (taken at the minimum width or one cut)")
-        for key in sorted(worst, key=lambda name: (order.index(name.split()[-1]) if name.split()[-1] in order else 0, name)):
-            ratio, words = worst[key]
-            judged = not key.startswith("not judged")
-            verdict = ("over" if ratio > SHARE else "ok") if judged else "info"
-            failed |= judged and ratio > SHARE
-            print(f"current_density: {net} {key:24s} {100 * ratio:6.1f}% of the limit  {verdict}  {words}")
+        notes.append(f"{net}, {count} segments, {unmatched} on no supply shape (taken at the minimum width or one cut)")
+        for key, (ratio, words) in worst.items():
+            if key not in classes or ratio > classes[key][0]:
+                classes[key] = (ratio, net, words)
+    return classes, notes
+
+
+def class_order(layers, key):
+    names = [name for name, _, _, _ in layers]
+    layer = key.split()[-1]
+    return (key.startswith("not judged"), key == "pad connections", names.index(layer) if layer in names else 0)
+
+
+def judge(ir_folder, shapes, layers):
+    classes, notes = evaluate(ir_folder, shapes, layers)
+    failed = False
+    for note in notes:
+        print(f"current_density: {note}")
+    for key in sorted(classes, key=lambda name: class_order(layers, name)):
+        ratio, net, words = classes[key]
+        judged = not key.startswith("not judged")
+        verdict = ("over" if ratio > SHARE else "ok") if judged else "info"
+        failed |= judged and ratio > SHARE
+        print(f"current_density: {key:22s} {100 * ratio:6.1f}% of the limit  {verdict:4s}  {net} {words}")
     print(f"current_density: {LOAD_SCALE:g} times the sign-off load against {100 * SHARE:.0f}% of the technology LEF's DC limit")
     print("current_density FAIL" if failed else "current_density PASS")
     return 1 if failed else 0
 
 
 # SELF-TEST
+# The cases are small grids in tests/cases/supply_grid: one within the limits and two overloaded.
 
 def self_test(lef):
     layers = read_lef(lef)
-    cases = [
-        ("a 6 um TopMetal1 strap at 40 mA and 18 TopVia1 cuts at 10 mA", 0.040, 0.010, True),
-        ("a 6 um TopMetal1 strap at 80 mA", 0.080, 0.010, False),
-        ("18 TopVia1 cuts at 20 mA", 0.040, 0.020, False),
-    ]
+    cases = os.path.join("tests", "cases", "supply_grid")
+    shapes = Shapes(os.path.join(cases, "shapes.txt"))
     failures = 0
-    with tempfile.TemporaryDirectory() as folder:
-        shapes_path = os.path.join(folder, "shapes.txt")
-        with open(shapes_path, "w") as handle:
-            handle.write("units 1000\n")
-            handle.write("wire VDD TopMetal1 100000 0 106000 500000\n")
-            handle.write("wire VDD Metal5 0 200000 300000 203000\n")
-            handle.write("via VDD TopVia1 18 100000 200000 106000 203000\n")
-        shapes = Shapes(shapes_path)
-        for label, strap_amps, via_amps, passes in cases:
-            ir = os.path.join(folder, label.replace(" ", "_"))
-            os.makedirs(ir)
-            with open(os.path.join(ir, "VDD.current.csv"), "w") as handle:
-                handle.write("Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,"
-                             "Node1 Y location,Current\n")
-                handle.write(f"TopMetal1,103,10,TopMetal1,103,190,{strap_amps}\n")
-                handle.write(f"Metal5,101,201,TopMetal1,102,201.5,{via_amps / 2}\n")
-                handle.write(f"Metal5,104,201,TopMetal1,105,201.5,{via_amps / 2}\n")
-            print(f"self-test: {label}")
-            if (judge(ir, shapes, layers) == 0) != passes:
-                print(f"self-test: {label} gave the wrong verdict")
-                failures += 1
-        print("self-test: an empty folder")
+    for name, passes in (("within", True), ("strap_over", False), ("via_over", False), ("no_such_case", False)):
+        print(f"self-test: {name}")
         try:
-            judge(os.path.join(folder, "empty"), shapes, layers)
-            print("self-test: an empty folder was not refused")
-            failures += 1
+            verdict = judge(os.path.join(cases, name, "ir"), shapes, layers) == 0
         except InputError as error:
             print(f"current_density: {error}")
             print("current_density FAIL")
+            verdict = False
+        if verdict != passes:
+            print(f"self-test: {name} gave the wrong verdict")
+            failures += 1
     print("self-test PASS" if failures == 0 else "self-test FAIL")
     return 1 if failures else 0
 
 
 def main():
-    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description="current density of the supply grid at 1.25 times the sign-off load")
     parser.add_argument("--ir", default="build/signoff/palmchat_bf/ir")
     parser.add_argument("--layout", default="build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb")
-    parser.add_argument("--lef", default=os.path.join(flow, "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--lef", default=KIT_LEF)
     parser.add_argument("--shapes", help="a supply shape list written by scripts/supply_shapes.tcl")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()

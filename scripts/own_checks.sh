@@ -30,6 +30,8 @@ check scan_shift bash scripts/scan_shift.sh --self-test
 check current_density python3 scripts/current_density.py
 check apply_latency openroad -exit -no_init -no_splash scripts/apply_latency.tcl
 check utilization openroad -exit -no_init -no_splash scripts/utilization.tcl
+check ir_em python3 scripts/ir_em.py
+check clock_report bash scripts/clock_report.sh
 check top_layer python3 scripts/top_layer.py
 check mbist_power bash scripts/mbist_power.sh --self-test
 

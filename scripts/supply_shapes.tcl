@@ -52,12 +52,21 @@ foreach net [$block getNets] {
         }
     }
 
+    # BLOCK PINS
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $out "pin $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]"
+            }
+        }
+    }
+
     # MACRO AND PAD PINS
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set type [[$inst getMaster] getType]
-        if {![string match BLOCK* $type] && ![string match PAD* $type]} continue
-        set kind [expr {[string match PAD* $type] ? "pad" : "macro"}]
+        if {![string match BLOCK* $type] && ![string match PAD* $type] && ![string match COVER* $type]} continue
+        set kind [expr {[string match BLOCK* $type] ? "macro" : "pad"}]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getType] ne "ROUTING"} continue
