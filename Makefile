@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/palmchat_bf.toml
 
-.PHONY: all test ci model unit bench signoff signoff-own views pinout clean
+.PHONY: all test ci model unit bench signoff signoff-own views pinout netlist-tap netlist-mbist clean
 
 all: flow-final
 
@@ -41,6 +41,14 @@ views: flow-final
 # the edge rules or the frozen order.
 pinout: flow-final
 	openroad -no_init -no_splash -exit scripts/pinout.tcl
+
+# NETLIST SIMULATIONS
+# TAP and memory BIST on the final netlist, with SDF from the final extraction at the slow and fast corners.
+netlist-tap: flow-final
+	bash tests/netlist/run.sh tap
+
+netlist-mbist: flow-final
+	bash tests/netlist/run.sh mbist
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/bench build/views
