@@ -156,16 +156,6 @@ if {$tester} {
     set_input_delay -clock clk_core -min 0.0 $tester_inputs
     set_output_delay -clock clk_core -max 10.0 $tester_outputs
     set_output_delay -clock clk_core -min 0.0 $tester_outputs
-
-    # The TAP stays on TCK, and its reset synchronizer takes the tester's rst_n asynchronously. That crossing is
-    # bounded from the pin, with no clk_core budget in front of it.
-    set_input_delay -clock ring_clk 0.0 -add_delay [get_ports rst_n]
-    set_false_path -from [get_clocks clk_core] -through [get_pins u_pad_rst_n/p2c] -to [get_clocks ring_clk]
-    set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-    # That TCK-referenced arrival serves the TAP alone. Every scan flop takes rst_n against clk_core.
-    set_false_path -from [get_clocks ring_clk] -through [get_pins u_pad_rst_n/p2c] -to [get_clocks clk_core]
-    # Hold has no meaning for an asynchronous release into a synchronizer.
-    set_false_path -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
 }
 
 # ASYNCHRONOUS PORTS
