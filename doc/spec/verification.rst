@@ -513,14 +513,33 @@ segment, via and pin of each supply net that sign-off's ir check writes
 (``ir/NET.current.csv``, in amperes, at the burst power). It scales each
 current by 1.25 and compares it with 70% of the technology LEF's
 ``DCCURRENTDENSITY`` (mA per um of width for a metal, mA per cut for a via).
-The widths and cut counts come from the routed database, because the file
-gives only the two end nodes of a segment. Every segment on a strap, rail or
-pad connection of the grid is judged, and so is every via. A segment that
-lies on no supply shape of the grid runs inside a cell or a pad, which the
-target does not cover, so its worst case is printed as not judged. The worst
-item of each layer and cut layer and of each pad connection is printed.
-``--self-test`` runs three small synthetic grids and must see the two
-overloaded ones fail.
+The widths and cut counts come from the routed database
+(``scripts/supply_shapes.tcl``), because the file gives only the two end
+nodes of a segment. The classes are each metal layer, each via layer and the
+pad connections, and the worst item of each is printed. A segment that lies
+on no supply shape of the grid runs inside a cell, which the target does not
+cover, so it is printed as not judged. ``--self-test`` runs the small grids
+in ``tests/cases/supply_grid/`` and must see the overloaded strap and via
+fail.
+
+IR and EM figures. ``scripts/ir_em.py`` reads sign-off's report, its power
+and ir outputs and the current density above. It prints the burst window and
+its power, the static drop of each supply net at 1x and at 1.25x (the drop is
+linear in the current) with the place of the worst drop, and the current
+density table, and draws the IR map that ``runs/`` keeps. It fails on a
+drop over 2% at 1.25x, on a class over 70% and on a missing input.
+``--self-test`` must see the ``over_limits`` case fail and ``within`` pass.
+
+Clock tree. ``scripts/clock_report.sh`` extracts the final database as
+sign-off does and runs ``scripts/clock_report.tcl`` in one OpenROAD session
+per corner and mode (func and shift). It reads the slew at every pin of the
+clock network (buffers, clock gates, muxes, register and macro clock pins),
+the insertion delay and skew of each clock at its register clock pins, and
+the lead of every macro's clock pin over its own wrapper registers. It fails
+where a pin is over 150 ps at the typical corner, which is sign-off's limit
+for register clock pins, applied here to the whole tree, or where a macro
+leads by less than 0.8 ns at the slow corner or 0.35 ns at the fast one. The
+case ``tests/cases/clock_report/long_clock_wire`` shows it fail.
 
 Top layer. ``scripts/top_layer.py`` reads the routed nets of the final DEF
 and fails if any signal is routed on TopMetal2. It stands in for sign-off's
@@ -544,12 +563,14 @@ counted at its worst phase by the bench, so the west delay only moves which
 that reads ``FIGURE apply_latency_ns 190`` shows the script fail.
 
 Utilization. ``scripts/utilization.tcl`` adds the standard cells and the
-macros of the final database and divides by the core area, as the floorplan
-section does. Fill and decap cells (LEF class ``CORE SPACER``) are left out,
-and IHP needs no tap cells. The bound is 53% plus the 3 points that the
-floorplan checks allow the placed design, so 56%, which leaves the clock tree
-and the repair buffers within the same margin. ``UTILIZATION_LAYOUT`` names
-another database, and a missing one shows the script fail.
+macros of the floorplan database (``2_floorplan.odb``) and divides by the core
+area, as the floorplan section does. The 53% target is defined there, on the
+frozen netlist, and the script holds it within 3 points either way. It prints
+the final database's figure beside it without judging it, and a table of the
+cells and area that each stage adds by kind (logic, clock tree, repair and
+hold buffers, antenna diodes, decap, fill). Fill and decap cells are not
+counted in the utilization. ``UTILIZATION_FLOORPLAN`` names another database,
+and ``tests/cases/utilization/overfull_floorplan.def`` shows the script fail.
 
 MBIST power. ``signoff/palmchat_bf_mbist.toml`` is the main sign-off
 configuration with the bench's mbist run as the power workload. With the
