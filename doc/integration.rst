@@ -76,21 +76,120 @@ tester drives ``clk_core`` at 25 MHz with ``test_mode`` high, and the four
 chains shift in on ``rx_data[3:0]`` and out on ``tx_data[3:0]`` while
 ``scan_en`` is high.
 
-Bring-up
---------
+Power-up and reset
+------------------
 
-1. Hold ``rst_n`` low for at least 200 ns with all three clocks running.
-2. Wait for memory initialization (513 ``clk_core`` cycles, about 4.4 us);
-   STATUS bit 2 rises.
-3. Write the configuration registers, load the steering vectors through the
-   steering window, then set CONTROL.steer_valid and CONTROL.enable.
+1. Bring up both supplies and start all three clocks, then hold ``rst_n``
+   low for at least 200 ns (two ``ring_clk`` periods, the slowest clock).
+   The core and rx soft resets, written through the ring, need two cycles of
+   their own clock, which the ring's transaction length always gives.
+2. Wait for memory initialization (513 ``clk_core`` cycles, about 4.4 us).
+   STATUS.init_done rises.
+3. Write the configuration registers and load the steering vectors (below),
+   then set CONTROL.steer_valid and CONTROL.enable.
 4. Send frames. ``status[0]`` (ready) rises once a frame has been accepted
    whole. ``status[1]`` reports any sticky error until it is cleared through
    CONTROL.error_clear.
 
-MBIST is run through the TAP with processing disabled. It destroys every
-memory's contents, the steering vectors included, and memory initialization
-runs again afterwards, so step 3 must be repeated.
+What each reset clears is given in the specification (Control, Resets).
+
+Steering vectors
+----------------
+
+The three steering macros are written only through the register ring: the
+host writes STEER_ADDR, then STEER_DATA_LO and STEER_DATA_HI, and the write
+reaches the macro when the steering arbiter has a cycle free of solver
+reads. Words follow the memory word layouts of the specification. Every
+``rst_n`` and every MBIST run clears the steering-valid mark, and MBIST also
+destroys the vectors, so they are loaded again before CONTROL.steer_valid is
+set. The host interface document (Register ring protocol, Register map)
+gives the transaction timing and the refusal rules.
+
+Board load
+----------
+
+Every output pad drives the 10 pF board load. Its delay and slew at that
+load, from the routed chip's sign-off timing (run ``closure_pass``), are:
+
+=================================  ===========  ===========  ===========
+pad                                slow         typical      fast
+=================================  ===========  ===========  ===========
+``tx_data[0]`` (IOPadOut16mA),     4.70 ns,     2.86 ns,     2.00 ns,
+delay and slew at the pad          3.75 ns      2.45 ns      1.73 ns
+``tap_tdo`` (IOPadTriOut16mA),     4.70 ns,     2.92 ns,     2.05 ns,
+delay and slew at the pad          3.83 ns      2.50 ns      1.77 ns
+=================================  ===========  ===========  ===========
+
+The pads' own Liberty capacitance limits (0.7 to 2.6 pF) lie below the
+board load, so sign-off holds them to their delay tables instead. The
+tri-state ``tap_tdo`` pad sees 10.25 pF with its own bond-pad wiring, just
+past the end of its tables (an open item below).
+
+Scan
+----
+
+Scan is run with ``test_mode`` high and ``clk_core`` at 25 MHz from the
+tester. Four chains shift in on ``rx_data[3:0]`` and out on
+``tx_data[3:0]`` while ``scan_en`` is high, with ``rst_n`` held high.
+``scan_en`` low gives the capture cycle. The rx and ring domains run on
+``clk_core`` through their test clock muxes, the reset synchronizers are
+bypassed and the ring's soft resets are masked. The TAP stays on TCK and is
+not scanned.
+
+=====  ===========  ============  =========
+chain  scan in      scan out      flops
+=====  ===========  ============  =========
+0      rx_data[0]   tx_data[0]    2,854
+1      rx_data[1]   tx_data[1]    2,855
+2      rx_data[2]   tx_data[2]    2,854
+3      rx_data[3]   tx_data[3]    2,855
+=====  ===========  ============  =========
+
+A load or unload takes 2,855 shift cycles, 114 us at 25 MHz. The tester's
+input and output budgets are 10 ns of the 40 ns cycle. Chain 2 holds the
+``tx_clk`` divider, which is clocked on the falling edge, so that chain
+shifts one cycle short of its flop count. The chains were shifted through on
+the final netlist (``scripts/scan_shift.sh``).
+
+Memory BIST
+-----------
+
+MBIST runs at the functional ``clk_core`` of 117.5 MHz and is started
+through the TAP:
+
+1. Clear CONTROL.enable and wait until STATUS shows the core disabled and
+   idle.
+2. Load the MBIST_CTRL instruction and shift a 1 through Update-DR.
+3. Poll MBIST_STATUS until busy is 0 and done is 1. Pass, fail and the
+   per-macro fail map are in the same register.
+4. Reload the steering vectors and set CONTROL.steer_valid again, because
+   the run destroys every memory and memory initialization runs after it.
+
+The march covers the fourteen macros in five groups of at most three
+512x64 macros. On the routed netlist with its extracted delays the run had
+ended at the first poll 220 us after the request, at the slow and at the
+fast corner (``runs/netlist_sims.rst``).
+
+Open items
+----------
+
+The block is not signed off. The items below stand in ``signoff/pending``
+with their figures and are diagnosed in the closure run's record.
+
+- Functional and bist setup at the slow corner misses by 0.97 ns on 126
+  endpoints. 125 are rx port paths that the flow padded with hold cells for
+  the scan capture clock, one is core logic at -0.10 ns.
+- Capture: rst_n recovery into the TAP's reset synchronizer (-3.53 ns,
+  the tester's 10 ns budget against the 8.5 ns crossing bound), rst_n
+  removal at the reset synchronizers (-1.83 ns) and hold at one rx register
+  (-0.98 ns). Shift passes. The removal and hold misses are met by a tester
+  that changes rst_n at least 2 ns after the ``clk_core`` edge, which is
+  inside its 10 ns budget. The TAP's synchronizer takes rst_n
+  asynchronously in any case.
+- Clock pin slew of 178 ps against 150 ps at the typical corner on 19 TAP
+  registers.
+- Slew on 11 pins at the slow corner (2.645 ns against 2.507 ns), and the
+  ``tap_tdo`` pad's load above its tables.
 
 Simulation
 ----------
