@@ -136,36 +136,36 @@ six pitches). ``flow/pdn.tcl`` reads the position of the first gap from the
 placed macros and sets the strap phase so that every gap lies midway between
 two strap pairs and stays free for signals.
 
-The straps are sized for a design current of 150 mA per rail (180 mW at
-1.2 V). No measured power figure exists yet. A hand estimate of the netlist
-gives about 60 mW: 77,000 cells at about 7 fJ a transition and 15% activity
-(10 mW), 9,600 flops with their clock tree (about 25 mW) and the 18 mW of
-SRAM burst power from the plan. The design current leaves a factor of
-three over that estimate. Sign-off's power and ir checks replace this estimate
-with the burst power of the workload, and the grid is judged there against
-the specification's 1.6%, which is 19.2 mV per rail at 1.2 V.
+The straps were sized for a design current of 150 mA per rail (180 mW at
+1.2 V), three times a first estimate of the netlist's power. Sign-off's power
+and ir checks now give the figures below for run ``closure_pass``, over the
+burst window of the bench's workload (10,141,363 to 10,182,318 ns, one frame
+sent at the port's full rate, every noise gate open), at the typical corner.
+``scripts/ir_em.py`` scales the drop and the currents by 1.25 and reads the
+current density of every class of the grid.
 
-The drop is estimated from the path that most of the current takes, from the
-north and south pads down the TopMetal1 straps to the middle of the core. The
-TopMetal2 straps, which carry current sideways to the west and east ring, only
-lower it.
+==========================================  ==================================
+figure                                      closure_pass
+==========================================  ==================================
+burst power                                 158.7 mW, of which 138.5 mW in the
+                                            core and macros and 20.2 mW in the
+                                            pads (not carried by the grid)
+VDD static drop, 1x and 1.25x               15.0 mV (1.25%), 18.7 mV (1.56%)
+VSS static drop, 1x and 1.25x               10.2 mV (0.85%), 12.8 mV (1.07%)
+worst VDD drop                              (1179.8, 1379.2) um, 54 um from a
+                                            TopMetal1 strap, 1,060 um from the
+                                            nearest VDD pad
+worst current density at 1.25x              Metal1 rail 45.4%, pad connection
+                                            18.2%, TopMetal2 strap 10.6%, vias
+                                            at most 5.8% of 70% of the limit
+==========================================  ==================================
 
-==========================================  ====================================  =========
-part                                        model                                 drop
-==========================================  ====================================  =========
-TopMetal1 strap (2,374 um, 16 per net)      9.4 mA x 8.31 ohm / 8, fed both ends  9.8 mV
-core ring from a north or south pad         12.5 mA over 594 um of 20 um          2.7 mV
-                                            TopMetal2, falling linearly
-via stacks and Metal1 rails                 0.024 mA a crossing, 144 um of        0.8 mV
-                                            0.44 um rail
-total                                                                             13.3 mV
-==========================================  ====================================  =========
-
-The total is 1.1% of the supply at the design current. For current density,
-the TopMetal1 straps carry 9.4 mA against a limit of 15 mA/um x 6 um x 56% =
-50 mA (56% is the specification's 70% at 1.25 times the load), and the ring
-and the pad pins carry under 30 mA on 20 um and 70 um of metal. Every
-crossing of a rail and a strap carries far less than one Via1 cut's 0.4 mA.
+The drop stays under the specification's 1.6% at 1x and 2% at 1.25x on
+both rails, and every strap, via and pad connection stays under 70% of the
+technology LEF's DC limit, so the straps were not resized. The worst drop
+lies in the middle of the die, below the weights macros, as the plan
+expected from the north and south supply pads. The IR map of the run is
+``runs/closure_pass_ir_map.png``.
 
 Scan
 ----
