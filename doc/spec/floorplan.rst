@@ -163,7 +163,7 @@ worst current density at 1.25x              Metal1 rail 45.4%, pad connection
 The drop stays under the specification's 1.6% at 1x and 2% at 1.25x on
 both rails, and every strap, via and pad connection stays under 70% of the
 technology LEF's DC limit, so the straps were not resized. The worst drop
-lies in the middle of the die, below the weights macros, as the plan
+lies in the middle of the die, beside the right weights macro, as the plan
 expected from the north and south supply pads. The IR map of the run is
 ``runs/closure_pass_ir_map.png``.
 
