@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/palmchat_bf.toml
 
-.PHONY: all test ci model unit bench signoff signoff-own views pinout netlist-tap netlist-mbist clean
+.PHONY: all test ci model unit bench signoff signoff-own views pinout netlist-tap netlist-mbist flow-eco clean
 
 all: flow-final
 
@@ -41,6 +41,12 @@ views: flow-final
 # the edge rules or the frozen order.
 pinout: flow-final
 	openroad -no_init -no_splash -exit scripts/pinout.tcl
+
+# POST-ROUTE ECO
+# Timing, slew and capacitance repair on the routed database with sign-off's extraction, routed again
+# incrementally, into the flow variant eco (runs/eco_development.rst).
+flow-eco: flow-final
+	bash flow/eco.sh build/flow/results/ihp-sg13g2/palmchat_bf/base
 
 # NETLIST SIMULATIONS
 # TAP and memory BIST on the final netlist, with SDF from the final extraction at the slow and fast corners.
