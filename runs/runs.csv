@@ -6,3 +6,4 @@ scan_head_crossing,integrated RTL with scan chains,placement and trial global ro
 placed_timing_round1,RTL after the first timing round (commit 03db583),detailed placement and trial global route,-5.70,-1235.07,-0.70,0,not routed,3123385
 first_full_pass,RTL of the first timing round (commit be3108d),global route (stopped in hold repair),-0.55 (func slow after the tree),-3.50,-0.10 (func fast after the tree),0,not routed,3307330
 freeze_pass,frozen RTL (commit b322044),GDS with seal ring and fill; whole sign-off run,-1.580 (func slow),-276.5,-0.209 (func fast),0,0 in the router; sign-off drc fails density,3393961
+closure_pass,frozen RTL (commit b322044) with the flow of commit 1b212b0,GDS with seal ring and fill; whole sign-off run,-0.974 (func slow; core logic -0.100),-49.6,met in func and bist; capture removal -1.828,0,0 in the router; sign-off drc: 32 density windows,3439035
