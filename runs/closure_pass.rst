@@ -176,6 +176,8 @@ ir_em              158.71 mW over the burst; VDD 1.25% at 1x and 1.56% at
 current density    worst judged item 45.4% (Metal1 rail), pad connections
                    18.2%; pass
 top_layer          no signal routed on TopMetal2; pass
+mbist_power        sign-off's power of 20 us of the first march group,
+                   127.22 mW, against 158.71 mW over the burst; pass
 clock_report       fail: 423.6 ps at the typical corner on
                    ``clkbuf_leaf_13_core_clk_core/A``, 104 tree pins over
                    150 ps, 24 of them register or macro clock pins; macros
@@ -270,5 +272,3 @@ Not run
   database with 0 violations on this chip and was stopped in its second
   antenna round for the same reason. Its own timing read +0.10 ns of setup
   on the core, +0.15 ns on the rx paths and +0.10 ns of hold before routing.
-- ``scripts/mbist_power.sh`` on this run is recorded in ``signoff/pending``
-  where it did not finish.

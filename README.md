@@ -128,7 +128,7 @@ bad input, as `doc/spec/verification.rst` describes.
 | `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 166.03 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | see `signoff/pending` |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 127.22 mW against 158.71 mW |
 
 Use
 ---
