@@ -176,6 +176,9 @@ ir_em              158.71 mW over the burst; VDD 1.25% at 1x and 1.56% at
 current density    worst judged item 45.4% (Metal1 rail), pad connections
                    18.2%; pass
 top_layer          no signal routed on TopMetal2; pass
+views              every hand-off view written and loaded once in its tool
+                   (GDS 3,172 um square, LEF with 69 bond pads, Liberty at
+                   three corners, netlists, SPEF, SDC of four modes)
 mbist_power        sign-off's power of 20 us of the first march group,
                    127.22 mW, against 158.71 mW over the burst; pass
 clock_report       fail: 423.6 ps at the typical corner on

@@ -150,7 +150,8 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make pinout` | the pinout table from the final database, checked against the RTL, the edge rules and the frozen pad order |
 | `make netlist-tap`, `make netlist-mbist` | TAP and MBIST on the final netlist with SDF at the slow and fast corners |
 
-Hand-off views, written by `make views` into `build/views/`:
+Hand-off views, written by `make views` into `build/views/`. On the closure chip
+every view was written and loaded once in its tool (`scripts/write_views.sh`):
 
 | file | contents |
 |---|---|
