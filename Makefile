@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/palmchat_bf.toml
+# For example SIGNOFF_ARGS="--record -j 8".
+SIGNOFF_ARGS ?=
 
 .PHONY: all test ci model unit bench signoff signoff-own views pinout netlist-tap netlist-mbist flow-eco clean
 
@@ -25,7 +27,7 @@ bench:
 # The own scripts run even when sign-off fails, since several read its results. Either failure fails the target.
 signoff: flow-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 

@@ -130,9 +130,11 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
     # With both corners loaded the flow gives tx_clk the slow corner's latency at the fast corner too, and
     # sees hold misses at the tx pads that sign-off, one corner at a time, does not. Sign-off times them.
     set_false_path -hold -to $tx_outputs
-    # In test mode the tester drives the rx inputs against clk_core. Their hold into the rx domain's test
-    # clock is timed here, so that repair pads them.
-    set_input_delay -clock clk_core -min 0.0 -add_delay $rx_inputs
+    # The test clocks are generated clocks at the test clock muxes, and the flow's two-corner session gives
+    # them the slow corner's latency up to the mux at the fast corner too, so its hold repair would pad paths
+    # from clk_core into them for clock delay that does not exist. flow/test_hold.tcl repairs the hold of
+    # capture mode after the tree in sessions with one corner loaded, as sign-off times it.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {rx_clk_test ring_clk_test}]
 }
 
 # RING AND TAP

@@ -1,5 +1,60 @@
 set block [ord::get_db_block]
 
+# LEAF BUFFERS BESIDE THEIR SINKS
+# The tree builder puts a leaf buffer at the centre of its registers. Where that centre falls on a macro,
+# legalisation moves the buffer to the macro's far edge, and its wires then run round the macro (282 ps of
+# clock slew at the typical corner on the first routed chip). A leaf buffer that ends up more than 80 um from
+# every one of its registers is therefore moved onto the register nearest the centre, and legalised there.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] getType] eq "BLOCK"} {
+            set leaf 0
+            break
+        }
+        lappend sinks [$sink getLocation]
+    }
+    if {!$leaf || [llength $sinks] == 0} continue
+    lassign [$inst getLocation] buffer_x buffer_y
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach location $sinks {
+        set centre_x [expr {$centre_x + [lindex $location 0] / double([llength $sinks])}]
+        set centre_y [expr {$centre_y + [lindex $location 1] / double([llength $sinks])}]
+    }
+    set nearest_buffer 1e12
+    set nearest_centre 1e12
+    foreach location $sinks {
+        lassign $location x y
+        set nearest_buffer [expr {min($nearest_buffer, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+        set to_centre [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$to_centre < $nearest_centre} {
+            set nearest_centre $to_centre
+            set target $location
+        }
+    }
+    if {$nearest_buffer > [ord::microns_to_dbu 80.0]} {
+        $inst setLocation {*}$target
+        incr moved_leaves
+    }
+}
+puts "clock_tree: $moved_leaves leaf buffers moved beside their registers"
+
+# LONG CLOCK WIRES
+# The tree step buffers clock wires only beyond about a millimetre, so the clock pads and a few upper tree
+# buffers drove wires of 1 to 1.4 mm (423.6 ps of slew at the typical corner on a tree buffer of the routed
+# closure chip, 178 ps on 19 TAP register clock pins behind the ring_clk pad). Every register clock wire,
+# the moved leaves' included, is buffered to 300 um here. The macro branch is built after this, so that its
+# row wires keep the early arrival that the macros need.
+repair_clock_nets -max_wire_length 300
+
 # MACRO CLOCK BRANCH
 # A spine of buffers runs down the core below the clock pad, with one buffer at each macro row. Each spine
 # buffer drives the next one and a row buffer in the channel that the row's clock pins face, and the row
@@ -58,53 +113,6 @@ foreach row [lsort -integer -decreasing [dict keys $rows]] {
 }
 global_connect
 puts "clock_tree: macro branch of $buffers buffers over [llength $macro_clock_pins] clock pins"
-
-# LEAF BUFFERS BESIDE THEIR SINKS
-# The tree builder puts a leaf buffer at the centre of its registers. Where that centre falls on a macro,
-# legalisation moves the buffer to the macro's far edge, and its wires then run round the macro (282 ps of
-# clock slew at the typical corner on the first routed chip). A leaf buffer that ends up more than 80 um from
-# every one of its registers is therefore moved onto the register nearest the centre, and legalised there.
-set moved_leaves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set sinks {}
-    set leaf 1
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set sink [$iterm getInst]
-        if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] getType] eq "BLOCK"} {
-            set leaf 0
-            break
-        }
-        lappend sinks [$sink getLocation]
-    }
-    if {!$leaf || [llength $sinks] == 0} continue
-    lassign [$inst getLocation] buffer_x buffer_y
-    set centre_x 0.0
-    set centre_y 0.0
-    foreach location $sinks {
-        set centre_x [expr {$centre_x + [lindex $location 0] / double([llength $sinks])}]
-        set centre_y [expr {$centre_y + [lindex $location 1] / double([llength $sinks])}]
-    }
-    set nearest_buffer 1e12
-    set nearest_centre 1e12
-    foreach location $sinks {
-        lassign $location x y
-        set nearest_buffer [expr {min($nearest_buffer, abs($x - $buffer_x) + abs($y - $buffer_y))}]
-        set to_centre [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$to_centre < $nearest_centre} {
-            set nearest_centre $to_centre
-            set target $location
-        }
-    }
-    if {$nearest_buffer > [ord::microns_to_dbu 80.0]} {
-        $inst setLocation {*}$target
-        incr moved_leaves
-    }
-}
-puts "clock_tree: $moved_leaves leaf buffers moved beside their registers"
 
 # Legalise the new buffers beside their channels.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -73,10 +73,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-# Setup is repaired with 0.1 ns in hand at global route. flow/clock_tree.tcl repairs with 0.3 ns after the
-# tree, since placement parasitics cannot see the routes around the macros. Hold keeps 0.1 ns at the fast corner.
+# Setup is repaired with 0.25 ns in hand at global route, since the closure chip's core logic read 0.21 ns
+# worse extracted than at global route. flow/clock_tree.tcl repairs with 0.3 ns after the tree, since
+# placement parasitics cannot see the routes around the macros. Hold keeps 0.1 ns at the fast corner, and
+# flow/test_hold.tcl keeps the same in capture mode at the slow and the fast corner.
 export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.1
+export SETUP_SLACK_MARGIN     = 0.25
 
 # ROUTING
 # TopMetal2 carries power only.

@@ -227,17 +227,58 @@ METAL_FILL = {
     "TopMetal1": (10.0, 5.0, 4.9, 3.0),
     "TopMetal2": (5.0, 10.0, 4.9, 3.0),
 }
+#
+# The deck also asks 25% of Metal1 to Metal5 in every 800 um window, stepped by 400 um from the die's
+# lower left corner, with one more row and column flush with its top and right edges. A metal that meets
+# its global density still gets fill inside each window that holds less than 25% plus the margin
+# (the closure chip had 14 such windows on Metal2, 12 on Metal3 and 6 on Metal4, in the middle of the die).
+WINDOW, WINDOW_STEP, WINDOW_MIN = 800.0, 400.0, 0.25
+
+
+def window_origins(low, size):
+    count = max(1 + int((size - um(WINDOW)) // um(WINDOW_STEP)), 1)
+    origins = [low + index * um(WINDOW_STEP) for index in range(count)]
+    if size > um(WINDOW) + (count - 1) * um(WINDOW_STEP):
+        origins.append(low + size - um(WINDOW))
+    return origins
+
+
+windows = [db.Box(x, y, x + um(WINDOW), y + um(WINDOW))
+           for x in window_origins(die.left, die.width()) for y in window_origins(die.bottom, die.height())]
+
+
+def short_windows(name, region):
+    short = db.Region()
+    worst = 1.0
+    for window in windows:
+        density = region.area(window) * dbu * dbu / (WINDOW * WINDOW)
+        worst = min(worst, density)
+        if density < WINDOW_MIN + MARGIN:
+            short.insert(window)
+    log(f"{name}: {short.count()} of {len(windows)} 800 um windows under {(WINDOW_MIN + MARGIN) * 100:.0f} %, "
+        f"lowest {worst * 100:.1f} %")
+    return short.merged()
+
+
 trans = deep(TRANS, (DRAWING,))
 no_metal_fill = deep(NO_METAL_FILLER, (DRAWING,))
 for name, number in METALS.items():
-    if before[name] >= LIMITS[name][0] + MARGIN:
-        log(f"{name}: no fill needed")
-        continue
     width, height, space_other, space_fill = METAL_FILL[name]
-    obstacles = deep(number, (DRAWING, PIN, FILLER, NOFILL)).sized(um(space_other))
+    metal = deep(number, (DRAWING, PIN, FILLER, NOFILL))
+    where = fill_area
+    if before[name] >= LIMITS[name][0] + MARGIN:
+        if name not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+            log(f"{name}: no fill needed")
+            continue
+        short = short_windows(name, deep(number, (DRAWING, FILLER)))
+        if short.is_empty():
+            log(f"{name}: no fill needed")
+            continue
+        where = fill_area & short
+    obstacles = metal.sized(um(space_other))
     obstacles += trans.sized(um(max(space_other, 1.0)))
     obstacles += no_metal_fill
-    region = fill_area - macro_boxes.sized(um(space_other)) - obstacles
+    region = where - macro_boxes.sized(um(space_other)) - obstacles
     pattern = layout.create_cell(f"{name.upper()}_FILL")
     half = space_fill / 2
     pattern.shapes(layer(number, FILLER)).insert(db.Box(um(half), um(half), um(half + width), um(half + height)))
@@ -253,6 +294,12 @@ for name, was in before.items():
     log(f"after  {name:10s} {now * 100:5.1f} % (was {was * 100:5.1f})")
     if not LIMITS[name][0] <= now <= LIMITS[name][1]:
         short.append(name)
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    region = db.Region()
+    for datatype in (DRAWING, FILLER):
+        region += db.Region(top.begin_shapes_rec(layer(METALS[name], datatype)), store)
+    lowest = min(region.area(window) for window in windows) * dbu * dbu / (WINDOW * WINDOW)
+    log(f"after  {name:10s} lowest 800 um window {lowest * 100:5.1f} % (the deck asks {WINDOW_MIN * 100:.0f})")
 layout.cleanup()
 if len(layout.top_cells()) != 1 or layout.top_cell().cell_index() != top.cell_index():
     raise RuntimeError("fill left an extra top cell")

@@ -13,7 +13,8 @@ set stages {
     floorplan    {do-floorplan}
     global_place {do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp}
     place        {do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc}
-    cts          {do-cts}
+    cts          {do-4_1_cts}
+    test_hold    {}
     global_route {do-5_1_grt}
     route        {do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc}
     final        {do-finish do-gds}
@@ -24,7 +25,8 @@ set result_of {
     floorplan    2_floorplan.odb
     global_place 3_3_place_gp.odb
     place        3_place.odb
-    cts          4_cts.odb
+    cts          4_1_cts.odb
+    test_hold    4_cts.odb
     global_route 5_1_grt.odb
     route        5_route.odb
     final        6_final.odb
@@ -36,6 +38,7 @@ set sections_of {
     global_place {PLACEMENT}
     place        {PLACEMENT}
     cts          {{CLOCK TREE}}
+    test_hold    {{CLOCK TREE}}
     global_route {ROUTING}
     route        {{DETAILED ROUTING}}
     final        {FINISHING}
@@ -47,6 +50,7 @@ set files_of [list \
     global_place {flow/scan_stitch.tcl} \
     place        {} \
     cts          {flow/clock_macros.tcl flow/clock_tree.tcl} \
+    test_hold    {flow/test_hold.tcl} \
     global_route {} \
     route        {flow/decap.tcl flow/supply_pins.tcl} \
     final        {} \
@@ -106,6 +110,14 @@ dict for {stage targets} $stages {
         puts "run.tcl: running $stage"
         file delete $stamp
         set command [list {*}$orfs {*}$targets]
+        if {$stage eq "test_hold"} {
+            # Capture-mode hold and removal, the slow corner alone and then the fast corner alone.
+            set command [list sh -c [join [list \
+                "rm -f $results/4_2_test_hold_slow.odb $results/4_cts.odb" \
+                "[join $orfs] run RUN_SCRIPT=$root/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold_slow CORNERS=slow TEST_HOLD_INPUT=4_1_cts.odb TEST_HOLD_OUTPUT=4_2_test_hold_slow.odb" \
+                "[join $orfs] run RUN_SCRIPT=$root/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_3_test_hold_fast CORNERS=fast TEST_HOLD_INPUT=4_2_test_hold_slow.odb TEST_HOLD_OUTPUT=4_cts.odb" \
+                "test -f $results/4_cts.odb"] " && "]]
+        }
         if {$stage eq "seal"} {
             set command [list env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                 klayout -n sg13g2 -zz -r flow/gds_finish.py -rd threads=8 \

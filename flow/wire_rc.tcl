@@ -18,7 +18,9 @@ set nominal {
 set signal_wire {2.52e-03 1.61e-04}
 set clock_wire {2.48603e-03 1.44812e-04}
 
+# A session with one corner loaded (flow/test_hold.tcl) sets that corner alone.
 foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[sta::find_scene $corner] eq "NULL"} continue
     foreach {layer resistance capacitance} $nominal {
         set_layer_rc -corner $corner -layer $layer -resistance $resistance \
             -capacitance [expr {$capacitance * $scale}]
