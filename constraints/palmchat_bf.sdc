@@ -130,11 +130,19 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
     # With both corners loaded the flow gives tx_clk the slow corner's latency at the fast corner too, and
     # sees hold misses at the tx pads that sign-off, one corner at a time, does not. Sign-off times them.
     set_false_path -hold -to $tx_outputs
-    # The test clocks are generated clocks at the test clock muxes, and the flow's two-corner session gives
-    # them the slow corner's latency up to the mux at the fast corner too, so its hold repair would pad paths
-    # from clk_core into them for clock delay that does not exist. flow/test_hold.tcl repairs the hold of
-    # capture mode after the tree in sessions with one corner loaded, as sign-off times it.
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {rx_clk_test ring_clk_test}]
+    # The rx and ring domains are clocked by generated clocks at their clock muxes, and the two-corner
+    # session gives those the slow corner's latency up to the mux at the fast corner too. Its hold repair
+    # then pads every path from a primary clock into them for clock delay that does not exist (about 9 ns
+    # of delay cells on the rx inputs of the closure chip, against 1.5 ns of real clock at the fast corner).
+    # flow/test_hold.tcl repairs the hold of func and capture mode after the tree instead, in sessions with
+    # one corner loaded, as sign-off times it.
+    set_false_path -hold -from [get_clocks {clk_core rx_clk ring_clk}] \
+        -to [get_clocks {rx_clk_mux rx_clk_test ring_clk_mux ring_clk_test}]
+    # With scan_en free, the scan-out muxes put the last register of each scan chain in front of the
+    # tx_data pads, a path that only shift mode uses, where sign-off times it against the 40 ns tester
+    # clock. Timed against tx_clk here it read -2.4 ns at global route and held the setup repair's worst
+    # path for every pass.
+    set_false_path -setup -through [get_pins {u_core.u_scan_out_mux_*/A1}] -to $tx_outputs
 }
 
 # RING AND TAP

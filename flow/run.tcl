@@ -111,12 +111,21 @@ dict for {stage targets} $stages {
         file delete $stamp
         set command [list {*}$orfs {*}$targets]
         if {$stage eq "test_hold"} {
-            # Capture-mode hold and removal, the slow corner alone and then the fast corner alone.
-            set command [list sh -c [join [list \
-                "rm -f $results/4_2_test_hold_slow.odb $results/4_cts.odb" \
-                "[join $orfs] run RUN_SCRIPT=$root/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold_slow CORNERS=slow TEST_HOLD_INPUT=4_1_cts.odb TEST_HOLD_OUTPUT=4_2_test_hold_slow.odb" \
-                "[join $orfs] run RUN_SCRIPT=$root/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_3_test_hold_fast CORNERS=fast TEST_HOLD_INPUT=4_2_test_hold_slow.odb TEST_HOLD_OUTPUT=4_cts.odb" \
-                "test -f $results/4_cts.odb"] " && "]]
+            # Hold of func and capture mode, and removal in capture, with the slow corner alone and then
+            # the fast corner alone.
+            set steps [list "rm -f $results/4_cts.odb $results/4_2_*.odb"]
+            set input 4_1_cts.odb
+            set sessions {slow func slow capture fast func fast capture}
+            foreach {corner mode} $sessions {
+                set output 4_2_test_hold_${corner}_$mode.odb
+                if {"$corner $mode" eq [lrange $sessions end-1 end]} {
+                    set output 4_cts.odb
+                }
+                lappend steps "[join $orfs] run RUN_SCRIPT=$root/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold_${corner}_$mode CORNERS=$corner TEST_HOLD_MODE=$mode TEST_HOLD_INPUT=$input TEST_HOLD_OUTPUT=$output"
+                set input $output
+            }
+            lappend steps "test -f $results/4_cts.odb"
+            set command [list sh -c [join $steps " && "]]
         }
         if {$stage eq "seal"} {
             set command [list env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \

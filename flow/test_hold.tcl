@@ -1,19 +1,21 @@
-# TEST-MODE HOLD AND REMOVAL, ONE CORNER A SESSION
-# flow/run.tcl runs this after the clock tree, once with the slow corner alone and once with the fast corner
-# alone (CORNERS), in capture mode as sign-off times it. A session with both corners loaded gives a
-# generated clock the slow corner's latency up to its source at the fast corner too: the flow's repair then
-# padded the rx inputs into the rx domain's test clock with about 9 ns of delay cells, for a clock that has
-# 1.5 ns at the fast corner, and missed functional setup by 0.97 ns. The flow's own constraints therefore leave
-# clk_core's hold into the test clocks to this stage.
+# HOLD OF THE CLOCK MUX DOMAINS AND REMOVAL, ONE CORNER AND ONE MODE A SESSION
+# flow/run.tcl runs this after the clock tree in four sessions: func and then capture with the slow corner
+# alone, and the same with the fast corner alone (CORNERS, TEST_HOLD_MODE), with the constraints of that mode
+# as sign-off reads them. A session with both corners loaded gives a generated clock the slow corner's
+# latency up to its source at the fast corner too. The rx and ring domains are clocked by generated clocks
+# at their clock muxes, so the flow's two-corner repair padded the rx inputs of the closure chip with about
+# 9 ns of delay cells for 1.5 ns of real clock at the fast corner, and missed functional setup by 0.97 ns.
+# The flow's own constraints therefore leave hold into those clocks to this stage.
 #
 # Two repairs:
 # - removal of rst_n at the asynchronous reset pins that it reaches directly in test mode (the reset
-#   synchronizers), by a chain of delay cells in front of those pins, since repair_timing acts on hold checks
-#   but not on removal checks;
-# - every other hold miss of capture mode, by repair_timing -hold.
+#   synchronizers and the registers behind the test bypass), by a chain of delay cells in front of those
+#   pins, since repair_timing acts on hold checks but not on removal checks; func mode has no removal
+#   check on rst_n, which has no clock there;
+# - every other hold miss of the mode, by repair_timing -hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {TEST_HOLD_INPUT TEST_HOLD_OUTPUT CORNERS PROJECT_SDC} {
+foreach name {TEST_HOLD_INPUT TEST_HOLD_OUTPUT TEST_HOLD_MODE CORNERS PROJECT_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "test_hold: $name is not set"
     }
@@ -21,6 +23,10 @@ foreach name {TEST_HOLD_INPUT TEST_HOLD_OUTPUT CORNERS PROJECT_SDC} {
 set test_corner $::env(CORNERS)
 if {[llength $test_corner] != 1} {
     error "test_hold: one corner a session, not '$test_corner'"
+}
+set test_mode_name $::env(TEST_HOLD_MODE)
+if {$test_mode_name ni {func capture}} {
+    error "test_hold: mode func or capture, not '$test_mode_name'"
 }
 set margin $::env(HOLD_SLACK_MARGIN)
 set delay_cell sg13g2_dlygate4sd3_1
@@ -30,7 +36,7 @@ set most_cells 12
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TEST_HOLD_INPUT)
 set block [ord::get_db_block]
-set ::env(SIGNOFF_MODE) capture
+set ::env(SIGNOFF_MODE) $test_mode_name
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
@@ -40,8 +46,8 @@ estimate_parasitics -placement
 
 proc summary {label} {
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
-    puts [format "test_hold: %-7s %-6s capture hold and removal %7.3f ns, %d endpoints under 0" \
-        $::test_corner $label $hold [sta::endpoint_violation_count min]]
+    puts [format "test_hold: %-4s %-7s %-6s hold and removal %7.3f ns, %d endpoints under 0" \
+        $::test_corner $::test_mode_name $label $hold [sta::endpoint_violation_count min]]
 }
 
 # Paths from rst_n that end on an asynchronous reset pin and keep less than the margin, grouped by the net
@@ -84,10 +90,10 @@ dict for {net pins} $groups {
         incr cells
         incr inserted
     }
-    puts [format "test_hold: %-7s %d delay cells in front of %d reset pins on %s (removal slack now %.3f ns)" \
-        $test_corner $cells [llength $pins] $net $slack]
+    puts [format "test_hold: %-4s %-7s %d delay cells in front of %d reset pins on %s (removal slack now %.3f ns)" \
+        $test_corner $test_mode_name $cells [llength $pins] $net $slack]
 }
-puts "test_hold: $test_corner $inserted delay cells on $chains reset nets for removal"
+puts "test_hold: $test_corner $test_mode_name $inserted delay cells on $chains reset nets for removal"
 
 # HOLD
 repair_timing -hold -hold_margin $margin

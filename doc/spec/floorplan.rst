@@ -238,10 +238,35 @@ The figures come from the first full run (``runs/first_full_pass.rst``),
 with placement parasitics. The north rows lead most because the pad is on
 the north edge.
 
+Before the branch is built, ``flow/clock_tree.tcl`` moves every leaf buffer
+that legalisation left more than 80 um from all of its registers onto the
+register nearest their centre, and then buffers every register clock wire to
+300 um (``repair_clock_nets``). The tree step itself buffers clock wires only
+beyond about a millimetre, which left the clock pads and a few upper tree
+buffers driving 1 to 1.4 mm of wire on the closure chip (423.6 ps of slew at
+the typical corner on a tree buffer, 178 ps on 19 TAP register clock pins).
+The macro branch comes after this, so that its row wires keep their early
+arrival.
+
 After the branch is built, the constraints are read again with
 ``::clock_tree_built`` set, and timing is repaired for setup and hold with
 both corners loaded. The tree builder puts the solver's clock gates on a
 tree of their own, balanced against the registers that run free.
+
+Hold into the rx and ring domains, and capture mode's removal, are repaired
+next, in a stage of their own (``flow/test_hold.tcl``, stage ``test_hold``):
+four OpenROAD sessions, func and then capture with the slow corner alone, and
+the same with the fast corner alone, each with the constraints of its mode as
+sign-off reads them. A session with both corners loaded gives a generated
+clock the slow corner's latency up to its source at the fast corner too. The
+rx and ring domains are clocked by generated clocks at their clock muxes, so
+the two-corner repair padded the rx inputs of the closure chip with about
+9 ns of delay cells for 1.5 ns of real clock, and missed functional setup by
+0.97 ns. Each capture session puts a chain of ``sg13g2_dlygate4sd3_1`` in
+front of every group of reset pins that ``rst_n`` reaches with less than
+0.1 ns of removal slack (the flow's hold repair acts on hold checks, not on
+removal), and every session then runs ``repair_timing -hold`` with 0.1 ns
+in hand.
 
 Routing
 -------
@@ -262,9 +287,13 @@ ring PCell at the die edge, flattened into the top cell, and fills every
 layer that the kit's density deck would fail. Activ and GatPoly are always
 filled, on 6.6 x 4.8 um tiles that hold a 3.6 um Activ square and a GatPoly
 bar 1.1 um clear of it, so no fill transistor is formed. Cell outlines,
-widened by 1.5 um, keep the fill out. A metal is filled only when its global
-density lies less than 3 points above its minimum. The fill stays 40 um
-inside the die edge. The step writes a new file rather than editing
+widened by 1.5 um, keep the fill out. A metal is filled all over when its
+global density lies less than 3 points above its minimum. Metal1 to Metal5
+are also filled inside every 800 um window that holds less than 28%, with
+the deck's windows: stepped by 400 um from the die's lower left corner, and
+one more row and column flush with its top and right edges. The deck asks
+25% there, and the closure chip had 32 such windows on Metal2 to Metal4 in
+the middle of the die. The fill stays 40 um inside the die edge. The step writes a new file rather than editing
 ``6_final.gds``, because ORFS copies that file again whenever it remakes the
 merged GDS, and a second run would stack a second seal ring.
 
@@ -326,9 +355,22 @@ The exceptions and their reasons:
 - In the flow only, once the tree is built, the tx outputs get no hold
   check, because with both corners loaded the generated ``tx_clk`` takes the
   slow corner's latency at the fast corner as well. Sign-off times them one
-  corner at a time. The rx inputs get a zero minimum delay against
-  ``clk_core`` as well, which times their hold into the rx test clock, so
-  that repair pads them for the tester.
+  corner at a time. For the same reason paths from the primary clocks into
+  the generated clocks of the clock muxes (``rx_clk_mux``, ``rx_clk_test``,
+  ``ring_clk_mux``, ``ring_clk_test``) get no hold check there. The hold of
+  func and capture mode, the rx inputs included, is repaired in the
+  ``test_hold`` stage with one corner loaded at a time (Clock tree, above),
+  and sign-off times it.
+- In the flow only, once the tree is built, paths through the scan input of
+  the scan-out muxes to the tx outputs get no check. With ``scan_en`` free
+  they put the last register of each chain in front of the ``tx_data``
+  pads, a path that only shift mode uses, where sign-off times it against
+  the 40 ns tester clock. Against ``tx_clk`` it read -2.4 ns at global route
+  and held the setup repair's worst path in every pass.
+- In the flow only, once the tree is built, ``rst_n`` gets a zero minimum
+  delay against ``clk_core``, which times its hold into the core's
+  registers in test mode, where it reaches their reset pins and logic
+  directly.
 - In shift mode ``rst_n`` is held high by case analysis, because the tester
   holds it there while the chains shift.
 
