@@ -365,8 +365,12 @@ The exceptions and their reasons:
   the scan-out muxes to the tx outputs get no check. With ``scan_en`` free
   they put the last register of each chain in front of the ``tx_data``
   pads, a path that only shift mode uses, where sign-off times it against
-  the 40 ns tester clock. Against ``tx_clk`` it read -2.4 ns at global route
-  and held the setup repair's worst path in every pass.
+  the 40 ns tester clock. On the closure chip the post-route ECO session
+  read -2.4 ns on such a path against ``tx_clk``. The functional tx paths
+  still read about -1.45 ns in the flow (run ``closure_pass_2`` at global
+  route), since with both corners loaded the generated ``tx_clk`` gets the
+  fast corner's tree delays as its capture latency at the slow corner; no
+  flow exception covers them, and sign-off times them one corner at a time.
 - In the flow only, once the tree is built, ``rst_n`` gets a zero minimum
   delay against ``clk_core``, which times its hold into the core's
   registers in test mode, where it reaches their reset pins and logic
