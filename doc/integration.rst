@@ -109,7 +109,8 @@ Board load
 ----------
 
 Every output pad drives the 10 pF board load. Its delay and slew at that
-load, from the routed chip's sign-off timing (run ``closure_pass``), are:
+load, from the routed chip's sign-off timing (run ``closure_pass``; the
+slow-corner slews are the same on ``closure_pass_2``), are:
 
 =================================  ===========  ===========  ===========
 pad                                slow         typical      fast
@@ -174,22 +175,26 @@ Open items
 ----------
 
 The block is not signed off. The items below stand in ``signoff/pending``
-with their figures and are diagnosed in the closure run's record.
+with their figures and are diagnosed in the record of run ``closure_pass_2``
+(chip of commit 57f661e).
 
-- Functional and bist setup at the slow corner misses by 0.97 ns on 126
-  endpoints. 125 are rx port paths that the flow padded with hold cells for
-  the scan capture clock, one is core logic at -0.10 ns.
-- Capture: rst_n recovery into the TAP's reset synchronizer (-3.53 ns,
-  the tester's 10 ns budget against the 8.5 ns crossing bound), rst_n
-  removal at the reset synchronizers (-1.83 ns) and hold at one rx register
-  (-0.98 ns). Shift passes. The removal and hold misses are met by a tester
-  that changes rst_n at least 2 ns after the ``clk_core`` edge, which is
-  inside its 10 ns budget. The TAP's synchronizer takes rst_n
-  asynchronously in any case.
-- Clock pin slew of 178 ps against 150 ps at the typical corner on 19 TAP
-  registers.
-- Slew on 11 pins at the slow corner (2.645 ns against 2.507 ns), and the
-  ``tap_tdo`` pad's load above its tables.
+- Functional and bist timing pass at every corner (setup +0.022 ns at the
+  slow corner).
+- Shift and capture: hold misses by up to 0.233 ns at the slow corner on 25
+  to 36 endpoints, from ``clk_core`` registers into the rx domain and from
+  the rx inputs; the ``tx_clk`` output misses the tester's 10 ns output
+  budget by 0.114 ns at the slow corner; rst_n recovery into the TAP's reset
+  synchronizer misses by 3.58 ns (the tester's 10 ns budget against the
+  8.5 ns crossing bound), and rst_n removal at ``rx_reset_sync`` by 0.038 ns
+  at the fast corner. A tester that changes rst_n and the rx inputs at
+  least 0.5 ns after the ``clk_core`` edge, inside its 10 ns budget, and
+  strobes ``tx_clk`` 0.2 ns later, covers them; the hold misses between
+  registers are on chip and need the repair named in the record. The TAP's
+  synchronizer takes rst_n asynchronously in any case.
+- Slew on 8 pins at the slow corner (3.054 ns against 2.507 ns), one SRAM
+  output at 70 fF against 64 fF, and the ``tap_tdo`` pad's load above its
+  tables.
+- Metal density of 31 windows of 800 um over the middle macro rows.
 
 Simulation
 ----------

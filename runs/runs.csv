@@ -7,3 +7,4 @@ placed_timing_round1,RTL after the first timing round (commit 03db583),detailed 
 first_full_pass,RTL of the first timing round (commit be3108d),global route (stopped in hold repair),-0.55 (func slow after the tree),-3.50,-0.10 (func fast after the tree),0,not routed,3307330
 freeze_pass,frozen RTL (commit b322044),GDS with seal ring and fill; whole sign-off run,-1.580 (func slow),-276.5,-0.209 (func fast),0,0 in the router; sign-off drc fails density,3393961
 closure_pass,frozen RTL (commit b322044) with the flow of commit 1b212b0,GDS with seal ring and fill; whole sign-off run,-0.974 (func slow; core logic -0.100),-49.6,met in func and bist; capture removal -1.828,0,0 in the router; sign-off drc: 32 density windows,3439035
+closure_pass_2,frozen RTL (commit b322044) with the flow of commit 57f661e,GDS with seal ring and fill; whole sign-off run from a clean checkout (make signoff),+0.022 (func slow); shift and capture hold -0.233; capture recovery -3.580,-7.27 (capture slow: recovery 7.16 and tx_clk 0.11),met in func and bist; shift and capture -0.233,0,0 in the router; sign-off drc: 31 density windows,1656360 (sign-off cell_area_um2)

@@ -13,15 +13,21 @@ macros and the logic, at 117.5 MHz.
 
 <img src="runs/layout.png" width="360" alt="palmchat_bf, finished GDS">
 
-The picture is the finished GDS of run `closure_pass`
-(`runs/closure_pass.rst`): pad ring with bond pads and seal ring, the
+The picture is the finished GDS of run `closure_pass_2`
+(`runs/closure_pass_2.rst`): pad ring with bond pads and seal ring, the
 fourteen macros in their rows and the routed core, drawn by
 `flow/layout_picture.py` (`make flow-picture`).
 
-The chip is **not signed off**. Run `closure_pass` built it from the frozen
-RTL with the flow of commit 1b212b0, and one whole `signoff run --record` on
-it reported every check (`runs/signoff.csv`, verdict SIGNOFF FAIL, with electrical outside the pending list).
-What failed is listed below and in `signoff/pending`.
+The chip is **not signed off**. Run `closure_pass_2` built it with
+`make signoff` in a clean checkout of commit 57f661e with an empty `build/`
+(4 h 10 min): the flow from the frozen RTL, one whole
+`signoff run signoff/palmchat_bf.toml --record -j 8` (`runs/signoff.csv`) and
+the own scripts. The verdict was SIGNOFF FAIL: clocks failed only because its
+pending row had nothing left to hold (the row is now removed), and slack,
+electrical, drc and routing were open. Functional and bist timing pass at
+every corner; what fails is in the test modes, a few electrical pins, window
+density and the tool row, listed below and in `signoff/pending`. No release
+is named, since the chip is not signed off.
 
 RTL freeze
 ----------
@@ -36,32 +42,31 @@ recorded in `runs/`.
 Targets
 -------
 
-Figures are from run `closure_pass` (chip of commit 1b212b0) unless another
+Figures are from run `closure_pass_2` (chip of commit 57f661e) unless another
 run is named.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | solver cycles per bin (worst bin) | 192 | 178 | bench `workload`, sign-off bench check |
 | solver cycles per burst frame | 49,152 | 44,183 | bench `workload` |
-| apply latency, west pads to east pads | 200 ns | 166.03 ns (bench 144.70 ns plus 12.30 ns west and 9.03 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
-| clk_core period, slow corner, func and bist | 8.510 ns | setup WNS -0.974 ns, TNS -49.6 ns, 126 endpoints (125 rx port paths over-padded for hold, one core path at -0.10 ns) | sign-off slack |
-| hold, every corner, func and bist | 0 ns | met | sign-off slack |
-| shift | 40 ns | met at every corner | sign-off slack |
-| capture | 40 ns | rst_n recovery -3.53 ns into the TAP's synchronizer, removal -1.83 ns at the reset synchronizers, hold -0.98 ns at one rx register | sign-off slack |
-| clock pin slew, typical | 150 ps | 178 ps on 19 TAP register clock pins | sign-off clocks; `scripts/clock_report.sh` for the whole tree |
-| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.057 ns, 0.413 ns on the routed chip | `scripts/clock_report.sh` |
-| slew, capacitance, fanout | Liberty's limits | 11 pins over slew at the slow corner (2.645 ns against 2.507 ns); tap_tdo pad at 10.25 pF | sign-off electrical |
-| burst power | | 158.71 mW over the burst window (138.47 mW core and macros) | sign-off power, `scripts/ir_em.py` |
-| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.25% at 1x, 1.56% at 1.25x; VSS 0.85%, 1.07% | sign-off ir, `scripts/ir_em.py` |
-| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 45.4% (Metal1 rail), pad connections 18.2% | `scripts/current_density.py` |
-| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.40% on the final database (not judged) | `scripts/utilization.tcl` |
+| apply latency, west pads to east pads | 200 ns | 163.60 ns (bench 144.70 ns plus 9.66 ns west and 9.23 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
+| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.022 ns | sign-off slack |
+| hold, every corner, func and bist | 0 ns | met, +0.059 ns (fast) | sign-off slack |
+| shift and capture | 40 ns | hold -0.233 ns (slow) on 25 to 36 endpoints; tx_clk output -0.114 ns (slow); capture rst_n recovery -3.58 ns at the TAP's synchronizer, removal -0.038 ns (fast) | sign-off slack |
+| clock pin slew, typical | 150 ps | met in sign-off; the own report finds 5 register or macro clock pins up to 200.6 ps and 41 tree pins over 150 ps | sign-off clocks; `scripts/clock_report.sh` |
+| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.320 ns, 0.451 ns on the routed chip | `scripts/clock_report.sh` |
+| slew, capacitance, fanout | Liberty's limits | 8 pins over slew at the slow corner (3.054 ns against 2.507 ns); one SRAM output at 70.25 fF against 64 fF; tap_tdo pad at 10.25 pF | sign-off electrical |
+| burst power | | 160.08 mW over the burst window (139.86 mW core and macros) | sign-off power, `scripts/ir_em.py` |
+| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.25% at 1x, 1.57% at 1.25x; VSS 0.85%, 1.06% | sign-off ir, `scripts/ir_em.py` |
+| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 39.7% (Metal1 rail), pad connections 18.4% | `scripts/current_density.py` |
+| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.16% on the final database (not judged) | `scripts/utilization.tcl` |
 | die area | 10,061,584 um2 | 10,061,584 um2 | sign-off goals |
-| standard cells | about 32,000 planned | 81,399 at the floorplan, 100,070 routed without decap and fill | `scripts/utilization.tcl` |
+| standard cells | about 32,000 planned | 81,399 at the floorplan, 99,122 routed without decap and fill | `scripts/utilization.tcl` |
 | mutants | 26 of 30, 14 of 20 | pass (sign-off mutants, survivors listed in its report) | sign-off mutants |
-| coverage | 90% lines and branches | 98.8% lines, 95.2% branches | sign-off coverage |
-| DRC | no marker | density of 32 windows of 800 um (Metal2 14, Metal3 12, Metal4 6); all else clean, no M1.b beside the decap cells; the kit's extra rules not run | sign-off drc |
+| coverage | 90% lines and branches | pass | sign-off coverage |
+| DRC | no marker | density of 31 windows of 800 um (Metal2 14, Metal3 12, Metal4 5) over the middle macro rows; all else clean; the kit's extra rules not run | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
-| TAP and MBIST on the netlist | pass | pass at the slow and fast corners, fault found | `make netlist-tap netlist-mbist` (`runs/netlist_sims.rst`) |
+| TAP and MBIST on the netlist | pass | pass at the slow and fast corners, fault found | `make netlist-tap netlist-mbist` (`runs/closure_pass_2.rst`) |
 
 Closed and open
 ---------------
@@ -79,32 +84,32 @@ Closed:
   before routing, GDS with the kit's seal ring and fill. LVS, IR drop, grid,
   crossings, structure, placement, macros, antenna, power and the goals pass
   in sign-off.
-- The flow's wire parasitics are fitted to sign-off's extraction, and the core
-  logic now reads +0.11 ns at global route against -0.10 ns extracted
-  (`runs/closure_pass.rst`, Correlation).
+- Functional and bist timing at every corner: setup +0.022 ns at the slow
+  corner, hold met, after the hold into the clock-mux domains moved to
+  one-corner sessions (`flow/test_hold.tcl`). Clock pin slew passes in
+  sign-off. The flow's wire parasitics are fitted to sign-off's extraction;
+  the per-stage gap is in `runs/closure_pass_2.rst`, Correlation.
 - TAP and MBIST pass on the routed netlist with SDF at the slow and fast
   corners, and MBIST reports an injected memory fault.
 
 Open (each with its row in `signoff/pending`, diagnosed in
-`runs/closure_pass.rst`):
-- Setup at the slow corner in func and bist, -0.974 ns on 126 endpoints: the
-  flow's hold repair, with both corners loaded, padded the rx inputs for the
-  scan capture clock far past their need. The fix is a single-corner hold
-  repair of the test-mode paths. The post-route ECO stage (`make flow-eco`)
-  took them back in its own timing but has not yet run end to end.
-- Capture: rst_n recovery into the TAP's reset synchronizer (-3.53 ns). The
+`runs/closure_pass_2.rst`):
+- Shift and capture hold, -0.233 ns at the slow corner, from `clk_core`
+  registers into the rx domain and from the rx inputs. The flow's `test_hold`
+  stage repairs func and capture hold one corner at a time, but has no shift
+  session and left only 0.1 ns before routing.
+- The `tx_clk` output in shift and capture, -0.114 ns at the slow corner.
+- Capture rst_n recovery into the TAP's reset synchronizer (-3.58 ns): the
   tester's 10 ns input budget and the 8.5 ns bound on crossings cannot both
-  hold on this path. rst_n removal at the reset synchronizers (-1.83 ns) and
-  hold at one rx register (-0.98 ns) need delay cells that the flow's hold
-  repair does not place.
-- Clock pin slew of 178 ps on 19 TAP registers; the own clock report also
-  finds 104 tree pins over 150 ps at the typical corner.
-- Slew on 11 pins at the slow corner, and the tap_tdo pad just past its
-  tables at the 10 pF board load.
-- Density of 32 windows of 800 um on Metal2 to Metal4. The fill script fills
-  only layers that miss their global density.
-- The kit's extra DRC rules were not run on this GDS (their own run was
-  stopped).
+  hold on this path. Removal at `rx_reset_sync`, -0.038 ns (fast).
+- Slew on 8 pins at the slow corner, one SRAM output pin at 70 fF against
+  64 fF, and the tap_tdo pad just past its tables at the 10 pF board load.
+- Density of 31 windows of 800 um on Metal2 to Metal4 over the middle macro
+  rows: the deck reads the SRAMs as black boxes, and the fill keeps off them.
+- The own clock report: 5 register or macro clock pins up to 200.6 ps at the
+  typical corner (the macro branch), 41 tree pins over 150 ps.
+- The kit's extra DRC rules were not run on this GDS, and the post-route ECO
+  stage (`make flow-eco`) has not run end to end.
 - Sign-off's routing check counts the signal pads' bond connections on
   TopMetal2. That row is a tool item; `scripts/top_layer.py` stands in and
   finds no routed signal wire on TopMetal2.
@@ -118,17 +123,20 @@ Own sign-off scripts
 `make signoff-own` runs them (`scripts/own_checks.sh`); each fails on its own
 bad input, as `doc/spec/verification.rst` describes.
 
-| script | what it holds | closure_pass |
+| script | what it holds | closure_pass_2 |
 |---|---|---|
-| `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) | pass in CI |
+| `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) | pass |
 | `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass |
-| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 45.4% |
+| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 39.7% |
 | `scripts/ir_em.py` | burst power, drop per rail at 1x and 1.25x, IR map, current density by class | pass |
-| `scripts/clock_report.sh` | slew at every clock tree pin, insertion, skew, macro lead, per corner | fail, 423.6 ps |
-| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 166.03 ns |
+| `scripts/clock_report.sh` | slew at every clock tree pin, insertion, skew, macro lead, per corner | fail, 422.3 ps at the typical corner |
+| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 163.60 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 127.22 mW against 158.71 mW |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 128.58 mW against 160.08 mW |
+
+`scripts/stage_slack.tcl` prints the flow's own setup slack per clock group
+on a stage's database, for the correlation record.
 
 Use
 ---
@@ -145,13 +153,13 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make unit` | every unit testbench |
 | `make flow-place` | synthesis, floorplan, power grid, scan, placement (`flow-synth` to `flow-final` for single stages; `flow-final` ends with the seal ring and fill) |
 | `make flow-eco` | the post-route ECO stage on the final database, into the flow variant `eco` |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/palmchat_bf.toml` and the own scripts |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/palmchat_bf.toml $(SIGNOFF_ARGS)` and the own scripts (`SIGNOFF_ARGS="--record -j 8"` for the recorded run) |
 | `make views` | the hand-off views, each loaded once in its tool |
 | `make pinout` | the pinout table from the final database, checked against the RTL, the edge rules and the frozen pad order |
 | `make netlist-tap`, `make netlist-mbist` | TAP and MBIST on the final netlist with SDF at the slow and fast corners |
 
-Hand-off views, written by `make views` into `build/views/`. On the closure chip
-every view was written and loaded once in its tool (`scripts/write_views.sh`):
+Hand-off views, written by `make views` into `build/views/`. On the chip of
+run `closure_pass_2` every view was written and loaded once in its tool (`scripts/write_views.sh`):
 
 | file | contents |
 |---|---|
