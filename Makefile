@@ -45,10 +45,10 @@ pinout: flow-final
 	openroad -no_init -no_splash -exit scripts/pinout.tcl
 
 # POST-ROUTE ECO
-# Timing, slew and capacitance repair on the routed database with sign-off's extraction, routed again
-# incrementally, into the flow variant eco (runs/eco_development.rst).
-flow-eco: flow-final
-	bash flow/eco.sh build/flow/results/ihp-sg13g2/palmchat_bf/base
+# Slew, capacitance, setup and hold repaired on the routed chip with sign-off's extraction, routed again
+# incrementally, into the flow variant eco, whose results are the final ones (runs/eco_development.rst).
+flow-eco:
+	tclsh flow/run.tcl eco
 
 # NETLIST SIMULATIONS
 # TAP and memory BIST on the final netlist, with SDF from the final extraction at the slow and fast corners.

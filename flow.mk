@@ -1,8 +1,10 @@
 # FLOW TARGETS
 # flow/run.tcl reruns a stage only when the contents of its inputs changed, and every stage after it.
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/palmchat_bf/base
+# The post-route ECO's results are the final ones.
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/palmchat_bf/eco
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-ci
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-base-final flow-final flow-ci
 .PHONY: flow-placed-odb flow-check-floorplan flow-report-placed flow-images flow-picture
 
 flow-synth:
@@ -23,6 +25,10 @@ flow-route:
 # The last stage adds the seal ring and the fill that the kit's density rules need to the streamed GDS.
 flow-final:
 	tclsh flow/run.tcl seal
+
+# The base flow's routed chip, before the post-route ECO.
+flow-base-final:
+	tclsh flow/run.tcl final
 
 # CI
 # Global placement is the last stage in CI. The checks fail it on an unconstrained endpoint, a constraint that
@@ -51,4 +57,4 @@ flow-images:
 # The README's layout picture, from the finished GDS.
 flow-picture:
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -zz -r flow/layout_picture.py \
-	    -rd input=$(FLOW_RESULTS)/6_final_finished.gds -rd output=runs/layout.png
+	    -rd input=$(FINAL_RESULTS)/6_final_finished.gds -rd output=runs/layout.png

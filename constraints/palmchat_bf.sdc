@@ -71,6 +71,9 @@ set_timing_derate -late -net_delay 1.05
 
 # BOARD
 set_load 10.0 [all_outputs]
+# TDO floats between scans, and the kit's tri-state pads are characterised to 10 pF with their own bond pad,
+# so the board keeps TDO under 9.5 pF.
+set_load 9.5 [get_ports tap_tdo]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_max_fanout 8 [current_design]
 
@@ -160,7 +163,7 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports tap_tdo]
 
 # TESTER PORTS
 if {$tester} {
-    set tester_inputs [get_ports {rx_clk rx_frame rx_valid rx_data[*] ring_sel ring_di rst_n scan_en test_mode}]
+    set tester_inputs [get_ports {rx_clk rx_frame rx_valid rx_data[*] ring_sel ring_di scan_en test_mode}]
     set tester_outputs [get_ports {tx_clk tx_frame tx_valid tx_data[*] ring_do status[*]}]
     set_input_delay -clock clk_core -max 10.0 $tester_inputs
     set_input_delay -clock clk_core -min 0.0 $tester_inputs
@@ -169,18 +172,15 @@ if {$tester} {
 }
 
 # ASYNCHRONOUS PORTS
-# rst_n and the status pins have no clock on the board, so each keeps a bound of one core cycle instead.
+# rst_n has no clock on the board or at the tester, and the status pins are read without one, so each keeps
+# a bound of one core cycle instead.
+# rst_n is asserted asynchronously and released through a synchronizer in each domain. In capture the
+# synchronizers of the scanned domains are bypassed, and the tester changes rst_n only while clk_core is
+# stopped, at least 10 ns after one capture edge and 10 ns before the next.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+# Hold has no meaning for an input with no clock.
+set_false_path -hold -from [get_ports rst_n]
 if {!$tester} {
-    # rst_n is asserted asynchronously and released through a synchronizer in each domain.
-    set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
-    if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-        # In capture the tester drives rst_n straight to the synchronizers' and every scan flop's reset pins.
-        # The flow times its removal against clk_core, so that repair pads the short paths to the synchronizers.
-        set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
-    } else {
-        # Hold has no meaning for an input with no clock.
-        set_false_path -hold -from [get_ports rst_n]
-    }
     # status is read by the board without a clock.
     set_max_delay 8.5 -ignore_clock_latency -to [get_ports {status[*]}]
     # Hold has no meaning for an output with no clock.

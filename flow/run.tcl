@@ -3,6 +3,7 @@ cd $root
 
 set work $root/build/flow
 set results $work/results/ihp-sg13g2/palmchat_bf/base
+set final $work/results/ihp-sg13g2/palmchat_bf/eco
 set stamps $work/stamps
 
 # STAGES
@@ -17,7 +18,8 @@ set stages {
     test_hold    {}
     global_route {do-5_1_grt}
     route        {do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc}
-    final        {do-finish do-gds}
+    final        {do-finish}
+    eco          {}
     seal         {}
 }
 set result_of {
@@ -30,7 +32,8 @@ set result_of {
     global_route 5_1_grt.odb
     route        5_route.odb
     final        6_final.odb
-    seal         6_final_finished.gds
+    eco          ../eco/6_final.gds
+    seal         ../eco/6_final_finished.gds
 }
 set sections_of {
     synth        {DESIGN {MACROS AND PADS} SYNTHESIS}
@@ -42,6 +45,7 @@ set sections_of {
     global_route {ROUTING}
     route        {{DETAILED ROUTING}}
     final        {FINISHING}
+    eco          {FINISHING}
     seal         {FINISHING}
 }
 set files_of [list \
@@ -54,6 +58,7 @@ set files_of [list \
     global_route {} \
     route        {flow/decap.tcl flow/supply_pins.tcl} \
     final        {} \
+    eco          {flow/eco.sh flow/eco.tcl} \
     seal         {flow/gds_finish.py}]
 
 # INPUT DIGEST
@@ -111,11 +116,10 @@ dict for {stage targets} $stages {
         file delete $stamp
         set command [list {*}$orfs {*}$targets]
         if {$stage eq "test_hold"} {
-            # Hold of func and capture mode, and removal in capture, with the slow corner alone and then
-            # the fast corner alone.
+            # Hold of func, shift and capture mode, with the slow corner alone and then the fast corner alone.
             set steps [list "rm -f $results/4_cts.odb $results/4_2_*.odb"]
             set input 4_1_cts.odb
-            set sessions {slow func slow capture fast func fast capture}
+            set sessions {slow func slow shift slow capture fast func fast shift fast capture}
             foreach {corner mode} $sessions {
                 set output 4_2_test_hold_${corner}_$mode.odb
                 if {"$corner $mode" eq [lrange $sessions end-1 end]} {
@@ -127,10 +131,14 @@ dict for {stage targets} $stages {
             lappend steps "test -f $results/4_cts.odb"
             set command [list sh -c [join $steps " && "]]
         }
+        if {$stage eq "eco"} {
+            # Post-route repair on the extracted chip, into the flow variant eco, whose results are the final ones.
+            set command [list bash flow/eco.sh $results]
+        }
         if {$stage eq "seal"} {
             set command [list env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                 klayout -n sg13g2 -zz -r flow/gds_finish.py -rd threads=8 \
-                -rd input=$results/6_final.gds -rd output=$results/6_final_finished.gds]
+                -rd input=$final/6_final.gds -rd output=$final/6_final_finished.gds]
         }
         if {[catch {exec -ignorestderr {*}$command >@ stdout 2>@ stderr}]} {
             puts stderr "run.tcl: $stage failed"

@@ -1,18 +1,11 @@
-# HOLD OF THE CLOCK MUX DOMAINS AND REMOVAL, ONE CORNER AND ONE MODE A SESSION
-# flow/run.tcl runs this after the clock tree in four sessions: func and then capture with the slow corner
+# HOLD OF THE CLOCK MUX DOMAINS, ONE CORNER AND ONE MODE A SESSION
+# flow/run.tcl runs this after the clock tree in six sessions: func, shift and capture with the slow corner
 # alone, and the same with the fast corner alone (CORNERS, TEST_HOLD_MODE), with the constraints of that mode
 # as sign-off reads them. A session with both corners loaded gives a generated clock the slow corner's
 # latency up to its source at the fast corner too. The rx and ring domains are clocked by generated clocks
 # at their clock muxes, so the flow's two-corner repair padded the rx inputs of the closure chip with about
 # 9 ns of delay cells for 1.5 ns of real clock at the fast corner, and missed functional setup by 0.97 ns.
 # The flow's own constraints therefore leave hold into those clocks to this stage.
-#
-# Two repairs:
-# - removal of rst_n at the asynchronous reset pins that it reaches directly in test mode (the reset
-#   synchronizers and the registers behind the test bypass), by a chain of delay cells in front of those
-#   pins, since repair_timing acts on hold checks but not on removal checks; func mode has no removal
-#   check on rst_n, which has no clock there;
-# - every other hold miss of the mode, by repair_timing -hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {TEST_HOLD_INPUT TEST_HOLD_OUTPUT TEST_HOLD_MODE CORNERS PROJECT_SDC} {
@@ -25,12 +18,16 @@ if {[llength $test_corner] != 1} {
     error "test_hold: one corner a session, not '$test_corner'"
 }
 set test_mode_name $::env(TEST_HOLD_MODE)
-if {$test_mode_name ni {func capture}} {
-    error "test_hold: mode func or capture, not '$test_mode_name'"
+if {$test_mode_name ni {func shift capture}} {
+    error "test_hold: mode func, shift or capture, not '$test_mode_name'"
 }
+
+# In shift and capture the rx domain is clocked through its test clock mux, whose routed clock wires added
+# about 0.3 ns of hold against clk_core on the closure chip. Those modes keep the larger margin.
 set margin $::env(HOLD_SLACK_MARGIN)
-set delay_cell sg13g2_dlygate4sd3_1
-set most_cells 12
+if {$test_mode_name ne "func"} {
+    set margin $::env(TEST_MODE_HOLD_MARGIN)
+}
 
 # DESIGN
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,54 +43,11 @@ estimate_parasitics -placement
 
 proc summary {label} {
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
-    puts [format "test_hold: %-4s %-7s %-6s hold and removal %7.3f ns, %d endpoints under 0" \
+    puts [format "test_hold: %-4s %-7s %-6s hold %7.3f ns, %d endpoints under 0" \
         $::test_corner $::test_mode_name $label $hold [sta::endpoint_violation_count min]]
 }
 
-# Paths from rst_n that end on an asynchronous reset pin and keep less than the margin, grouped by the net
-# that drives those pins.
-proc removal_groups {} {
-    set groups [dict create]
-    foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max $::margin] {
-        set pin [get_property $path endpoint]
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [$iterm getMTerm] eq "NULL"} continue
-        if {[[$iterm getMTerm] getName] ne "RESET_B"} continue
-        dict lappend groups [[$iterm getNet] getName] [get_full_name $pin]
-    }
-    return $groups
-}
-
 summary before
-
-# REMOVAL
-set inserted 0
-set groups [removal_groups]
-set chains [dict size $groups]
-dict for {net pins} $groups {
-    set cells 0
-    set load_pins [get_pins $pins]
-    while {$cells < $most_cells} {
-        set slack 1e9
-        foreach pin $pins {
-            foreach path [find_timing_paths -from [get_ports rst_n] -to [get_pins $pin] -path_delay min] {
-                set slack [expr {min($slack, [get_property $path slack])}]
-            }
-        }
-        if {$slack >= $margin} break
-        lassign [[[sta::sta_to_db_pin [lindex $load_pins 0]] getInst] getLocation] x y
-        insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name test_removal -net_name test_removal_net
-        estimate_parasitics -placement
-        incr cells
-        incr inserted
-    }
-    puts [format "test_hold: %-4s %-7s %d delay cells in front of %d reset pins on %s (removal slack now %.3f ns)" \
-        $test_corner $test_mode_name $cells [llength $pins] $net $slack]
-}
-puts "test_hold: $test_corner $test_mode_name $inserted delay cells on $chains reset nets for removal"
 
 # HOLD
 repair_timing -hold -hold_margin $margin

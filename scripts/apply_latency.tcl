@@ -1,4 +1,4 @@
-set results build/flow/results/ihp-sg13g2/palmchat_bf/base
+set results build/flow/results/ihp-sg13g2/palmchat_bf/eco
 set layout $results/6_final.odb
 set spef $results/6_final.spef
 set report build/signoff/palmchat_bf/report.json

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=${CLOCK_REPORT_RESULTS:-build/flow/results/ihp-sg13g2/palmchat_bf/base}
+results=${CLOCK_REPORT_RESULTS:-build/flow/results/ihp-sg13g2/palmchat_bf/eco}
 layout=${CLOCK_REPORT_LAYOUT:-$results/6_final.odb}
 out=${CLOCK_REPORT_OUT:-build/reports/clock}
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

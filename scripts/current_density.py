@@ -296,7 +296,7 @@ def self_test(lef):
 def main():
     parser = argparse.ArgumentParser(description="current density of the supply grid at 1.25 times the sign-off load")
     parser.add_argument("--ir", default="build/signoff/palmchat_bf/ir")
-    parser.add_argument("--layout", default="build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb")
+    parser.add_argument("--layout", default="build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final.odb")
     parser.add_argument("--lef", default=KIT_LEF)
     parser.add_argument("--shapes", help="a supply shape list written by scripts/supply_shapes.tcl")
     parser.add_argument("--self-test", action="store_true")

@@ -307,7 +307,7 @@ def self_test(lef):
 def main():
     parser = argparse.ArgumentParser(description="static drop and current density at 1.25 times the burst load")
     parser.add_argument("--signoff", default=os.environ.get("IR_EM_SIGNOFF", "build/signoff/palmchat_bf"))
-    parser.add_argument("--layout", default=os.environ.get("IR_EM_LAYOUT", "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb"))
+    parser.add_argument("--layout", default=os.environ.get("IR_EM_LAYOUT", "build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final.odb"))
     parser.add_argument("--shapes", help="a supply shape list written by scripts/supply_shapes.tcl")
     parser.add_argument("--lef", default=current_density.KIT_LEF)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])

@@ -90,7 +90,7 @@ if {[info exists ::env(PINOUT_DEF)]} {
     read_lef $platform/bondpad_70x70.lef
     read_def $source
 } else {
-    set source build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb
+    set source build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final.odb
     if {[info exists ::env(PINOUT_ODB)]} {
         set source $::env(PINOUT_ODB)
     }

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/palmchat_bf/base
+results=build/flow/results/ihp-sg13g2/palmchat_bf/eco
 netlist=$results/6_final.v
 database=$results/6_final.odb
 self_test=0

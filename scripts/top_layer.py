@@ -6,7 +6,7 @@ import sys
 # Only the router's wires in the NETS section count. The pads' own bond connections on TopMetal2 are pins
 # of kit cells and the supplies are SPECIALNETS, so neither is read.
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="layout", default="build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.def")
+parser.add_argument("--def", dest="layout", default="build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final.def")
 parser.add_argument("--layer", default="TopMetal2", help="the layer that no signal wire may use")
 arguments = parser.parse_args()
 

@@ -66,6 +66,9 @@ set measured [dict create]
 set missing {}
 foreach stage $stages {
     set path $results/$stage.odb
+    if {$stage eq "6_final"} {
+        set path [file dirname $results]/eco/$stage.odb
+    }
     if {![file readable $path]} {
         lappend missing $path
         continue

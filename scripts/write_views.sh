@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-export VIEW_RESULTS=${VIEW_RESULTS:-build/flow/results/ihp-sg13g2/palmchat_bf/base}
+export VIEW_RESULTS=${VIEW_RESULTS:-build/flow/results/ihp-sg13g2/palmchat_bf/eco}
 export VIEW_OUT=${VIEW_OUT:-build/views}
 mkdir -p "$VIEW_OUT"
 rm -f "$VIEW_OUT"/palmchat_bf* "$VIEW_OUT"/*.log "$VIEW_OUT"/views_table.txt

@@ -98,6 +98,10 @@ output_ns = [0.0, 10.0]
 against = "pin"
 
 [[timing.port]]
+name = "tap_tdo"                   # a test-connector pin: IEEE 1149.1 floats TDO, and the kit's tri-state pads are
+load_ff = 9500.0                   # characterised to 10 pF with their own bond pad, so the board keeps TDO under 9.5 pF
+
+[[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000.0                  # 10 pF board load

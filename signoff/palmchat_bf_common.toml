@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/palmchat_bf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/palmchat_bf/base/6_final_finished.gds"
+odb = "build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/palmchat_bf/eco/6_final_finished.gds"
 
 # MACROS
 # The 512x64 and gain macros take the testbench's own models, which can hold one bit stuck for the MBIST failure runs
@@ -83,9 +83,8 @@ reason = "rst_n and the ring's soft reset bits assert the reset synchronizers of
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_clock_reset.tck_reset_sync.stage"]
 modes = ["capture"]
-reason = "in test mode the reset synchronizers of the scanned domains are bypassed and rst_n is a tester input timed against clk_core, so only the TAP's synchronizer on TCK is left, released by the tester with TCK stopped"
+reason = "in capture the reset synchronizers of the scanned domains are bypassed, so rst_n reaches their registers' reset pins directly, and the TAP's synchronizer on TCK; the tester changes rst_n only while clk_core and TCK are stopped"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/ihp-sg13g2/palmchat_bf/base
+results=build/flow/results/ihp-sg13g2/palmchat_bf/eco
 netlist=${NETLIST:-$results/6_final.v}
 database=${NETLIST_ODB:-$(dirname "$netlist")/6_final.odb}
 build=${NETLIST_BUILD:-build/netlist}
