@@ -49,6 +49,13 @@ proc summary {label} {
 
 summary before
 
+# SETUP OF THE TEST OUTPUTS
+# In shift and capture tx_clk is a plain output on the 40 ns tester clock, launched by the divider on the
+# falling edge, and no other session times it as data (sign-off read -0.114 ns on the closure chip).
+if {$test_mode_name ne "func" && $test_corner eq "slow"} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+
 # HOLD
 repair_timing -hold -hold_margin $margin
 
