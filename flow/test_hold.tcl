@@ -43,8 +43,9 @@ estimate_parasitics -placement
 
 proc summary {label} {
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
-    puts [format "test_hold: %-4s %-7s %-6s hold %7.3f ns, %d endpoints under 0" \
-        $::test_corner $::test_mode_name $label $hold [sta::endpoint_violation_count min]]
+    set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+    puts [format "test_hold: %-4s %-7s %-6s hold %7.3f ns, %d endpoints under 0; setup %7.3f ns" \
+        $::test_corner $::test_mode_name $label $hold [sta::endpoint_violation_count min] $setup]
 }
 
 summary before
