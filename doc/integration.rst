@@ -122,9 +122,12 @@ delay and slew at the pad          3.83 ns      2.50 ns      1.77 ns
 =================================  ===========  ===========  ===========
 
 The pads' own Liberty capacitance limits (0.7 to 2.6 pF) lie below the
-board load, so sign-off holds them to their delay tables instead. The
-tri-state ``tap_tdo`` pad sees 10.25 pF with its own bond-pad wiring, just
-past the end of its tables (an open item below).
+board load, so sign-off holds them to their delay tables instead.
+
+``tap_tdo`` is the exception. IEEE 1149.1 floats TDO between scans, so it
+has the kit's tri-state pad, whose tables end at 10 pF including its own
+bond pad. The board must keep the load on TDO under 9.5 pF, and the
+constraints time it at 9.5 pF.
 
 Scan
 ----
@@ -136,6 +139,13 @@ tester. Four chains shift in on ``rx_data[3:0]`` and out on
 ``clk_core`` through their test clock muxes, the reset synchronizers are
 bypassed and the ring's soft resets are masked. The TAP stays on TCK and is
 not scanned.
+
+In capture ``rst_n`` reaches the reset pins of the scanned registers
+directly, and the TAP's reset synchronizer on TCK. It is asynchronous there
+as in functional use and has no tester budget, only the bound of 8.5 ns from
+the pin to every reset pin. The tester must therefore change ``rst_n`` only
+while ``clk_core`` and TCK are stopped, at least 10 ns after the last
+capture edge and at least 10 ns before the next one.
 
 =====  ===========  ============  =========
 chain  scan in      scan out      flops

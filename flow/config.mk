@@ -76,8 +76,8 @@ export CTS_BUF_DISTANCE       = 100
 # Setup is repaired with 0.25 ns in hand at global route, since the closure chip's core logic read 0.21 ns
 # worse extracted than at global route. flow/clock_tree.tcl repairs with 0.3 ns after the tree, since
 # placement parasitics cannot see the routes around the macros. Hold keeps 0.1 ns at the fast corner.
-# flow/test_hold.tcl keeps 0.3 ns in shift and capture at both corners, since routing took 0.33 ns of hold
-# into the rx test clock on the closure chip.
+# flow/test_hold.tcl keeps 0.3 ns on the rx registers in shift and capture at both corners, since routing
+# took 0.33 ns of hold into the rx test clock on the closure chip.
 export HOLD_SLACK_MARGIN      = 0.1
 export TEST_MODE_HOLD_MARGIN  = 0.3
 export SETUP_SLACK_MARGIN     = 0.25

@@ -21,13 +21,7 @@ set test_mode_name $::env(TEST_HOLD_MODE)
 if {$test_mode_name ni {func shift capture}} {
     error "test_hold: mode func, shift or capture, not '$test_mode_name'"
 }
-
-# In shift and capture the rx domain is clocked through its test clock mux, whose routed clock wires added
-# about 0.3 ns of hold against clk_core on the closure chip. Those modes keep the larger margin.
 set margin $::env(HOLD_SLACK_MARGIN)
-if {$test_mode_name ne "func"} {
-    set margin $::env(TEST_MODE_HOLD_MARGIN)
-}
 
 # DESIGN
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -40,6 +34,41 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# RX TEST CLOCK
+# In shift and capture the rx domain is clocked by clk_core through its test clock mux, and on the closure
+# chip routing took about 0.3 ns of hold from the paths into it that placement parasitics do not show. Its
+# register clock pins get the larger margin as hold uncertainty, so that the scan paths of the other
+# domains are not padded as well.
+proc clock_sinks {iterm} {
+    set pins {}
+    foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend pins [get_pins "[$inst getName]/[[$sink getMTerm] getName]"]
+            continue
+        }
+        foreach name {X Y} {
+            set output [$inst findITerm $name]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pins {*}[clock_sinks $output]
+            }
+        }
+    }
+    return $pins
+}
+
+if {$test_mode_name ne "func"} {
+    set mux [$block findInst u_core.u_clock_reset.rx_clock_mux.mux_cell]
+    set rx_pins [clock_sinks [$mux findITerm X]]
+    if {[llength $rx_pins] < 100} {
+        error "test_hold: only [llength $rx_pins] register clock pins found behind the rx clock mux"
+    }
+    set rx_uncertainty [expr {0.05 + $::env(TEST_MODE_HOLD_MARGIN) - $margin}]
+    set_clock_uncertainty -hold $rx_uncertainty $rx_pins
+    puts [format "test_hold: %d rx register clock pins keep %.2f ns of hold" [llength $rx_pins] $::env(TEST_MODE_HOLD_MARGIN)]
+}
 
 proc summary {label} {
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]

@@ -255,20 +255,21 @@ After the branch is built, the constraints are read again with
 both corners loaded. The tree builder puts the solver's clock gates on a
 tree of their own, balanced against the registers that run free.
 
-Hold into the rx and ring domains, and capture mode's removal, are repaired
-next, in a stage of their own (``flow/test_hold.tcl``, stage ``test_hold``):
-four OpenROAD sessions, func and then capture with the slow corner alone, and
-the same with the fast corner alone, each with the constraints of its mode as
-sign-off reads them. A session with both corners loaded gives a generated
-clock the slow corner's latency up to its source at the fast corner too. The
-rx and ring domains are clocked by generated clocks at their clock muxes, so
-the two-corner repair padded the rx inputs of the closure chip with about
-9 ns of delay cells for 1.5 ns of real clock, and missed functional setup by
-0.97 ns. Each capture session puts a chain of ``sg13g2_dlygate4sd3_1`` in
-front of every group of reset pins that ``rst_n`` reaches with less than
-0.1 ns of removal slack (the flow's hold repair acts on hold checks, not on
-removal), and every session then runs ``repair_timing -hold`` with 0.1 ns
-in hand.
+Hold into the rx and ring domains is repaired next, in a stage of its own
+(``flow/test_hold.tcl``, stage ``test_hold``): six OpenROAD sessions, func,
+shift and capture with the slow corner alone, and the same with the fast
+corner alone, each with the constraints of its mode as sign-off reads them.
+A session with both corners loaded gives a generated clock the slow corner's
+latency up to its source at the fast corner too. The rx and ring domains are
+clocked by generated clocks at their clock muxes, so the two-corner repair
+padded the rx inputs of the closure chip with about 9 ns of delay cells for
+1.5 ns of real clock, and missed functional setup by 0.97 ns. Func keeps
+0.1 ns of hold in hand. In shift and capture the 168 registers behind the rx
+clock mux keep 0.3 ns, given to their clock pins as hold uncertainty, since
+routing took 0.33 ns of hold from the paths into the rx test clock on run
+``closure_pass_2``. The scan paths of the other domains keep 0.1 ns. The shift and capture sessions at the slow corner also
+repair setup, because ``tx_clk`` is a plain output on the tester clock
+there and no other session times it as data.
 
 Routing
 -------
@@ -373,10 +374,15 @@ The exceptions and their reasons:
   route), since with both corners loaded the generated ``tx_clk`` gets the
   fast corner's tree delays as its capture latency at the slow corner; no
   flow exception covers them, and sign-off times them one corner at a time.
-- In the flow only, once the tree is built, ``rst_n`` gets a zero minimum
-  delay against ``clk_core``, which times its hold into the core's
-  registers in test mode, where it reaches their reset pins and logic
-  directly.
+- ``rst_n`` is asynchronous in every mode. It keeps a bound of 8.5 ns from
+  the pin to every reset pin that it reaches, one core cycle, and has no
+  hold or removal check. In capture the reset synchronizers of the scanned
+  domains are bypassed, so the bound covers the whole reset tree there, and
+  the tester changes ``rst_n`` only with the clocks stopped (integration
+  notes, Scan). An earlier scheme gave ``rst_n`` the tester's 10 ns input
+  delay against ``clk_core`` in capture. The 8.5 ns crossing bound into the
+  TAP's synchronizer then started after that delay, which no layout can
+  meet (-3.58 ns on run ``closure_pass_2``).
 - In shift mode ``rst_n`` is held high by case analysis, because the tester
   holds it there while the chains shift.
 
