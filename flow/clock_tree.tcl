@@ -126,6 +126,53 @@ source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TX_CLK DIVIDER
+# The divider's register drives the tx_clk pad, which the tester times as data in shift and capture, from the
+# falling edge of clk_core. Falling edges leave the pad and the tree buffers more slowly than rising ones, so
+# at the end of the register tree the divider was clocked 0.8 ns after the registers' mean rising arrival, and
+# missed the tester's budget. Its clock inverter is moved to the register tree buffer within 400 um whose
+# falling arrival is nearest that mean, among those with room under the fanout limit of 8.
+set divider [$block findInst {u_core.u_tx_port.tx_clk$_DFF_N_}]
+if {$divider eq "NULL"} {
+    error "clock_tree: tx_clk divider register not found"
+}
+set inverter [[[[$divider findITerm CLK] getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    error "clock_tree: the tx_clk divider is clocked by [[$inverter getMaster] getName], not an inverter"
+}
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set arrivals {}
+foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+lassign [$inverter getLocation] inverter_x inverter_y
+set tap NULL
+set tap_offset 1e9
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_*_core_clk_core_regs [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $inverter_x) + abs($y - $inverter_y) > [ord::microns_to_dbu 400.0]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} continue
+    set falling [expr {[get_property [get_pins [$inst getName]/X] arrival_max_fall] - $half_period}]
+    set offset [expr {abs($falling - $mean_arrival)}]
+    if {$offset < $tap_offset} {
+        set tap $inst
+        set tap_offset $offset
+    }
+}
+if {$tap eq "NULL"} {
+    error "clock_tree: no register tree buffer within 400 um of the tx_clk divider"
+}
+set divider_clock [get_pins [$divider getName]/CLK]
+set before [expr {[get_property $divider_clock arrival_max_rise] - $half_period}]
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect [[$tap findITerm X] getNet]
+estimate_parasitics -placement
+puts [format "clock_tree: tx_clk divider clocked from %s, falling arrival %.3f ns before, %.3f ns now, register mean %.3f ns" \
+    [$tap getName] $before [expr {[get_property $divider_clock arrival_max_rise] - $half_period}] $mean_arrival]
+
 # MACRO CLOCK OFFSET
 # Each macro is held against the registers of its own wrapper, which launch its inputs and capture DOUT.
 # Max arrivals are the slow corner's and min arrivals the fast corner's, since both are loaded.
