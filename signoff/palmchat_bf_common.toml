@@ -64,8 +64,12 @@ reason = "the tx_clk divider is clocked on the falling edge of clk_core, half a 
 # The output pads drive the 10 pF board load, above their Liberty capacitance limits of 0.7 to 2.6 pF, while
 # their delay tables reach 10 to 30 pF. Their outside pins are therefore held to the tables' range.
 [[timing.macro_pin]]
-name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "u_pad_tx_valid/pad", "u_pad_tx_data_*/pad", "u_pad_status_*/pad", "u_pad_ring_do/pad", "u_pad_tap_tdo/pad"]
+name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "u_pad_tx_valid/pad", "u_pad_tx_data_*/pad", "u_pad_status_*/pad", "u_pad_ring_do/pad"]
 reason = "each output pad drives the 10 pF board load, which lies inside its delay tables but above its own Liberty capacitance limit"
+
+[[timing.macro_pin]]
+name = ["u_pad_tap_tdo/pad"]
+reason = "the tri-state TDO pad drives the board's 9.5 pF, which lies inside its delay tables (10 pF with its own bond pad) but above its own Liberty capacitance limit"
 
 # CROSSINGS
 

@@ -61,7 +61,7 @@ run is named.
 | current density, 1.25x load | 70% of the LEF DC limit | worst judged item 39.7% (Metal1 rail), pad connections 18.4% | `scripts/current_density.py` |
 | core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.16% on the final database (not judged) | `scripts/utilization.tcl` |
 | die area | 10,061,584 um2 | 10,061,584 um2 | sign-off goals |
-| standard cells | about 32,000 planned | 81,399 at the floorplan, 99,122 routed without decap and fill | `scripts/utilization.tcl` |
+| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 99,122 routed without decap and fill (`closure_pass_2`) | sign-off size; `scripts/utilization.tcl` |
 | mutants | 26 of 30, 14 of 20 | pass (sign-off mutants, survivors listed in its report) | sign-off mutants |
 | coverage | 90% lines and branches | pass | sign-off coverage |
 | DRC | no marker | density of 31 windows of 800 um (Metal2 14, Metal3 12, Metal4 5) over the middle macro rows; all else clean; the kit's extra rules not run | sign-off drc |
@@ -151,8 +151,8 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make model` | the model's own tests |
 | `make bench` | the top-level testbench outside sign-off (`tests/bench.sh`) |
 | `make unit` | every unit testbench |
-| `make flow-place` | synthesis, floorplan, power grid, scan, placement (`flow-synth` to `flow-final` for single stages; `flow-final` ends with the seal ring and fill) |
-| `make flow-eco` | the post-route ECO stage on the final database, into the flow variant `eco` |
+| `make flow-place` | synthesis, floorplan, power grid, scan, placement (`flow-synth` to `flow-final` for single stages; `flow-base-final` ends with the routed chip before the ECO, `flow-final` with the ECO's chip, its seal ring and fill) |
+| `make flow-eco` | the flow up to the post-route ECO stage, whose results in the flow variant `eco` are the final ones |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/palmchat_bf.toml $(SIGNOFF_ARGS)` and the own scripts (`SIGNOFF_ARGS="--record -j 8"` for the recorded run) |
 | `make views` | the hand-off views, each loaded once in its tool |
 | `make pinout` | the pinout table from the final database, checked against the RTL, the edge rules and the frozen pad order |
