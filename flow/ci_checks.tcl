@@ -60,17 +60,19 @@ foreach clock [all_clocks] {
         lappend sources [get_full_name $source]
     }
 }
-# A port with no clock on the board has a set_max_delay in place of a port delay.
+# A port with no clock on the board has a set_max_delay in place of a port delay. So has a register input
+# that only such a port reaches (in capture, rst_n into the ring's copy of the core reset), which check_setup
+# lists as unconstrained although the bound times it.
 proc bounded {name} {
     set port [get_ports -quiet $name]
-    if {![llength $port]} {
-        return 0
-    }
+    set pin [get_pins -quiet $name]
     sta::redirect_string_begin
-    if {[get_property $port direction] eq "input"} {
+    if {[llength $port] && [get_property $port direction] eq "input"} {
         report_checks -from $port -format end
-    } else {
+    } elseif {[llength $port]} {
         report_checks -to $port -format end
+    } elseif {[llength $pin]} {
+        report_checks -to $pin -format end
     }
     return [string match "*max_delay/setup*" [sta::redirect_string_end]]
 }

@@ -30,6 +30,9 @@ copy of the DEF                 ``covariance.macros_0_.memory.macro is``
 one scan input disconnected     ``scan chain 0 breaks after 1924 flops``,             1
 in a stitched copy (integrated  ``scan chains are not balanced`` and
 netlist)                        ``458 scan flops are in no chain``
+rst_n's 8.5 ns bound deleted,   ``capture: check_setup reports 2 problems, first``    1
+capture mode (chip of commit    ``rst_n``
+7b2878a, ``CI_SDC``)
 ==============================  ====================================================  ====
 
 ``check_placement`` did not list the moved macro's overlap with R_n macro 1,
@@ -41,3 +44,14 @@ printed:
 
    FLOORPLAN FAIL: macros u_core.u_noise_covariance.macros_0_.memory.macro and u_core.u_noise_covariance.macros_1_.memory.macro overlap
    FLOORPLAN FAIL: macro u_core.u_noise_covariance.macros_0_.memory.macro has no 10 um keep-out
+
+With ``rst_n`` asynchronous in capture, ``check_setup`` lists the D input of
+the ring's copy of the core reset (``core_reset_sync.stage[0]``) as
+unconstrained, because ``rst_n`` is the only input that reaches it there.
+``flow/ci_checks.tcl`` counts a register input that a ``set_max_delay``
+bound times, as it counts such a port. With the bound the capture check
+passes on the placed chip of commit 7b2878a, and with the bound deleted from
+a copy of the constraints it fails on both names (row above). Sign-off's
+constrained check passed the same constraints on the routed chip of run
+``closure_pass_2`` (33 of 33 items, note: timed by set_max_delay alone, with
+no port budget: rst_n).
