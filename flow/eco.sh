@@ -8,7 +8,9 @@ fi
 base=$(realpath -e "$1")
 root=$(realpath "$(dirname "$0")/..")
 work=${ECO_WORK_HOME:-$root/build/flow}
+threads=${ECO_THREADS:-8}
 variant=$work/results/ihp-sg13g2/palmchat_bf/eco
+objects=$work/objects/ihp-sg13g2/palmchat_bf/eco
 
 for file in 6_final.odb 6_final.sdc; do
     if [[ ! -f $base/$file ]]; then
@@ -18,33 +20,69 @@ for file in 6_final.odb 6_final.sdc; do
 done
 
 orfs=(make -C /opt/orfs/flow DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work" FLOW_HOME=/opt/orfs/flow
-      FLOW_VARIANT=eco NUM_CORES=4)
+      FLOW_VARIANT=eco NUM_CORES="$threads")
+
+# Runs one session of flow/eco.tcl and checks that it wrote its result.
+session() {
+    local stem=$1 result=$2
+    shift 2
+    "${orfs[@]}" run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM="$stem" ECO_BASE="$base" "$@"
+    if [[ ! -s $result ]]; then
+        echo "eco.sh: $stem wrote no $result" >&2
+        exit 1
+    fi
+}
 
 # A rerun starts from the base results alone.
 for folder in results logs reports objects; do
     rm -rf "$work/$folder/ihp-sg13g2/palmchat_bf/eco"
 done
+mkdir -p "$objects" "$variant"
 
-# REPAIR AND ROUTING
-ECO_BASE=$base "${orfs[@]}" run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
-if [[ ! -f $variant/6_1_fill.odb || ! -f $variant/6_1_fill.sdc ]]; then
-    echo "eco.sh: the ECO session wrote no 6_1_fill.odb and .sdc" >&2
-    exit 1
-fi
+# EXTRACTION
+session 6_0_extract "$objects/eco_base.fast.spef" ECO_STEP=extract ECO_INPUT="$base/6_final.odb" ECO_SPEF="$objects/eco_base"
+
+# REPAIR
+# Slew, capacitance and setup at the slow corner in func mode first. Hold follows in every sign-off mode
+# that has a test clock path of its own, one corner a session, and a last setup pass at the slow corner
+# takes back what hold repair at the fast corner cost. In func the base chip already meets hold, so its
+# margin stays small, and the delay cells go only where a path really misses.
+input=$base/6_final.odb
+number=1
+for plan in "slow func design,setup,hold 0.1 0.05" \
+            "slow shift outputs,hold 0.1 0.1" \
+            "slow capture outputs,setup,hold 0.1 0.1" \
+            "fast func hold 0 0.05" \
+            "fast shift hold 0 0.1" \
+            "fast capture hold 0 0.1" \
+            "slow func setup 0 0"; do
+    read -r corner mode tasks setup_margin hold_margin <<< "$plan"
+    output=$objects/eco_${number}_${corner}_$mode.odb
+    session "6_0_repair_${number}_${corner}_$mode" "$output" ECO_STEP=repair ECO_INPUT="$input" ECO_OUTPUT="$output" \
+        ECO_SPEF="$objects/eco_base" ECO_MODE="$mode" ECO_TASKS="${tasks//,/ }" \
+        ECO_SETUP_MARGIN="$setup_margin" ECO_HOLD_MARGIN="$hold_margin" CORNERS="$corner"
+    input=$output
+    number=$((number + 1))
+done
+
+# ROUTING
+session 6_0_route "$variant/6_1_fill.odb" ECO_STEP=route ECO_INPUT="$input"
+
+# TIMING AFTER THE ECO
+session 6_0_extract_after "$objects/eco_after.fast.spef" ECO_STEP=extract ECO_INPUT="$variant/6_1_fill.odb" ECO_SPEF="$objects/eco_after"
+for plan in "slow func" "slow shift" "slow capture" "fast func" "fast shift" "fast capture"; do
+    read -r corner mode <<< "$plan"
+    "${orfs[@]}" run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM="6_0_report_${corner}_$mode" ECO_BASE="$base" \
+        ECO_STEP=report ECO_INPUT="$variant/6_1_fill.odb" ECO_SPEF="$objects/eco_after" ECO_MODE="$mode" CORNERS="$corner"
+done
 
 # FINAL VIEWS
 "${orfs[@]}" do-6_report do-gds
 
-# SEAL RING AND FILL
-cd "$root"
-PDK=ihp-sg13g2 KLAYOUT_PATH="$PDK_ROOT/ihp-sg13g2/libs.tech/klayout" \
-    klayout -n sg13g2 -zz -r flow/gds_finish.py -rd threads=4 \
-    -rd input="$variant/6_final.gds" -rd output="$variant/6_final_finished.gds"
-
-for file in 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.gds 6_final_finished.gds; do
+for file in 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.def 6_final.gds; do
     if [[ ! -s $variant/$file ]]; then
         echo "eco.sh: $variant/$file is missing or empty" >&2
         exit 1
     fi
 done
-echo "eco.sh: $variant/6_final_finished.gds"
+echo "eco.sh: $variant/6_final.gds"

@@ -1,124 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set base $::env(ECO_BASE)
+set step $::env(ECO_STEP)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set objects $::env(OBJECTS_DIR)
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set snapshot $objects/eco_base_snapshot.tcl
 set plain_fill {sg13g2_fill_1 sg13g2_fill_2}
-
-foreach file [list $base/6_final.odb $base/6_final.sdc $rules] {
-    if {![file exists $file]} {
-        error "eco: $file not found"
-    }
-}
-file mkdir $objects
+file mkdir $objects $reports
 set start [clock seconds]
 
 proc elapsed {} {
     return "[expr {([clock seconds] - $::start) / 60}] min"
 }
 
-# DESIGN
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $base/6_final.odb
-set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# EXTRACTION
-# Sign-off extracts once at nominal with its own cut resistances, which are ten times the technology LEF's on
-# the vias, and scales capacitance through the SPEF header (max RC at slow, min RC at fast). Extraction runs
-# in a session of its own, because extract_parasitics rewrites every wire of the block it reads, and the
-# detailed router misreads the rewritten wires (770,000 violations in its first pass on the previous chip).
-proc extract {odb stem} {
-    set script [open $stem.tcl w]
-    puts $script [list read_db $odb]
-    puts $script {foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $name] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X}
-    puts $script [list extract_parasitics -ext_model_file $::rules]
-    puts $script [list write_spef $stem.spef]
-    close $script
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 4 -exit $stem.tcl >@ stdout 2>@ stderr
-
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $stem.spef > $stem.$corner.spef
-        if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $stem.$corner.spef}]} {
-            error "eco: no *C_UNIT 1 PF line in the header of $stem.spef"
-        }
-    }
-}
-
-proc read_extracted {stem} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $stem.$corner.spef
-    }
-}
-
-# TIMING SUMMARY
-proc count_violators {check} {
-    sta::redirect_string_begin
-    report_check_types $check -violators -max_count 1000000 -no_line_splits
-    set text [sta::redirect_string_end]
-    return [regexp -all {\(VIOLATED\)} $text]
-}
-
-proc summary {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "eco: %-14s %s  setup %7.3f ns, TNS %9.2f ns   hold %7.3f ns, TNS %9.2f ns" $label $corner \
-            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-    }
-    puts [format "eco: %-14s failing endpoints %d setup, %d hold   violations %d slew, %d capacitance, %d fanout" $label \
-        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-        [count_violators -max_slew] [count_violators -max_capacitance] [count_violators -max_fanout]]
-}
-
-proc worst_paths {label} {
-    set file $::reports/eco_$label.rpt
-    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $file
-    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 50 -digits 3 >> $file
-    puts "eco: worst paths $label in $file"
-}
-
-# BEFORE
-extract $base/6_final.odb $objects/eco_before
-puts "eco: extracted the routed chip ([elapsed])"
-
-# Plain fill cells and metal fill come out before the estimate is made, so that their removal leaves no
-# net waiting for new parasitics when repair starts. Decap cells stay.
-set removed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $plain_fill} {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-set fills 0
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-    incr fills
-}
-puts "eco: removed $removed fill cells and $fills metal fill shapes"
-
-# Every net gets an estimate first, and the extracted ones replace it. Nets that repair changes are then
-# estimated again from placement, while the others keep their extracted parasitics.
-estimate_parasitics -placement
-read_extracted $objects/eco_before
-summary before
-worst_paths before
-
-# SNAPSHOT
 proc placement_of {} {
     set placed [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -136,60 +30,312 @@ proc pins_of {} {
         foreach iterm [$net getITerms] {
             lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
         dict set pins [$net getName] [lsort $names]
     }
     return $pins
 }
 
-set placed_before [placement_of]
-set pins_before [pins_of]
+# The database escapes the brackets of flattened names, and the timer looks nets up by the plain name.
+proc sta_net {db_net} {
+    return [sta::find_net [string map {\\ {}} [$db_net getName]]]
+}
 
-# REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-summary "repair design"
-
-# LONG ROUTES
-# repair_design buffers a net by the length of its Steiner tree, which misses nets that the router took
-# around a macro (one o21ai_1 net runs 1,040 um between pins 420 um apart, for 3.7 ns of slew). A driver of
-# such a net that has no larger size is left with its miss, so every net still over a slew or capacitance
-# limit gets a strong buffer beside its driver, unless a pad or a macro drives it.
-set long_nets [dict create]
-foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -violators -max_count 1000000 -no_line_splits
-    foreach line [split [sta::redirect_string_end] \n] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq "" || [set net [get_nets -quiet -of_objects $pin]] eq ""} continue
-        set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
-        foreach iterm [$db_net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal] && ![$master isPad] && ![$master isBlock]} {
-                dict set long_nets [$db_net getName] $net
+# Signal nets whose pins differ from the routed base chip.
+proc changed_nets {pins_before} {
+    set changed {}
+    set block [ord::get_db_block]
+    dict for {name pins} [pins_of] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend changed $net
             }
         }
     }
+    return $changed
 }
-dict for {name net} $long_nets {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_route_buffer -net_name eco_route_net
+
+# EXTRACTION
+# Sign-off extracts once at nominal with its own cut resistances, which are ten times the technology LEF's on
+# the vias, and scales capacitance through the SPEF header (max RC at slow, min RC at fast). This runs in a
+# session of its own, because extract_parasitics rewrites every wire of the block it reads, and the detailed
+# router misreads the rewritten wires (770,000 violations in its first pass on the first routed chip).
+if {$step eq "extract"} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set stem $::env(ECO_SPEF)
+    read_db $::env(ECO_INPUT)
+    foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $stem.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $stem.spef > $stem.$corner.spef
+        if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $stem.$corner.spef}]} {
+            error "eco: no *C_UNIT 1 PF line in the header of $stem.spef"
+        }
+    }
+    file delete $stem.spef
+    puts "eco: extracted $::env(ECO_INPUT) ([elapsed])"
+    exit
 }
-puts "eco: [dict size $long_nets] long routed nets buffered at their drivers"
-summary "long routes"
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-summary "repair setup"
+# TIMING SESSION
+# Repair and reports run with one corner and one sign-off mode a session, as sign-off times them. With both
+# corners loaded, the generated clocks at the rx and ring clock muxes get the slow corner's latency at the
+# fast corner too, and hold repair pads paths that sign-off never sees failing.
+proc open_timing {odb spef refresh} {
+    global eco_corner eco_mode block
+    if {[llength $::env(CORNERS)] != 1 || $::env(ECO_MODE) ni {func shift capture bist}} {
+        error "eco: one corner and one sign-off mode a session, not '$::env(CORNERS)' '$::env(ECO_MODE)'"
+    }
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    set eco_corner $::env(CORNERS)
+    set eco_mode $::env(ECO_MODE)
+    read_db $odb
+    set block [ord::get_db_block]
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-summary "repair hold"
+    set ::env(SIGNOFF_MODE) $eco_mode
+    set ::clock_tree_built 1
+    source $::env(PROJECT_SDC)
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    source $::env(LAYER_PARASITICS_FILE)
+    set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold repair at the fast corner strings delay cells along the rx inputs, past their setup slack at the slow
-# corner (rx_valid to the rx FIFO went from +6.9 to -1.1 ns on the previous chip). A second setup pass takes
-# that back and leaves a few hold misses, where a second hold pass would break setup again.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-summary "repair setup 2"
-worst_paths repaired
-puts "eco: repaired ([elapsed])"
+    annotate $spef $refresh
+}
+
+# Every net gets an estimate, and the extraction of the routed base chip replaces it. Nets that an earlier
+# session changed are estimated again, since their extracted trees no longer match their pins. The reader
+# warns about each such net (STA-1651), which is expected here.
+proc annotate {spef refresh} {
+    estimate_parasitics -placement
+    suppress_message STA 1651
+    read_spef -corner $::eco_corner $spef.$::eco_corner.spef
+    unsuppress_message STA 1651
+    if {$refresh} {
+        if {![info exists ::pins_before]} {
+            source $::snapshot
+        }
+        set stale 0
+        foreach net [changed_nets $::pins_before] {
+            set sta_net [sta_net $net]
+            if {$sta_net ni {"" NULL}} {
+                est::estimate_parasitic_net $sta_net
+                incr stale
+            }
+        }
+        puts "eco: $stale changed nets estimated from placement"
+    }
+}
+
+# TIMING SUMMARY
+proc count_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -max_count 1000000 -no_line_splits
+    set text [sta::redirect_string_end]
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc summary {label} {
+    puts [format "eco: %-4s %-7s %-14s setup %7.3f ns, TNS %8.2f ns, %d endpoints   hold %7.3f ns, TNS %8.2f ns, %d endpoints" \
+        $::eco_corner $::eco_mode $label \
+        [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+        [sta::endpoint_violation_count max] \
+        [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}] \
+        [sta::endpoint_violation_count min]]
+    puts [format "eco: %-4s %-7s %-14s violations %d slew, %d capacitance, %d fanout" $::eco_corner $::eco_mode $label \
+        [count_violators -max_slew] [count_violators -max_capacitance] [count_violators -max_fanout]]
+}
+
+proc worst_paths {label} {
+    set file $::reports/eco_${label}_$::eco_corner.$::eco_mode.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 50 -digits 3 >> $file
+    puts "eco: worst paths in $file"
+}
+
+# Drivers of the signal nets over a slew or capacitance limit, as {net driver pin} pairs.
+proc overloaded_drivers {} {
+    set found [dict create]
+    foreach check {-max_slew -max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types $check -violators -max_count 1000000 -no_line_splits
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq "" || [set net [get_nets -quiet -of_objects $pin]] eq ""} continue
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+            foreach iterm [$db_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set found [$db_net getName] [list $net $iterm]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# REPAIR
+# Each repair session reads the previous one's database and writes its own. The first one keeps the
+# base chip's placement and connections for the routing session, which moves and routes only what changed.
+if {$step eq "repair"} {
+    open_timing $::env(ECO_INPUT) $::env(ECO_SPEF) [file exists $snapshot]
+    if {![file exists $snapshot]} {
+        set handle [open $snapshot w]
+        puts $handle [list set ::placed_before [placement_of]]
+        puts $handle [list set ::pins_before [pins_of]]
+        close $handle
+    }
+    set tasks $::env(ECO_TASKS)
+    summary before
+    worst_paths before_[lindex $tasks 0]
+
+    if {"design" in $tasks} {
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+        summary "repair design"
+
+        # repair_design buffers a net by the length of its Steiner tree, which misses nets that the router
+        # took around a macro (one o21ai_1 net ran 1,040 um between pins 420 um apart, for 3.7 ns of slew).
+        # Every net still over a limit therefore gets a strong buffer beside its driver. Pads are left alone,
+        # since their outside pins see the board.
+        set long_routes 0
+        dict for {name found} [overloaded_drivers] {
+            lassign $found net iterm
+            set master [[$iterm getInst] getMaster]
+            if {[$master isPad] || [$master isBlock]} continue
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_route_buffer -net_name eco_route_net
+            incr long_routes
+        }
+        puts "eco: $long_routes long routed nets buffered at their drivers"
+
+        # The SRAM views put the 64 fF limit of A_DOUT on the bus, and the timer does not carry it to the
+        # bits, so repair never sees it (A_DOUT[1] of a noise covariance macro read 70 fF on 215 um of wire).
+        # A macro output over the limit, less the flow's margin, gets a small buffer right at the pin.
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        set limit [expr {0.064e-12 * (100 - $::env(CAP_MARGIN)) / 100}]
+        set macro_outputs 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set macro_box [$inst getBBox]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [set db_net [$iterm getNet]] eq "NULL"} continue
+                set net [sta_net $db_net]
+                if {$net in {"" NULL} || [$net capacitance [sta::cmd_scene] max] <= $limit} continue
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                if {[$box yMax] <= [$macro_box yMin] + $units} {
+                    set y [expr {[$macro_box yMin] / double($units) - 4}]
+                } else {
+                    set y [expr {[$macro_box yMax] / double($units) + 4}]
+                }
+                puts [format "eco: %s %.1f fF" [$inst getName]/[[$iterm getMTerm] getName] [expr {1e15 * [$net capacitance [sta::cmd_scene] max]}]]
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name eco_macro_buffer -net_name eco_macro_net
+                incr macro_outputs
+            }
+        }
+        puts "eco: $macro_outputs macro outputs buffered at the pin"
+        summary "long routes"
+    }
+
+    # The tx_clk divider flop drives the tx_clk pad directly, and in shift and capture that output is data
+    # on the 40 ns tester clock (0.11 ns short on the closure chip). repair_timing can stop where a clock is
+    # the data, so the flop that drives a failing output pad is upsized here by hand.
+    if {"outputs" in $tasks} {
+        set swapped 0
+        foreach port [get_ports -quiet -filter "direction == output"] {
+            set ends [find_timing_paths -to $port -path_delay max]
+            if {[llength $ends] == 0 || [get_property [lindex $ends 0] slack] >= 0} continue
+            set bterm [$block findBTerm [get_full_name $port]]
+            foreach pad_term [[$bterm getNet] getITerms] {
+                foreach input [[$pad_term getInst] getITerms] {
+                    if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
+                    foreach driver [$net getITerms] {
+                        if {![$driver isOutputSignal]} continue
+                        set inst [$driver getInst]
+                        set name [[$inst getMaster] getName]
+                        if {![regexp {^(.*_)(\d+)$} $name -> family size]} continue
+                        set larger ""
+                        foreach candidate {2 4 8} {
+                            if {$candidate > $size && [set master [[ord::get_db] findMaster $family$candidate]] ne "NULL"} {
+                                set larger $master
+                            }
+                        }
+                        if {$larger ne ""} {
+                            puts "eco: [get_full_name $port] [format %.3f [get_property [lindex $ends 0] slack]] ns, [$inst getName] from $name to [$larger getName]"
+                            $inst swapMaster $larger
+                            incr swapped
+                        }
+                    }
+                }
+            }
+        }
+        # A swap outside the resizer leaves its nets waiting for new parasitics, which repair_timing refuses
+        # (EST-0104), so the parasitics are set up again.
+        if {$swapped > 0} {
+            annotate $::env(ECO_SPEF) 1
+        }
+        summary "outputs"
+    }
+
+    if {"setup" in $tasks} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+        summary "repair setup"
+    }
+
+    if {"hold" in $tasks} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+        summary "repair hold"
+    }
+
+    worst_paths after_[lindex $tasks 0]
+    write_db $::env(ECO_OUTPUT)
+    puts "eco: wrote $::env(ECO_OUTPUT) ([elapsed])"
+    exit
+}
+
+# REPORT
+if {$step eq "report"} {
+    open_timing $::env(ECO_INPUT) $::env(ECO_SPEF) 0
+    summary after
+    worst_paths after
+    exit
+}
+
+# ROUTING SESSION
+if {$step ne "route"} {
+    error "eco: unknown step '$step'"
+}
+set base $::env(ECO_BASE)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+source $snapshot
+
+# Plain fill cells and metal fill come out, and go in again once the changed nets are routed. Decap cells stay.
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $plain_fill} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+set fills 0
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+    incr fills
+}
+puts "eco: removed $removed fill cells and $fills metal fill shapes"
 
 # CHANGED CELLS
 set changed {}
@@ -198,7 +344,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
     set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+    if {![dict exists $::placed_before $name] || [dict get $::placed_before $name] ne $now} {
         lappend changed $inst
         dict set changed_names $name 1
     }
@@ -247,7 +393,7 @@ foreach inst $changed {
     }
 }
 dict for {name pins} [pins_of] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins} {
         dict set touched $name [$block findNet $name]
     }
 }
@@ -297,7 +443,7 @@ dict for {name net} $signal_nets {
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names $name]
+    if {[dict exists $::placed_before $name] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names $name]
         && ![string match DECAP_* $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -316,7 +462,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match DECAP_* $name]} continue
     set box [$inst getBBox]
-    if {[lrange [dict get $placed_before $name] 1 3] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
+    if {[lrange [dict get $::placed_before $name] 1 3] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
         odb::dbInst_destroy $inst
         incr moved
     }
@@ -451,9 +597,3 @@ file copy -force $base/6_final.sdc $results/6_1_fill.sdc
 file copy -force $base/6_final.sdc $results/6_final.sdc
 puts "eco: wrote $results/6_1_fill.odb ([elapsed])"
 
-# AFTER
-extract $results/6_1_fill.odb $objects/eco_after
-read_extracted $objects/eco_after
-summary after
-worst_paths after
-puts "eco: done ([elapsed])"
