@@ -1,59 +1,69 @@
 Post-route ECO stage, developed on the first routed chip
 ========================================================
 
-The first routed chip (``runs/freeze_pass.rst``) missed functional setup at
-the slow corner by 1.58 ns on 560 endpoints, with about 400 slew and 190
-capacitance lines, although the flow had estimated -0.16 ns on the same
-netlist. Weak cells (``sg13g2_buf_1``, ``sg13g2_o21ai_1``) drive nets that
-the router took around the SRAM macros, to 250 to 290 fF. ``flow/eco.sh``
-repairs such a chip on its routed database and takes it to a finished GDS
-in the ORFS flow variant ``eco``. This record covers its development on
-that chip, read-only from the earlier build.
+The first routed chip (run record "First routed chip: frozen RTL to GDS
+and a whole sign-off run") missed functional setup at the slow corner by
+1.58 ns on 560 endpoints, with about 400 slew and 190 capacitance lines,
+although the flow had estimated -0.16 ns on the same netlist. Weak cells
+(``sg13g2_buf_1``, ``sg13g2_o21ai_1``) drive nets that the router took
+around the SRAM macros, to 250 to 290 fF. ``flow/eco.sh`` repairs such a
+chip on its routed database and takes it to a GDS in the ORFS flow variant
+``eco``, which the seal stage then finishes. This record covers its
+development on that chip and on the closure chip, both read-only from
+their builds.
 
 The stage
 ---------
 
-``flow/eco.tcl`` is one OpenROAD session at 4 threads, started through
-ORFS (``make run``) so that it gets the flow's variables. It takes the base
-results folder from ``ECO_BASE``.
+``flow/eco.sh BASE_RESULTS_FOLDER`` runs ``flow/eco.tcl`` in a chain of
+OpenROAD sessions, each started through ORFS (``make run``) so that it gets
+the flow's variables, at 8 threads (``ECO_THREADS`` overrides). Each
+session writes its own database under the variant's objects, and the
+script stops at the first one that writes nothing.
 
-- Both corners' Liberty, as the flow reads them (``CORNERS = slow fast``),
-  the routed ``6_final.odb`` and the constraints in flow mode, read after
-  ``set ::clock_tree_built 1``.
-- Extraction exactly as sign-off does it: OpenRCX with the kit's
-  LibreLane rules and sign-off's cut resistances, one SPEF at nominal, and
-  a copy for each corner with ``*C_UNIT`` at 1.12 PF (slow, max RC) and
-  0.88 PF (fast, min RC). On this chip the slow copy is identical to
-  sign-off's ``slow_1p08V_125C.spef`` below its header.
-- Plain fill cells and ORFS metal fill are taken out; decap cells stay.
-- Every net gets a placement estimate first and the extracted parasitics
-  then replace it, so that a net that repair changes is estimated again
-  while the rest keep their extraction.
-- ``repair_design`` with the flow's 20% slew and capacitance margins, then
-  a ``sg13g2_buf_8`` at the driver of every net still over a slew or
-  capacitance limit (below), then ``repair_timing`` for setup (0.1 ns),
-  for hold (0.1 ns) and for setup again.
-- Decap cells within one decap width of a new or resized cell are
-  removed. Other unchanged cells are locked around
-  ``detailed_placement``, and any decap cell that it moves is removed.
-- The incremental global router, ``odb::dbWire_destroy`` on every changed
-  net, ``detailed_route``, and ``repair_antennas`` with another
-  ``detailed_route`` while antenna violations remain (at most
-  ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds).
-- Plain fill, ``global_connect``, ORFS metal fill, and
-  ``eco/6_1_fill.odb`` with the base ``6_final.sdc`` as ``6_1_fill.sdc``
-  and ``6_final.sdc``. A chip with unrouted nets, routing violations or
-  antenna violations is written as ``6_1_fill-failed.odb`` and the stage
-  fails.
-- A second extraction of ``6_1_fill.odb``, read the same way, gives the
-  figures after the ECO.
+- Extraction of the base ``6_final.odb``, in a session of its own, exactly
+  as sign-off does it: OpenRCX with the kit's LibreLane rules and
+  sign-off's cut resistances, one SPEF at nominal, and a copy for each
+  corner with ``*C_UNIT`` at 1.12 PF (slow, max RC) and 0.88 PF (fast,
+  min RC). On the closure chip the slow copy equals sign-off's
+  ``slow_1p08V_125C.spef`` below its date line.
+- Seven repair sessions, each with one corner loaded and the constraints
+  read in one sign-off mode (``SIGNOFF_MODE``, ``::clock_tree_built``).
+  Every net gets a placement estimate, the corner's SPEF replaces it, and
+  the nets whose pins differ from the base chip get an estimate again.
+  The first session keeps the base chip's placement and connections in a
+  snapshot for the routing session.
 
-``flow/eco.sh BASE_RESULTS_FOLDER`` clears the ``eco`` variant, runs the
-session, then ``make do-6_report do-gds FLOW_VARIANT=eco`` and
-``flow/gds_finish.py``, and checks that ``6_final.odb``, ``.v``, ``.sdc``,
-``.spef``, ``.gds`` and ``6_final_finished.gds`` exist. The work folder is
-``build/flow`` unless ``ECO_WORK_HOME`` names another. Given a base folder
-without ``6_final.odb`` it fails at once::
+  ====  =========  ==============================================  ========  =======
+  no.   session    work                                            setup     hold
+                                                                   margin    margin
+  ====  =========  ==============================================  ========  =======
+  1     slow func  ``repair_design``, long routes, SRAM outputs,   0.1 ns    0.05 ns
+                   setup, hold
+  2     slow shift test outputs, hold                              0.1 ns    0.1 ns
+  3     slow capt. test outputs, setup, hold                       0.1 ns    0.1 ns
+  4     fast func  hold                                                      0.05 ns
+  5     fast shift hold                                                      0.1 ns
+  6     fast capt. hold                                                      0.1 ns
+  7     slow func  setup (only a real miss)                        0
+  ====  =========  ==============================================  ========  =======
+
+- A routing session: plain fill and metal fill out, decap cells beside new
+  or resized cells out, the rest locked around ``detailed_placement``, the
+  incremental global router, ``odb::dbWire_destroy`` on every changed net,
+  ``detailed_route`` and ``repair_antennas`` rounds, fill cells,
+  ``global_connect`` and metal fill, written as ``eco/6_1_fill.odb`` with
+  the base ``6_final.sdc``. A chip with unrouted nets, routing violations
+  or antenna violations is written as ``6_1_fill-failed.odb`` and the
+  stage fails.
+- Extraction of ``6_1_fill.odb`` and a report session for each of func,
+  shift and capture at each corner, read the same way.
+- ``make do-6_report do-gds FLOW_VARIANT=eco`` and a check that
+  ``6_final.odb``, ``.v``, ``.sdc``, ``.spef``, ``.def`` and ``.gds``
+  exist. The seal ring and fill are the next flow stage.
+
+The work folder is ``build/flow`` unless ``ECO_WORK_HOME`` names another.
+Given a base folder without ``6_final.odb`` it fails at once::
 
     $ bash flow/eco.sh tests/cases/eco/base_without_odb
     eco.sh: /work/main/tests/cases/eco/base_without_odb/6_final.odb not found
@@ -102,6 +112,43 @@ Each of these stopped or spoiled a run on this chip.
   alone. A ``sg13g2_buf_8`` at the driver of each of the 48 nets like it
   took the count to 39, of which 23 are output pads at the 10 pF board
   load and 16 are SRAM address pins (limit 0.595 ns, up to 0.80 ns).
+
+The one-corner sessions brought problems of their own, all met on the
+closure chip.
+
+- ``read_spef`` without ``-corner`` left the session's only scene
+  unannotated, without a message. The first sessions therefore timed on
+  placement estimates (func setup +0.663 ns, recovery into
+  ``u_mbist_controller.read_d1[5]`` +1.812 ns against sign-off's
+  +1.042 ns). With ``-corner`` the session reads sign-off's figures.
+- The constraints are sourced inside a procedure, and a variable named
+  ``corner`` there was overwritten while they were read::
+
+      [ERROR STA-0107] fast is not the name of a scene.
+
+  The session's corner and mode now have names of their own.
+- The database escapes the brackets of flattened names
+  (``macros\[2\].memory.macro``), so a net looked up by its database
+  name as a pattern was missed, and no SRAM output and no net with a
+  bracket was estimated again. Nets are now found by the plain name
+  (``sta::find_net``).
+- The SRAM views give ``A_DOUT`` its 64 fF limit on the bus, and the timer
+  does not carry it to the bits, so neither the flow nor this stage saw
+  ``A_DOUT[1]`` of ``u_noise_covariance.macros[2]`` at 70 fF (215 um of
+  wire to its first buffer). Every SRAM output over 51 fF (the limit less
+  the flow's 20% margin) now gets an ``sg13g2_buf_4`` 4 um from its pin.
+- The upsized tx_clk divider flop is swapped outside the resizer, which
+  left its nets waiting for parasitics, and the next ``repair_timing``
+  refused::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+  The session now sets up its parasitics again after such a swap.
+- The closure chip was built before rst_n got its 8.5 ns bound in capture
+  mode, and its hold repair had put two ``sg13g2_dlygate4sd3_1`` (2.6 ns)
+  on the rst_n input. Capture setup read -2.750 ns on 1,261 reset pins.
+  Setup repair in the slow capture session removed one of them and
+  resized two cells, which gave +0.251 ns on the worst of those paths.
 
 Figures
 -------
@@ -174,16 +221,110 @@ The second round was stopped from outside, to free memory for the whole
 sign-off run of the closure chip.
 
 
+Closure chip, one-corner sessions (run 7)
+-----------------------------------------
+
+Run 7 used the same closure chip base, ``ECO_THREADS=4`` and a work folder
+of its own, with the constraints of this branch. These give capture mode
+the rst_n bound that the closure chip was not built for. Before repair,
+each session reads sign-off's figures of the closure chip to the
+picosecond (func setup +0.022 ns on ``operand_valid`` to
+``operand_w_a[1]``, shift hold -0.233 ns on 25 endpoints, tx_clk
+-0.114 ns). The fast func hold reads 5 ps above sign-off's, since the flow
+reads the SRAMs' -55 C view at the fast corner. The table gives worst
+slack in ns, with failing endpoints, as each session reads it before and
+after its own repair, with placement estimates on the changed nets.
+
+=====================  ===================  =====================
+check                  before (extracted)   after repair (estimate)
+=====================  ===================  =====================
+setup, slow func       +0.022               +0.119
+hold, slow func        +0.086               +0.145
+setup, slow shift      -0.114 (tx_clk)      +0.152
+hold, slow shift       -0.233, 25           +0.103
+setup, slow capture    -2.750, 1,261        +0.152
+hold, slow capture     +0.073               +0.103
+hold, fast func        +0.064               +0.064
+hold, fast shift       +0.004               +0.100
+hold, fast capture     +0.100               +0.100
+slew, slow             31 pins (23 pads)    24 (23 pads)
+capacitance, slow      24 pins (pads)       23 (pads)
+SRAM outputs > 51 fF   15, up to 70.2 fF    0
+=====================  ===================  =====================
+
+The one slew pin left outside the pads is ``A_DIN[10]`` of
+``u_weights.weights_left`` at 0.5952 ns against 0.5952 ns. The tx_clk
+output gained 0.27 ns from the divider flop alone
+(``u_tx_port.tx_clk$_DFF_N_``, ``sg13g2_sdfrbpq_1`` to ``_2``), which
+drives the 10 pF pad directly. Fast shift hold took 83 hold buffers, and
+the other sessions 2 or none. The repair took 8 minutes in all and
+added or resized 185 cells::
+
+    eco: 185 cells added or resized
+    eco: removed 209 decap cells beside new or resized cells
+    eco: 375 signal nets changed
+    eco: removed 475 decap cells that legalisation moved
+    eco: wiring removed from 3459 more nets with extended path ends
+    eco: guides made for 39 new nets that the incremental router left without
+    eco: detailed route done (45 min)
+
+The router went from 3,594 violations after its first pass to 0 after its
+fifth, 45 minutes in, on a machine loaded to about 21 on 15 cores. The
+first antenna check then found 5 nets::
+
+    [INFO ANT-0002] Found 5 net violations.
+
+The repair round routed clean, and the stage wrote ``6_1_fill.odb``
+85 minutes in::
+
+    eco: 0 routing violations, 0 nets over the antenna limit after 1 repair rounds (84 min)
+
+The routed ECO chip was extracted again the same way and read in one
+session for each corner and mode (worst slack in ns, failing endpoints):
+
+=====================  ======================  ==================
+check                  base chip (extracted)   ECO chip (extracted)
+=====================  ======================  ==================
+setup, slow func       +0.022                  +0.175
+hold, slow func        +0.086                  +0.173
+setup, slow shift      -0.114 (tx_clk)         +0.149
+hold, slow shift       -0.233, 25              +0.173
+setup, slow capture    -2.750, 1,261           -0.036, 8
+hold, slow capture     -0.233 (sign-off)       +0.173
+hold, fast func        +0.064                  +0.091
+hold, fast shift       -0.14 (sign-off)        +0.091
+hold, fast capture     -0.14 (sign-off)        +0.091
+slew, slow             31 pins (23 pads)       23 (pads)
+capacitance, slow      24 pins (pads)          23 (pads)
+=====================  ======================  ==================
+
+``6_report`` and ``do-gds`` followed, and the stage ended with all six
+outputs in ``eco/`` after 1 hour 48 minutes. The router peaked at
+9.2 GB::
+
+    eco.sh: .../results/ihp-sg13g2/palmchat_bf/eco/6_final.gds
+
+The 8 capture misses are the rst_n paths of the 8.5 ns bound through the
+one delay cell that setup repair left (``hold23553``, 1.18 ns). The
+rerouted pad net in front of it (``wire21147``) reads 424 fF extracted
+against 250 fF estimated, which took the 0.1 ns margin and 36 ps more. A
+chip built with this bound from the start should not carry that delay
+cell.
+
+
 Not run and open
 ----------------
 
-- No run has finished the stage end to end. Both runs on the previous chip
-  and run 2 on the closure chip stopped in antenna repair (one out of
-  memory, one stopped from outside), so ``6_report``, the GDS, the seal
-  ring and fill and sign-off on an ECO chip have not run.
-- The figures after repair are the session's own, with placement estimates
-  on the changed nets, and not an extraction of the routed ECO.
-- The tx outputs read -2.39 ns in flow mode, which sign-off's func mode
-  does not see (+4.3 ns), and the ECO does not act on them.
-- The stage is ``make flow-eco``. ``signoff/palmchat_bf.toml`` still reads
-  the ``base`` results, so ``make signoff`` does not include it yet.
+- Run 7 is the first run that finished the stage end to end, through
+  ``6_report`` and the GDS, at 4 threads. The committed default of 8
+  threads has not run, and neither has the seal stage on its GDS.
+- The figures above are the stage's own. DRC, LVS and sign-off's antenna
+  check were not run on the ECO chip.
+- Slow capture setup misses by 0.036 ns on 8 rst_n endpoints, an artifact
+  of a base chip built before the rst_n bound (above).
+- ``macro_clock_row_130/X`` reads a fanout of 14 against 8 in the flow's
+  view. It is a clock net, which repair leaves alone, and sign-off counts
+  6 there.
+- The typical corner is not read by the stage.
+- The tx outputs read in flow mode before (-2.39 ns on run 2) are no
+  longer timed by the stage, since every session uses a sign-off mode.
