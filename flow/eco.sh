@@ -43,10 +43,10 @@ mkdir -p "$objects" "$variant"
 session 6_0_extract "$objects/eco_base.fast.spef" ECO_STEP=extract ECO_INPUT="$base/6_final.odb" ECO_SPEF="$objects/eco_base"
 
 # REPAIR
-# Slew, capacitance and setup at the slow corner in func mode first. Hold follows in every sign-off mode
-# that has a test clock path of its own, one corner a session, and a last setup pass at the slow corner
-# takes back what hold repair at the fast corner cost. In func the base chip already meets hold, so its
-# margin stays small, and the delay cells go only where a path really misses.
+# Slew, capacitance and setup at the slow corner in func mode first, then the test outputs and capture
+# setup at the slow corner. Hold follows in func, shift and capture, one corner a session, and a last setup
+# pass at the slow corner takes back what hold repair at the fast corner cost. In func the base chip
+# already meets hold, so its margin stays small, and delay cells go only where a path really misses.
 input=$base/6_final.odb
 number=1
 for plan in "slow func design,setup,hold 0.1 0.05" \
