@@ -311,6 +311,38 @@ against 250 fF estimated, which took the 0.1 ns margin and 36 ps more. A
 chip built with this bound from the start should not carry that delay
 cell.
 
+Sign-off on the ECO chip
+------------------------
+
+``signoff run signoff/palmchat_bf.toml --only slack,electrical`` ran in a
+scratch clone of this branch, with ``base`` and ``eco`` results linked to
+the closure chip's base and run 7's output. It read the stage's figures to
+the picosecond and took 10 minutes::
+
+    OPEN  slack        83 of 84 items passed, 307 s
+        fail recovery/capture/slow_1p08V_125C: -0.036427 ns (at least 0), rst_n to u_core.u_mbist_controller.read_d1[12]$_DFF_PN0_/RESET_B; 8 of 1724 endpoints miss, by 0.2868 ns in all
+    figures: period_ns=8.51 setup_slack_ns=-0.036427 hold_slack_ns=0.090885
+
+==================================  ==================  ===================
+sign-off item                       closure chip        ECO chip
+==================================  ==================  ===================
+setup, func and bist, slow          +0.022              +0.175
+hold, func and bist, fast           +0.059              +0.091
+hold, shift and capture, slow       -0.233, 25          +0.173
+hold, shift and capture, typical    -0.154, 35          +0.125
+hold, shift and capture, fast       -0.143, 36          +0.091
+tx_clk output, shift/capture, slow  -0.114              +0.149
+recovery, capture, slow             -3.58 (old bound)   -0.036, 8
+removal, capture, fast              -0.038              +0.284
+slew, slow                          8 pins, 3.054 ns    0 pins
+capacitance, slow                   2 pins              0 pins
+==================================  ==================  ===================
+
+The closure chip's column is its sign-off run with the constraints it was
+built with. Electrical now fails only because its pending row has
+nothing left under it. The tap_tdo pad, the other capacitance pin, passes
+with the 9.5 pF board load of this branch.
+
 
 Not run and open
 ----------------
@@ -318,8 +350,9 @@ Not run and open
 - Run 7 is the first run that finished the stage end to end, through
   ``6_report`` and the GDS, at 4 threads. The committed default of 8
   threads has not run, and neither has the seal stage on its GDS.
-- The figures above are the stage's own. DRC, LVS and sign-off's antenna
-  check were not run on the ECO chip.
+- DRC, LVS, sign-off's antenna check and the rest of sign-off were not
+  run on the ECO chip. The pending row for electrical should go, and the
+  one for slack should name the capture recovery miss alone.
 - Slow capture setup misses by 0.036 ns on 8 rst_n endpoints, an artifact
   of a base chip built before the rst_n bound (above).
 - ``macro_clock_row_130/X`` reads a fanout of 14 against 8 in the flow's
