@@ -280,6 +280,37 @@ and row grid, so every cell pin lies on a track. The global router keeps 35%
 of Metal2, 50% of Metal3 and 85% of the layers above, because crowded Metal2
 slows detailed routing most.
 
+Post-route ECO
+--------------
+
+The base flow ends with the routed, filled chip of ORFS's ``finish`` step.
+The stage ``eco`` (``flow/eco.sh``, ``flow/eco.tcl``) then repairs what
+routing left, on sign-off's own extraction, into the ORFS flow variant
+``eco``, whose results are the final ones that sign-off and the hand-off
+read. It runs as a sequence of OpenROAD sessions:
+
+- Extraction at nominal with sign-off's cut resistances, scaled to max RC for
+  the slow corner and min RC for the fast corner. It has a session of its
+  own, because the detailed router misreads the wires that
+  ``extract_parasitics`` rewrites.
+- Seven repair sessions, each with one corner loaded and the constraints of
+  one sign-off mode, since with both corners loaded the generated clocks of
+  the clock muxes mix their latencies. Slow func repairs slew, capacitance
+  (a ``sg13g2_buf_8`` at the driver of a net that the router took round a
+  macro, a ``sg13g2_buf_4`` at each SRAM output pin over 51 fF), setup and
+  hold. Slow shift and capture upsize the driver of a failing test output
+  (the ``tx_clk`` divider) and repair setup and hold. The fast sessions
+  repair hold in func, shift and capture, and a last slow func session takes
+  back any setup that hold repair cost.
+- One routing session: fill cells and metal fill out, decap cells beside new
+  or resized cells out, only those cells legalised, changed nets routed
+  incrementally with antenna repair, fill back in.
+- Extraction again and a timing report per mode and corner, then ORFS's
+  final report and the streamed GDS.
+
+A chip with an unrouted net, a routing or antenna violation, or a missing
+result fails the stage.
+
 Seal ring and fill
 ------------------
 
@@ -322,7 +353,8 @@ ring_clk  pad       100 ns         100 ns        also TCK
 
 Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and cells
 and nets are derated by 5% early and late. Ports are driven by
-``sg13g2_buf_4`` and loaded with 10 pF, and the fanout limit is 8. Port
+``sg13g2_buf_4`` and loaded with 10 pF, except ``tap_tdo`` at 9.5 pF
+(integration notes), and the fanout limit is 8. Port
 delays are counted against the clock at its pin, as the port budgets of the
 specification say, so no port delay refers to the mean arrival at the
 registers.
