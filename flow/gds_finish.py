@@ -126,7 +126,6 @@ log(f"{cell_boxes.count()} merged cell outlines, {macro_boxes.count()} SRAM outl
 
 # DENSITY BEFORE FILL
 # Areas are merged in deep (hierarchical) mode, which is minutes faster than flat on this die.
-# Only the global density is computed here; the 800 um windows are left to the kit's density deck.
 store = db.DeepShapeStore()
 store.threads = thread_count
 
@@ -211,28 +210,10 @@ added["Activ"] = areas[ACTIV] / die_area
 added["GatPoly"] = areas[GATPOLY] / die_area
 log(f"Activ and GatPoly fill: {shapes} shapes")
 
-# METAL FILL
-# A metal gets fill only where the check above finds it short, since the routed GDS already carries
-# the flow's own density fill. Boxes are 2 x 5 um on Metal1 to Metal5, turned with the preferred
-# direction, 0.6 um from other metal and from each other (MnFil.b and MnFil.c ask for 0.42) and
-# 1.0 um from TRANS (MnFil.d). The top metals take 5 x 10 um boxes, 4.9 um from other metal and 3.0 um
-# apart, as the platform's fill rules give. The platform's 1.0 and 1.2 um on the lower metals left
-# Metal2 at 26.6% on the routed chip. Fill keeps off the SRAMs entirely.
-METAL_FILL = {
-    "Metal1": (2.0, 5.0, 0.6, 0.6),
-    "Metal2": (5.0, 2.0, 0.6, 0.6),
-    "Metal3": (2.0, 5.0, 0.6, 0.6),
-    "Metal4": (5.0, 2.0, 0.6, 0.6),
-    "Metal5": (2.0, 5.0, 0.6, 0.6),
-    "TopMetal1": (10.0, 5.0, 4.9, 3.0),
-    "TopMetal2": (5.0, 10.0, 4.9, 3.0),
-}
-#
-# The deck also asks 25% of Metal1 to Metal5 in every 800 um window, stepped by 400 um from the die's
-# lower left corner, with one more row and column flush with its top and right edges. A metal that meets
-# its global density still gets fill inside each window that holds less than 25% plus the margin
-# (the closure chip had 14 such windows on Metal2, 12 on Metal3 and 6 on Metal4, in the middle of the die).
-WINDOW, WINDOW_STEP, WINDOW_MIN = 800.0, 400.0, 0.25
+# METAL WINDOWS
+# The deck asks 25% of Metal1 to Metal5 in every 800 um window, stepped by 400 um from the die's lower left
+# corner, with one more row and column flush with its top and right edges, and at most 75%.
+WINDOW, WINDOW_STEP, WINDOW_MIN, WINDOW_MAX = 800.0, 400.0, 0.25, 0.75
 
 
 def window_origins(low, size):
@@ -247,44 +228,146 @@ windows = [db.Box(x, y, x + um(WINDOW), y + um(WINDOW))
            for x in window_origins(die.left, die.width()) for y in window_origins(die.bottom, die.height())]
 
 
-def short_windows(name, region):
-    short = db.Region()
-    worst = 1.0
-    for window in windows:
-        density = region.area(window) * dbu * dbu / (WINDOW * WINDOW)
-        worst = min(worst, density)
-        if density < WINDOW_MIN + MARGIN:
-            short.insert(window)
-    log(f"{name}: {short.count()} of {len(windows)} 800 um windows under {(WINDOW_MIN + MARGIN) * 100:.0f} %, "
-        f"lowest {worst * 100:.1f} %")
-    return short.merged()
+class TileAreas(db.TileOutputReceiver):
+    def __init__(self, areas, number):
+        self.areas = areas
+        self.number = number
 
+    def put(self, ix, iy, tile, area, tile_dbu, clip):
+        self.areas[(self.number, tile.left, tile.bottom)] = area
+
+
+def window_densities_of_layout(numbers):
+    """Density of drawing and fill in every window, summed from 400 um tiles that the tiling processor
+    merges in parallel. One tile grid starts at the lower left corner and one ends at the upper right."""
+    areas = {}
+    step = um(WINDOW_STEP)
+    grids_x = [(die.left, -(-die.width() // step)), (die.right - um(WINDOW), 2)]
+    grids_y = [(die.bottom, -(-die.height() // step)), (die.top - um(WINDOW), 2)]
+    for origin_x, count_x in grids_x:
+        for origin_y, count_y in grids_y:
+            processor = db.TilingProcessor()
+            for number in numbers:
+                inputs = []
+                for datatype in (DRAWING, FILLER):
+                    inputs.append(f"layer_{number}_{datatype}")
+                    processor.input(inputs[-1], top.begin_shapes_rec(layer(number, datatype)))
+                processor.output(f"area_{number}", TileAreas(areas, number))
+                processor.queue(f"_output(area_{number}, to_f((({' + '.join(inputs)}) & Region.new(_tile.bbox)).area), false)")
+            processor.tile_size(WINDOW_STEP, WINDOW_STEP)
+            processor.tiles(count_x, count_y)
+            processor.tile_origin(origin_x * dbu, origin_y * dbu)
+            processor.threads = thread_count
+            processor.execute("window density")
+    densities = {}
+    for number in numbers:
+        densities[number] = []
+        for window in windows:
+            area = sum(areas[(number, x, y)] for x in (window.left, window.left + step) for y in (window.bottom, window.bottom + step))
+            densities[number].append(area * dbu * dbu / (WINDOW * WINDOW))
+    return densities
+
+
+def window_densities(region):
+    return [region.area(window) * dbu * dbu / (WINDOW * WINDOW) for window in windows]
+
+
+def window_name(window):
+    return f"({window.left * dbu:.0f}, {window.bottom * dbu:.0f})"
+
+
+# METAL FILL
+# Boxes lie along the preferred direction of their layer and each polygon of the free area gets its own
+# grid origin. Passes run from the largest box to the smallest, each in what the one before left, and stop
+# once the layer meets its global minimum and every window holds 25% plus the margin. Crosswise boxes on
+# one die-aligned grid, as the platform draws them, fit few of the gaps between routed wires, which left
+# 31 windows of the closure chip short on Metal2 to Metal4 while a third of each stayed free.
+# Lower metals keep 0.42 um from other metal and from each other (MnFil.b, MnFil.c), 1.0 um from TRANS
+# (MnFil.d), and are 1 to 5 um wide (MnFil.a1, MnFil.a2). The top metals keep the 4.9 um to other metal
+# and 3.0 um between boxes that the platform gives. Fill keeps off the SRAMs entirely.
+LOWER_BOXES = [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (1.0, 2.0), (1.0, 1.0)]
+METAL_FILL = {
+    "Metal1": ("horizontal", 0.42, 0.42, LOWER_BOXES),
+    "Metal2": ("vertical", 0.42, 0.42, LOWER_BOXES),
+    "Metal3": ("horizontal", 0.42, 0.42, LOWER_BOXES),
+    "Metal4": ("vertical", 0.42, 0.42, LOWER_BOXES),
+    "Metal5": ("horizontal", 0.42, 0.42, LOWER_BOXES),
+    "TopMetal1": ("vertical", 4.9, 3.0, [(5.0, 10.0)]),
+    "TopMetal2": ("horizontal", 4.9, 3.0, [(5.0, 10.0)]),
+}
+GRID = um(0.005)
 
 trans = deep(TRANS, (DRAWING,))
 no_metal_fill = deep(NO_METAL_FILLER, (DRAWING,))
+WINDOWED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+layout_densities = window_densities_of_layout([METALS[name] for name in WINDOWED])
+log("800 um window densities measured")
+window_before = {}
+window_after = {}
 for name, number in METALS.items():
-    width, height, space_other, space_fill = METAL_FILL[name]
-    metal = deep(number, (DRAWING, PIN, FILLER, NOFILL))
-    where = fill_area
-    if before[name] >= LIMITS[name][0] + MARGIN:
-        if name not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
-            log(f"{name}: no fill needed")
-            continue
-        short = short_windows(name, deep(number, (DRAWING, FILLER)))
-        if short.is_empty():
-            log(f"{name}: no fill needed")
-            continue
-        where = fill_area & short
-    obstacles = metal.sized(um(space_other))
-    obstacles += trans.sized(um(max(space_other, 1.0)))
-    obstacles += no_metal_fill
-    region = where - macro_boxes.sized(um(space_other)) - obstacles
-    pattern = layout.create_cell(f"{name.upper()}_FILL")
+    direction, space_other, space_fill, boxes = METAL_FILL[name]
+    # Fill boxes never overlap, so their areas are summed unmerged.
+    fill = db.Region()
+    fill.merged_semantics = False
+    windowed = name in WINDOWED
+    window_before[name] = layout_densities.get(number, [1.0] * len(windows))
+    window_after[name] = window_before[name]
+
+    def short_area():
+        window_after[name] = [was + now for was, now in zip(window_before[name], window_densities(fill))]
+        short = db.Region()
+        for window, density in zip(windows, window_after[name]):
+            if windowed and density < WINDOW_MIN + MARGIN:
+                short.insert(window)
+        global_density = before[name] + fill.area() * dbu * dbu / die_area
+        if windowed:
+            log(f"{name}: global {global_density * 100:.1f} %, {short.count()} of {len(windows)} windows under "
+                f"{(WINDOW_MIN + MARGIN) * 100:.0f} %, lowest {min(window_after[name]) * 100:.1f} %")
+        else:
+            log(f"{name}: global {global_density * 100:.1f} %")
+        if global_density < LIMITS[name][0] + MARGIN:
+            return fill_area
+        return fill_area & short.merged()
+
+    where = short_area()
+    if where.is_empty():
+        log(f"{name}: no fill needed")
+        continue
+
+    # A box is drawn inside a tile that is larger by half the fill spacing and one grid step on every side,
+    # and the free area keeps the rest of each spacing from the obstacles. Each polygon's fill grid starts
+    # at its own corner, which can lie off the manufacturing grid, so every box is snapped to the grid
+    # afterwards. The extra grid step keeps the spacing whole when two boxes move toward each other.
     half = space_fill / 2
-    pattern.shapes(layer(number, FILLER)).insert(db.Box(um(half), um(half), um(half + width), um(half + height)))
-    shapes, areas = fill_with(pattern, region, width + space_fill, height + space_fill)
-    added[name] = areas[number] / die_area
-    log(f"{name}: {shapes} fill boxes")
+    margin = um(half) + GRID
+    metal = deep(number, (DRAWING, PIN, FILLER))
+    blocked = metal.sized(um(space_other) - margin)
+    blocked += trans.sized(um(1.0) - margin)
+    blocked += (deep(number, (NOFILL,)) + no_metal_fill).sized(margin)
+    blocked += macro_boxes.sized(um(space_other) - margin)
+    remaining = where - blocked
+    for width, height in boxes:
+        if direction == "horizontal":
+            width, height = height, width
+        pattern = layout.create_cell(f"{name.upper()}_FILL_{width:.0f}X{height:.0f}")
+        pattern.shapes(layer(number, FILLER)).insert(db.Box(margin, margin, margin + um(width), margin + um(height)))
+        tile = db.Box(0, 0, um(width) + 2 * margin, um(height) + 2 * margin)
+        scratch = layout.create_cell("FILL_SCRATCH")
+        left = db.Region()
+        scratch.fill_region(remaining, pattern.cell_index(), tile, None, left, db.Vector(0, 0), None)
+        scratch.flatten(True)
+        placed = db.Region(scratch.shapes(layer(number, FILLER))).snapped(GRID, GRID)
+        scratch.delete()
+        if any(value % GRID for box in placed.each() for value in (box.bbox().left, box.bbox().bottom)):
+            raise RuntimeError(f"{name} fill off the {GRID * dbu} um grid")
+        top.shapes(layer(number, FILLER)).insert(placed)
+        fill += placed
+        log(f"{name}: {placed.count()} boxes of {width:.0f} x {height:.0f} um")
+        where = short_area()
+        if where.is_empty():
+            break
+        remaining = left & where
+    added[name] = fill.area() * dbu * dbu / die_area
 
 # CHECK AND WRITE
 # Fill never overlaps other shapes, so its area adds to the density as it stands.
@@ -294,12 +377,13 @@ for name, was in before.items():
     log(f"after  {name:10s} {now * 100:5.1f} % (was {was * 100:5.1f})")
     if not LIMITS[name][0] <= now <= LIMITS[name][1]:
         short.append(name)
-for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
-    region = db.Region()
-    for datatype in (DRAWING, FILLER):
-        region += db.Region(top.begin_shapes_rec(layer(METALS[name], datatype)), store)
-    lowest = min(region.area(window) for window in windows) * dbu * dbu / (WINDOW * WINDOW)
-    log(f"after  {name:10s} lowest 800 um window {lowest * 100:5.1f} % (the deck asks {WINDOW_MIN * 100:.0f})")
+for name in WINDOWED:
+    for window, was, now in zip(windows, window_before[name], window_after[name]):
+        if was < WINDOW_MIN + MARGIN:
+            log(f"window {name:6s} {window_name(window):12s} {was * 100:5.1f} % -> {now * 100:5.1f} %")
+        if not WINDOW_MIN <= now <= WINDOW_MAX:
+            short.append(f"{name} {window_name(window)}")
+    log(f"after  {name:10s} 800 um windows {min(window_after[name]) * 100:5.1f} to {max(window_after[name]) * 100:5.1f} %")
 layout.cleanup()
 if len(layout.top_cells()) != 1 or layout.top_cell().cell_index() != top.cell_index():
     raise RuntimeError("fill left an extra top cell")
@@ -310,4 +394,4 @@ layout.write(temporary, options)
 os.replace(temporary, output_path)
 log(f"wrote {output_path}")
 if short:
-    raise RuntimeError(f"global density still outside the deck's limits on: {' '.join(short)}")
+    raise RuntimeError(f"density still outside the deck's limits on: {', '.join(short)}")
