@@ -355,9 +355,12 @@ for name, number in METALS.items():
         scratch = layout.create_cell("FILL_SCRATCH")
         left = db.Region()
         scratch.fill_region(remaining, pattern.cell_index(), tile, None, left, db.Vector(0, 0), None)
+        pattern_index = pattern.cell_index()
         scratch.flatten(True)
         placed = db.Region(scratch.shapes(layer(number, FILLER))).snapped(GRID, GRID)
         scratch.delete()
+        if layout.is_valid_cell_index(pattern_index):
+            layout.delete_cell(pattern_index)
         if any(value % GRID for box in placed.each() for value in (box.bbox().left, box.bbox().bottom)):
             raise RuntimeError(f"{name} fill off the {GRID * dbu} um grid")
         top.shapes(layer(number, FILLER)).insert(placed)
