@@ -337,14 +337,14 @@ for name, number in METALS.items():
     # A box is drawn inside a tile that is larger by half the fill spacing and one grid step on every side,
     # and the free area keeps the rest of each spacing from the obstacles. Each polygon's fill grid starts
     # at its own corner, which can lie off the manufacturing grid, so every box is snapped to the grid
-    # afterwards. The extra grid step keeps the spacing whole when two boxes move toward each other.
+    # afterwards. The extra grid step keeps every spacing whole when a box moves by half a step.
     half = space_fill / 2
     margin = um(half) + GRID
     metal = deep(number, (DRAWING, PIN, FILLER))
-    blocked = metal.sized(um(space_other) - margin)
-    blocked += trans.sized(um(1.0) - margin)
+    blocked = metal.sized(um(space_other - half))
+    blocked += trans.sized(um(1.0 - half))
     blocked += (deep(number, (NOFILL,)) + no_metal_fill).sized(margin)
-    blocked += macro_boxes.sized(um(space_other) - margin)
+    blocked += macro_boxes.sized(um(space_other - half))
     remaining = where - blocked
     for width, height in boxes:
         if direction == "horizontal":
