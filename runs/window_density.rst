@@ -47,9 +47,10 @@ Fix
 ``flow/gds_finish.py`` now fills each lower metal in passes of 5 x 5, 2 x 5,
 1 x 5, 1 x 2 and 1 x 1 um boxes, with the long side along the layer's
 routing direction. Each polygon of the free area gets its own fill origin,
-and each pass fills what the pass before left. Boxes keep 0.42 um from
-other metal and 0.43 um from each other (MnFil.b and MnFil.c ask for 0.42),
-1.0 um from TRANS, and stay off the SRAM outlines. The passes stop once the
+and each pass fills what the pass before left. Boxes keep 0.425 um from
+other metal, 0.43 um from each other and 1.005 um from TRANS, and stay off
+the SRAM outlines. The kit asks for 0.42 and 1.0 um (MnFil.b, MnFil.c,
+MnFil.d), and the extra 5 to 10 nm is room for the grid snap below. The passes stop once the
 layer meets its global minimum and every window holds 28% (25% plus the
 script's margin), so fill goes only where it is needed. Activ, GatPoly and
 the top metals are filled as before.
@@ -60,8 +61,7 @@ tiling processor merges in parallel. It fails when a window ends outside
 25 to 75% (MFil.h, MFil.k) or a layer outside its global range. The first
 two trials stopped on the script's own grid check, because the per-polygon
 origins put Metal1 boxes off the 5 nm grid. Every box is now snapped to the
-grid, and the extra 0.01 um of box spacing keeps 0.42 um when two
-neighbouring boxes move toward each other.
+grid, which moves it by at most half a grid step.
 
 Result
 ------
@@ -69,7 +69,10 @@ Result
 We ran ``flow/gds_finish.py`` with 3 threads on the closure chip's
 ``6_final.gds`` and then ``signoff run signoff/palmchat_bf.toml --only drc
 -j 3`` on the result, with the closure chip's ``6_final.odb`` as the
-database. The drc check found no marker:
+database. This was done twice, at commit 97236d8 and again at 07597e6,
+which adds the 5 nm of spacing to metal and TRANS. Both GDS files gave the
+same window and global figures to 0.1%, and in both the drc check found no
+marker:
 
 ::
 
@@ -77,13 +80,14 @@ database. The drc check found no marker:
            fail pending/*: nothing fails under the pending row palmchat_bf:drc: remove the row
            note: not counted: 846 markers inside black boxes, where a bond pad meets its I/O cell (...)
 
-The front, wells and density reports are empty, and the back report holds
+The second run took 2067 s. In both, the front, wells and density reports
+are empty, and the back report holds
 the same 846 Pad.fR markers as before (Pad.fR reads drawn metal only), so no
 marker of another rule appeared. The database check passed as well (no
 shape of the database missing from the GDS, no cell different).
 
 The table gives each failing window before and after, in percent of the
-window. Before, SRAM, routing, fill and free are from the closure chip. Free
+window, with the after figures from the GDS of 97236d8. Before, SRAM, routing, fill and free are from the closure chip. Free
 is the unfilled room defined above. After, fill and free are from the new
 GDS. Sign-off prints no figure for a window that passes, so the after
 column is our own measurement, which agrees with the fill script's log to
@@ -139,8 +143,8 @@ Metal5     40.2     40.4
 
 The lowest window is now 28.8% on Metal2, 30.4% on Metal3, 29.0% on Metal4
 and 28.3% on Metal5, and the highest on any layer is 64.9% (Metal3).
-The seal stage took 16.0 min with 3 threads and 3.8 GB, against 15.1 min
-with 8 threads before. Measuring the windows takes 4.6 min of that
+The seal stage took 16.0 and 13.8 min with 3 threads and 3.8 GB, against
+15.1 min with 8 threads before. Measuring the windows takes 4.6 min of that
 and the metal fill 8.6 min, most of it the first pass over the whole die on
 Metal1 and Metal2, which miss their global minimum before fill.
 
@@ -164,9 +168,8 @@ Open
   the script fails the stage when a layer or window goes over. A small test
   layout with NoMetFiller over its die showed the stage failing on its
   window and global checks.
-- The GDS above was made at commit 97236d8. The later change only deletes
-  the pattern cell of a pass that places no box, which the small test
-  layout found (the stage stopped on a second top cell). No pass on this
-  chip placed none.
+- A pass that places no box now deletes its unused pattern cell, which
+  otherwise stayed as a second top cell and stopped the stage. The small
+  test layout found this. No pass on this chip placed no box.
 - The pending row ``palmchat_bf:drc`` now has nothing under it and must go
   before the next whole run.
