@@ -81,9 +81,8 @@ marker:
            note: not counted: 846 markers inside black boxes, where a bond pad meets its I/O cell (...)
 
 The second run took 2067 s. In both, the front, wells and density reports
-are empty, and the back report holds
-the same 846 Pad.fR markers as before (Pad.fR reads drawn metal only), so no
-marker of another rule appeared. The database check passed as well (no
+are empty, and the back report holds the same 846 Pad.fR markers as before
+(Pad.fR reads drawn metal only), so no marker of another rule appeared. The database check passed as well (no
 shape of the database missing from the GDS, no cell different).
 
 The table gives each failing window before and after, in percent of the
