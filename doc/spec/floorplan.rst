@@ -321,13 +321,19 @@ ring PCell at the die edge, flattened into the top cell, and fills every
 layer that the kit's density deck would fail. Activ and GatPoly are always
 filled, on 6.6 x 4.8 um tiles that hold a 3.6 um Activ square and a GatPoly
 bar 1.1 um clear of it, so no fill transistor is formed. Cell outlines,
-widened by 1.5 um, keep the fill out. A metal is filled all over when its
-global density lies less than 3 points above its minimum. Metal1 to Metal5
-are also filled inside every 800 um window that holds less than 28%, with
-the deck's windows: stepped by 400 um from the die's lower left corner, and
-one more row and column flush with its top and right edges. The deck asks
-25% there, and the closure chip had 32 such windows on Metal2 to Metal4 in
-the middle of the die. The fill stays 40 um inside the die edge. The step writes a new file rather than editing
+widened by 1.5 um, keep the fill out. Metal1 to Metal5 are
+filled in passes of 5 x 5, 2 x 5, 1 x 5, 1 x 2 and 1 x 1 um boxes, with the
+long side along the layer's routing direction and a grid origin for each
+free polygon, 0.425 um from other metal, 0.43 um from each other and
+1.005 um from TRANS, so that snapping to the 5 nm grid keeps the kit's
+0.42 um and 1.0 um. The SRAMs get no fill. The passes stop once the layer
+meets its global minimum and every 800 um window of the deck's grid (stepped
+by 400 um from the die's lower left corner, with one more row and column
+flush with its top and right edges) holds 28%, against the deck's 25%. The
+script measures every window itself and fails the stage on one outside 25
+to 75%, or on a layer outside its global limits. Before this fill the
+closure chip had 31 short windows on Metal2 to Metal4, with 27 to 41% of
+each window free and unfilled (``runs/window_density.rst``). The fill stays 40 um inside the die edge. The step writes a new file rather than editing
 ``6_final.gds``, because ORFS copies that file again whenever it remakes the
 merged GDS, and a second run would stack a second seal ring.
 
