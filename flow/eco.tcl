@@ -245,6 +245,29 @@ if {$step eq "repair"} {
             }
         }
         puts "eco: $macro_outputs macro outputs buffered at the pin"
+
+        # On the chip of run closure_pass_3 the base flow's five antenna rounds each put a diode on one
+        # sg13g2_and2_1 input and left it at a Metal2 ratio of 460 against 200, and sign-off's antenna check
+        # allows no net over. A sg13g2_buf_8, whose input gate is 3.8 times larger, goes in front of every
+        # gate input that check_antennas still reports on the routed base.
+        check_antennas -report_file $::reports/eco_base_antennas.log
+        set antenna_pins {}
+        set pin ""
+        set handle [open $::reports/eco_base_antennas.log]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+            if {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $antenna_pins} {
+                lappend antenna_pins $pin
+            }
+        }
+        close $handle
+        foreach name $antenna_pins {
+            set sink [get_pins $name]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sink -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_antenna_buffer -net_name eco_antenna_net
+        }
+        puts "eco: [llength $antenna_pins] gate inputs over the antenna limit on the base chip buffered ($antenna_pins)"
         summary "long routes"
     }
 
