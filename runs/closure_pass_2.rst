@@ -179,19 +179,23 @@ The misses, and their causes
   10 ns output budget. The clk_core tree is longer than on
   ``closure_pass`` after ``repair_clock_nets`` (mean insertion 3.615 ns
   against 3.434 ns at the slow corner, largest 4.846 ns against 4.267 ns).
-- Capture recovery into the TAP's reset synchronizer, -3.58 ns: the
-  tester's 10 ns budget on ``rst_n`` against the 8.5 ns crossing bound; the
-  two limits cannot both hold on this path.
+- Capture recovery into the TAP's reset synchronizer, -3.58 ns: the capture
+  constraints gave ``rst_n`` the tester's 10 ns input delay against
+  ``clk_core``, and the 8.5 ns crossing bound into the TAP's synchronizer
+  then started after it, which no layout can meet. The constraints were at
+  fault, not the limits: a port bounded by ``set_max_delay`` alone has no
+  budget to meet, and ``rst_n`` is asynchronous in capture from run
+  ``closure_pass_3`` on.
 - Capture removal at ``rx_reset_sync``, -0.038 ns at the fast corner:
   test_hold left +0.097 ns there before routing.
 - Electrical: eight nets that the router lengthened beyond their
   placement estimate, one SRAM output pin with 70 fF of route, and the
   tri-state tap_tdo pad, whose tables end at 10 pF.
-- Window density: sign-off's deck reads the SRAMs as black boxes, so the
-  windows over the two middle macro rows count only the top level's metal,
-  and ``flow/gds_finish.py`` keeps fill off the SRAMs. Its own window count,
-  which includes the macros' own metal, left the lowest window at 17.4%
-  on Metal2.
+- Window density: the diagnosis first given here, that the deck reads the
+  SRAMs as black boxes, was wrong. The density rules read the streamed file
+  with the SRAM layouts in it, and the short windows had 27 to 41% of their
+  area free and unfilled, because the fill boxes lay across the routing
+  direction on one grid (``runs/window_density.rst``).
 
 Own scripts
 -----------
