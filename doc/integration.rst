@@ -185,27 +185,16 @@ Open items
 ----------
 
 The block is not signed off. The items below stand in ``signoff/pending``
-with their figures and are diagnosed in the record of run ``closure_pass_2``
-(chip of commit 57f661e).
+with their figures and are diagnosed in the record of run ``closure_pass_3``
+(chip of commit 14d65f4, release 1.0).
 
-- Functional and bist timing pass at every corner (setup +0.022 ns at the
-  slow corner).
-- Shift and capture: hold misses by up to 0.233 ns at the slow corner on 25
-  to 36 endpoints, from ``clk_core`` registers into the rx domain and from
-  the rx inputs; the ``tx_clk`` output misses the tester's 10 ns output
-  budget by 0.114 ns at the slow corner; rst_n recovery into the TAP's reset
-  synchronizer misses by 3.58 ns (the tester's 10 ns budget against the
-  8.5 ns crossing bound), and rst_n removal at ``rx_reset_sync`` by 0.038 ns
-  at the fast corner. A tester that changes rst_n and the rx inputs at
-  least 0.5 ns after the ``clk_core`` edge, inside its 10 ns budget, and
-  strobes ``tx_clk`` 0.2 ns later, covers them; the hold misses between
-  registers are on chip and need the repair named in the record. The TAP's
-  synchronizer takes rst_n asynchronously in any case.
-- Slew on 8 pins at the slow corner (3.054 ns against 2.507 ns), one SRAM
-  output at 70 fF against 64 fF, and the ``tap_tdo`` pad's load above its
-  tables.
-- Metal density of 31 windows of 800 um over the middle macro rows.
-
+- Timing passes in every mode at every corner, with extracted parasitics.
+- Slew on one SRAM data input at the slow corner (0.6056 ns against the
+  0.5952 ns limit of the SRAM's view). Its timing is met with that slew.
+- One register clock pin at 156.47 ps against the 150 ps limit at the
+  typical corner.
+- Sign-off's routing check counts the signal pads' bond connections on
+  TopMetal2, a tool item; no routed signal wire uses TopMetal2.
 Simulation
 ----------
 

@@ -138,27 +138,27 @@ two strap pairs and stays free for signals.
 
 The straps were sized for a design current of 150 mA per rail (180 mW at
 1.2 V), three times a first estimate of the netlist's power. Sign-off's power
-and ir checks now give the figures below for run ``closure_pass_2`` (chip
-of commit 57f661e), over the burst window of the bench's workload
+and ir checks now give the figures below for run ``closure_pass_3`` (chip
+of commit 14d65f4, release 1.0), over the burst window of the bench's workload
 (10,141,363 to 10,182,318 ns, one frame sent at the port's full rate, every
 noise gate open), at the typical corner. ``scripts/ir_em.py`` scales the
 drop and the currents by 1.25 and reads the current density of every class
 of the grid.
 
 ==========================================  ==================================
-figure                                      closure_pass_2
+figure                                      closure_pass_3
 ==========================================  ==================================
-burst power                                 160.1 mW, of which 139.9 mW in the
+burst power                                 160.3 mW, of which 140.1 mW in the
                                             core and macros and 20.2 mW in the
                                             pads (not carried by the grid)
-VDD static drop, 1x and 1.25x               15.05 mV (1.25%), 18.82 mV (1.57%)
-VSS static drop, 1x and 1.25x               10.18 mV (0.85%), 12.72 mV (1.06%)
+VDD static drop, 1x and 1.25x               14.99 mV (1.25%), 18.74 mV (1.56%)
+VSS static drop, 1x and 1.25x               10.32 mV (0.86%), 12.90 mV (1.07%)
 worst VDD drop                              (1179.8, 1379.2) um, 54 um from a
                                             TopMetal1 strap, 1,060 um from the
                                             nearest VDD pad
-worst current density at 1.25x              Metal1 rail 39.7%, pad connection
-                                            18.4%, TopMetal2 strap 10.6%, vias
-                                            at most 5.6% of 70% of the limit
+worst current density at 1.25x              Metal1 rail 38.5%, pad connection
+                                            18.4%, TopMetal2 strap 10.7%, vias
+                                            at most 5.9% of 70% of the limit
 ==========================================  ==================================
 
 The drop stays under the specification's 1.6% at 1x and 2% at 1.25x on
@@ -166,8 +166,8 @@ both rails, and every strap, via and pad connection stays under 70% of the
 technology LEF's DC limit, so the straps were not resized. The worst drop
 lies in the middle of the die, beside the right weights macro, as the plan
 expected from the north and south supply pads. The IR map of the run is
-``runs/closure_pass_2_ir_map.png``; ``closure_pass`` gave 158.7 mW and the
-same drops within 0.1 mV.
+``runs/closure_pass_3_ir_map.png``; ``closure_pass_2`` gave 160.1 mW and
+the same drops within 0.2 mV.
 
 Scan
 ----

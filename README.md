@@ -13,21 +13,26 @@ macros and the logic, at 117.5 MHz.
 
 <img src="runs/layout.png" width="360" alt="palmchat_bf, finished GDS">
 
-The picture is the finished GDS of run `closure_pass_2`
-(`runs/closure_pass_2.rst`): pad ring with bond pads and seal ring, the
+The picture is the finished GDS of run `closure_pass_3`
+(`runs/closure_pass_3.rst`): pad ring with bond pads and seal ring, the
 fourteen macros in their rows and the routed core, drawn by
 `flow/layout_picture.py` (`make flow-picture`).
 
-The chip is **not signed off**. Run `closure_pass_2` built it with
-`make signoff` in a clean checkout of commit 57f661e with an empty `build/`
-(4 h 10 min): the flow from the frozen RTL, one whole
-`signoff run signoff/palmchat_bf.toml --record -j 8` (`runs/signoff.csv`) and
-the own scripts. The verdict was SIGNOFF FAIL: clocks failed only because its
-pending row had nothing left to hold (the row is now removed), and slack,
-electrical, drc and routing were open. Functional and bist timing pass at
-every corner; what fails is in the test modes, a few electrical pins, window
-density and the tool row, listed below and in `signoff/pending`. No release
-is named, since the chip is not signed off.
+The chip is **not signed off**. Run `closure_pass_3` gave SIGNOFF FAIL:
+timing passes in every mode at every corner, and drc, lvs, antenna and ir
+pass, but one SRAM input's slew is 10 ps over its limit, one register clock
+pin's slew 6.5 ps over, the routing check keeps its tool row, and the own
+clock report fails. drc and slack failed only because their pending rows had
+nothing left to hold; those rows are removed. The misses are listed below
+and in `signoff/pending`.
+
+Release 1.0 is the commit tagged `v1.0`, named on the build of run
+`closure_pass_3` although the chip is not signed off. That build ran from an
+empty `build/`, and `flow/run.tcl` found every stage up to the routed base
+chip current for commit 14d65f4, where `make signoff SIGNOFF_ARGS="--record
+-j 12"` ran the post-route ECO, the seal ring and fill, sign-off and the own
+scripts (`runs/closure_pass_3.rst`, How the build was made). The commits
+from 14d65f4 to the tag change documents and records only.
 
 RTL freeze
 ----------
@@ -42,31 +47,31 @@ recorded in `runs/`.
 Targets
 -------
 
-Figures are from run `closure_pass_2` (chip of commit 57f661e) unless another
-run is named.
+Figures are from run `closure_pass_3` (chip of commit 14d65f4) unless
+another run is named.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | solver cycles per bin (worst bin) | 192 | 178 | bench `workload`, sign-off bench check |
 | solver cycles per burst frame | 49,152 | 44,183 | bench `workload` |
-| apply latency, west pads to east pads | 200 ns | 163.60 ns (bench 144.70 ns plus 9.66 ns west and 9.23 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
-| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.022 ns | sign-off slack |
-| hold, every corner, func and bist | 0 ns | met, +0.059 ns (fast) | sign-off slack |
-| shift and capture | 40 ns | hold -0.233 ns (slow) on 25 to 36 endpoints; tx_clk output -0.114 ns (slow); capture rst_n recovery -3.58 ns at the TAP's synchronizer, removal -0.038 ns (fast) | sign-off slack |
-| clock pin slew, typical | 150 ps | met in sign-off; the own report finds 5 register or macro clock pins up to 200.6 ps and 41 tree pins over 150 ps | sign-off clocks; `scripts/clock_report.sh` |
-| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.320 ns, 0.451 ns on the routed chip | `scripts/clock_report.sh` |
-| slew, capacitance, fanout | Liberty's limits | 8 pins over slew at the slow corner (3.054 ns against 2.507 ns); one SRAM output at 70.25 fF against 64 fF; tap_tdo pad at 10.25 pF | sign-off electrical |
-| burst power | | 160.08 mW over the burst window (139.86 mW core and macros) | sign-off power, `scripts/ir_em.py` |
-| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.25% at 1x, 1.57% at 1.25x; VSS 0.85%, 1.06% | sign-off ir, `scripts/ir_em.py` |
-| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 39.7% (Metal1 rail), pad connections 18.4% | `scripts/current_density.py` |
-| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.16% on the final database (not judged) | `scripts/utilization.tcl` |
+| apply latency, west pads to east pads | 200 ns | 163.79 ns (bench 144.70 ns plus 9.77 ns west and 9.33 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
+| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.046 ns | sign-off slack |
+| hold, every corner, func and bist | 0 ns | met, +0.081 ns (fast) | sign-off slack |
+| shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.679 ns (slow, the `tx_clk` output, -0.114 ns on run `closure_pass_2`), hold +0.081 ns (fast); capture recovery and removal met | sign-off slack |
+| clock pin slew, typical | 150 ps | one register clock pin at 156.47 ps (`u_noisy_covariance.macros[1].memory.din_q[16]`); own report: 37 clock network pins over 150 ps at the typical corner, 5 of them register or macro clock pins up to 190.4 ps (`steer[1]` A_CLK), worst tree pin 467.2 ps at a leaf buffer input whose wire runs round a macro | sign-off clocks; `scripts/clock_report.sh` |
+| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.335 ns, 0.460 ns on the routed chip | `scripts/clock_report.sh` |
+| slew, capacitance, fanout | Liberty's limits | one SRAM input at 0.6056 ns against 0.5952 ns (slow); every other pin met, the output pads held to their tables at the board load (10 pF, tap_tdo 9.5 pF) | sign-off electrical |
+| burst power | | 160.29 mW over the burst window (140.08 mW core and macros) | sign-off power, `scripts/ir_em.py` |
+| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.25% at 1x, 1.56% at 1.25x; VSS 0.86%, 1.07% | sign-off ir, `scripts/ir_em.py` |
+| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 38.5% (Metal1 rail), pad connections 18.4% | `scripts/current_density.py` |
+| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.29% on the final database (not judged) | `scripts/utilization.tcl` |
 | die area | 10,061,584 um2 | 10,061,584 um2 | sign-off goals |
-| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 99,122 routed without decap and fill (`closure_pass_2`) | sign-off size; `scripts/utilization.tcl` |
+| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 99,524 placed on the final chip | sign-off size; `scripts/utilization.tcl` |
 | mutants | 26 of 30, 14 of 20 | pass (sign-off mutants, survivors listed in its report) | sign-off mutants |
 | coverage | 90% lines and branches | pass | sign-off coverage |
-| DRC | no marker | density of 31 windows of 800 um (Metal2 14, Metal3 12, Metal4 5) over the middle macro rows; all else clean; the kit's extra rules not run | sign-off drc |
+| DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules found no marker of their own on the GDS of run `closure_pass_2` | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
-| TAP and MBIST on the netlist | pass | pass at the slow and fast corners, fault found | `make netlist-tap netlist-mbist` (`runs/closure_pass_2.rst`) |
+| TAP and MBIST on the netlist | pass | pass at the slow and fast corners, fault found (TAP 334 s and 331 s, MBIST 1,354 s and 1,308 s) | `make netlist-tap netlist-mbist` |
 
 Closed and open
 ---------------
@@ -80,39 +85,34 @@ Closed:
   one and to the RTL (sign-off equiv and rtl).
 - Floorplan, pad ring, macro rows, power grid, scan (four chains, shifted
   through on the final netlist), clock tree with the macros on an early
-  branch, routing with no violation in the router and no antenna, decap
-  before routing, GDS with the kit's seal ring and fill. LVS, IR drop, grid,
-  crossings, structure, placement, macros, antenna, power and the goals pass
-  in sign-off.
-- Functional and bist timing at every corner: setup +0.022 ns at the slow
-  corner, hold met, after the hold into the clock-mux domains moved to
-  one-corner sessions (`flow/test_hold.tcl`). Clock pin slew passes in
-  sign-off. The flow's wire parasitics are fitted to sign-off's extraction;
-  the per-stage gap is in `runs/closure_pass_2.rst`, Correlation.
+  branch, routing, decap before routing, the post-route ECO stage on
+  sign-off's extraction (`flow/eco.sh`), GDS with the kit's seal ring and
+  fill. Sign-off passes LVS, drc, antenna, IR drop, grid, crossings, structure, placement, macros, power, equivalence to the synthesized netlist and the RTL, gatesim and the goals.
+- Timing in every mode at every corner (sign-off slack): `rst_n` is
+  asynchronous in capture as in func, hold in shift and capture is repaired
+  one corner and one mode at a time before routing (`flow/test_hold.tcl`)
+  and again after it in the ECO, and the `tx_clk` divider is clocked near
+  the registers' mean arrival.
+- Metal density in every 800 um window (`runs/window_density.rst`); the
+  kit's extra DRC rules found no marker of their own (`runs/extra_rules.rst`,
+  on the GDS of run `closure_pass_2`).
 - TAP and MBIST pass on the routed netlist with SDF at the slow and fast
   corners, and MBIST reports an injected memory fault.
 
 Open (each with its row in `signoff/pending`, diagnosed in
-`runs/closure_pass_2.rst`):
-- Shift and capture hold, -0.233 ns at the slow corner, from `clk_core`
-  registers into the rx domain and from the rx inputs. The flow's `test_hold`
-  stage repairs func and capture hold one corner at a time, but has no shift
-  session and left only 0.1 ns before routing.
-- The `tx_clk` output in shift and capture, -0.114 ns at the slow corner.
-- Capture rst_n recovery into the TAP's reset synchronizer (-3.58 ns): the
-  tester's 10 ns input budget and the 8.5 ns bound on crossings cannot both
-  hold on this path. Removal at `rx_reset_sync`, -0.038 ns (fast).
-- Slew on 8 pins at the slow corner, one SRAM output pin at 70 fF against
-  64 fF, and the tap_tdo pad just past its tables at the 10 pF board load.
-- Density of 31 windows of 800 um on Metal2 to Metal4 over the middle macro
-  rows: the deck reads the SRAMs as black boxes, and the fill keeps off them.
-- The own clock report: 5 register or macro clock pins up to 200.6 ps at the
-  typical corner (the macro branch), 41 tree pins over 150 ps.
-- The kit's extra DRC rules were not run on this GDS, and the post-route ECO
-  stage (`make flow-eco`) has not run end to end.
+`runs/closure_pass_3.rst`):
+- Slew on one SRAM input at the slow corner, `A_DIN[10]` of
+  `weights_left`, 0.6056 ns against 0.5952 ns, on a net that the ECO
+  rerouted after its slew repair had judged it on a placement estimate.
+- Clock pin slew at the typical corner on one register, 156.47 ps against
+  150 ps, and the own clock report (37 clock network pins over 150 ps at the typical corner, 5 of them register or macro clock pins up to 190.4 ps (`steer[1]` A_CLK), worst tree pin 467.2 ps at a leaf buffer input whose wire runs round a macro). A rebuilt tree removed
+  every register and macro pin over 150 ps at the tree stage, but was later
+  and slower on setup there, and is not in the flow
+  (`runs/clock_tree_rebuild.rst`).
 - Sign-off's routing check counts the signal pads' bond connections on
   TopMetal2. That row is a tool item; `scripts/top_layer.py` stands in and
   finds no routed signal wire on TopMetal2.
+- The kit's extra DRC rules were not run on this run's GDS (over two hours).
 
 With one level there is no partition, so there is no separate flat-timing
 script: sign-off's own timing is the flat timing.
@@ -123,17 +123,21 @@ Own sign-off scripts
 `make signoff-own` runs them (`scripts/own_checks.sh`); each fails on its own
 bad input, as `doc/spec/verification.rst` describes.
 
-| script | what it holds | closure_pass_2 |
+| script | what it holds | closure_pass_3 |
 |---|---|---|
 | `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) | pass |
-| `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass |
-| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 39.7% |
+| `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass, 3,015 shift cycles |
+| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 38.5% |
 | `scripts/ir_em.py` | burst power, drop per rail at 1x and 1.25x, IR map, current density by class | pass |
-| `scripts/clock_report.sh` | slew at every clock tree pin, insertion, skew, macro lead, per corner | fail, 422.3 ps at the typical corner |
-| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 163.60 ns |
+| `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | fail, 467.2 ps at a tree buffer input at the typical corner |
+| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 163.79 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 128.58 mW against 160.08 mW |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | @MBISTPOWER@ |
+
+The own clock report counts every pin of the clock network. Sign-off's
+clocks check counts only register clock pins, so the tree buffer and macro
+clock pins over 150 ps fail the own report alone.
 
 `scripts/stage_slack.tcl` prints the flow's own setup slack per clock group
 on a stage's database, for the correlation record.
@@ -159,7 +163,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make netlist-tap`, `make netlist-mbist` | TAP and MBIST on the final netlist with SDF at the slow and fast corners |
 
 Hand-off views, written by `make views` into `build/views/`. On the chip of
-run `closure_pass_2` every view was written and loaded once in its tool (`scripts/write_views.sh`):
+run `closure_pass_3` every view was written and loaded once in its tool (`scripts/write_views.sh`, 276 s):
 
 | file | contents |
 |---|---|
