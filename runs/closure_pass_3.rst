@@ -64,34 +64,33 @@ Against ``closure_pass_2`` (commit 57f661e, ``runs/closure_pass_2.rst``):
 Flow
 ----
 
-=====================  =============================================  ==========
-stage                  result                                         time
-=====================  =============================================  ==========
-synthesis to placement same netlist as ``closure_pass_2`` (1_2_yosys.v  about
-                       identical in size)                             13 min
-clock tree             macros early by 1.657 ns slow, 0.612 ns fast;  5.2 min
-                       ``tx_clk`` divider from 4.690 to 4.054 ns;
-                       1,991 hold buffers in the two-corner repair
-test_hold              slow func -1.397 to +0.035 ns; slow shift      about
-                       -3.884 ns on 217 endpoints to +0.100 (208       4 min
-                       hold buffers), ``tx_clk`` output -0.639 to
-                       +0.394 ns setup; slow capture +0.100; fast
-                       func +0.098; fast shift -0.311 ns on 242 to
-                       +0.100 (225 hold buffers); fast capture +0.100
-global route           no overflow; Metal2 34.3%, Metal3 30.1%,       35.7 min
-                       Metal4 18.6%, Metal5 9.6%, TopMetal1 1.7%;     (shared
-                       436 hold buffers, 129 diodes                   cores)
-detailed route         0 violations; five antenna rounds, one net     130.4 min
-                       left (``_114779_``, Metal2 ratio 460)
-final report           6_final.odb, .v, .spef                         about
-                                                                      9 min
-post-route ECO         184 cells added or resized, 354 nets           74 min
-                       changed, routed with 0 violations and 0
-                       antenna nets after one round
-seal ring and fill     every window 28% or more on Metal1 to Metal5   15.5 min
-                       (lowest Metal2 28.8%, Metal3 30.3%, Metal4
-                       29.4%, Metal5 28.1%)
-=====================  =============================================  ==========
+======================  ================================================  ============
+stage                   result                                            time
+======================  ================================================  ============
+synthesis to placement  same netlist as closure_pass_2 (``1_2_yosys.v``   about 13 min
+                        of the same size)
+clock tree              macros early by 1.657 ns slow, 0.612 ns fast;     5.2 min
+                        ``tx_clk`` divider from 4.690 to 4.054 ns; 1,991
+                        hold buffers in the two-corner repair
+test_hold               slow func -1.397 to +0.035 ns; slow shift -3.884  about 4 min
+                        ns on 217 endpoints to +0.100 (208 hold
+                        buffers), ``tx_clk`` output -0.639 to +0.394 ns
+                        setup; slow capture +0.100; fast func +0.098;
+                        fast shift -0.311 ns on 242 endpoints to +0.100
+                        (225 hold buffers); fast capture +0.100
+global route            no overflow; Metal2 34.3%, Metal3 30.1%, Metal4   35.7 min
+                        18.6%, Metal5 9.6%, TopMetal1 1.7%; 436 hold      (shared
+                        buffers, 129 diodes                               cores)
+detailed route          0 violations; five antenna rounds, one net left   130.4 min
+                        (``_114779_``, Metal2 ratio 460)
+final report            6_final.odb, .v, .spef                            about 9 min
+post-route ECO          184 cells added or resized, 354 nets changed,     74 min
+                        routed with 0 violations and 0 antenna nets
+                        after one round
+seal ring and fill      every window 28% or more on Metal1 to Metal5      15.5 min
+                        (lowest Metal2 28.8%, Metal3 30.3%, Metal4
+                        29.4%, Metal5 28.1%)
+======================  ================================================  ============
 
 Global route took 35.7 minutes against 14.5 on ``closure_pass_2``, with
 other jobs on the machine. Its hold repair spent most of that on two removal
@@ -149,7 +148,8 @@ crossings,
 mutants,
 parasitics,
 corners,
-grid, gatesim,
+grid,
+gatesim,
 macros,
 constrained,
 exceptions,
@@ -249,7 +249,7 @@ ir_em              pass, 160.29 mW over the burst window; VDD 14.99 mV
                    (0.86%), 12.90 mV (1.07%)
 clock_report       fail, below
 top_layer          pass, no signal routed on TopMetal2
-mbist_power        @MBISTPOWER@
+mbist_power        pass, 128.76 mW against 160.29 mW
 =================  =========================================================
 
 The own scripts were also run one by one on the same database while

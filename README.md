@@ -133,7 +133,7 @@ bad input, as `doc/spec/verification.rst` describes.
 | `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 163.79 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | @MBISTPOWER@ |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 128.76 mW against 160.29 mW |
 
 The own clock report counts every pin of the clock network. Sign-off's
 clocks check counts only register clock pins, so the tree buffer and macro
