@@ -43,43 +43,57 @@ mkdir -p "$objects" "$variant"
 session 6_0_extract "$objects/eco_base.fast.spef" ECO_STEP=extract ECO_INPUT="$base/6_final.odb" ECO_SPEF="$objects/eco_base"
 
 # REPAIR
-# Slew, capacitance and setup at the slow corner in func mode first, then the test outputs and capture
-# setup at the slow corner. Hold follows in func, shift and capture, one corner a session, and a last setup
-# pass at the slow corner takes back what hold repair at the fast corner cost. In func the base chip
+# One round: slew, capacitance and setup at the slow corner in func mode first, then the test outputs and
+# capture setup at the slow corner. Hold follows in func, shift and capture, one corner a session, and a last
+# setup pass at the slow corner takes back what hold repair at the fast corner cost. In func the base chip
 # already meets hold, so its margin stays small, and delay cells go only where a path really misses.
-input=$base/6_final.odb
-number=1
-for plan in "slow func design,setup,hold 0.1 0.05" \
-            "slow shift outputs,hold 0.1 0.1" \
-            "slow capture outputs,setup,hold 0.1 0.1" \
-            "fast func hold 0 0.05" \
-            "fast shift hold 0 0.1" \
-            "fast capture hold 0 0.1" \
-            "slow func setup 0 0"; do
-    read -r corner mode tasks setup_margin hold_margin <<< "$plan"
-    output=$objects/eco_${number}_${corner}_$mode.odb
-    session "6_0_repair_${number}_${corner}_$mode" "$output" ECO_STEP=repair ECO_INPUT="$input" ECO_OUTPUT="$output" \
-        ECO_SPEF="$objects/eco_base" ECO_MODE="$mode" ECO_TASKS="${tasks//,/ }" \
-        ECO_SETUP_MARGIN="$setup_margin" ECO_HOLD_MARGIN="$hold_margin" CORNERS="$corner"
-    input=$output
-    number=$((number + 1))
-done
+# Arguments: round number, input database, extraction stem, tasks of the first session, then settings for
+# every session. Sets $repaired to the round's last database.
+repair_round() {
+    local round=$1 input=$2 spef=$3 first_tasks=$4
+    shift 4
+    local number=1 plan corner mode tasks setup_margin hold_margin output
+    for plan in "slow func $first_tasks 0.1 0.05" \
+                "slow shift outputs,hold 0.1 0.1" \
+                "slow capture outputs,setup,hold 0.1 0.1" \
+                "fast func hold 0 0.05" \
+                "fast shift hold 0 0.1" \
+                "fast capture hold 0 0.1" \
+                "slow func setup 0 0"; do
+        read -r corner mode tasks setup_margin hold_margin <<< "$plan"
+        output=$objects/eco_${round}_${number}_${corner}_$mode.odb
+        session "6_0_repair_${round}_${number}_${corner}_$mode" "$output" ECO_STEP=repair ECO_INPUT="$input" \
+            ECO_OUTPUT="$output" ECO_SPEF="$spef" ECO_MODE="$mode" ECO_TASKS="${tasks//,/ }" \
+            ECO_SETUP_MARGIN="$setup_margin" ECO_HOLD_MARGIN="$hold_margin" CORNERS="$corner" "$@"
+        input=$output
+        number=$((number + 1))
+    done
+    repaired=$output
+}
 
-# ROUTING
-session 6_0_route "$objects/eco_round_1.odb" ECO_STEP=route ECO_INPUT="$input" ECO_OUTPUT="$objects/eco_round_1.odb"
+# ROUND 1
+# A session of its own first mends the clock nets whose slew at the slow corner is over 160 ps on the base
+# chip's extraction (the typical corner reads 0.73 to 0.81 times the slow one on the tree's pins, so 160 ps
+# keeps the typical corner under 130 ps against its 150 ps limit). The round's routing may leave nets over
+# the antenna limit after two diode rounds: the second round puts a buffer in front of each such gate input.
+session 6_0_repair_1_0_clocks "$objects/eco_1_0_clocks.odb" ECO_STEP=repair ECO_INPUT="$base/6_final.odb" \
+    ECO_OUTPUT="$objects/eco_1_0_clocks.odb" ECO_SPEF="$objects/eco_base" ECO_MODE=func ECO_TASKS=clocks \
+    ECO_CLOCK_SLEW=0.160 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 CORNERS=slow
+repair_round 1 "$objects/eco_1_0_clocks.odb" "$objects/eco_base" design,setup,hold
+session 6_0_route_1 "$objects/eco_round_1.odb" ECO_STEP=route ECO_INPUT="$repaired" \
+    ECO_OUTPUT="$objects/eco_round_1.odb" ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_LEFT=1
 
-# SLEW AND CAPACITANCE AFTER ROUTING
-# The repair above judges slew on the base chip's extraction, and routing then moves every net it changed
-# (an SRAM input of release 1.0 ended 10 ps over its limit that way). The routed chip is extracted again,
-# slew and capacitance are repaired once more on that extraction, with the clock nets held as the tree left
-# them, and the changes are routed in a second round.
+# ROUND 2
+# Round 1 judges slew and timing on the base chip's extraction, with placement estimates for the nets it
+# changes, and routing then moves every net it changed (an SRAM input of release 1.0 ended 10 ps over its
+# limit that way). The routed chip is extracted again and the whole repair runs once more on that
+# extraction, with the clock nets held as round 1 left them, and the changes are routed. This round's
+# routing must end clean.
 session 6_0_extract_round_1 "$objects/eco_round_1.fast.spef" ECO_STEP=extract ECO_INPUT="$objects/eco_round_1.odb" \
     ECO_SPEF="$objects/eco_round_1"
-session 6_0_repair_${number}_slow_func_slew "$objects/eco_round_2_repair.odb" ECO_STEP=repair \
-    ECO_INPUT="$objects/eco_round_1.odb" ECO_OUTPUT="$objects/eco_round_2_repair.odb" ECO_SPEF="$objects/eco_round_1" \
-    ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl" ECO_KEEP_CLOCKS=1 ECO_MODE=func ECO_TASKS=design \
-    ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 CORNERS=slow
-session 6_0_route_round_2 "$variant/6_1_fill.odb" ECO_STEP=route ECO_INPUT="$objects/eco_round_2_repair.odb" \
+repair_round 2 "$objects/eco_round_1.odb" "$objects/eco_round_1" design,setup,hold \
+    ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl" ECO_KEEP_CLOCKS=1
+session 6_0_route_2 "$variant/6_1_fill.odb" ECO_STEP=route ECO_INPUT="$repaired" \
     ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl"
 
 # TIMING AFTER THE ECO

@@ -177,7 +177,9 @@ proc overloaded_drivers {} {
         report_check_types $check -violators -max_count 1000000 -no_line_splits
         foreach line [split [sta::redirect_string_end] \n] {
             if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            # The report writes names as the timer reads them: a bus bit plain, a bracket in a flattened
+            # instance name escaped. Escaping them again made every SRAM input (A_DIN[9]) unreachable here.
+            set pin [get_pins -quiet $name]
             if {$pin eq "" || [set net [get_nets -quiet -of_objects $pin]] eq ""} continue
             set db_net [sta::sta_to_db_net $net]
             if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
@@ -189,6 +191,281 @@ proc overloaded_drivers {} {
         }
     }
     return $found
+}
+
+# CLOCK NET MENDING (repair task "clocks")
+proc location_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set previous ""
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne ""} {
+                incr length [manhattan $point $previous]
+            }
+            set previous $point
+        }
+    }
+    return $length
+}
+
+# Macro outlines, for the path checks below.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Whether an axis-parallel segment runs through a macro's inside.
+proc segment_clear {a b boxes} {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            return 0
+        }
+        if {$x0 == $x1 && $x0 > $left && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            return 0
+        }
+        if {$y0 == $y1 && $y0 > $bottom && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The shortest path from a to b, with one or two bends, whose segments stay clear of the macros: the two
+# L-shaped paths first, then paths along a channel 10 um outside each macro's edges.
+proc clear_path {a b boxes} {
+    lassign $a ax ay
+    lassign $b bx by
+    set paths [list [list $a [list $bx $ay] $b] [list $a [list $ax $by] $b]]
+    set margin [ord::microns_to_dbu 10.0]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        foreach x [list [expr {$left - $margin}] [expr {$right + $margin}]] {
+            lappend paths [list $a [list $x $ay] [list $x $by] $b]
+        }
+        foreach y [list [expr {$bottom - $margin}] [expr {$top + $margin}]] {
+            lappend paths [list $a [list $ax $y] [list $bx $y] $b]
+        }
+    }
+    set best ""
+    foreach path $paths {
+        set length 0
+        set clear 1
+        foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+            incr length [manhattan $p $q]
+            if {![segment_clear $p $q $boxes]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear && ($best eq "" || $length < [lindex $best 0])} {
+            set best [list $length $path]
+        }
+    }
+    return $best
+}
+
+proc point_along {path distance} {
+    foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+        set step [manhattan $p $q]
+        if {$distance <= $step} {
+            set fraction [expr {$step == 0 ? 0.0 : double($distance) / $step}]
+            return [list [expr {int([lindex $p 0] + $fraction * ([lindex $q 0] - [lindex $p 0]))}] \
+                [expr {int([lindex $p 1] + $fraction * ([lindex $q 1] - [lindex $p 1]))}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $path end]
+}
+
+# Two groups of loads by position (two-means from the farthest pair); the group whose centre lies farther
+# from the driver comes first.
+proc split_loads {loads origin} {
+    set points [lmap iterm $loads {location_of $iterm}]
+    set seeds {0 1}
+    set widest -1
+    for {set i 0} {$i < [llength $points]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+            set distance [manhattan [lindex $points $i] [lindex $points $j]]
+            if {$distance > $widest} {
+                set widest $distance
+                set seeds [list $i $j]
+            }
+        }
+    }
+    set centres [list [lindex $points [lindex $seeds 0]] [lindex $points [lindex $seeds 1]]]
+    for {set round 0} {$round < 10} {incr round} {
+        set groups {{} {}}
+        foreach iterm $loads point $points {
+            set side [expr {[manhattan $point [lindex $centres 0]] <= [manhattan $point [lindex $centres 1]] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list [list $iterm $point]]]
+        }
+        set centres {}
+        foreach group $groups {
+            if {[llength $group] == 0} {
+                lappend centres $origin
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                set sum_x [expr {$sum_x + [lindex $member 1 0]}]
+                set sum_y [expr {$sum_y + [lindex $member 1 1]}]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+    }
+    set first [lmap member [lindex $groups 0] {lindex $member 0}]
+    set second [lmap member [lindex $groups 1] {lindex $member 0}]
+    # Where one group holds under a quarter of the loads, the loads are cut in half along their wider
+    # spread instead, so that each driver takes about half the load.
+    if {4 * min([llength $first], [llength $second]) < [llength $loads]} {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index [expr {$axis + 1}] [lmap iterm $loads point $points {list $iterm {*}$point}]]
+        set cut [expr {[llength $sorted] / 2}]
+        set first [lmap member [lrange $sorted 0 [expr {$cut - 1}]] {lindex $member 0}]
+        set second [lmap member [lrange $sorted $cut end] {lindex $member 0}]
+        set centres {}
+        foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                set sum_x [expr {$sum_x + [lindex $member 1]}]
+                set sum_y [expr {$sum_y + [lindex $member 2]}]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+    }
+    if {[manhattan [lindex $centres 0] $origin] >= [manhattan [lindex $centres 1] $origin]} {
+        return [list $first $second]
+    }
+    return [list $second $first]
+}
+
+proc clock_buffer_on {prefix master input_net loads location} {
+    set block [ord::get_db_block]
+    set name ${prefix}_[incr ::eco_clock_index]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+# Loads on the net that feeds a buffer, which a second driver would join (the kit's fanout limit is 8).
+proc parent_loads {inst} {
+    set count 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc mend_clock_nets {limit} {
+    set boxes [macro_boxes]
+    set ::eco_clock_index 0
+    set mended {}
+    foreach db_net [sta::find_all_clk_nets] {
+        if {[llength [$db_net getBTerms]] > 0 || [set driver [$db_net getFirstOutput]] eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set loads {}
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            lappend loads [sta::sta_to_db_pin $pin]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit && [llength $loads] > 0} {
+            lappend mended [list $db_net $driver $loads $worst]
+        }
+    }
+    set clones 0
+    set halves 0
+    foreach item $mended {
+        lassign $item db_net driver loads worst
+        set inst [$driver getInst]
+        set origin [location_of $driver]
+        set name [$db_net getName]
+        set pins $loads
+        if {[llength $loads] == 1} {
+            set far $loads
+        } else {
+            set far [lindex [split_loads $loads $origin] 0]
+        }
+        set xs [lmap iterm [concat $loads [list $driver]] {lindex [location_of $iterm] 0}]
+        set ys [lmap iterm [concat $loads [list $driver]] {lindex [location_of $iterm] 1}]
+        set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set routed [routed_length $db_net]
+        set load_names [lmap iterm $far {[$iterm getInst] getName}]
+        if {[llength $far] == 1 && $routed > 2 * $half_perimeter} {
+            set path [clear_path $origin [location_of [lindex $far 0]] $boxes]
+            if {$path eq ""} {
+                puts [format "eco: clock net %s (%.1f ps) has no clear path to %s, left" $name [expr {$worst * 1e3}] $load_names]
+                continue
+            }
+            lassign $path length points
+            set spot [point_along $points [expr {$length / 2}]]
+            set added [clock_buffer_on eco_clock_half [$inst getMaster] $db_net $far $spot]
+            incr halves
+            puts [format "eco: clock net %s (%.1f ps, routed %.0f um over a half perimeter of %.0f um): %s at (%.0f, %.0f) um before %s" \
+                $name [expr {$worst * 1e3}] [ord::dbu_to_microns $routed] [ord::dbu_to_microns $half_perimeter] [$added getName] \
+                [ord::dbu_to_microns [lindex $spot 0]] [ord::dbu_to_microns [lindex $spot 1]] $load_names]
+        } elseif {[llength $loads] > 1 && [parent_loads $inst] >= 8} {
+            puts [format "eco: clock net %s (%.1f ps, %d loads) left: the net that feeds its driver has the fanout limit of 8" \
+                $name [expr {$worst * 1e3}] [llength $loads]]
+        } elseif {[llength $loads] > 1} {
+            set added [clock_buffer_on eco_clock_clone [$inst getMaster] [[$inst findITerm A] getNet] $far $origin]
+            $added setOrient [$inst getOrient]
+            incr clones
+            puts [format "eco: clock net %s (%.1f ps, %d loads): second driver %s takes %s" \
+                $name [expr {$worst * 1e3}] [llength $loads] [$added getName] $load_names]
+        } else {
+            puts [format "eco: clock net %s (%.1f ps) has one load on a route of %.0f um, left" \
+                $name [expr {$worst * 1e3}] [ord::dbu_to_microns $routed]]
+        }
+    }
+    puts "eco: [llength $mended] clock nets over [expr {$limit * 1e3}] ps slew: $clones second drivers, $halves buffers half way"
 }
 
 # REPAIR
@@ -205,6 +482,28 @@ if {$step eq "repair"} {
     set tasks $::env(ECO_TASKS)
     summary before
     worst_paths before_[lindex $tasks 0]
+
+    # CLOCK NET SLEW
+    # The tree stage judges clock slew on placement parasitics, which miss a route that runs round a macro or
+    # through the crowded channel at an SRAM's pins, and the load that a wide net spreads over its driver. On
+    # the routed base chip of run rebuilt_tree_routed, 11 tree buffer inputs read 152 to 182 ps at the
+    # typical corner against 150 ps, on six nets: five gate drivers on one register tree net, three macro
+    # spine nets, a detour buffer's input and one more register tree net. On those pins the typical corner
+    # reads 0.73 to 0.81 times the slow one. Every clock net driven by a buffer with a load over
+    # ECO_CLOCK_SLEW at the slow corner is therefore mended here:
+    # - its loads fall into two groups by position, and the group farther from the driver moves to a second
+    #   driver of the same cell beside the first, which adds no buffer level, so each branch keeps its depth;
+    # - where that group is one load and the routed net is over twice the half perimeter of its pins (the
+    #   router took it round a macro or a crowded channel), that load gets a buffer half way along the
+    #   shortest path clear of the macros instead, so that the router has two short nets to lay.
+    if {"clocks" in $tasks} {
+        # This task runs in a session of its own: repair_design stopped on EST-0104 (inconsistent parasitics
+        # state) in a session whose netlist had changed outside the resizer.
+        if {[llength $tasks] != 1} {
+            error "eco: the clocks task runs alone in its session"
+        }
+        mend_clock_nets $::env(ECO_CLOCK_SLEW)
+    }
 
     if {"design" in $tasks} {
         repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -575,7 +874,10 @@ set grid_y [$grid getGridY]
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set metal2 [[ord::get_db_tech] findLayer Metal2]
 set metal3 [[ord::get_db_tech] findLayer Metal3]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
 set guided 0
+set guided_clocks 0
 dict for {name net} $signal_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"} continue
@@ -599,12 +901,18 @@ dict for {name net} $signal_nets {
     set y1 [lindex $grid_y [expr {min([llength $grid_y] - 1, [lsearch -integer -sorted -bisect $grid_y [expr {$y1 - 1}]] + 1)}]]
     set pin_guide [odb::dbGuide_create $net $metal1 $metal2 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
     $pin_guide setIsConnectedToTerm 1
-    foreach {layer via_layer} [list $metal2 $metal1 $metal2 $metal3 $metal3 $metal2] {
+    set pairs [list $metal2 $metal1 $metal2 $metal3 $metal3 $metal2]
+    # A clock net also gets Metal4 and Metal5, the layers its range starts with.
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend pairs $metal3 $metal4 $metal4 $metal3 $metal4 $metal5 $metal5 $metal4
+        incr guided_clocks
+    }
+    foreach {layer via_layer} $pairs {
         odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
     }
     incr guided
 }
-puts "eco: guides made for $guided new nets that the incremental router left without"
+puts "eco: guides made for $guided new nets that the incremental router left without ($guided_clocks of them clock nets)"
 puts "eco: global route done ([elapsed])"
 
 set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -612,8 +920,16 @@ detailed_route {*}$route_args
 puts "eco: detailed route done ([elapsed])"
 
 # Longer nets can break antenna rules again, so diodes and routing are repeated while violations remain.
+# The first round's routing stops after ECO_ANTENNA_ROUNDS and may hand nets that are still over the limit to
+# the second round (ECO_ANTENNA_LEFT), whose repair puts a buffer in front of each such gate input: on run
+# rebuilt_tree_routed one net stayed over through three diode rounds, at about 15 minutes a round.
+set antenna_rounds $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+set antenna_left [expr {[info exists ::env(ECO_ANTENNA_LEFT)] && $::env(ECO_ANTENNA_LEFT)}]
 set round 0
-while {[check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas
     detailed_route {*}$route_args
     incr round
@@ -636,6 +952,10 @@ if {$::env(USE_FILL)} {
     density_fill -rules $::env(FILL_CONFIG)
 }
 
+if {$antenna_nets > 0 && $antenna_left} {
+    puts "eco: $antenna_nets nets over the antenna limit are left to the next round (see $reports/eco_antennas.log)"
+    set antenna_nets 0
+}
 if {!$routed || $routing_violations > 0 || $antenna_nets > 0} {
     write_db $results/6_1_fill-failed.odb
     error "eco: routing is not clean (routed $routed, $routing_violations violations, $antenna_nets antenna nets)"
