@@ -420,9 +420,11 @@ proc mend_clock_nets {limit} {
             lappend mended [list $db_net $driver $loads $worst]
         }
     }
+    # The worst net goes first, since a second driver joins the feeding net and may fill it to the fanout
+    # limit for a sibling (clknet_3_7_0 at 164 ps took the last place beside clknet_3_6_0 at 169 ps).
     set clones 0
     set halves 0
-    foreach item $mended {
+    foreach item [lsort -real -decreasing -index 3 $mended] {
         lassign $item db_net driver loads worst
         set inst [$driver getInst]
         set origin [location_of $driver]

@@ -343,26 +343,47 @@ read. It runs as a sequence of OpenROAD sessions:
   the slow corner and min RC for the fast corner. It has a session of its
   own, because the detailed router misreads the wires that
   ``extract_parasitics`` rewrites.
-- Seven repair sessions, each with one corner loaded and the constraints of
-  one sign-off mode, since with both corners loaded the generated clocks of
-  the clock muxes mix their latencies. Slow func repairs slew, capacitance
-  (a ``sg13g2_buf_8`` at the driver of a net that the router took round a
-  macro, a ``sg13g2_buf_4`` at each SRAM output pin over 51 fF), setup and
-  hold. Slow shift and capture upsize the driver of a failing test output
-  (the ``tx_clk`` divider) and repair setup and hold. The fast sessions
-  repair hold in func, shift and capture, and a last slow func session takes
-  back any setup that hold repair cost.
-- One routing session: fill cells and metal fill out, decap cells beside new
-  or resized cells out, only those cells legalised, changed nets routed
-  incrementally with antenna repair, fill back in.
-- A second round for slew and capacitance: the first round judged them on
-  the base chip's extraction, and its routing moves every net that it
-  changed (an SRAM input of release 1.0 ended 10 ps over its limit that
-  way). The routed chip is extracted again, one slow func session repairs
-  slew and capacitance on that extraction against a snapshot of the routed
-  first round, and a second routing session routes what it changed. That
-  session fails if any repair changed a clock net; every repair session
-  prints how many it changed.
+- A clock session. The tree stage judges clock slew on placement
+  parasitics, which miss a route that runs round a macro or through the
+  crowded channel at an SRAM's pins, and the load that a wide net spreads
+  over its driver. Every clock net driven by a buffer whose slowest load
+  reads over 160 ps at the slow corner on the extraction is mended without
+  a new buffer level where it can be: its loads fall into two groups by
+  position (two-means, or a cut in half along the wider spread where one
+  group would hold under a quarter of them), and the group farther from the
+  driver moves to a second driver of the same cell beside the first. Where
+  that group is one load and the routed net is over twice the half
+  perimeter of its pins, the load gets a buffer half way along the shortest
+  path with one or two bends that stays clear of the macros instead. A
+  driver whose feeding net already has the kit's fanout limit of 8 gets no
+  second driver. On the tree's pins the typical corner reads 0.73 to 0.81
+  times the slow one, so 160 ps keeps them near 130 ps typical against the
+  150 ps limit. The session stands alone because ``repair_design`` stopped
+  on EST-0104 (inconsistent parasitics state) in a session whose netlist had
+  changed outside the resizer.
+- Round 1: seven repair sessions, each with one corner loaded and the
+  constraints of one sign-off mode, since with both corners loaded the
+  generated clocks of the clock muxes mix their latencies. Slow func repairs
+  slew, capacitance (a ``sg13g2_buf_8`` at the driver of a net that is still
+  over a limit after ``repair_design``, such as one that the router took
+  round a macro, a ``sg13g2_buf_4`` at each SRAM output pin over 51 fF, a
+  ``sg13g2_buf_8`` in front of each gate input over the antenna limit),
+  setup and hold. Slow shift and capture upsize the driver of a failing test
+  output (the ``tx_clk`` divider) and repair setup and hold. The fast
+  sessions repair hold in func, shift and capture, and a last slow func
+  session takes back any setup that hold repair cost. Nets that an earlier
+  session changed are timed on placement estimates.
+- Round 1's routing session: fill cells and metal fill out, decap cells
+  beside new or resized cells out, only those cells legalised, changed nets
+  routed incrementally, two rounds of diodes and routing for antenna
+  violations, fill back in. Nets still over the antenna limit go to round 2.
+- Round 2: the routed chip is extracted again and the seven repair sessions
+  run once more on that extraction, against a snapshot of the routed first
+  round, with every clock net held as round 1 left it (a session that
+  changes one fails). Round 1 judged the nets that it changed on placement
+  estimates, and routing moves them (an SRAM input of release 1.0 ended
+  10 ps over its limit that way). Round 2's routing session must end with
+  no routing or antenna violation.
 - Extraction again and a timing report per mode and corner, then ORFS's
   final report and the streamed GDS.
 
