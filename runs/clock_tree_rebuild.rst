@@ -200,6 +200,33 @@ over the limit. A bound on total wire has to be laid before the tree
 builder balances the levels (its cluster diameter and buffer distance), not
 after it.
 
+Trial S, not taken into the flow, went at the two causes in the tree
+script itself, on the same placement (scratch folder, 4 threads, so its
+figures compare with Y3's scratch run at 4 threads): each spine stop above a
+column's last one has two buffers side by side on the same input, one for
+the stop's row buffers and one for the column on to the next stop, and a
+register tree net takes at most two gates or gate drivers when gates are
+tapped.
+
+==================================  ==================  ==================
+figure at global route              Y3 (4 threads)      S (4 threads)
+==================================  ==================  ==================
+insertion slow mean (ns)            3.622               3.655
+skew slow / fast (ns)               1.127 / 0.564       1.227 / 0.573
+clock pins over 150 ps, slow        318                 234
+worst clock pin, slow (ps)          285.9               232.1
+macro lead slow / fast (ns)         0.908 / 0.338       1.194 / 0.486
+setup clk_core, flow view           +0.080 ns           -0.307 ns
+                                                        (``operand_factor_two[8]``)
+==================================  ==================  ==================
+
+The split spine gave the macros lead and took the row buffers' slew down,
+but the cap on gates sent the solver lane's gate drivers to register tree
+nets further from their target arrival, and the lane's operand registers
+lost setup again. The routed chip's few tree pins over the limit are
+mended instead by the post-route ECO's clock session (the Post-route ECO
+section of the specification), on the extraction where they are measured.
+
 Open
 ----
 
