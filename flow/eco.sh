@@ -74,25 +74,32 @@ repair_round() {
 # ROUND 1
 # A session of its own first mends the clock nets whose slew at the slow corner is over 160 ps on the base
 # chip's extraction (the typical corner reads 0.73 to 0.81 times the slow one on the tree's pins, so 160 ps
-# keeps the typical corner under 130 ps against its 150 ps limit). The round's routing may leave nets over
+# keeps the typical corner near 130 ps against its 150 ps limit). The round's routing may leave nets over
 # the antenna limit after two diode rounds: the second round puts a buffer in front of each such gate input.
 session 6_0_repair_1_0_clocks "$objects/eco_1_0_clocks.odb" ECO_STEP=repair ECO_INPUT="$base/6_final.odb" \
     ECO_OUTPUT="$objects/eco_1_0_clocks.odb" ECO_SPEF="$objects/eco_base" ECO_MODE=func ECO_TASKS=clocks \
-    ECO_CLOCK_SLEW=0.160 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 CORNERS=slow
-repair_round 1 "$objects/eco_1_0_clocks.odb" "$objects/eco_base" design,setup,hold
+    ECO_CLOCK_SLEW=0.160 ECO_CLOCK_SNAPSHOT="$objects/eco_round_1_clocks.tcl" ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+    CORNERS=slow
+repair_round 1 "$objects/eco_1_0_clocks.odb" "$objects/eco_base" design,setup,hold \
+    ECO_CLOCK_SNAPSHOT="$objects/eco_round_1_clocks.tcl"
 session 6_0_route_1 "$objects/eco_round_1.odb" ECO_STEP=route ECO_INPUT="$repaired" \
     ECO_OUTPUT="$objects/eco_round_1.odb" ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_LEFT=1
 
 # ROUND 2
 # Round 1 judges slew and timing on the base chip's extraction, with placement estimates for the nets it
 # changes, and routing then moves every net it changed (an SRAM input of release 1.0 ended 10 ps over its
-# limit that way). The routed chip is extracted again and the whole repair runs once more on that
-# extraction, with the clock nets held as round 1 left them, and the changes are routed. This round's
-# routing must end clean.
+# limit that way; on run eco_release_candidate two gate drivers behind a new second driver read 150.6 and
+# 151.3 ps at the typical corner). The routed chip is extracted again, the clock session runs once more on
+# that extraction, and the whole repair follows, with the clock nets held as the clock session left them.
+# This round's routing must end clean.
 session 6_0_extract_round_1 "$objects/eco_round_1.fast.spef" ECO_STEP=extract ECO_INPUT="$objects/eco_round_1.odb" \
     ECO_SPEF="$objects/eco_round_1"
-repair_round 2 "$objects/eco_round_1.odb" "$objects/eco_round_1" design,setup,hold \
-    ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl" ECO_KEEP_CLOCKS=1
+session 6_0_repair_2_0_clocks "$objects/eco_2_0_clocks.odb" ECO_STEP=repair ECO_INPUT="$objects/eco_round_1.odb" \
+    ECO_OUTPUT="$objects/eco_2_0_clocks.odb" ECO_SPEF="$objects/eco_round_1" ECO_MODE=func ECO_TASKS=clocks \
+    ECO_CLOCK_SLEW=0.160 ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl" \
+    ECO_CLOCK_SNAPSHOT="$objects/eco_round_2_clocks.tcl" ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 CORNERS=slow
+repair_round 2 "$objects/eco_2_0_clocks.odb" "$objects/eco_round_1" design,setup,hold \
+    ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl" ECO_CLOCK_SNAPSHOT="$objects/eco_round_2_clocks.tcl" ECO_KEEP_CLOCKS=1
 session 6_0_route_2 "$variant/6_1_fill.odb" ECO_STEP=route ECO_INPUT="$repaired" \
     ECO_SNAPSHOT="$objects/eco_round_1_snapshot.tcl"
 

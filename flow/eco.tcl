@@ -375,7 +375,11 @@ proc split_loads {loads origin} {
 
 proc clock_buffer_on {prefix master input_net loads location} {
     set block [ord::get_db_block]
+    # Names go on from the last round's.
     set name ${prefix}_[incr ::eco_clock_index]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name ${prefix}_[incr ::eco_clock_index]
+    }
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -420,11 +424,47 @@ proc mend_clock_nets {limit} {
             lappend mended [list $db_net $driver $loads $worst]
         }
     }
+    # Loads first: a sg13g2_buf_16 on such a net that drives under 50 fF (the gate drivers drive 22 to 47 fF
+    # at 26 to 30 ps) becomes a sg13g2_buf_8, whose input is 8.6 fF against 17.0 fF. That changes no
+    # connection, so the extraction still holds and the net's slew is read again; a net now under the
+    # limit is left at that.
+    set small [[ord::get_db] findMaster sg13g2_buf_8]
+    set sized 0
+    set still {}
+    foreach item [lsort -real -decreasing -index 3 $mended] {
+        lassign $item db_net driver loads worst
+        set swapped 0
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            if {[[$load getMaster] getName] ne "sg13g2_buf_16" || [set output [[$load findITerm X] getNet]] eq "NULL"} continue
+            set output_net [sta_net $output]
+            if {$output_net in {"" NULL} || [$output_net capacitance [sta::cmd_scene] max] >= 50e-15} continue
+            $load swapMaster $small
+            incr swapped
+        }
+        if {$swapped > 0} {
+            incr sized $swapped
+            set before $worst
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
+                if {[get_property $pin direction] eq "input"} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            puts [format "eco: clock net %s: %d loads sized down to sg13g2_buf_8, %.1f ps now (%.1f ps before)" \
+                [$db_net getName] $swapped [expr {$worst * 1e3}] [expr {$before * 1e3}]]
+        }
+        if {$worst > $limit} {
+            lappend still [list $db_net $driver $loads $worst]
+        }
+    }
+    puts "eco: $sized clock buffers sized down, [llength $still] of [llength $mended] nets still over the limit"
+
     # The worst net goes first, since a second driver joins the feeding net and may fill it to the fanout
     # limit for a sibling (clknet_3_7_0 at 164 ps took the last place beside clknet_3_6_0 at 169 ps).
     set clones 0
     set halves 0
-    foreach item [lsort -real -decreasing -index 3 $mended] {
+    foreach item [lsort -real -decreasing -index 3 $still] {
         lassign $item db_net driver loads worst
         set inst [$driver getInst]
         set origin [location_of $driver]
@@ -631,20 +671,34 @@ if {$step eq "repair"} {
         summary "repair hold"
     }
 
-    # Clock nets keep the tree's connections: no repair above may add or move a pin on one. The second
-    # round's slew pass is held to that, and the first round reports it.
+    # Clock nets keep the connections that the tree and the round's clock session gave them: no repair
+    # above may add or move a pin on one. The clock session writes the clock nets' pins as it leaves them
+    # (ECO_CLOCK_SNAPSHOT), and the later sessions of its round compare against that; without it they
+    # compare against the snapshot. The second round is held to it (ECO_KEEP_CLOCKS), the first reports it.
     if {![info exists ::pins_before]} {
         source $::snapshot
     }
+    set clock_reference $::pins_before
+    set reference_name "the snapshot"
+    if {"clocks" ni $tasks && [info exists ::env(ECO_CLOCK_SNAPSHOT)] && [file exists $::env(ECO_CLOCK_SNAPSHOT)]} {
+        source $::env(ECO_CLOCK_SNAPSHOT)
+        set clock_reference $::clock_pins_after
+        set reference_name "the clock session"
+    }
     set clock_nets_changed {}
-    foreach net [changed_nets $::pins_before] {
+    foreach net [changed_nets $clock_reference] {
         if {[$net getSigType] eq "CLOCK"} {
             lappend clock_nets_changed [$net getName]
         }
     }
-    puts "eco: [llength $clock_nets_changed] clock nets changed against the snapshot ($clock_nets_changed)"
+    puts "eco: [llength $clock_nets_changed] clock nets changed against $reference_name ($clock_nets_changed)"
     if {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS) && [llength $clock_nets_changed] > 0} {
         error "eco: the repair changed clock nets: $clock_nets_changed"
+    }
+    if {"clocks" in $tasks && [info exists ::env(ECO_CLOCK_SNAPSHOT)]} {
+        set handle [open $::env(ECO_CLOCK_SNAPSHOT) w]
+        puts $handle [list set ::clock_pins_after [pins_of]]
+        close $handle
     }
 
     worst_paths after_[lindex $tasks 0]
