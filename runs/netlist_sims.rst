@@ -252,6 +252,51 @@ parasitics (ports, pad pins and the tree's dummy loads, as above), and the
 SDF's 337 wire delays to antenna diodes name cells that the netlist leaves
 out, which the preparation lists and drops.
 
+Results on the chip of release 1.1 (run closure_pass_4)
+--------------------------------------------------------
+
+``bash tests/netlist/run.sh tap`` and ``bash tests/netlist/run.sh mbist`` in
+the clone of that run, on its ECO's ``6_final.odb`` and ``6_final.v``,
+started beside its sign-off run (the runner was called directly, so that
+``make`` would not start the seal stage a second time).
+
+===================  =========  ===========  ======================  ==========
+run                  corner     wall time    result                  violations
+===================  =========  ===========  ======================  ==========
+tap                  slow       446 s        FAIL                    1
+tap                  fast       453 s        PASS                    0
+mbist                slow       1,470 s      PASS, status 0x00006    0
+mbist                fast       1,460 s      PASS, status 0x00006    0
+mbist_fault          slow       1,509 s      PASS, status 0x0800A    0
+mbist_fault          fast       1,573 s      PASS, status 0x0800A    0
+===================  =========  ===========  ======================  ==========
+
+TDO followed the falling TCK edge by 3.73 to 8.19 ns at the slow corner and
+1.55 to 3.48 ns at the fast one. MBIST finished all five groups after
+239.6 us at both corners and found the bench's fault; at the slow corner the
+macros read in 4.95 to 6.54 ns. The extraction left 1,394 drivers without
+parasitics (ports, pad pins and the tree's dummy loads, as above).
+
+The slow TAP run is a listed miss. Its one violation is a setup check on the
+scan data input of a clk_core flop, 287 ns after rst_n rose:
+
+::
+
+   TIMING VIOLATION setup SCD rise in netlist_tb.dut.cells_298.check_u_core_u_core_control_refuse_ack__DFFE_PN0P_.report at 587.360 ns: 0.017 ns against 0.335 ns
+
+That ``SCD`` is driven, through two hold buffers, by the first stage of the
+ring clock's reset synchronizer (``u_register_ring.core_reset_sync.stage[0]``),
+the flop before it in its scan chain. In func mode the two flops are on
+asynchronous clocks (the ring clock at 100 ns, ``clk_core`` at 8.51 ns), so
+the stage's rise after reset reaches ``SCD`` at a phase that no timing
+constraint sets, and with ``SCE`` low the flop does not take ``SCD``. The
+kit's Liberty and the SDF give the ``SCD`` setup arc no condition on
+``SCE``, and the checkers judge every arc the SDF gives, so the check fires
+whenever the phase falls inside the window. Sign-off times that scan hop in
+shift mode, where both flops are on the tester clock and the worst shift
+setup slack at the slow corner is +0.725 ns. The run stays in as it is. The phase is a property of this layout's
+clock arrivals: the same bench passed on release 1.0's chip.
+
 What was not run
 ----------------
 

@@ -13,40 +13,33 @@ macros and the logic, at 117.5 MHz.
 
 <img src="runs/layout.png" width="360" alt="palmchat_bf, finished GDS">
 
-The picture is the finished GDS of run `closure_pass_3`
-(`runs/closure_pass_3.rst`): pad ring with bond pads and seal ring, the
+The picture is the finished GDS of run `closure_pass_4`
+(`runs/closure_pass_4.rst`): pad ring with bond pads and seal ring, the
 fourteen macros in their rows and the routed core, drawn by
 `flow/layout_picture.py` (`make flow-picture`).
 
-The chip is **not signed off**. Run `closure_pass_3` gave SIGNOFF FAIL:
-timing passes in every mode at every corner, and drc, lvs, antenna and ir
-pass, but one SRAM input's slew is 10 ps over its limit, one register clock
-pin's slew 6.5 ps over, the routing check keeps its tool row, and the own
-clock report fails. drc and slack failed only because their pending rows had
-nothing left to hold; those rows are removed. The misses are listed below
-and in `signoff/pending`.
+Release 1.1 is commit 80d1c36 (named by its hash; no tag is kept in this
+repository), built by run `closure_pass_4`: `make signoff
+SIGNOFF_ARGS="--record -j 10"` in a clone of main whose build folder held
+the routed base chip of run `rebuilt_tree_routed`, which `flow/run.tcl`
+found current, so the run made the post-route ECO, the seal ring and fill,
+sign-off and the own scripts (`runs/closure_pass_4.rst`, How the build was
+made). At the time of this commit the sign-off run had passed every check
+but routing (open on its tool row), with drc and lvs still running; its
+verdict goes into `runs/closure_pass_4.rst`.
 
-Release 1.0 is commit 59afc6e (named by its hash; no tag is kept in this
-repository), named on the build of run `closure_pass_3` although the chip is
-not signed off. That build ran from an
-empty `build/`, and `flow/run.tcl` found every stage up to the routed base
-chip current for commit 14d65f4, where `make signoff SIGNOFF_ARGS="--record
--j 12"` ran the post-route ECO, the seal ring and fill, sign-off and the own
-scripts (`runs/closure_pass_3.rst`, How the build was made). The commits
-from 14d65f4 to 59afc6e change documents and records only.
-
-Since release 1.0 the flow builds a rebuilt clock tree (commits 52ae4d5 and
-805e626, `runs/clock_tree_rebuild.rst`): clock nets on Metal4 to TopMetal1,
-clock gates tapped onto the register tree, no clock wire round a macro, the
-macro branch down the open columns. On its routed chip (run
-`rebuilt_tree_routed`, `runs/rebuilt_tree_routed.rst`, a development run
-from an empty build folder, not a `make signoff`) the own clock report reads
-11 clock pins over 150 ps at the typical corner against 37, no register or
-macro clock pin over (worst 98.9 ps), a register skew of 0.962 ns at the slow
-corner against 2.240 ns, and func setup at the slow corner of +0.180 ns
-before the post-route ECO. Release 1.1 is not named: no sign-off run has
-been made on that chip yet, and the own clock report still fails on the 11
-tree pins.
+Release 1.1 against release 1.0 (commit 59afc6e, run `closure_pass_3`): the
+rebuilt clock tree (commits 52ae4d5 and 805e626,
+`runs/clock_tree_rebuild.rst`: clock nets on Metal4 to TopMetal1, clock
+gates tapped onto the register tree, no clock wire round a macro, the macro
+branch down the open columns) and a post-route ECO of two rounds whose
+clock session sizes oversized buffer loads of a clock net over 160 ps at
+the slow corner down and splits the net where it is still over (the
+Post-route ECO section of `doc/spec/floorplan.rst`). The own clock report
+now passes: no clock network pin over 150 ps at the typical corner (worst
+131.0 ps, against 37 pins and 467.2 ps), a register skew of 0.929 ns at the
+slow corner (2.240 ns), and the SRAM input and register clock pin that
+release 1.0 missed meet their limits.
 
 RTL freeze
 ----------
@@ -61,8 +54,9 @@ recorded in `runs/`.
 Targets
 -------
 
-Figures are from run `closure_pass_3` (chip of commit 14d65f4) unless
-another run is named.
+Figures are from run `closure_pass_3` (release 1.0, chip of commit 14d65f4)
+unless another run is named; the rows for release 1.1 follow once its
+sign-off run has ended.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -98,38 +92,33 @@ Closed:
   (sign-off gatesim), and the final netlist is equivalent to the synthesized
   one and to the RTL (sign-off equiv and rtl).
 - Floorplan, pad ring, macro rows, power grid, scan (four chains, shifted
-  through on the final netlist), clock tree with the macros on an early
-  branch, routing, decap before routing, the post-route ECO stage on
-  sign-off's extraction (`flow/eco.sh`), GDS with the kit's seal ring and
-  fill. Sign-off passes LVS, drc, antenna, IR drop, grid, crossings, structure, placement, macros, power, equivalence to the synthesized netlist and the RTL, gatesim and the goals.
-- Timing in every mode at every corner (sign-off slack): `rst_n` is
-  asynchronous in capture as in func, hold in shift and capture is repaired
-  one corner and one mode at a time before routing (`flow/test_hold.tcl`)
-  and again after it in the ECO, and the `tx_clk` divider is clocked near
-  the registers' mean arrival.
-- Metal density in every 800 um window (`runs/window_density.rst`); the
-  kit's extra DRC rules found no marker of their own (`runs/extra_rules.rst`,
-  on the GDS of run `closure_pass_2`).
-- TAP and MBIST pass on the routed netlist with SDF at the slow and fast
-  corners, and MBIST reports an injected memory fault.
+  through on the final netlist), the rebuilt clock tree with the macros on
+  an early branch, routing, decap before routing, the post-route ECO on
+  sign-off's extraction with its clock sessions (`flow/eco.sh`), GDS with
+  the kit's seal ring and fill.
+- Timing in every mode at every corner (sign-off slack), every pin within
+  its slew, capacitance and fanout limits (sign-off electrical; the output
+  pads held to their tables at the board load), every register clock pin
+  within 150 ps at the typical corner (sign-off clocks) and every clock
+  network pin too (`scripts/clock_report.sh`).
+- Metal density in every 800 um window (`runs/window_density.rst`).
 
-Open (each with its row in `signoff/pending`, diagnosed in
-`runs/closure_pass_3.rst`):
-- Slew on one SRAM input at the slow corner, `A_DIN[10]` of
-  `weights_left`, 0.6056 ns against 0.5952 ns, on a net that the ECO
-  rerouted after its slew repair had judged it on a placement estimate.
-- Clock pin slew at the typical corner on one register, 156.47 ps against
-  150 ps, and the own clock report (37 clock network pins over 150 ps at the
-  typical corner, 5 of them register or macro clock pins up to 190.4 ps
-  (`steer[1]` A_CLK), worst tree pin 467.2 ps at a leaf buffer input whose
-  wire runs round a macro). The flow now builds a rebuilt tree whose routed
-  chip has no register or macro clock pin over 150 ps and 11 tree pins over
-  (worst 182.1 ps, gate drivers on one wide net and macro row buffers),
-  without a sign-off run yet (`runs/rebuilt_tree_routed.rst`).
+Open:
 - Sign-off's routing check counts the signal pads' bond connections on
-  TopMetal2. That row is a tool item; `scripts/top_layer.py` stands in and
-  finds no routed signal wire on TopMetal2.
-- The kit's extra DRC rules were not run on this run's GDS (over two hours).
+  TopMetal2. That row is a tool item, tried again on this release and still
+  failing on the same 51 pad connections; `scripts/top_layer.py` stands in
+  and finds no routed signal wire on TopMetal2.
+- The kit's extra DRC rules were not run on the GDS of release 1.1. A run
+  takes over two hours on this die and 10 GB on its slowest rule set; the
+  one started on the GDS of run `eco_release_candidate` beside a sign-off
+  run ran the machine out of memory and was stopped. The last run of them
+  was on the GDS of run `closure_pass_2` (`runs/extra_rules.rst`).
+- The TAP netlist simulation fails at the slow corner on one scan-data
+  setup check across asynchronous clocks in func mode
+  (`runs/netlist_sims.rst`); it stays in as a listed miss.
+- The mean clk_core insertion at the slow corner is 3.395 ns, over the aim
+  of 3 ns, because the register tree is held behind the macro branch for the
+  macros' lead (`runs/clock_tree_rebuild.rst`).
 
 With one level there is no partition, so there is no separate flat-timing
 script: sign-off's own timing is the flat timing.
