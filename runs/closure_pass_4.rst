@@ -116,16 +116,56 @@ is reported, not judged: its 19 pins over 150 ps are tree buffer inputs
 Sign-off
 --------
 
-At the time of writing the sign-off run had passed lock, design, size,
-structure, bench, placement, coverage, antenna, crossings, equiv, grid,
-parasitics, electrical (37 of 37, the output pads held to their tables at
-the board load), gatesim, slack (84 of 84), corners, mutants, macros,
-exceptions, constrained, clocks (38 of 38), sdc, power, rtl and ir; routing
-was open on its tool row (51 signal pads' bond connections on TopMetal2),
-and drc and lvs were still running.
+::
+
+   SIGNOFF OPEN palmchat_bf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed but routing, which is open on its tool row alone: the
+same 51 signal pads' bond connections on TopMetal2 (``clk_core`` at (1480,
+3067) um and 50 more) that the kit's I/O cells draw, with no routed signal
+wire above TopMetal1 (``scripts/top_layer.py`` passes). Figures from the
+run's report:
+
+======================================  ==================================
+figure                                  value
+======================================  ==================================
+setup, func and bist, slow              +0.178 ns
+setup, shift and capture, slow          +0.725 ns, +0.701 ns
+hold, every mode, fast                  +0.100 ns
+hold, every mode, slow                  +0.264 ns
+electrical                              37 of 37 items; the 23 output pads
+                                        held to their tables at the board
+                                        load
+clocks                                  38 of 38 items
+drc                                     no marker on the main deck (846
+                                        Pad.fR markers inside the kit's
+                                        pads noted, not counted); extra
+                                        rules not run
+lvs                                     27 of 27 items
+power, burst window                     155.13 mW
+IR drop, VDD at 1x                      1.22%
+placed cells, utilisation               97,937, 57.65%
+run time                                3,919 s to the last check (lvs)
+======================================  ==================================
+
+Own scripts (``scripts/own_checks.sh``): ``own checks: 10 passed, 0
+failed``, among them the clock report above, current density 44.3% at the
+worst judged item, apply latency 162.77 ns against 200 ns, IR drop VDD
+1.22% at 1x and 1.53% at 1.25x, and the MBIST run's power 125.64 mW against
+the burst window's 155.13 mW.
 
 Beside it, on the same database: ``make pinout`` passed (69 pads,
 ``doc/pinout.rst`` unchanged); the hand-off views were written and each
 loaded once in its tool (``scripts/write_views.sh``, 331 s); the netlist
-simulations are in ``runs/netlist_sims.rst`` (TAP slow is a listed miss,
-every other run passed); ``make flow-picture`` drew ``runs/layout.png``.
+simulations are in ``runs/netlist_sims.rst`` (the TAP run at the slow
+corner is a listed miss, every other run passed); ``make flow-picture`` drew
+``runs/layout.png``.
+
+Not run
+-------
+
+- The kit's extra DRC rules on this GDS: a run takes over two hours and
+  10 GB on its slowest rule set. The run started on the GDS of run
+  ``eco_release_candidate`` beside a sign-off run took the machine out of
+  memory and was stopped (``runs/eco_release_candidate.rst``). Their last
+  run is on the GDS of run ``closure_pass_2`` (``runs/extra_rules.rst``).

@@ -12,3 +12,5 @@ closure_pass_3,frozen RTL (commit b322044) with the flow of commit 14d65f4,GDS w
 release_tree_grt,frozen RTL (commit b322044) with the flow of commit fed7567 (tree of release 1.0),global route (flow view with both corners loaded),-1.936 at the tx_data pads (flow view artefact); clk_core +0.157,-23.22,+0.098,0,not routed,1658930 (standard cells)
 clock_tree_rebuild_grt,frozen RTL (commit b322044) with the flow of commit 805e626 (rebuilt tree),global route (flow view with both corners loaded),-1.360 at the tx_data pads (flow view artefact); clk_core +0.119,-15.62,+0.074,0,not routed,1623390 (standard cells)
 rebuilt_tree_routed,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit 45b9b95,routed base chip (6_final); post-route ECO stopped in its first routing session,+0.180 (func slow; extracted base before the ECO),0.00,+0.080 (func fast); shift slow -0.321 before the ECO's repair,0,0 in the router; one antenna net in the ECO's routing when stopped,not measured
+eco_release_candidate,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit d5f66db,GDS with seal ring and fill; sign-off run again alone,+0.184 (func slow; sign-off slack),0.00,+0.100 (func fast),0,0 (sign-off drc),1626532 (cell area in sign-off's figures)
+closure_pass_4,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit 5f69a15; sign-off at commit 80d1c36 (release 1.1),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.178 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1626161 (cell area in sign-off's figures)

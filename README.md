@@ -24,9 +24,11 @@ SIGNOFF_ARGS="--record -j 10"` in a clone of main whose build folder held
 the routed base chip of run `rebuilt_tree_routed`, which `flow/run.tcl`
 found current, so the run made the post-route ECO, the seal ring and fill,
 sign-off and the own scripts (`runs/closure_pass_4.rst`, How the build was
-made). At the time of this commit the sign-off run had passed every check
-but routing (open on its tool row), with drc and lvs still running; its
-verdict goes into `runs/closure_pass_4.rst`.
+made). Its verdict is SIGNOFF OPEN: 28 checks passed and the one open item
+is routing's tool row (the kit's pad bond connections on TopMetal2, below).
+Every own script passes (`own checks: 10 passed, 0 failed`). By sign-off's
+terms the chip is not signed off, since only SIGNOFF PASS is; nothing but
+that tool row stands between it and a pass.
 
 Release 1.1 against release 1.0 (commit 59afc6e, run `closure_pass_3`): the
 rebuilt clock tree (commits 52ae4d5 and 805e626,
@@ -54,32 +56,31 @@ recorded in `runs/`.
 Targets
 -------
 
-Figures are from run `closure_pass_3` (release 1.0, chip of commit 14d65f4)
-unless another run is named; the rows for release 1.1 follow once its
-sign-off run has ended.
+Figures are from run `closure_pass_4` (release 1.1) unless another run is
+named.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | solver cycles per bin (worst bin) | 192 | 178 | bench `workload`, sign-off bench check |
 | solver cycles per burst frame | 49,152 | 44,183 | bench `workload` |
-| apply latency, west pads to east pads | 200 ns | 163.79 ns (bench 144.70 ns plus 9.77 ns west and 9.33 ns east, routed, slow corner) | `scripts/apply_latency.tcl` |
-| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.046 ns | sign-off slack |
-| hold, every corner, func and bist | 0 ns | met, +0.081 ns (fast) | sign-off slack |
-| shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.679 ns (slow, the `tx_clk` output, -0.114 ns on run `closure_pass_2`), hold +0.081 ns (fast); capture recovery and removal met | sign-off slack |
-| clock pin slew, typical | 150 ps | one register clock pin at 156.47 ps (`u_noisy_covariance.macros[1].memory.din_q[16]`); own report: 37 clock network pins over 150 ps at the typical corner, 5 of them register or macro clock pins up to 190.4 ps (`steer[1]` A_CLK), worst tree pin 467.2 ps at a leaf buffer input whose wire runs round a macro | sign-off clocks; `scripts/clock_report.sh` |
-| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.335 ns, 0.460 ns on the routed chip | `scripts/clock_report.sh` |
-| slew, capacitance, fanout | Liberty's limits | one SRAM input at 0.6056 ns against 0.5952 ns (slow); every other pin met, the output pads held to their tables at the board load (10 pF, tap_tdo 9.5 pF) | sign-off electrical |
-| burst power | | 160.29 mW over the burst window (140.08 mW core and macros) | sign-off power, `scripts/ir_em.py` |
-| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.25% at 1x, 1.56% at 1.25x; VSS 0.86%, 1.07% | sign-off ir, `scripts/ir_em.py` |
-| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 38.5% (Metal1 rail), pad connections 18.4% | `scripts/current_density.py` |
-| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 58.29% on the final database (not judged) | `scripts/utilization.tcl` |
+| apply latency, west pads to east pads | 200 ns | 162.77 ns (bench 144.70 ns plus the routed pad and tree delays, slow corner) | `scripts/apply_latency.tcl` |
+| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.178 ns | sign-off slack |
+| hold, every corner, func and bist | 0 ns | met, +0.100 ns (fast) | sign-off slack |
+| shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.701 ns (capture, slow) and +0.725 ns (shift, slow), hold +0.100 ns (fast); capture recovery and removal met | sign-off slack |
+| clock pin slew, typical | 150 ps | every register clock pin within it (sign-off clocks, 38 of 38 items); own report: no clock network pin over 150 ps at the typical corner, worst 131.0 ps at the input of `clock_wire_20` (release 1.0: 37 pins over, worst 467.2 ps) | sign-off clocks; `scripts/clock_report.sh` |
+| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.155 ns, 0.449 ns on the routed chip | `scripts/clock_report.sh` |
+| slew, capacitance, fanout | Liberty's limits | every pin met (37 of 37 items), the output pads held to their tables at the board load (10 pF, tap_tdo 9.5 pF) | sign-off electrical |
+| burst power | | 155.13 mW over the burst window (134.92 mW core and macros) | sign-off power, `scripts/ir_em.py` |
+| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.22% at 1x, 1.53% at 1.25x; VSS 0.81%, 1.01% | sign-off ir, `scripts/ir_em.py` |
+| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 44.3% (Metal1 rail), pad connections 17.8% | `scripts/current_density.py` |
+| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 57.65% on the final database (not judged) | `scripts/utilization.tcl` |
 | die area | 10,061,584 um2 | 10,061,584 um2 | sign-off goals |
-| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 99,524 placed on the final chip | sign-off size; `scripts/utilization.tcl` |
+| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 97,937 placed on the final chip | sign-off size; `scripts/utilization.tcl` |
 | mutants | 26 of 30, 14 of 20 | pass (sign-off mutants, survivors listed in its report) | sign-off mutants |
 | coverage | 90% lines and branches | pass | sign-off coverage |
-| DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules found no marker of their own on the GDS of run `closure_pass_2` | sign-off drc |
+| DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules were not run on this GDS (last run: GDS of run `closure_pass_2`, no marker of their own) | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
-| TAP and MBIST on the netlist | pass | pass at the slow and fast corners, fault found (TAP 334 s and 331 s, MBIST 1,354 s and 1,308 s) | `make netlist-tap netlist-mbist` |
+| TAP and MBIST on the netlist | pass | MBIST passes at the slow and fast corners and finds the injected fault (1,470 s and 1,460 s); TAP passes at the fast corner and fails at the slow one on one scan-data setup check across asynchronous clocks in func mode, a listed miss (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
 
 Closed and open
 ---------------
@@ -129,17 +130,17 @@ Own sign-off scripts
 `make signoff-own` runs them (`scripts/own_checks.sh`); each fails on its own
 bad input, as `doc/spec/verification.rst` describes.
 
-| script | what it holds | closure_pass_3 |
+| script | what it holds | closure_pass_4 |
 |---|---|---|
 | `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) | pass |
 | `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass, 3,015 shift cycles |
-| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 38.5% |
+| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 44.3% |
 | `scripts/ir_em.py` | burst power, drop per rail at 1x and 1.25x, IR map, current density by class | pass |
-| `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | fail, 467.2 ps at a tree buffer input at the typical corner |
-| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 163.79 ns |
+| `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | pass; 0 pins over 150 ps at the typical corner, worst 131.0 ps |
+| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 162.77 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 128.76 mW against 160.29 mW |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 125.64 mW against 155.13 mW |
 
 The own clock report counts every pin of the clock network. Sign-off's
 clocks check counts only register clock pins, so the tree buffer and macro
@@ -169,7 +170,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make netlist-tap`, `make netlist-mbist` | TAP and MBIST on the final netlist with SDF at the slow and fast corners |
 
 Hand-off views, written by `make views` into `build/views/`. On the chip of
-run `closure_pass_3` every view was written and loaded once in its tool (`scripts/write_views.sh`, 276 s):
+run `closure_pass_4` every view was written and loaded once in its tool (`scripts/write_views.sh`, 331 s):
 
 | file | contents |
 |---|---|
