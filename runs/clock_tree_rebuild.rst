@@ -230,6 +230,12 @@ section of the specification), on the extraction where they are measured.
 Open
 ----
 
+The tree pins over 150 ps listed below were mended after routing by the
+post-route ECO's clock sessions: on the chip of release 1.1 (run
+``closure_pass_4``) the own clock report reads none over 150 ps at the
+typical corner (worst 131.0 ps) and a register skew of 0.929 ns at the slow
+corner. The items stand as they were found on the routed base chip.
+
 - On the routed, extracted base chip of the committed tree (run
   ``rebuilt_tree_routed``) the own clock report reads 11 clock pins over
   150 ps at the typical corner (worst 182.1 ps, gate drivers on
