@@ -202,6 +202,12 @@ if {!$tester} {
     set_max_delay 8.5 -ignore_clock_latency -from $rx_clocks -to [get_clocks clk_core]
     # No hold relation between asynchronous clocks.
     set_false_path -hold -from $rx_clocks -to [get_clocks clk_core]
+    # FIFO storage into the head register. The head register loads at the edge at which the pointer's second
+    # stage does, one core period after the first stage could have taken a pointer that arrived just in time.
+    # The word then has that period less the skew of the head register against the first stage and of the
+    # storage against the pointer register: 2 ns is kept for them (0.93 ns of core register skew at the slow
+    # corner on run closure_pass_4, and the rx tree's own).
+    set_max_delay 6.5 -ignore_clock_latency -from [get_cells u_core.u_rx_port.storage*] -to [get_cells u_core.u_rx_port.head*]
     # rx FIFO read pointer (Gray), back into the rx domain.
     set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to $rx_clocks
     # No hold relation between asynchronous clocks.

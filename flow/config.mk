@@ -4,7 +4,7 @@ export DESIGN_NAME      = palmchat_bf
 export DESIGN_NICKNAME  = palmchat_bf
 export PLATFORM         = ihp-sg13g2
 export FLOW_VARIANT     = base
-export NUM_CORES        = 8
+export NUM_CORES        = 12
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 

@@ -8,7 +8,7 @@ fi
 base=$(realpath -e "$1")
 root=$(realpath "$(dirname "$0")/..")
 work=${ECO_WORK_HOME:-$root/build/flow}
-threads=${ECO_THREADS:-8}
+threads=${ECO_THREADS:-12}
 variant=$work/results/ihp-sg13g2/palmchat_bf/eco
 objects=$work/objects/ihp-sg13g2/palmchat_bf/eco
 

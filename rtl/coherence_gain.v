@@ -6,8 +6,10 @@ module coherence_gain (
     input  [14:0]  cfg_gain_min,
     input  [15:0]  cfg_gate_threshold,
 
+    input          frame_start,
     input          upd_done,
     input  [7:0]   upd_bin,
+    input          upd_frame,
 
     output         rd_req,
     output [7:0]   rd_bin,
@@ -32,8 +34,43 @@ module coherence_gain (
     output         busy
 );
 
+    // SETTINGS OF EACH FRAME
+    // The frame tag toggles at every frame start, as in covariance_update, and
+    // each bin carries the tag of its frame. The shadows loaded at a frame start
+    // are kept under that frame's tag, so the last bins of a spread frame keep
+    // their settings after the next frame start.
+    reg        frame_tag;
+    reg        setting_load;
+    reg [14:0] gain_min_kept [0:1];
+    reg [15:0] gate_threshold_kept [0:1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_tag <= 1'b0;
+            setting_load <= 1'b0;
+        end else begin
+            setting_load <= frame_start;
+            if (frame_start) begin
+                frame_tag <= ~frame_tag;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_min_kept[0] <= 15'd0;
+            gain_min_kept[1] <= 15'd0;
+            gate_threshold_kept[0] <= 16'd0;
+            gate_threshold_kept[1] <= 16'd0;
+        end else if (setting_load) begin
+            gain_min_kept[frame_tag] <= cfg_gain_min;
+            gate_threshold_kept[frame_tag] <= cfg_gate_threshold;
+        end
+    end
+
     // BIN QUEUE
     reg [7:0] queue [0:3];
+    reg       queue_frame [0:3];
     reg [1:0] queue_head;
     reg [1:0] queue_tail;
     reg [2:0] queue_count;
@@ -43,6 +80,7 @@ module coherence_gain (
     always @(posedge clk) begin
         if (upd_done) begin
             queue[queue_tail] <= upd_bin;
+            queue_frame[queue_tail] <= upd_frame;
         end
     end
 
@@ -69,6 +107,7 @@ module coherence_gain (
     reg        buffer_full;
     reg        buffer_ready;
     reg [7:0]  buffer_bin;
+    reg        buffer_frame;
     reg [29:0] buffer_r00;
     reg [29:0] buffer_r22;
     reg [29:0] buffer_re;        // magnitude of Re R02
@@ -106,6 +145,7 @@ module coherence_gain (
     always @(posedge clk) begin
         if (rd_gnt) begin
             buffer_bin <= rd_bin;
+            buffer_frame <= queue_frame[queue_head];
         end
         if (rd_rvalid) begin
             buffer_r00      <= rd_rdata[29:0];
@@ -178,6 +218,7 @@ module coherence_gain (
     // WORKING REGISTERS
     reg               valid;
     reg [7:0]         bin;
+    reg               bin_frame;
     reg [15:0]        re_part;
     reg [15:0]        im_part;
     reg signed [6:0]  amount;        // power of two of the ratio, before the numerator is cut
@@ -226,6 +267,7 @@ module coherence_gain (
         if (take) begin
             valid   <= buffer_positive;
             bin     <= buffer_bin;
+            bin_frame <= buffer_frame;
             re_part <= re_reduced[15:0];
             im_part <= im_reduced[15:0];
             amount  <= $signed({1'b0, cross_shift, 1'b0})
@@ -247,6 +289,7 @@ module coherence_gain (
     reg signed [6:0]  scale_amount;  // power of two of the ratio in Q1.15
     reg               back_valid;
     reg [7:0]         back_bin;
+    reg               back_frame;
 
     always @(posedge clk) begin
         if (take) begin
@@ -266,6 +309,7 @@ module coherence_gain (
             scale_amount <= amount + $signed({2'd0, numerator_shift}) + exp_held;
             back_valid   <= valid;
             back_bin     <= bin;
+            back_frame   <= bin_frame;
         end
     end
 
@@ -369,12 +413,16 @@ module coherence_gain (
     // GAIN WRITE
     // The word waits in its own register, so the grant only clears the
     // request and the next bin goes ahead meanwhile.
-    reg [7:0] write_bin;
+    reg [7:0]  write_bin;
+    reg [14:0] write_gain_min;
+    reg [15:0] write_gate_threshold;
 
     always @(posedge clk) begin
         if (back_step[3]) begin
             gamma     <= back_valid ? scaled : 16'd0;
             write_bin <= back_bin;
+            write_gain_min <= gain_min_kept[back_frame];
+            write_gate_threshold <= gate_threshold_kept[back_frame];
         end
     end
 
@@ -389,8 +437,8 @@ module coherence_gain (
     end
 
     wire [14:0] gamma_gain = gamma[15:1];
-    wire [14:0] gain       = (gamma_gain > cfg_gain_min) ? gamma_gain : cfg_gain_min;
-    wire        gate       = (gamma < cfg_gate_threshold);
+    wire [14:0] gain       = (gamma_gain > write_gain_min) ? gamma_gain : write_gain_min;
+    wire        gate       = (gamma < write_gate_threshold);
 
     assign g_req   = write_pending;
     assign g_bin   = write_bin;

@@ -23,6 +23,7 @@ module core_control (
 
     // UNIT STATUS
     input             solver_busy,
+    input             solver_steering,     // the running sweep reads the steering vectors
     input             solver_fallback,
     input      [15:0] perf_bin_cycles,
     input      [15:0] perf_sweep_cycles,
@@ -38,7 +39,7 @@ module core_control (
     input             err_late,
     input             err_lost,
     input             rx_overflow,
-    input             mbist_busy,
+    input             mbist_done,
     input      [13:0] mbist_fail_map,
 
     // MEMORY AND FRAME CONTROL
@@ -163,7 +164,7 @@ module core_control (
     end
 
     // RING EXECUTE
-    reg mbist_active;
+    reg mbist_active;               // kept through the core soft reset
 
     wire steer_write = ring_active & access_write & (access_address == ADDR_STEER_DATA_HI);
     wire steer_issue = steer_write & ~sw_req & ~mbist_active;
@@ -338,25 +339,14 @@ module core_control (
 
     // MEMORY INITIALIZATION
     // memory_init starts itself after reset, so init_start follows MBIST only.
-    // The run ends on the falling edge of mbist_busy, which is independent of
-    // how many cycles the controller takes to raise it after mbist_start.
     reg init_complete;
-    reg mbist_busy_last;
-    wire run_end = mbist_active & mbist_busy_last & ~mbist_busy;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mbist_busy_last <= 1'b0;
-        end else begin
-            mbist_busy_last <= mbist_busy;
-        end
-    end
+    reg result_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_start <= 1'b0;
         end else begin
-            init_start <= run_end;
+            init_start <= result_pending;
         end
     end
 
@@ -371,12 +361,26 @@ module core_control (
     end
 
     // MBIST REQUEST
+    // The core soft reset asserts asynchronously and reaches the units through
+    // different branches of its tree. Registers kept through it therefore read
+    // the datapath only through a flop whose reset value blocks them:
+    // core_quiet here, result_pending and the controller's done flag below.
+    reg core_quiet;
+
     wire mbist_pending = mbist_req_sync != mbist_ack;
     wire core_idle = ~solver_busy & ~update_busy & ~coherence_busy & ~init_busy & ~init_start;
     wire steering_idle = ~sw_req & ~steer_write;
-    wire mbist_allowed = datapath_running & ~enable_staging & ~cfg_enable & ~mbist_active & core_idle & steering_idle;
+    wire mbist_allowed = core_quiet & core_idle & ~enable_staging & ~cfg_enable & ~mbist_active & steering_idle;
 
     assign mbist_accept = mbist_pending & mbist_allowed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_quiet <= 1'b0;
+        end else begin
+            core_quiet <= datapath_running & core_idle & ~result_pending;
+        end
+    end
 
     always @(posedge clk or negedge rst_por_n) begin
         if (!rst_por_n) begin
@@ -394,12 +398,43 @@ module core_control (
         end
     end
 
+    // A run ends when the controller's done flag rises, which a reset can
+    // only clear. It is recorded a cycle later, and only if result_pending
+    // has not been cleared by a reset in between, so an aborted run never
+    // records a fail map that the reset was clearing.
+    reg        mbist_done_last;
+    reg [13:0] result_map;
+    wire run_end = mbist_active & mbist_done & ~mbist_done_last;
+
+    always @(posedge clk or negedge rst_por_n) begin
+        if (!rst_por_n) begin
+            mbist_done_last <= 1'b0;
+            result_map <= 14'd0;
+        end else begin
+            mbist_done_last <= mbist_done;
+            if (run_end) begin
+                result_map <= mbist_fail_map;
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            result_pending <= 1'b0;
+        end else begin
+            result_pending <= run_end;
+        end
+    end
+
+    // An abort is seen at the first edge inside the core soft reset.
+    always @(posedge clk or negedge rst_por_n) begin
+        if (!rst_por_n) begin
+            mbist_active <= 1'b0;
+        end else if (~datapath_running) begin
             mbist_active <= 1'b0;
         end else if (mbist_accept) begin
             mbist_active <= 1'b1;
-        end else if (run_end) begin
+        end else if (result_pending) begin
             mbist_active <= 1'b0;
         end
     end
@@ -416,9 +451,9 @@ module core_control (
         end else if (mbist_accept) begin
             mbist_finished <= 1'b0;
             fail_map <= 14'd0;
-        end else if (run_end) begin
+        end else if (result_pending) begin
             mbist_finished <= 1'b1;
-            fail_map <= mbist_fail_map;
+            fail_map <= result_map;
         end
     end
 
@@ -451,7 +486,7 @@ module core_control (
 
     // STICKY ERRORS
     wire refuse_pending = refuse_req_sync != refuse_ack;
-    wire mbist_fail_event = run_end & (|mbist_fail_map);
+    wire mbist_fail_event = result_pending & (|result_map);
     wire access_refused = refuse_pending | steer_drop;
     wire [7:0] error_events = {access_refused, mbist_fail_event, err_lost, err_late, err_long, err_cut, err_early, rx_overflow};
     reg  [7:0] errors;
@@ -519,7 +554,7 @@ module core_control (
     always @(*) begin
         case (access_address)
             ADDR_CONTROL: read_value = {14'd0, steer_valid_staging, enable_staging};
-            ADDR_STATUS: read_value = {7'd0, solver_busy, mbist_active, frame_active, cfg_steer_valid, cfg_enable, locked, init_complete, status_error, status_ready};
+            ADDR_STATUS: read_value = {7'd0, solver_steering, mbist_active, frame_active, cfg_steer_valid, cfg_enable, locked, init_complete, status_error, status_ready};
             ADDR_ERRORS: read_value = {8'd0, errors};
             ADDR_FALLBACK_COUNT: read_value = fallback_count;
             ADDR_SOLVER_BIN_MAX: read_value = perf_bin_cycles;

@@ -127,6 +127,7 @@ module palmchat_core (
     wire        sw_gnt;
 
     wire        solver_busy;
+    wire        solver_steering;
     wire        solver_fallback;
     wire [15:0] perf_bin_cycles;
     wire [15:0] perf_sweep_cycles;
@@ -134,7 +135,6 @@ module palmchat_core (
     wire        coherence_busy;
     wire        init_busy;
     wire        init_done;
-    wire        mbist_busy;
     wire        mbist_done;
     wire        mbist_pass;
     wire        mbist_fail;
@@ -177,6 +177,7 @@ module palmchat_core (
         .mbist_status       (mbist_status),
         .status_ack         (mbist_status_ack),
         .solver_busy        (solver_busy),
+        .solver_steering    (solver_steering),
         .solver_fallback    (solver_fallback),
         .perf_bin_cycles    (perf_bin_cycles),
         .perf_sweep_cycles  (perf_sweep_cycles),
@@ -192,7 +193,7 @@ module palmchat_core (
         .err_late           (err_late),
         .err_lost           (err_lost),
         .rx_overflow        (rx_overflow),
-        .mbist_busy         (mbist_busy),
+        .mbist_done         (mbist_done),
         .mbist_fail_map     (mbist_fail_map),
         .mbist_start        (mbist_start),
         .init_start         (init_start),
@@ -412,8 +413,10 @@ module palmchat_core (
         .rst_n              (rst_core_n),
         .cfg_gain_min       (cfg_gain_min),
         .cfg_gate_threshold (cfg_gate_threshold),
+        .frame_start        (frame_start),
         .upd_done           (upd_done),
         .upd_bin            (upd_bin),
+        .upd_frame          (upd_frame),
         .rd_req             (coh_rd_req),
         .rd_bin             (coh_rd_bin),
         .rd_pair            (coh_rd_pair),
@@ -495,6 +498,7 @@ module palmchat_core (
         .rc_mant            (rc_mant),
         .rc_exp             (rc_exp),
         .busy               (solver_busy),
+        .steering_busy      (solver_steering),
         .fallback           (solver_fallback),
         .perf_bin_cycles    (perf_bin_cycles),
         .perf_sweep_cycles  (perf_sweep_cycles)
@@ -609,7 +613,7 @@ module palmchat_core (
         .clk               (clk),
         .rst_n             (rst_core_n),
         .start             (mbist_start),
-        .busy              (mbist_busy),
+        .busy              (),
         .done              (mbist_done),
         .pass              (mbist_pass),
         .fail              (mbist_fail),

@@ -83,9 +83,11 @@ module register_ring (
     wire refuse_at_read = at_read_load & ~core_write & core_side & ~refused & ~handshake_idle;
     wire refusal = refuse_at_address | refuse_at_read;
 
+    // The counter leaves reset as done, so a transaction begins only at an edge
+    // with ring_sel high after one that saw it low out of reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot <= 5'd0;
+            slot <= SLOT_DONE;
         end else if (!ring_sel) begin
             slot <= 5'd0;
         end else if (slot != SLOT_DONE) begin

@@ -45,6 +45,7 @@ module weight_solver #(
     input  wire [7:0]   rc_exp,
 
     output wire         busy,
+    output wire         steering_busy,     // a sweep with steer_valid set is running
     output reg          fallback,
     output reg  [15:0]  perf_bin_cycles,
     output reg  [15:0]  perf_sweep_cycles
@@ -128,6 +129,7 @@ module weight_solver #(
 
     assign bin_finish = granted || ((state == START) && !steer_valid);
     assign busy = sweep_busy || (state != IDLE);
+    assign steering_busy = busy && steer_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
