@@ -184,17 +184,26 @@ fast corner (``runs/netlist_sims.rst``).
 Open items
 ----------
 
-The block is not signed off. The items below stand in ``signoff/pending``
-with their figures and are diagnosed in the record of run ``closure_pass_3``
-(chip of commit 14d65f4, release 1.0).
+The block is not signed off. The items below are those of release 1.1
+(commit 80d1c36, built by run ``closure_pass_4``), and the record of that run
+and the record of the netlist simulations give their figures. Only the
+routing row stands in ``signoff/pending``.
 
-- Timing passes in every mode at every corner, with extracted parasitics.
-- Slew on one SRAM data input at the slow corner (0.6056 ns against the
-  0.5952 ns limit of the SRAM's view). Its timing is met with that slew.
-- One register clock pin at 156.47 ps against the 150 ps limit at the
-  typical corner.
 - Sign-off's routing check counts the signal pads' bond connections on
-  TopMetal2, a tool item; no routed signal wire uses TopMetal2.
+  TopMetal2, a tool item. No routed signal wire uses TopMetal2, which
+  ``scripts/top_layer.py`` checks in its place.
+- The kit's extra DRC rules were not run on the release GDS. They last ran
+  on the GDS of run ``closure_pass_2`` and found no marker of their own.
+- The TAP simulation of the netlist fails at the slow corner on one setup
+  check of the scan data input of ``u_core_control.refuse_ack``, which a
+  flop on the asynchronous ring clock drives in func mode. The flop does not
+  take that input while SCE is low, but the kit's SCD setup arc has no
+  condition on SCE, so the check fires whenever the phase of the two clocks
+  falls inside its window.
+- The mean ``clk_core`` insertion at the slow corner is 3.395 ns, over the
+  aim of 3 ns, because the register tree is held behind the macro branch for
+  the macros' lead.
+
 Simulation
 ----------
 

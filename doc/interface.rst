@@ -54,10 +54,12 @@ accepted by the rules of *Stream path* (frame rules), which a host must meet:
 - ``rx_frame`` anywhere but word 0 of bin 0 cuts the frame in progress.
 - Words after bin 255, or with no frame in progress, are discarded.
 
-Every violation sets a bit in ERRORS. Each accepted bin gives four east-port
-words, the first one at most 200 ns after the bin's last word at the west
-pins. The outputs of bin k of frame h use the weights solved from R_n
-through frame h-1 and the gain computed from R_y through frame h-1.
+A word that breaks one of these rules sets its bit in ERRORS. Words with no
+frame in progress after a cut, an early start or a reset are discarded without
+an error. Each accepted bin gives four east-port words, the first one at most
+200 ns after the bin's last word at the west pins. The outputs of bin k of
+frame h use the weights solved from R_n through frame h-1 and the gain
+computed from R_y through frame h-1.
 
 No port takes a transfer while the logic behind it is in reset. The west
 port drops and flags words while either side of the FIFO is in reset, and
@@ -94,13 +96,13 @@ high while any bit of ERRORS is set. Both pins are driven from
 Register ring protocol
 ----------------------
 
-A transaction is framed by ``ring_sel``. It begins at the first rising edge
-of ``ring_clk`` at which ``ring_sel`` is sampled high after an edge at which
-it was sampled low (or after the ring leaves reset), and every later rising edge with ``ring_sel`` high is one
-bit slot. Slot ``n`` is the ring_clk period that ends with that edge: the host
-drives ``ring_di`` for slot ``n`` before the edge, and the chip launches
-``ring_do`` for slot ``n`` on the edge before it, so both are sampled on the
-edge that ends the slot. Fields are sent most significant bit first.
+A transaction is framed by ``ring_sel``. It begins at the first rising edge of
+``ring_clk`` at which ``ring_sel`` is sampled high after an edge at which the
+ring, out of reset, sampled it low. Every later rising edge with ``ring_sel``
+high is one bit slot. Slot ``n`` is the ring_clk period that ends with that
+edge: the host drives ``ring_di`` for slot ``n`` before the edge, and the chip
+launches ``ring_do`` for slot ``n`` on the edge before it, so both are sampled
+on the edge that ends the slot. Fields are sent most significant bit first.
 
 =========  ====================  ============================================
 slot       ring_di               ring_do
@@ -117,6 +119,12 @@ rising edge between transactions, so back-to-back transactions take 28
 periods (2.8 us). A transaction that is cut short by ``ring_sel`` falling
 before slot 26 writes nothing. A read that was cut after slot 7 still
 completes its handshake inside the core, which has no side effect.
+
+After rst_n rises the ring samples ``ring_sel`` from the third rising edge
+of ``ring_clk``, or from the fourth where the release meets the first edge.
+A transaction whose slot 0 is at the fifth edge or later is therefore always
+taken. One whose slot 0 comes before the ring has sampled ``ring_sel`` low
+is ignored whole, so no register changes and ``ring_do`` stays low.
 
 Timing of a core register access, counted in ring_clk edges from slot 0:
 
@@ -157,8 +165,8 @@ Register map
 ------------
 
 Unlisted addresses read as 0 and ignore writes. Unlisted bits of a listed
-register read as 0. RW registers read back the last value written (the
-staging copy), not the value in use.
+register read as 0. RW registers other than STEER_ADDR read back the last
+value written (the staging copy), not the value in use.
 
 =======  ================  ====  ======  =============================================
 address  name              side  access  reset value
@@ -234,7 +242,8 @@ bit  name           meaning
 5    steer_valid    cfg_steer_valid, the value in use
 6    frame_active   a frame has started and not yet ended
 7    mbist_active   an MBIST run has been accepted and has not ended
-8    solver_busy    the weight solver is in a sweep
+8    solver_busy    the weight solver is in a sweep that sampled steer_valid 1,
+                    so it reads the steering macros
 ===  =============  =================================================================
 
 ERRORS holds sticky bits. Each is set by its event and cleared only by rst_n
@@ -247,7 +256,7 @@ bit  name             set by
 0    rx_overflow      a word lost at the rx FIFO
 1    frame_early      a frame that started less than a hop after the previous one
 2    frame_cut        a frame start inside a frame, which cuts that frame
-3    frame_long       a word outside a frame
+3    frame_long       a word without rx_frame after bin 255 of a frame
 4    frame_late       a frame that was not complete within a hop
 5    frame_lost       a word of a frame lost on its way into the core
 6    mbist_fail       an MBIST run that found a failing macro
@@ -277,12 +286,13 @@ Steering window
 The steering window writes one 32-bit word of one steering macro at a time.
 
 STEER_ADDR bits 8:0 hold the word address and bits 10:9 the macro (0 to 2).
-STEER_DATA_LO holds the low half of the word. A write to STEER_DATA_HI
-starts the write of ``{STEER_DATA_HI, STEER_DATA_LO}`` to the selected word
-and then increments the word address, wrapping from 511 to 0 within the same
-macro. A macro is therefore loaded by one STEER_ADDR write followed by
-STEER_DATA_LO and STEER_DATA_HI pairs. The word layout is given in the
-specification, section "Unit interfaces", "Memory word layouts".
+STEER_DATA_LO holds the low half of the word. A write to STEER_DATA_HI starts
+the write of ``{STEER_DATA_HI, STEER_DATA_LO}`` to the selected word and then
+increments the word address, wrapping from 511 to 0 within the same macro.
+STEER_ADDR reads back the address as incremented. A macro is therefore loaded
+by one STEER_ADDR write followed by STEER_DATA_LO and STEER_DATA_HI pairs. The
+word layout is given in the specification, section "Unit interfaces", "Memory
+word layouts".
 
 The write waits in the core until the steering arbiter has a cycle free of
 solver reads, and the ring's acknowledge waits with it. The acknowledge must
@@ -292,9 +302,14 @@ clk_core cycles, against solver bursts of two consecutive reads.
 
 To replace the steering vectors while frames are processed, the host
 clears CONTROL.steer_valid, waits until STATUS shows steer_valid and
-solver_busy both 0, loads the macros and sets steer_valid. The solver first
-uses the new vectors in the sweep that starts at the next frame start. A
-steering write during an MBIST run is dropped and sets ERRORS.access_refused.
+solver_busy both 0, loads the macros and sets steer_valid. STATUS.steer_valid
+reads 0 from the next frame start, and solver_busy reads 0 once the sweep
+that sampled steer_valid 1 has ended, within about two hops under any
+pacing. The new vectors are used from the sweep of the first frame that
+starts after steer_valid is set, which is the first sweep to sample it as 1.
+A sweep that sampled steer_valid 0 passes its bins without reading the
+macros and does not show in solver_busy. A steering write during an MBIST
+run is dropped, leaves STEER_ADDR unchanged and sets ERRORS.access_refused.
 
 Test access port
 ----------------
@@ -304,7 +319,9 @@ and the BYPASS and IDCODE registers. The pad ring has no boundary-scan
 cells, so the boundary-scan instructions are not implemented and the part is
 not compliant with the standard's boundary-scan requirements. TCK is
 ``ring_clk``, and there is no TRST pin. The TAP is reset by rst_n and by the
-Test-Logic-Reset state (five TCK periods with TMS high).
+Test-Logic-Reset state (five TCK periods with TMS high). After rst_n rises
+it follows TMS from the third rising edge of TCK, or from the fourth where
+the release meets the first edge.
 
 The instruction register is 4 bits long. Capture-IR loads ``0001``. Test-Logic-Reset
 selects IDCODE.
@@ -337,7 +354,8 @@ idle:
 
 - CONTROL.enable and STATUS.enabled are both 0,
 - the weight solver, the covariance update, the coherence unit and memory
-  initialization are idle,
+  initialization are idle (for the solver this includes a sweep that
+  STATUS.solver_busy does not show),
 - no steering write is waiting, no run is active and the core is out of
   reset.
 
@@ -361,9 +379,12 @@ bits     name       meaning
 =======  =========  ==============================================================
 
 An accepted run clears done, pass, fail, refused and fail_map. The status is
-sent from the core to the TAP whenever it changes, so it is seen by
-Capture-DR a few TCK periods after the event. A core soft reset during a run
-aborts it, which leaves busy and done both 0.
+sent from the core to the TAP whenever it changes, and Capture-DR sees it a
+few TCK periods after the event. Nothing is sent during a core soft reset,
+and a change made during the reset is seen after it. A core soft reset
+during a run aborts the run with no result recorded. MBIST_STATUS then still
+shows busy while the reset is held, and busy and done read 0 a few TCK
+periods after the reset is cleared.
 
 Requests that meet
 ------------------

@@ -50,9 +50,11 @@ Frame h+1 is always filtered with the weights solved from R_n through frame h
 and with the gains computed from R_y through frame h, whatever the host's
 pacing. The solver sweeps bins 0 to 255 once per frame. A sweep starts at the
 later of the frame start and the end of the previous sweep, and bin k starts
-only after the update has written bin k of the frame being swept. The
-reference model therefore predicts every output bit from the input frames and
-the register settings alone.
+only after the update has written bin k of the frame being swept. Every bin
+of frame h is processed in every unit with the configuration loaded at the
+start of frame h, also where its update or sweep runs past the next frame
+start. The reference model therefore predicts every output bit from the
+input frames and the register settings alone.
 
 Memories
 --------

@@ -43,9 +43,9 @@ scanned flip-flops and would pulse the synchronizers while the chains shift.
 reset              domain     asserted by                            used by
 =================  =========  =====================================  ===========================================
 rst_core_n         clk_core   rst_n, core soft reset                 core datapath units, memory_init, MBIST,
-                                                                     core_control counters and run state
+                                                                     core_control counters and frame state
 rst_core_por_n     clk_core   rst_n                                  core_control handshakes, staging, shadows,
-                                                                     sticky errors, MBIST results
+                                                                     sticky errors, MBIST run flag and results
 rst_rx_n           clk_rx     rst_n, rx soft reset                   rx_port write side
 rst_rx_core_n      clk_core   rst_n, rx soft reset                   rx FIFO read side
 rst_ring_n         clk_ring   rst_n                                  register_ring
@@ -68,6 +68,11 @@ What each reset clears and leaves:
   initialization and leaves every memory alone.
 - Test-Logic-Reset resets the TAP state machine and selects IDCODE. It
   leaves the MBIST request toggle and the status copy alone.
+
+The core soft reset asserts asynchronously and reaches the units through
+different branches of its tree. A register kept through it (on
+``rst_core_por_n``) therefore takes a value from a datapath register only
+through a flop on ``rst_core_n`` whose reset value blocks the transfer.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -184,9 +189,19 @@ cfg_gain_min        15     0x1000        at frame_start
 cfg_gate_threshold  16     0x8000        at frame_start
 ==================  =====  ============  =========================================
 
-The shadows change on the clock edge that ends the ``frame_start`` cycle, so
-units see the new values from the next cycle. "No frame in progress" means
-that ``frame_end`` has followed the last ``frame_start``.
+The shadows change on the clock edge that ends the ``frame_start`` cycle.
+A bin can still be in a unit after the next frame start, so each unit keeps
+the values of the bin's own frame:
+
+- ``covariance_update`` takes the two shifts with the bin's ``x_vector``.
+- ``coherence_gain`` keeps the ``cfg_gain_min`` and ``cfg_gate_threshold``
+  loaded at each frame start under that frame's tag, and maps each bin with
+  the values kept under its ``upd_frame``.
+- ``weight_solver`` samples its settings and ``cfg_steer_valid`` at the
+  start of each sweep.
+
+"No frame in progress" means that ``frame_end`` has followed the last
+``frame_start``.
 
 ``accept_enable`` lets ``frame_input`` accept a frame. It is the staging
 enable, and not the shadow, because the shadow loads only at a frame start.
@@ -199,7 +214,8 @@ MBIST interlock
 A start request from the TAP is accepted when all of these hold in the cycle
 that the core sees it:
 
-- the core is out of soft reset and no run is active,
+- no run is active, and a flop on the core datapath reset shows that the
+  core was out of reset and idle in the previous cycle,
 - the staging enable and ``cfg_enable`` are both 0,
 - ``solver_busy``, ``update_busy``, ``coherence_busy`` and ``init_busy`` are
   low and no ``init_start`` is pending,
@@ -207,13 +223,14 @@ that the core sees it:
 
 An accepted request pulses ``mbist_start``, clears the steering-valid mark
 in both copies, clears the init-done flag and holds ``accept_enable`` low.
-The run ends on the falling edge of ``mbist_busy``, which does not depend on
-how many cycles the controller takes to raise it. The end records
-``mbist_fail_map`` and pulses ``init_start`` in the next cycle.
+The run ends when the controller's ``done`` flag rises. The result (done,
+pass or fail, the fail map and ERRORS.mbist_fail) is recorded one cycle
+later, and only if no core soft reset came between. ``init_start`` pulses in
+the cycle after the result is recorded.
 
 A refused request sets the refused bit of the MBIST status and changes
-nothing else. A core soft reset during a run aborts it, and memory_init runs
-after the reset as usual.
+nothing else. A core soft reset during a run aborts it with no result
+recorded, and memory_init runs after the reset as usual.
 
 Status
 ------
@@ -237,7 +254,9 @@ Every signal is on ``clk_core``. Pulses are one cycle long.
 =================  =====  ===  ======================================================
 signal             width  dir  meaning
 =================  =====  ===  ======================================================
-solver_busy        1      in   the solver is in a sweep
+solver_busy        1      in   the solver is in a sweep or a frame is waiting
+solver_steering    1      in   the solver is busy and its sweep sampled
+                               ``cfg_steer_valid`` 1, STATUS bit 8
 solver_fallback    1      in   pulse, the solver wrote pass-through weights for a bin
 perf_bin_cycles    16     in   the solver's longest bin, held
 perf_sweep_cycles  16     in   the solver's longest sweep, held
@@ -253,10 +272,10 @@ err_long           1      in   pulse, frame error (ERRORS bit 3)
 err_late           1      in   pulse, frame error (ERRORS bit 4)
 err_lost           1      in   pulse, frame error (ERRORS bit 5)
 rx_overflow        1      in   pulse, a word was lost at the rx FIFO (core domain)
-mbist_busy         1      in   the MBIST controller is running
-mbist_fail_map     14     in   failing macros, final when mbist_busy falls
+mbist_done         1      in   the controller's done flag
+mbist_fail_map     14     in   failing macros, final when mbist_done rises
 mbist_start        1      out  pulse, a run was accepted
-init_start         1      out  pulse, the cycle after an MBIST run ends
+init_start         1      out  pulse, the cycle after an MBIST result is recorded
 accept_enable      1      out  frame_input may accept a frame
 sw_req             1      out  steering write request, held until sw_gnt
 sw_addr            9      out  steering word

@@ -282,13 +282,13 @@ Frame tag
 ~~~~~~~~~
 
 The update keeps a frame tag, 0 after reset, that flips in the cycle after
-each ``frame_start``. The tag is taken with the bin at ``x_valid`` and
-leaves with it as ``upd_frame`` beside ``upd_done``. ``upd_done`` comes 32
-cycles after ``x_valid``, and a frame spread over the hop can end less than
-32 cycles before the next frame starts, so the last updates of a frame can
-follow the next ``frame_start``. The tag tells the solver which frame they
-belong to. Accepted frame starts are at least 58,000 cycles apart, so one
-bit is enough.
+each ``frame_start``. The tag is taken with the bin at ``x_valid`` and leaves
+with it as ``upd_frame`` beside ``upd_done``. ``upd_done`` comes 32 cycles
+after ``x_valid``, and a frame spread over the hop can end less than 32 cycles
+before the next frame starts, so the last updates of a frame can follow the
+next ``frame_start``. The tag tells the solver and ``coherence_gain`` which
+frame they belong to. Accepted frame starts are at least 58,000 cycles apart,
+so one bit is enough.
 
 Memory arbiter
 --------------
@@ -421,6 +421,14 @@ value                       bits   meaning
                                    0 closes every gate, above 0x8000 every gate
                                    is open
 ==========================  =====  ==============================================
+
+The update takes both shifts with the bin at ``x_valid``. ``coherence_gain``
+keeps a frame tag of its own, flipped at every ``frame_start`` as in the
+update, and in the cycle after each ``frame_start`` it stores
+``cfg_gain_min`` and ``cfg_gate_threshold`` under the new tag. Each bin
+carries its ``upd_frame`` through the unit and is mapped with the pair
+stored under that tag, so the last bins of a frame keep their own settings
+after the next frame start.
 
 Size and timing
 ---------------

@@ -461,6 +461,8 @@ The exceptions and their reasons:
 - Every path between ``rx_clk``, ``ring_clk`` and ``clk_core`` ends in a
   synchronizer or in data that a synchronized handshake qualifies. Each
   clock pair keeps an 8.5 ns bound, without clock latency, and no hold check.
+  The path from the rx FIFO storage to its head register is bounded at
+  6.5 ns instead, as derived in "Stream path", "rx_port".
 - In the flow only, ``scan_en`` and ``test_mode`` are timed against
   ``clk_core`` with no board delay, which is stricter than the tester's 30 ns.
   They get no hold check there, because both are constants in every

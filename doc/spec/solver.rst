@@ -45,6 +45,7 @@ rc_req, rc_op, rc_x    1,1,32  out  request to the solver port of recip_unit
 rc_gnt, rc_rvalid      1, 1    in   grant, result RECIP_LATENCY cycles later
 rc_mant, rc_exp        24, 8   in   reciprocal result
 busy                   1       out  a sweep is running or a frame is waiting
+steering_busy          1       out  ``busy`` and the sampled ``cfg_steer_valid``
 fallback               1       out  pulse, the bin just written fell back
 perf_bin_cycles        16      out  worst bin since reset
 perf_sweep_cycles      16      out  longest sweep since reset
@@ -629,10 +630,14 @@ interferer 10% off d, exact w_3 = -6.31     falls back          passes
 A well-conditioned case is a random full-rank covariance between -100 and
 +3 dBFS whose loaded matrix has a condition number below 1000, with
 steering elements up to 1.5 in magnitude. Ears whose exact weights reach
-the Q3.13 limit are left out of the comparison. The last three checks fail
-on the model without the shift limit and the range and weight tests. At
-shift 15 its w^H d was 16 away from 1, and the other two bins did not fall
-back.
+the Q3.13 limit are left out of the comparison. No accuracy is given for a
+loaded matrix of larger condition number, where the error grows with it.
+Rank-one noise at LOAD_REL_SHIFT 10 to 14, for example, leaves the weights
+tens of LSB from the exact MVDR weights.
+
+The last three checks fail on the model without the shift limit and the range
+and weight tests. At shift 15 its w^H d was 16 away from 1, and the other two
+bins did not fall back.
 
 The unit test (``tests/unit/solver/run.sh``) simulates ``weight_solver``
 with ``recip_unit`` for one and two lanes, in Verilator and in Icarus, and
@@ -739,8 +744,9 @@ Known limits
 
 - The end of a cut frame's sweep relies on ``covariance_update`` giving its
   last pulses within 255 cycles of the cut (it needs fewer than 32).
-- The frame tags of the solver and of ``covariance_update`` are two copies
-  that must leave reset together. Both are on the core reset.
+- The frame tags of the solver, of ``coherence_gain`` and of
+  ``covariance_update`` are copies that must leave reset together. All three
+  are on the core reset.
 - The result range check (the guard bits) is not reached alone by any unit
   test vector, because every overflow found so far shows first in a term.
 - A bin of a positive-definite R_n at a register shift of 13 to 15 is solved

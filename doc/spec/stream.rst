@@ -30,11 +30,21 @@ The pointers are 4-bit Gray counters, and each bit crosses through its own
 side reads it through a multiplexer into a head register on every clock edge,
 and ``fifo_word`` comes from that register, so no rx-domain path reaches
 ``frame_input``. The register follows the read pointer one cycle late, which
-is why ``fifo_valid`` is held low in the cycle after the pointer moves. A word
-is sampled no earlier than the second core edge after its write, because its
-write pointer needs two synchronizer stages, so the data path needs only a
-``set_max_delay`` of one core period (8.5 ns, against about 1.5 ns of
-multiplexer).
+is why ``fifo_valid`` is held low in the cycle after the pointer moves.
+
+The head register takes a new word at the same ``clk_core`` edge as the second
+stage of the write pointer's synchronizer, and ``fifo_valid`` comes from that
+stage. A word whose pointer reaches the first stage just in time for edge E is
+therefore captured into the head register at E + T, one core period later. The
+path from the FIFO storage to the head register has T plus the pointer path,
+less the skew of the head register against the first stage, the skew of the
+storage against the write pointer register, and the setup. The constraints
+take the pointer path as zero and keep 2 ns of the 8.51 ns period for the two
+skews (0.93 ns of core register skew at the slow corner on run
+``closure_pass_4``, and the rx tree's own). Storage to head is therefore
+bounded at 6.5 ns with ``-ignore_clock_latency``, and the check itself counts
+the setup. The multiplexer takes about 1.5 ns. The other paths from ``rx_clk``
+into the core keep the 8.5 ns bound.
 
 A word is dropped when the FIFO is full or when the rx side is held. The next
 word written then carries ``lost = 1``. ``overflow`` pulses in the core
@@ -127,7 +137,7 @@ Frame rules
      - ``err_cut``
    * - word with ``lost`` while a frame is in progress
      - the frame is cut, and the word is judged only if it has rx_frame
-     - ``err_lost``
+     - ``err_lost``, with ``err_cut`` too if the word has rx_frame
    * - bin k not complete 230 (k + 1) + 2,000 cycles after the start
      - the frame is cut in the first cycle past the limit, with no read in that cycle
      - ``err_late``
