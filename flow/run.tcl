@@ -78,10 +78,25 @@ proc config_sections {names} {
     return $text
 }
 
+# The flow reads no bench, document or model entry of design.json, so those are left out of its digest.
+proc design_text {} {
+    return [exec python3 -c {
+import json
+design = json.load(open("design.json"))
+for key in ("bench", "spec", "model", "goal", "lineage"):
+    design.pop(key, None)
+print(json.dumps(design, indent=1, sort_keys=True))
+}]
+}
+
 # A stage's digest includes the digest of the stage before it, so a change anywhere upstream reruns it.
 proc digest {stage upstream} {
     set text "$upstream\n[config_sections [dict get $::sections_of $stage]]"
     foreach name [dict get $::files_of $stage] {
+        if {$name eq "design.json"} {
+            append text "== $name\n" [design_text]
+            continue
+        }
         set file [open $name]
         append text "== $name\n" [read $file]
         close $file
