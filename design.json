@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=control",
       "+test=mbist",
-      "+test=slots"
+      "+test=slots",
+      "+test=settings"
     ],
     "timescale": "1ns/1ps"
   },

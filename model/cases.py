@@ -310,6 +310,15 @@ def babble_frames(rng, count, level_dbfs=None):
     return quantize(babble(rng, count, level_dbfs))
 
 
+def diffuse_noise(rng, frames, level_dbfs):
+    """Diffuse noise with a flat spectrum, frames x bins x 4 complex, at an rms level."""
+    mixing = diffuse_mixing(bin_frequencies())
+    source = (rng.standard_normal((frames, BINS, 4)) + 1j * rng.standard_normal((frames, BINS, 4))) / np.sqrt(2)
+    total = np.einsum("kij,hkj->hki", mixing, source)
+    rms = np.sqrt(np.mean(np.abs(total) ** 2) / 2.0)
+    return total / rms * 10.0 ** (level_dbfs / 20.0)
+
+
 def with_steering(cfg):
     return dict(cfg, steer_valid=1, **SOLVER_SETTINGS)
 
@@ -653,12 +662,66 @@ def mbist_case(rng):
     return case
 
 
+# GAIN_MIN and GATE_THRESHOLD change during frame 1, so frame 2 starts with
+# the new values. Frame 1 is a burst after the first rst_n and fills the hop
+# after the second, so that its bin 255 reaches the coherence unit after
+# frame 2 has started.
+SETTINGS_FRAMES = 4
+SETTINGS_LEVEL = -12.0
+SETTINGS_BEFORE = {"enable": 1, "gain_min": 0x0100, "gate_threshold": 0xFFFF}
+SETTINGS_AFTER = {"enable": 1, "gain_min": 0x7FFF, "gate_threshold": 0x0000}
+
+
+def settings_case(rng):
+    """Frames 0 to 3 of diffuse noise, solver on, twice from rst_n.
+
+    Segments: 0 to 3 with every frame a burst, then 4 to 7 with the same words
+    and frame 1 spread so that its last word comes 12 rx_clk cycles before
+    frame 2 starts. Segment 4 starts as soon as the chip is ready, since rst_n
+    forgets the last frame start. Frames 0 and 1 run with SETTINGS_BEFORE,
+    frames 2 and 3 with SETTINGS_AFTER.
+    """
+    case = Case("settings", ZERO_STEERING)
+    frames = quantize(diffuse_noise(rng, SETTINGS_FRAMES, SETTINGS_LEVEL))
+    configs = [with_steering(SETTINGS_BEFORE)] * 2 + [with_steering(SETTINGS_AFTER)] * 2
+    for index, (x, cfg) in enumerate(zip(frames, configs)):
+        case.frame(x, cfg)
+        if index == 1:
+            late = copy.deepcopy(case.chip)
+
+    check_late_bin(case, late, frames, configs)
+    case.reset()
+    filling = even_gaps(WORDS_PER_FRAME, HOP - FILL_TAIL)
+    for index, (x, cfg) in enumerate(zip(frames, configs)):
+        if index == 0:
+            case.frame(x, cfg, early=True)
+        elif index == 1:
+            case.frame(x, cfg, gaps=filling)
+        else:
+            case.frame(x, cfg, entries=case.replay(index))
+    half = len(case.expected) // 2
+    assert case.expected[:half] == case.expected[half:]
+    return case
+
+
+def check_late_bin(case, late, frames, configs):
+    """Bin 255 of frame 1 taken with frame 2's settings must change that bin's
+    words in frame 2 (through its gain) and in frame 3 (through its gate)."""
+    k = BINS - 1
+    settings = chip_model.unit_config(configs[2])
+    late.gain[k], late.gate[k] = chip_model.gain_for_bin(late.r_y[k], settings)
+    for h in (2, 3):
+        words = late.frame(frames[h], configs[h])
+        if words[4 * k:4 * k + 4] == case.frame_words[h][4 * k:4 * k + 4]:
+            raise SystemExit("settings: bin %d of frame %d does not show frame 1's settings" % (k, h))
+
+
 # Runs whose frames follow each other with no reset between them, so the
 # frame rules can be checked over the whole stimulus.
 PLAYED_BACK_TO_BACK = ("workload", "pacing", "levels", "errors", "truncation", "slots", "control")
 
 BUILDERS = (workload_case, pacing_case, level_case, errors_case, truncation_case,
-            resets_case, control_case, mbist_case, slots_case)
+            resets_case, control_case, mbist_case, slots_case, settings_case)
 
 
 def main():

@@ -147,6 +147,7 @@ module palmchat_bf_tb;
             "levels":     limit_us = 6000.0;
             "pacing":     limit_us = 6000.0;
             "truncation": limit_us = 9000.0;
+            "settings":   limit_us = 6000.0;
             default:      limit_us = 4000.0;
         endcase
         void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -650,6 +651,87 @@ module palmchat_bf_tb;
         expect_errors(16'h0000, "no errors");
     endtask
 
+    // SETTINGS ACROSS PACING
+    // GAIN_MIN and GATE_THRESHOLD are written a third of a hop into frame 1,
+    // so the shadows take them at the start of frame 2. The gain and gate of
+    // each bin must come from its own frame's settings, so the pass with a
+    // spread frame 1 must give the same words as the pass with a burst.
+    localparam int SETTINGS_FRAMES = 4;
+    localparam int SETTINGS_WORDS = 4 * 256 * SETTINGS_FRAMES;
+
+    reg [16:0] settings_words [0:1][0:SETTINGS_WORDS-1];
+    int        settings_count [0:1] = '{0, 0};
+    int        settings_pass = -1;
+
+    always @(posedge tx_clk)
+        if (settings_pass >= 0 && tx_valid === 1'b1 && settings_count[settings_pass] < SETTINGS_WORDS) begin
+            settings_words[settings_pass][settings_count[settings_pass]] = {tx_frame, tx_data};
+            settings_count[settings_pass]++;
+        end
+
+    task automatic write_settings_in_frame(input int segment, input int next);
+        int frames_before;
+        real delay_ns;
+        frames_before = rx_frame_count;
+        fork
+            u_rx.play(stimulus_first(segment), stimulus_count(segment));
+            begin
+                while (rx_frame_count == frames_before)
+                    @(posedge rx_clk);
+                delay_ns = u_rx.hop_cycles * rx_period_ns / 3.0;
+                #(rx_frame_first_ns + delay_ns - $realtime);
+                configure(next);
+            end
+        join
+    endtask
+
+    task automatic run_settings();
+        string pacing;
+        int differences;
+        open_case("settings", "");
+        for (int pass = 0; pass < 2; pass++) begin
+            int first;
+            first = pass * SETTINGS_FRAMES;
+            pacing = pass == 0 ? "burst frame 1" : "spread frame 1";
+            power_on();
+            clear_steering();
+
+            step = pacing;
+            settings_pass = pass;
+            expect_segments(first, SETTINGS_FRAMES);
+            configure(first);
+            u_rx.play(stimulus_first(first), stimulus_count(first));
+            configure(first + 1);
+            write_settings_in_frame(first + 1, first + 2);
+            for (int s = first + 2; s < first + SETTINGS_FRAMES; s++) begin
+                configure(s);
+                u_rx.play(stimulus_first(s), stimulus_count(s));
+            end
+            wait_output(50.0);
+            judge_output(pacing);
+            settings_pass = -1;
+            expect_errors(16'h0000, {pacing, ", no errors"});
+        end
+
+        // both passes against each other
+        step = "burst against spread";
+        differences = 0;
+        if (settings_count[0] != SETTINGS_WORDS || settings_count[1] != SETTINGS_WORDS)
+            fail($sformatf("%0d and %0d tx words recorded, expected %0d",
+                           settings_count[0], settings_count[1], SETTINGS_WORDS));
+        for (int i = 0; i < SETTINGS_WORDS; i++)
+            if (settings_words[0][i] !== settings_words[1][i]) begin
+                if (differences < 8)
+                    $display("frame %0d bin %0d word %0d: %h after the burst, %h after the spread frame",
+                             i / 1024, i % 1024 / 4, i % 4, settings_words[0][i][15:0], settings_words[1][i][15:0]);
+                differences++;
+            end
+        if (differences > 0)
+            fail($sformatf("%0d tx words depend on the pacing of frame 1", differences));
+        else
+            $display("burst against spread: %0d tx words equal", SETTINGS_WORDS);
+    endtask
+
     // RESETS
     // A ring write reaches slot 26 between 2.65 and 2.75 us after the word
     // at which the bench starts it. Starting the write at word 666 lands a
@@ -1086,6 +1168,7 @@ module palmchat_bf_tb;
             "control":    run_control();
             "mbist":      run_mbist();
             "slots":      run_slots();
+            "settings":   run_settings();
             default:      fail({"no run named ", test});
         endcase
         finish();
