@@ -82,7 +82,9 @@
       "+test=resets",
       "+test=control",
       "+test=mbist",
-      "+test=slots"
+      "+test=slots",
+      "+test=ring_reset",
+      "+test=steering"
     ],
     "timescale": "1ns/1ps"
   },

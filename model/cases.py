@@ -219,6 +219,7 @@ class Case:
         self.frame_words = []
         self.alternative = []
         self.has_alternative = False
+        self.replacement = None
         if steering is not None:
             self.chip.load_steering(*steering)
 
@@ -304,6 +305,13 @@ class Case:
                       [(flag << 16) | word for flag, word in self.alternative], 5)
         if self.steering is not None and self.steering is not ZERO_STEERING:
             write_hex(os.path.join(folder, "steering.hex"), steering_rows(*self.steering), 24)
+        if self.replacement is not None:
+            write_hex(os.path.join(folder, "steering_replacement.hex"), steering_rows(*self.replacement), 24)
+
+    def replace_steering(self, d_left, d_right):
+        """Vectors that the host loads while the mark is clear, used from the next marked frame."""
+        self.replacement = (d_left, d_right)
+        self.chip.load_steering(d_left, d_right)
 
 
 def babble_frames(rng, count, level_dbfs=None):
@@ -653,12 +661,49 @@ def mbist_case(rng):
     return case
 
 
+# The steering run replaces vectors in the low bins only, so each load takes
+# 195 ring transactions (0.55 ms), a little more than one hop.
+REPLACED_BINS = 16
+
+
+def low_bin_steering(azimuth_degrees):
+    d_left, d_right = steering(azimuth_degrees)
+    zero_left, zero_right = ZERO_STEERING
+    return (d_left[:REPLACED_BINS] + zero_left[REPLACED_BINS:],
+            d_right[:REPLACED_BINS] + zero_right[REPLACED_BINS:])
+
+
+def steering_case(rng):
+    """Steering replaced while frames that fill the hop are processed, solver on.
+
+    Segments: 0 and 1 with the frontal vectors, 2 and 3 with the mark clear
+    while the 30-degree vectors are loaded, 4 and 5 with the new vectors.
+    """
+    case = Case("steering", low_bin_steering(0.0))
+    filling = even_gaps(WORDS_PER_FRAME, HOP - FILL_TAIL)
+    marked = with_steering(OPEN_GATES)
+    unmarked = dict(marked, steer_valid=0)
+    for index, x in enumerate(babble_frames(rng, 6)):
+        if index == 4:
+            case.replace_steering(*low_bin_steering(30.0))
+        case.frame(x, unmarked if index in (2, 3) else marked, gaps=filling)
+    return case
+
+
+def ring_reset_case(rng):
+    """One pass-through frame after the ring accesses around rst_n."""
+    case = Case("ring_reset")
+    case.frame(babble_frames(rng, 1)[0], ENABLED)
+    return case
+
+
 # Runs whose frames follow each other with no reset between them, so the
 # frame rules can be checked over the whole stimulus.
-PLAYED_BACK_TO_BACK = ("workload", "pacing", "levels", "errors", "truncation", "slots", "control")
+PLAYED_BACK_TO_BACK = ("workload", "pacing", "levels", "errors", "truncation", "slots", "control",
+                       "steering", "ring_reset")
 
 BUILDERS = (workload_case, pacing_case, level_case, errors_case, truncation_case,
-            resets_case, control_case, mbist_case, slots_case)
+            resets_case, control_case, mbist_case, slots_case, steering_case, ring_reset_case)
 
 
 def main():

@@ -147,6 +147,7 @@ module palmchat_bf_tb;
             "levels":     limit_us = 6000.0;
             "pacing":     limit_us = 6000.0;
             "truncation": limit_us = 9000.0;
+            "steering":   limit_us = 6000.0;
             default:      limit_us = 4000.0;
         endcase
         void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -1071,6 +1072,188 @@ module palmchat_bf_tb;
         play_checked(3, 1, "first frame after the failed run");
     endtask
 
+    // RING AROUND RST_N
+    // rst_n is held low for 300 ns and released 30 ns after a ring_clk rise
+    // (edge 0). The ring's release synchronizer takes edges 1 and 2, so the
+    // ring first samples ring_sel at edge 3 and can begin a transaction at
+    // edge 4. A transaction whose slot 0 comes at edge 2 must be ignored whole.
+    localparam int EARLY_SLOT_EDGE = 2;
+    localparam int FIRST_SLOT_EDGE = 4;
+
+    task automatic release_after_ring_edge();
+        @(posedge ring_clk);
+        #(30.0);
+        rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        #(30.0);
+        rst_n = 1'b1;
+        forget_writes();
+    endtask
+
+    // Slot 0 comes at the given ring_clk rise after the release.
+    task automatic wait_slot_edge(input int edge_number);
+        repeat (edge_number - 1) @(posedge ring_clk);
+    endtask
+
+    task automatic framed_early(input bit write, input logic [6:0] address, input logic [2:0] spare,
+                                input logic [15:0] value, output logic [15:0] data, output logic [63:0] seen);
+        string slots;
+        release_after_ring_edge();
+        wait_slot_edge(EARLY_SLOT_EDGE);
+        u_ring.transfer_held(write, address, spare, value, 1, seen);
+        for (int i = 0; i < 16; i++)
+            data[15 - i] = seen[11 + i];
+        slots = "";
+        for (int slot = 0; slot < 28; slot++)
+            slots = {slots, seen[slot] ? "1" : "0"};
+        $display("%s: ring_do in slots 0 to 27 %s", step, slots);
+    endtask
+
+    task automatic run_ring_reset();
+        logic [15:0] data;
+        logic [63:0] seen;
+        open_case("ring_reset", "");
+        power_on();
+
+        step = "write to 0x50 before the ring leaves reset";
+        framed_early(1'b1, 7'h50, 3'b100, 16'h0004, data, seen);
+        if (seen != 64'd0)
+            fail("ring_do driven during a write");
+        wait_init(step);
+        expect_register(ALPHA_Y_SHIFT, 16'hFFFF, 16'h0004, "ALPHA_Y_SHIFT after the early write");
+        expect_register(ALPHA_N_SHIFT, 16'hFFFF, 16'h0006, "ALPHA_N_SHIFT after the early write");
+
+        // An ignored read leaves ring_do low, and a read that was taken
+        // must return the whole value.
+        step = "read of ID before the ring leaves reset";
+        framed_early(1'b0, ID, 3'b000, 16'h0000, data, seen);
+        if (data !== ID_VALUE && seen != 64'd0)
+            fail($sformatf("early read of ID returned 0x%04h", data));
+        wait_init(step);
+        check_reset_values();
+
+        step = "write to ALPHA_N_SHIFT before the ring leaves reset";
+        framed_early(1'b1, ALPHA_N_SHIFT, 3'b100, 16'h0009, data, seen);
+        if (seen != 64'd0)
+            fail("ring_do driven during a write");
+        wait_init(step);
+        expect_register(ALPHA_N_SHIFT, 16'hFFFF, 16'h0006, "ALPHA_N_SHIFT after the early write");
+        write_register(ALPHA_N_SHIFT, 16'h0009);
+        expect_register(ALPHA_N_SHIFT, 16'hFFFF, 16'h0009, "ALPHA_N_SHIFT written after the early one");
+
+        step = "read of ID at edge 5";
+        release_after_ring_edge();
+        wait_slot_edge(5);
+        expect_register(ID, 16'hFFFF, ID_VALUE, "ID read from edge 5");
+
+        step = "read of ID at the first edge";
+        release_after_ring_edge();
+        wait_slot_edge(FIRST_SLOT_EDGE);
+        expect_register(ID, 16'hFFFF, ID_VALUE, "ID read from the first edge");
+
+        step = "write to ALPHA_Y_SHIFT at the first edge";
+        release_after_ring_edge();
+        wait_slot_edge(FIRST_SLOT_EDGE);
+        write_register(ALPHA_Y_SHIFT, 16'h0007);
+        expect_not_refused(step);
+        expect_register(ALPHA_Y_SHIFT, 16'hFFFF, 16'h0007, "ALPHA_Y_SHIFT written from the first edge");
+
+        step = "frame after the ring accesses";
+        wait_init(step);
+        play_checked(0, 1, "frame after the ring accesses");
+    endtask
+
+    // STEERING REPLACEMENT
+    // The mark is changed at word 1024 of the frame before the one that the
+    // case gives the new value, half a hop clear of either frame start.
+    localparam int MARK_WORD = 1024;
+    localparam real HOP_NS = 500000.0;
+    localparam string REPLACEMENT_FILE = "tests/cases/bench/steering/steering_replacement.hex";
+
+    // Wait for a word of the frame that is counted as frame_number at the pins.
+    task automatic wait_frame_word(input int frame_number, input int index);
+        while (rx_frame_count < frame_number || (rx_frame_count == frame_number && u_rx.word_in_frame < index))
+            @(posedge rx_clk);
+    endtask
+
+    // The mark clears at the next frame start, and the last sweep that
+    // reads the vectors ends a few cycles after that start, because it
+    // follows its own frame's updates. The wait must therefore end within
+    // one hop of the clearing write and after that frame start.
+    task automatic replace_steering(input int frames_before, input int cleared, input int marked);
+        logic [15:0] data;
+        real written_ns;
+        int polls;
+        wait_frame_word(frames_before + cleared, MARK_WORD);
+        step = "mark cleared";
+        write_register(CONTROL, 16'h1 << ENABLE);
+        written_ns = $realtime;
+        polls = 0;
+        do begin
+            read_register(STATUS, data);
+            polls++;
+        end while ((data[STEER_VALID_IN_USE] || data[SOLVER_BUSY]) && $realtime < written_ns + HOP_NS);
+        if (data[STEER_VALID_IN_USE] || data[SOLVER_BUSY])
+            fail($sformatf("STATUS 0x%04h after %0d reads in the hop after the mark was cleared", data, polls));
+        else if (rx_frame_count <= frames_before + cleared)
+            fail("STATUS shows the mark clear before the next frame start");
+        else
+            $display("mark clear and solver idle after %0d reads, %0.1f us after the write, %0.1f us after the frame start",
+                     polls, ($realtime - written_ns) / 1000.0, ($realtime - rx_frame_first_ns) / 1000.0);
+
+        step = "second steering load";
+        require_file(REPLACEMENT_FILE);
+        $readmemh(REPLACEMENT_FILE, steering);
+        load_steering_rows();
+        if (rx_frame_count > frames_before + marked
+                || (rx_frame_count == frames_before + marked && u_rx.word_in_frame >= MARK_WORD))
+            fail("the load ended after the mark had to be set");
+
+        step = "mark set";
+        wait_frame_word(frames_before + marked, MARK_WORD);
+        write_register(CONTROL, (16'h1 << ENABLE) | (16'h1 << STEER_VALID));
+    endtask
+
+    task automatic run_steering();
+        int frames_before;
+        int cleared;
+        int marked;
+        open_case("steering", "");
+        open_steering("steering");
+        power_on();
+        clear_steering();
+        step = "first steering load";
+        load_steering_rows();
+        configure(0);
+
+        // segments at which the mark goes to 0 and back to 1
+        cleared = 0;
+        marked = 0;
+        for (int s = 1; s < segment_count; s++)
+            if (config_value(s, 1)[0] != config_value(s - 1, 1)[0]) begin
+                if (config_value(s, 1)[0])
+                    marked = s;
+                else
+                    cleared = s;
+            end
+        if (cleared == 0 || marked <= cleared)
+            fail("the case does not clear and set the mark");
+
+        step = "frames";
+        expect_segments(0, segment_count);
+        frames_before = rx_frame_count;
+        fork
+            for (int s = 0; s < segment_count; s++)
+                u_rx.play(stimulus_first(s), stimulus_count(s));
+            replace_steering(frames_before, cleared, marked);
+        join
+        wait_output(50.0);
+        judge_output("steering replacement");
+        step = "registers";
+        expect_register(STATUS, 16'h1 << STEER_VALID_IN_USE, 16'h1 << STEER_VALID_IN_USE, "mark in use");
+        expect_errors(16'h0000, "no errors");
+    endtask
+
     // RUN SELECTION
     initial begin
         void'($value$plusargs("test=%s", test));
@@ -1086,6 +1269,8 @@ module palmchat_bf_tb;
             "control":    run_control();
             "mbist":      run_mbist();
             "slots":      run_slots();
+            "ring_reset": run_ring_reset();
+            "steering":   run_steering();
             default:      fail({"no run named ", test});
         endcase
         finish();

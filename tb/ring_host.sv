@@ -52,4 +52,26 @@ module ring_host (
         transfer(1'b1, address, value, last_slot, unused);
     endtask
 
+    // A transaction with chosen bits in slots 8 to 10 and ring_sel held high
+    // for extra edges after slot 26. ring_do is kept for every slot, bit n
+    // for slot n.
+    task automatic transfer_held(input bit write, input logic [6:0] address, input logic [2:0] spare,
+                                 input logic [15:0] data_in, input int extra, output logic [63:0] seen);
+        logic [26:0] frame;
+        frame = {write, address, spare, data_in};
+        seen = '0;
+        for (int slot = 0; slot < 27 + extra; slot++) begin
+            @(negedge ring_clk);
+            ring_sel = 1'b1;
+            ring_di = slot < 27 ? frame[26 - slot] : 1'b0;
+            seen[slot] = ring_do;
+            @(posedge ring_clk);
+        end
+        @(negedge ring_clk);
+        ring_sel = 1'b0;
+        ring_di = 1'b0;
+        @(posedge ring_clk);
+        transactions++;
+    endtask
+
 endmodule

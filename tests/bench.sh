@@ -7,7 +7,7 @@ kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
 period_ns=8.510
 threads=2
 
-runs="workload pacing levels errors truncation resets control mbist slots"
+runs="workload pacing levels errors truncation resets control mbist slots ring_reset steering"
 [ $# -gt 0 ] && runs="$*"
 
 # SOURCES
