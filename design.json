@@ -83,7 +83,9 @@
       "+test=control",
       "+test=mbist",
       "+test=slots",
-      "+test=settings"
+      "+test=settings",
+      "+test=ring_reset",
+      "+test=steering"
     ],
     "timescale": "1ns/1ps"
   },
