@@ -35,6 +35,7 @@ module control_tb;
     wire [18:0] mbist_status;
 
     reg solver_busy = 1'b0;
+    reg solver_steering = 1'b0;
     reg solver_fallback = 1'b0;
     reg [15:0] perf_bin_cycles = 16'd0;
     reg [15:0] perf_sweep_cycles = 16'd0;
@@ -51,6 +52,7 @@ module control_tb;
     reg err_lost = 1'b0;
     reg rx_overflow = 1'b0;
     reg mbist_busy = 1'b0;
+    reg mbist_done = 1'b0;
     reg [13:0] mbist_fail_map = 14'd0;
     reg sw_gnt = 1'b0;
 
@@ -136,6 +138,7 @@ module control_tb;
         .mbist_status       (mbist_status),
         .status_ack         (status_ack),
         .solver_busy        (solver_busy),
+        .solver_steering    (solver_steering),
         .solver_fallback    (solver_fallback),
         .perf_bin_cycles    (perf_bin_cycles),
         .perf_sweep_cycles  (perf_sweep_cycles),
@@ -151,7 +154,7 @@ module control_tb;
         .err_late           (err_late),
         .err_lost           (err_lost),
         .rx_overflow        (rx_overflow),
-        .mbist_busy         (mbist_busy),
+        .mbist_done         (mbist_done),
         .mbist_fail_map     (mbist_fail_map),
         .mbist_start        (mbist_start),
         .init_start         (init_start),
@@ -263,7 +266,9 @@ module control_tb;
         end
     end
 
-    // MBIST clears its map at the start and drops busy with the final map.
+    // MBIST clears done and its map when a start finds it idle, and raises
+    // done with the final map at the edge on which busy falls. A start while
+    // busy is counted but ignored, as in the controller.
     integer mbist_starts = 0;
     integer mbist_cycles = 0;
     integer mbist_run_cycles = 40;
@@ -273,18 +278,26 @@ module control_tb;
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             mbist_busy <= 1'b0;
+            mbist_done <= 1'b0;
             mbist_fail_map <= 14'd0;
             mbist_cycles = 0;
-        end else if (mbist_start) begin
+        end else if (mbist_start & ~mbist_busy) begin
             mbist_starts = mbist_starts + 1;
             mbist_busy <= 1'b1;
+            mbist_done <= 1'b0;
             mbist_fail_map <= 14'd0;
             mbist_cycles = mbist_run_cycles;
-        end else if (mbist_cycles > 0) begin
-            mbist_cycles = force_end ? 0 : mbist_cycles - 1;
-            if (mbist_cycles == 0) begin
-                mbist_busy <= 1'b0;
-                mbist_fail_map <= mbist_result;
+        end else begin
+            if (mbist_start) begin
+                mbist_starts = mbist_starts + 1;
+            end
+            if (mbist_cycles > 0) begin
+                mbist_cycles = force_end ? 0 : mbist_cycles - 1;
+                if (mbist_cycles == 0) begin
+                    mbist_busy <= 1'b0;
+                    mbist_done <= 1'b1;
+                    mbist_fail_map <= mbist_result;
+                end
             end
         end
     end
@@ -502,6 +515,14 @@ module control_tb;
             rst_n_pad = 1'b0;
             #(length_ns);
             rst_n_pad = 1'b1;
+        end
+    endtask
+
+    // rst_ring_n rises two ring_clk edges after rst_n, and the ring then has
+    // to sample ring_sel low once before a transaction can begin.
+    task wait_ring_released;
+        begin
+            repeat (3) @(posedge ring_clk_pad);
         end
     endtask
 

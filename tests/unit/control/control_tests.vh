@@ -53,8 +53,7 @@
             #(1.0);
             watch_unknown = 1'b1;
             chip_reset(RESET_MIN_NS);
-            @(posedge ring_clk_pad);
-            @(posedge ring_clk_pad);
+            wait_ring_released;
             ring_read_register(ADDR_ID, value);
             check_value("ID in first access after rst_n", value, 16'hBF01);
             ring_read_register(ADDR_CONTROL, value);
@@ -512,8 +511,7 @@
                 status_sends = 0;
                 status_receives = 0;
                 mbist_acks = 0;
-                @(posedge ring_clk_pad);
-                @(posedge ring_clk_pad);
+                wait_ring_released;
                 ring_read_register(7'h20, value);
                 check_value("first access after rst_n", value, 4);
                 ring_read_register(ADDR_RESET, value);
