@@ -413,4 +413,10 @@ solver and coherence requests to the reciprocal     the solver first, coherence 
 unit in the same cycle
 frames arriving during MBIST or memory_init         discarded until the next rx_frame after
                                                     memory_init has finished
+ring write to GAIN_MIN or GATE_THRESHOLD during a   every bin of that frame uses the value loaded
+frame                                               at its own frame start, also a bin whose gain
+                                                    is written after the next frame start
+core soft reset at the end of an MBIST run          either the abort (busy and done 0, no error)
+                                                    or the whole result of the run, never a mix
+MBIST start in the cycle a core soft reset begins   refused, or accepted and aborted at once
 ==================================================  =============================================

@@ -316,6 +316,18 @@ seeds. It checks:
   IDCODE and an MBIST start handshake,
 - the test_mode clock and reset bypass.
 
+``tests/unit/mbist_abort/run.sh`` runs ``core_control``, ``mbist_controller``
+and ``tap_controller`` with the kit's SRAM models under two stuck-at faults in
+Icarus. The core soft reset reaches the controller and the units' busy flags
+0.6 ns before ``core_control``, at 171 phases against ``clk_core`` in 50 ps
+steps. It checks that an abort in mid-run reads MBIST_STATUS 0 and no ERRORS
+bit, that an abort in the four cycles around the done edge gives either the
+abort or the whole result and never a mix, and that a request held off by a
+busy flag that the early branch clears is refused with the results kept. To
+keep each case short the end cases set the controller's sequence counters to
+the last group. One full run without that step is checked as well, and three
+broken copies of ``core_control`` are seen to fail.
+
 Not covered here: two requests meeting in one core cycle (an error event
 against ``error_clear``, a ring write against ``frame_start``), which rest on
 the register code, and scan, which is tested with the chip.

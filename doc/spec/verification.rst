@@ -102,6 +102,8 @@ steering.hex              the 512 rows of 96 bits of the steering memory, where
                           the run loads it over the ring (the workload run
                           writes every word, the control and levels runs only
                           the words that differ from zero)
+steering_replacement.hex  the vectors that the steering run loads while the
+                          mark is clear, in the layout of steering.hex
 ========================  =====================================================
 
 A segment may point at entries that an earlier segment played, which keeps
@@ -182,6 +184,27 @@ slots          steering cleared by MBIST, a burst frame, then frames at 5, 6
                cycles, faster than the solver's bin, so the solver falls
                behind and its weight writes drift across the apply reads by
                the difference in every bin.
+settings       steering cleared by MBIST, then four frames of diffuse noise at
+               -12 dBFS with a flat spectrum, solver on, twice from rst_n.
+               GAIN_MIN (0x0100 to 0x7FFF) and GATE_THRESHOLD (0xFFFF to
+               0x0000) are written a third of a hop into frame 1, so frame 2
+               starts with them. Frame 1 is a burst in the first pass and
+               fills the hop in the second, ending 12 ``rx_clk`` cycles before
+               frame 2. Every word is checked, and the two passes must give the
+               same 4,096 words.
+ring_reset     ring transactions framed around the release of rst_n (released
+               30 ns after a ``ring_clk`` rise): a write to an unlisted
+               address, a read of ID and a write of ALPHA_N_SHIFT with slot 0
+               at the second rise are ignored whole with ``ring_do`` low, a
+               read of ID with slot 0 at the fifth rise returns 0xBF01, and a
+               read and a write with slot 0 at the fourth rise are taken,
+               then a clean frame
+steering       a steering replacement under frames that fill the hop: the mark
+               is cleared in frame 1, STATUS is read back to back until
+               steer_valid and solver_busy are both 0 (within a hop of the
+               clearing write), new vectors are loaded into bins 0 to 15 and
+               the mark is set in frame 3. Every word is checked, so the new
+               vectors are used bit for bit from the sweep of frame 4.
 =============  ================================================================
 
 Host timing at the limits
@@ -463,7 +486,8 @@ named on its command line. Sign-off runs the same bench with these plusargs:
 .. code-block:: text
 
    +test=workload  +test=pacing  +test=levels  +test=errors  +test=truncation
-   +test=resets  +test=control  +test=mbist  +test=slots
+   +test=resets  +test=control  +test=mbist  +test=slots  +test=settings
+   +test=ring_reset  +test=steering
 
 ``+seed=N`` moves the random rst_n points of the resets run. The vectors are
 rewritten with ``python3 model/cases.py`` whenever a unit model changes.
@@ -482,6 +506,10 @@ Not covered
 - A core soft reset during a ring write, and the MBIST status transfer
   around a core soft reset, can't be placed from the pads with the needed
   precision. The control unit test covers them.
+- In the resets run the first ring access after rst_n comes once the clean
+  frame has been played, well after the ring leaves reset, and the first
+  status poll after power-on, at the third ``ring_clk`` rise, is ignored by
+  the ring. The ring_reset run places accesses at the earliest rises.
 - MBIST with a steering write waiting is not reachable from the ring, since
   the ring waits for each steering write's acknowledge.
 - The rx soft reset is stepped by whole ``rx_clk`` cycles. Its phase
