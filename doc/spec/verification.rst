@@ -369,31 +369,36 @@ by the unit and model tests that the design review names.
 Results
 -------
 
-The last run of all nine runs on the RTL passed, 32.3 s in all. Times are
+The last run of all twelve runs on the RTL passed, 59.3 s in all. Times are
 seconds of wall clock on one thread from ``tests/bench.sh``, without the
-build of about 90 s, on a shared machine whose load moves them by about a
-fifth. Sign-off's own bench check passed the same runs with 21.8 s of
-simulation.
+build of about 90 s, on a machine that was also running the layout flow,
+which moves them by up to a half. Sign-off's own bench check passed the same
+runs with 46.0 s of simulation, over the 40 s that its note asks for, which
+makes its gate-level and mutant checks slower.
 
 =============  ======  =====  ==============================================
 run            result  time   notes
 =============  ======  =====  ==============================================
-workload       pass    8.1    includes the 8.6 ms steering load, 5 fallbacks
-pacing         pass    2.7    1 fallback
-levels         pass    3.0    32 fallbacks, 8 of them in bin 200
-errors         pass    4.3
-truncation     pass    5.7    4 fallbacks
-resets         pass    3.8    all five rx phases gave the 100-bin outcome
-control        pass    1.7    includes MBIST and the 483-transaction load
-mbist          pass    1.2
-slots          pass    1.8    1 fallback
+workload       pass    14.1   includes the 8.6 ms steering load, 5 fallbacks
+pacing         pass    4.7    1 fallback
+levels         pass    5.6    32 fallbacks, 8 of them in bin 200
+errors         pass    5.6
+truncation     pass    7.3    4 fallbacks
+resets         pass    4.1    all five rx phases gave the 100-bin outcome
+control        pass    2.1    includes MBIST and the 483-transaction load
+mbist          pass    2.8
+slots          pass    3.6    1 fallback
+settings       pass    5.3    6 fallbacks
+ring_reset     pass    0.3
+steering       pass    3.8    the wait ended 4.5 us after the frame start
+                              that followed the clearing write, 1 fallback
 =============  ======  =====  ==============================================
 
 ===================  ============  ======
 figure               value         limit
 ===================  ============  ======
 solver_bin_cycles    178           192
-solver_frame_cycles  43,632        49,152
+solver_frame_cycles  44,183        49,152
 apply_latency_ns     144.7         200
 peak_start_ns        10,141,362.9
 peak_end_ns          10,182,317.9
