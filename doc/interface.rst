@@ -304,8 +304,8 @@ To replace the steering vectors while frames are processed, the host
 clears CONTROL.steer_valid, waits until STATUS shows steer_valid and
 solver_busy both 0, loads the macros and sets steer_valid. STATUS.steer_valid
 reads 0 from the next frame start, and solver_busy reads 0 once the sweep
-that sampled steer_valid 1 has ended, within about two hops under any
-pacing. The new vectors are used from the sweep of the first frame that
+that sampled steer_valid 1 has ended, at the latest a few hundred clk_core
+cycles after that frame start under any pacing. The new vectors are used from the sweep of the first frame that
 starts after steer_valid is set, which is the first sweep to sample it as 1.
 A sweep that sampled steer_valid 0 passes its bins without reading the
 macros and does not show in solver_busy. A steering write during an MBIST
