@@ -184,8 +184,8 @@ fast corner (``runs/netlist_sims.rst``).
 Open items
 ----------
 
-The block is not signed off. The items below are those of release 1.1
-(commit 80d1c36, built by run ``closure_pass_4``), and the record of that run
+The block is not signed off. The items below are those of release 1.2
+(commit f09b033, built by run ``port_mends``), and the record of that run
 and the record of the netlist simulations give their figures. Only the
 routing row stands in ``signoff/pending``.
 
@@ -194,15 +194,9 @@ routing row stands in ``signoff/pending``.
   ``scripts/top_layer.py`` checks in its place.
 - The kit's extra DRC rules were not run on the release GDS. They last ran
   on the GDS of run ``closure_pass_2`` and found no marker of their own.
-- The TAP simulation of the netlist fails at the slow corner on one setup
-  check of the scan data input of ``u_core_control.refuse_ack``, which a
-  flop on the asynchronous ring clock drives in func mode. The flop does not
-  take that input while SCE is low, but the kit's SCD setup arc has no
-  condition on SCE, so the check fires whenever the phase of the two clocks
-  falls inside its window.
-- The mean ``clk_core`` insertion at the slow corner is 3.395 ns, over the
-  aim of 3 ns, because the register tree is held behind the macro branch for
-  the macros' lead.
+- The mean ``clk_core`` insertion at the slow corner is over the aim of
+  3 ns, because the register tree is held behind the macro branch for the
+  macros' lead.
 
 Simulation
 ----------

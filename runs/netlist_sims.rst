@@ -297,6 +297,37 @@ shift mode, where both flops are on the tester clock and the worst shift
 setup slack at the slow corner is +0.725 ns. The run stays in as it is. The phase is a property of this layout's
 clock arrivals: the same bench passed on release 1.0's chip.
 
+Results on the chip of release 1.2 (run port_mends)
+---------------------------------------------------
+
+``make netlist-tap`` and ``make netlist-mbist`` in the sign-off clone of that
+run, on its ECO's ``6_final.odb`` and ``6_final.v``, beside its sign-off run
+(``flow/run.tcl`` found every stage current, so ``make`` only ran the
+runner).
+
+===================  =========  ===========  ======================  ==========
+run                  corner     wall time    result                  violations
+===================  =========  ===========  ======================  ==========
+tap                  slow       409 s        PASS                    0
+tap                  fast       404 s        PASS                    0
+mbist                slow       1,578 s      PASS, status 0x00006    0
+mbist                fast       1,409 s      PASS, status 0x00006    0
+mbist_fault          slow       1,601 s      PASS, status 0x0800A    0
+mbist_fault          fast       1,682 s      PASS, status 0x0800A    0
+===================  =========  ===========  ======================  ==========
+
+TDO followed the falling TCK edge by 3.39 to 7.96 ns at the slow corner and
+1.36 to 3.29 ns at the fast one. MBIST finished all five groups after
+239.6 us at both corners and found the bench's fault; at the slow corner the
+macros read in 4.96 to 6.54 ns. The extraction left 1,437 drivers without
+parasitics (ports, pad pins and the tree's dummy loads, as above).
+
+The slow TAP run passes on this layout. The setup check on the scan data
+input of ``u_core_control.refuse_ack`` that failed on release 1.1 did not
+fire, but its cause is unchanged: the kit's ``SCD`` setup arc has no
+condition on ``SCE``, so any flop whose scan data input comes from a flop
+on an asynchronous clock can fire it at an unlucky phase.
+
 What was not run
 ----------------
 

@@ -14,3 +14,4 @@ clock_tree_rebuild_grt,frozen RTL (commit b322044) with the flow of commit 805e6
 rebuilt_tree_routed,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit 45b9b95,routed base chip (6_final); post-route ECO stopped in its first routing session,+0.180 (func slow; extracted base before the ECO),0.00,+0.080 (func fast); shift slow -0.321 before the ECO's repair,0,0 in the router; one antenna net in the ECO's routing when stopped,not measured
 eco_release_candidate,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit d5f66db,GDS with seal ring and fill; sign-off run again alone,+0.184 (func slow; sign-off slack),0.00,+0.100 (func fast),0,0 (sign-off drc),1626532 (cell area in sign-off's figures)
 closure_pass_4,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit 5f69a15; sign-off at commit 80d1c36 (release 1.1),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.178 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1626161 (cell area in sign-off's figures)
+port_mends,RTL of commit c8b5c18 (frozen RTL with the port mends) with the flow of commit c8b5c18 and the ECO of commit 5f69a15; sign-off at commit f09b033 (release 1.2),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.197 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1637267 (cell area in sign-off's figures)

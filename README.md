@@ -13,74 +13,72 @@ macros and the logic, at 117.5 MHz.
 
 <img src="runs/layout.png" width="360" alt="palmchat_bf, finished GDS">
 
-The picture is the finished GDS of run `closure_pass_4`
-(`runs/closure_pass_4.rst`): pad ring with bond pads and seal ring, the
+The picture is the finished GDS of run `port_mends`
+(`runs/port_mends.rst`): pad ring with bond pads and seal ring, the
 fourteen macros in their rows and the routed core, drawn by
 `flow/layout_picture.py` (`make flow-picture`).
 
-Release 1.1 is commit 80d1c36 (named by its hash; no tag is kept in this
-repository), built by run `closure_pass_4`: `make signoff
-SIGNOFF_ARGS="--record -j 10"` in a clone of main whose build folder held
-the routed base chip of run `rebuilt_tree_routed`, which `flow/run.tcl`
-found current, so the run made the post-route ECO, the seal ring and fill,
-sign-off and the own scripts (`runs/closure_pass_4.rst`, How the build was
-made). Its verdict is SIGNOFF OPEN: 28 checks passed and the one open item
-is routing's tool row (the kit's pad bond connections on TopMetal2, below).
-Every own script passes (`own checks: 10 passed, 0 failed`). By sign-off's
-terms the chip is not signed off, since only SIGNOFF PASS is; nothing but
-that tool row stands between it and a pass.
+Release 1.2 is commit f09b033 (named by its hash; no tag is kept in this
+repository), built by run `port_mends`: the whole flow from an empty build
+folder on the RTL of commit c8b5c18, then `make signoff SIGNOFF_ARGS="--record
+-j 10"` in a clone of main, where `flow/run.tcl` found every stage current
+(`runs/port_mends.rst`, How the build was made). Its verdict is SIGNOFF
+OPEN: 28 checks passed and the one open item is routing's tool row (the
+kit's pad bond connections on TopMetal2, below). By sign-off's terms the
+chip is not signed off, since only SIGNOFF PASS is; nothing but that tool
+row stands between it and a pass.
 
-Release 1.1 against release 1.0 (commit 59afc6e, run `closure_pass_3`): the
-rebuilt clock tree (commits 52ae4d5 and 805e626,
-`runs/clock_tree_rebuild.rst`: clock nets on Metal4 to TopMetal1, clock
-gates tapped onto the register tree, no clock wire round a macro, the macro
-branch down the open columns) and a post-route ECO of two rounds whose
-clock session sizes oversized buffer loads of a clock net over 160 ps at
-the slow corner down and splits the net where it is still over (the
-Post-route ECO section of `doc/spec/floorplan.rst`). The own clock report
-now passes: no clock network pin over 150 ps at the typical corner (worst
-131.0 ps, against 37 pins and 467.2 ps), a register skew of 0.929 ns at the
-slow corner (2.240 ns), and the SRAM input and register clock pin that
-release 1.0 missed meet their limits.
+Release 1.2 against release 1.1 (commit 80d1c36, run `closure_pass_4`): the
+RTL mends four faults found at the ports, each with a test that fails on the
+RTL before it (`runs/port_mends.rst`, What changed). A ring transaction
+framed before the ring leaves reset is ignored whole, every bin of a frame
+is mapped with the GAIN_MIN and GATE_THRESHOLD loaded at its own frame start
+whatever the host's pacing, STATUS.solver_busy shows only a sweep that reads
+the steering macros so that the steering replacement ends under spread
+frames, and a core soft reset that aborts MBIST never records a result. The
+rx FIFO's storage-to-head path is bounded at 6.5 ns from its synchronizer
+relation. The flow, the clock tree and the post-route ECO are those of
+release 1.1, run at 12 threads.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit b322044, the second timing round of the solver
+The RTL was frozen at commit b322044, the second timing round of the solver
 and the reciprocal unit. The outline was derived from that RTL for 53%
 utilization at the floorplan (`doc/spec/floorplan.rst`, Outline): core
 2,426.40 x 2,426.76 um, die 3,172 x 3,172 um (10,061,584 um2, a locked goal).
-Later RTL changes need a reason from a report, a review or a failing test,
-recorded in `runs/`.
+The RTL of release 1.2 is commit c8b5c18, that RTL with the four port mends
+of `runs/port_mends.rst`, laid out in the same outline. Later RTL changes
+need a reason from a report, a review or a failing test, recorded in `runs/`.
 
 Targets
 -------
 
-Figures are from run `closure_pass_4` (release 1.1) unless another run is
+Figures are from run `port_mends` (release 1.2) unless another run is
 named.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | solver cycles per bin (worst bin) | 192 | 178 | bench `workload`, sign-off bench check |
 | solver cycles per burst frame | 49,152 | 44,183 | bench `workload` |
-| apply latency, west pads to east pads | 200 ns | 162.77 ns (bench 144.70 ns plus the routed pad and tree delays, slow corner) | `scripts/apply_latency.tcl` |
-| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.178 ns | sign-off slack |
+| apply latency, west pads to east pads | 200 ns | 161.63 ns (bench 144.70 ns plus the routed pad and tree delays, slow corner) | `scripts/apply_latency.tcl` |
+| clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.197 ns | sign-off slack |
 | hold, every corner, func and bist | 0 ns | met, +0.100 ns (fast) | sign-off slack |
-| shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.701 ns (capture, slow) and +0.725 ns (shift, slow), hold +0.100 ns (fast); capture recovery and removal met | sign-off slack |
+| shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.876 ns (shift and capture, slow), hold +0.100 ns (fast); capture recovery and removal met | sign-off slack |
 | clock pin slew, typical | 150 ps | every register clock pin within it (sign-off clocks, 38 of 38 items); own report: no clock network pin over 150 ps at the typical corner, worst 131.0 ps at the input of `clock_wire_20` (release 1.0: 37 pins over, worst 467.2 ps) | sign-off clocks; `scripts/clock_report.sh` |
 | macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.155 ns, 0.449 ns on the routed chip | `scripts/clock_report.sh` |
 | slew, capacitance, fanout | Liberty's limits | every pin met (37 of 37 items), the output pads held to their tables at the board load (10 pF, tap_tdo 9.5 pF) | sign-off electrical |
-| burst power | | 155.13 mW over the burst window (134.92 mW core and macros) | sign-off power, `scripts/ir_em.py` |
-| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.22% at 1x, 1.53% at 1.25x; VSS 0.81%, 1.01% | sign-off ir, `scripts/ir_em.py` |
-| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 44.3% (Metal1 rail), pad connections 17.8% | `scripts/current_density.py` |
-| core utilization at RTL freeze | 53% | 52.93% at the floorplan; 57.65% on the final database (not judged) | `scripts/utilization.tcl` |
+| burst power | | 156.29 mW over the burst window (136.08 mW core and macros) | sign-off power, `scripts/ir_em.py` |
+| static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.31% at 1x, 1.64% at 1.25x; VSS 0.80%, 1.00% | sign-off ir, `scripts/ir_em.py` |
+| current density, 1.25x load | 70% of the LEF DC limit | worst judged item 42.9% (Metal1 rail), pad connections 17.9% | `scripts/current_density.py` |
+| core utilization at RTL freeze | 53% | 52.93% at the floorplan of the frozen RTL, which set the outline; 53.15% at the floorplan of release 1.2's RTL in the same outline, within the check's 3 points; 57.84% on the final database (not judged) | `scripts/utilization.tcl` |
 | die area | 10,061,584 um2 | 10,061,584 um2 | sign-off goals |
-| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 69,999 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 139,989 counts ABC's buffers and ties as well; 81,399 at the floorplan with scan flops, 97,937 placed on the final chip | sign-off size; `scripts/utilization.tcl` |
-| mutants | 26 of 30, 14 of 20 | pass (sign-off mutants, survivors listed in its report) | sign-off mutants |
+| standard cells | about 69,000 synthesized logic cells at one solver lane (the specification's plan, corrected from the first estimate of 32,000 after trial synthesis) | 70,445 logic cells, the figure that sign-off's size check counts; its `synth_cells` of 140,862 counts ABC's buffers and ties as well; 81,883 at the floorplan with scan flops, 98,388 placed on the final chip | sign-off size; `scripts/utilization.tcl` |
+| mutants | 26 of 30, 14 of 20 | pass, 86.7% of all and 80.0% of control mutants killed (sign-off mutants, survivors listed in its report) | sign-off mutants |
 | coverage | 90% lines and branches | pass | sign-off coverage |
 | DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules were not run on this GDS (last run: GDS of run `closure_pass_2`, no marker of their own) | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
-| TAP and MBIST on the netlist | pass | MBIST passes at the slow and fast corners and finds the injected fault (1,470 s and 1,460 s); TAP passes at the fast corner and fails at the slow one on one scan-data setup check across asynchronous clocks in func mode, a listed miss (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
+| TAP and MBIST on the netlist | pass | TAP passes at the slow and fast corners (409 s, 404 s); MBIST passes at both and finds the injected fault (1,578 s and 1,409 s, fault runs 1,601 s and 1,682 s) (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
 
 Closed and open
 ---------------
@@ -114,9 +112,6 @@ Open:
   one started on the GDS of run `eco_release_candidate` beside a sign-off
   run ran the machine out of memory and was stopped. The last run of them
   was on the GDS of run `closure_pass_2` (`runs/extra_rules.rst`).
-- The TAP netlist simulation fails at the slow corner on one scan-data
-  setup check across asynchronous clocks in func mode
-  (`runs/netlist_sims.rst`); it stays in as a listed miss.
 - The mean clk_core insertion at the slow corner is 3.395 ns, over the aim
   of 3 ns, because the register tree is held behind the macro branch for the
   macros' lead (`runs/clock_tree_rebuild.rst`).
@@ -130,15 +125,15 @@ Own sign-off scripts
 `make signoff-own` runs them (`scripts/own_checks.sh`); each fails on its own
 bad input, as `doc/spec/verification.rst` describes.
 
-| script | what it holds | closure_pass_4 |
+| script | what it holds | port_mends |
 |---|---|---|
 | `scripts/xcheck.sh` | no control output unknown after reset (four-state Icarus) | pass |
 | `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass, 3,015 shift cycles |
-| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 44.3% |
+| `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 42.9% |
 | `scripts/ir_em.py` | burst power, drop per rail at 1x and 1.25x, IR map, current density by class | pass |
 | `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | pass; 0 pins over 150 ps at the typical corner, worst 131.0 ps |
-| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 162.77 ns |
-| `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 52.93% |
+| `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 161.63 ns |
+| `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 53.15% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
 | `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 125.64 mW against 155.13 mW |
 
@@ -170,7 +165,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 | `make netlist-tap`, `make netlist-mbist` | TAP and MBIST on the final netlist with SDF at the slow and fast corners |
 
 Hand-off views, written by `make views` into `build/views/`. On the chip of
-run `closure_pass_4` every view was written and loaded once in its tool (`scripts/write_views.sh`, 331 s):
+run `port_mends` every view was written and loaded once in its tool (`scripts/write_views.sh`, about 5 minutes):
 
 | file | contents |
 |---|---|
