@@ -66,7 +66,7 @@ stage                   result                                              time
 ======================  ==================================================  ==========
 synthesis               140,894 cells with ABC's buffers (release 1.1:      1.5 min
                         139,989)
-floorplan to placement  scan flops, four chains                            14 min
+floorplan to placement  scan flops, four chains                             14 min
 clock tree              1,205 hold buffers in the two-corner repair;        5.3 min
                         slow corner (placement parasitics) insertion
                         3.026/3.418/4.301 ns, skew 1.275 ns
@@ -177,3 +177,72 @@ logic cells (size check)                70,445
 mutants killed                          86.7% of all, 80.0% of control
 run time                                3,508 s to the last check (lvs)
 ======================================  ==================================
+
+Own clock report
+----------------
+
+``scripts/clock_report.sh`` on the final database, func mode:
+
+=================================  ==================  ==================  ==================
+figure                             slow                typical             fast
+=================================  ==================  ==================  ==================
+clk_core insertion min/mean/max    2.987/3.360/4.204   1.924/2.184/2.759   1.328/1.516/1.927
+register skew, func                1.218 ns            0.835 ns            0.599 ns
+clock network pins over 150 ps     45                  0                   0
+worst network pin                  166.4 ps            134.9 ps            119.6 ps
+                                   ``clock_entry_37``  ``clock_wire_160``  ``clock_wire_160``
+register or macro pins, worst      112.3 ps            80.1 ps             66.0 ps
+macro lead (least)                 1.171 ns            0.734 ns            0.437 ns
+verdict                            PASS                PASS                PASS
+=================================  ==================  ==================  ==================
+
+Against release 1.1 (run ``closure_pass_4``: skew 0.929 ns and mean
+insertion 3.395 ns at the slow corner, worst typical pin 131.0 ps), the same
+tree scripts on the new netlist gave a wider register skew at the slow
+corner, 1.218 ns between ``u_covariance_update.tree_sum[32]`` and
+``u_weight_solver.results[1].data[15]``. Setup and hold are met with it,
+and it stays inside the 2 ns that the storage-to-head bound keeps for skew.
+The slow corner's 45 tree pins over 150 ps are reported, not judged (the
+entry buffer behind the clock pad, 166.4 ps, the worst).
+
+Own scripts and hand-off
+------------------------
+
+``scripts/own_checks.sh`` after sign-off:
+
+====================  ==========================================================
+script                result
+====================  ==========================================================
+reset_xcheck          pass, every control output known after reset
+floorplan             pass
+scan_shift            pass, four chains of 2,884 and 2,885 flops, 3,045 shift
+                      cycles
+current_density       pass, worst judged item 42.9% (Metal1 rail), pad
+                      connections 17.9%
+apply_latency         pass, 161.63 ns (bench 144.70 ns, west 8.31 ns, east
+                      8.62 ns)
+utilization           pass, 53.15% at the floorplan of this RTL (81,883
+                      cells), 57.84% on the final database
+ir_em                 pass, 156.29 mW over the burst window; VDD 1.31% at 1x,
+                      1.64% at 1.25x; VSS 0.80%, 1.00%
+clock_report          pass, above
+top_layer             pass, no routed signal wire on TopMetal2
+mbist_power           pass, the MBIST run's power 127.29 mW against the burst
+                      window's 156.29 mW
+====================  ==========================================================
+
+Beside sign-off, in its clone and on the same database: ``make pinout``
+passed (69 pads, ``doc/pinout.rst`` unchanged), ``make views`` wrote every
+hand-off view and loaded each once in its tool (about 5 minutes), the
+netlist TAP and MBIST simulations passed at both corners
+(``runs/netlist_sims.rst``), and ``make flow-picture`` drew
+``runs/layout.png``.
+
+Not run
+-------
+
+- The kit's extra DRC rules on this GDS: a run takes over two hours and
+  10 GB on its slowest rule set, and can't run beside sign-off. Their last
+  run is on the GDS of run ``closure_pass_2`` (``runs/extra_rules.rst``).
+- The bench runs took 43 s in sign-off's bench check, over the 40 s that
+  its note asks for; gatesim and mutants passed with them.

@@ -26,7 +26,8 @@ folder on the RTL of commit c8b5c18, then `make signoff SIGNOFF_ARGS="--record
 OPEN: 28 checks passed and the one open item is routing's tool row (the
 kit's pad bond connections on TopMetal2, below). By sign-off's terms the
 chip is not signed off, since only SIGNOFF PASS is; nothing but that tool
-row stands between it and a pass.
+row stands between it and a pass. Every own script passes (`own checks: 10
+passed, 0 failed`).
 
 Release 1.2 against release 1.1 (commit 80d1c36, run `closure_pass_4`): the
 RTL mends four faults found at the ports, each with a test that fails on the
@@ -65,8 +66,8 @@ named.
 | clk_core period, slow corner, func and bist | 8.510 ns | setup met, +0.197 ns | sign-off slack |
 | hold, every corner, func and bist | 0 ns | met, +0.100 ns (fast) | sign-off slack |
 | shift and capture, 40 ns tester clock | 0 ns | met at every corner: setup +0.876 ns (shift and capture, slow), hold +0.100 ns (fast); capture recovery and removal met | sign-off slack |
-| clock pin slew, typical | 150 ps | every register clock pin within it (sign-off clocks, 38 of 38 items); own report: no clock network pin over 150 ps at the typical corner, worst 131.0 ps at the input of `clock_wire_20` (release 1.0: 37 pins over, worst 467.2 ps) | sign-off clocks; `scripts/clock_report.sh` |
-| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.155 ns, 0.449 ns on the routed chip | `scripts/clock_report.sh` |
+| clock pin slew, typical | 150 ps | every register clock pin within it (sign-off clocks, 38 of 38 items); own report: no clock network pin over 150 ps at the typical corner, worst 134.9 ps at the input of `clock_wire_160` (release 1.0: 37 pins over, worst 467.2 ps) | sign-off clocks; `scripts/clock_report.sh` |
+| macros clocked early (slow, fast) | 0.8 ns, 0.35 ns | 1.171 ns, 0.437 ns on the routed chip | `scripts/clock_report.sh` |
 | slew, capacitance, fanout | Liberty's limits | every pin met (37 of 37 items), the output pads held to their tables at the board load (10 pF, tap_tdo 9.5 pF) | sign-off electrical |
 | burst power | | 156.29 mW over the burst window (136.08 mW core and macros) | sign-off power, `scripts/ir_em.py` |
 | static IR drop per rail at 1.25x peak power | 2% (1.6% at 1x) | VDD 1.31% at 1x, 1.64% at 1.25x; VSS 0.80%, 1.00% | sign-off ir, `scripts/ir_em.py` |
@@ -107,12 +108,16 @@ Open:
   TopMetal2. That row is a tool item, tried again on this release and still
   failing on the same 51 pad connections; `scripts/top_layer.py` stands in
   and finds no routed signal wire on TopMetal2.
-- The kit's extra DRC rules were not run on the GDS of release 1.1. A run
-  takes over two hours on this die and 10 GB on its slowest rule set; the
-  one started on the GDS of run `eco_release_candidate` beside a sign-off
-  run ran the machine out of memory and was stopped. The last run of them
-  was on the GDS of run `closure_pass_2` (`runs/extra_rules.rst`).
-- The mean clk_core insertion at the slow corner is 3.395 ns, over the aim
+- The kit's extra DRC rules were not run on the GDS of release 1.2. A run
+  takes over two hours on this die and 10 GB on its slowest rule set, and
+  it can't run beside sign-off without running the machine out of memory.
+  The last run of them was on the GDS of run `closure_pass_2`
+  (`runs/extra_rules.rst`).
+- The register skew of clk_core at the slow corner is 1.218 ns, against
+  0.929 ns on release 1.1, with the same tree scripts on the new netlist.
+  It is within the 2 ns that the rx FIFO's storage-to-head bound keeps for
+  skew, and sign-off's timing holds it.
+- The mean clk_core insertion at the slow corner is 3.360 ns, over the aim
   of 3 ns, because the register tree is held behind the macro branch for the
   macros' lead (`runs/clock_tree_rebuild.rst`).
 
@@ -131,11 +136,11 @@ bad input, as `doc/spec/verification.rst` describes.
 | `scripts/scan_shift.sh` | 160 bits through each of the four chains on the final netlist | pass, 3,015 shift cycles |
 | `scripts/current_density.py` | straps, vias and pad connections at 1.25x load under 70% of the LEF DC limit | pass, 42.9% |
 | `scripts/ir_em.py` | burst power, drop per rail at 1x and 1.25x, IR map, current density by class | pass |
-| `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | pass; 0 pins over 150 ps at the typical corner, worst 131.0 ps |
+| `scripts/clock_report.sh` | slew at every clock network pin (tree buffers, gates, muxes, register and macro clock pins), insertion, skew, macro lead, per corner | pass; 0 pins over 150 ps at the typical corner, worst 134.9 ps |
 | `scripts/apply_latency.tcl` | apply latency pad to pad with the routed pad and tree delays | pass, 161.63 ns |
 | `scripts/utilization.tcl` | 53% at the floorplan database, cells added by each stage | pass, 53.15% |
 | `scripts/top_layer.py` | no routed signal wire on TopMetal2 | pass |
-| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 125.64 mW against 155.13 mW |
+| `scripts/mbist_power.sh` | sign-off's power of the MBIST run below the burst power (review finding B4) | pass, 127.29 mW against 156.29 mW |
 
 The own clock report counts every pin of the clock network. Sign-off's
 clocks check counts only register clock pins, so the tree buffer and macro
