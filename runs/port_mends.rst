@@ -56,7 +56,8 @@ matched, and each was then rewritten with the new digest of the same files.
 commit f09b033, where ``flow/run.tcl`` found every stage current. Between
 c8b5c18 and f09b033 only tests, vectors, documents, ``design.json``'s bench
 list and ``flow/run.tcl``'s digest changed, none of them read by a stage.
-Release 1.2 is commit f09b033.
+Release 1.2 is commit f09b033. The commits after it change records,
+documents and the comment line of ``signoff/pending`` only.
 
 Flow
 ----
