@@ -40,8 +40,11 @@ set strap_offset [expr {fmod($gap_center + $strap_pitch / 2.0 - $pair_width / 2.
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {20.0 20.0} -spacings {3.0 3.0} \
-    -core_offsets {3.0 3.0} -connect_to_pads
+# The kit's rule TM2.bR keeps 5 um between TopMetal2 lines wider than 5 um over a run of more than 50 um,
+# which the two 20 um rings are. The rings sit 1 um off the core, so their outer edge keeps its place,
+# at least 4.44 um inside the pads.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {20.0 20.0} -spacings {5.0 5.0} \
+    -core_offsets {1.0 1.0} -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
