@@ -740,6 +740,14 @@ foreach fill [$block getFills] {
 }
 puts "eco: removed $removed fill cells and $fills metal fill shapes"
 
+# MACRO PIN DIODES
+# Repair can put a new net on a macro pin or on a gate that a macro output drives, so each such pin without
+# a diode beside it gets one (flow/macro_diodes.tcl). The diodes are new cells, so they are cleared of decap,
+# legalised and routed below with the rest.
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
+set macro_diodes [macro_diodes_add]
+puts "eco: [llength $macro_diodes] antenna diodes added beside macro pins"
+
 # CHANGED CELLS
 set changed {}
 set changed_names [dict create]
@@ -991,6 +999,7 @@ while {[check_antennas] > 0 && $round < $antenna_rounds} {
     incr round
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.log]
+set macro_pins_bare [macro_diodes_report $reports/eco_macro_diodes.log]
 
 if {![file exists $reports/eco_route_drc.rpt]} {
     error "eco: the router wrote no violation report"
@@ -1012,9 +1021,15 @@ if {$antenna_nets > 0 && $antenna_left} {
     puts "eco: $antenna_nets nets over the antenna limit are left to the next round (see $reports/eco_antennas.log)"
     set antenna_nets 0
 }
-if {!$routed || $routing_violations > 0 || $antenna_nets > 0} {
+if {$macro_pins_bare > 0 && $antenna_left} {
+    puts "eco: $macro_pins_bare macro pins without a diode beside them are left to the next round\
+        (see $reports/eco_macro_diodes.log)"
+    set macro_pins_bare 0
+}
+if {!$routed || $routing_violations > 0 || $antenna_nets > 0 || $macro_pins_bare > 0} {
     write_db $results/6_1_fill-failed.odb
-    error "eco: routing is not clean (routed $routed, $routing_violations violations, $antenna_nets antenna nets)"
+    error "eco: routing is not clean (routed $routed, $routing_violations violations, $antenna_nets antenna nets,\
+        $macro_pins_bare macro pins without a diode beside them)"
 }
 set output $results/6_1_fill.odb
 if {[info exists ::env(ECO_OUTPUT)]} {

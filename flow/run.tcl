@@ -56,9 +56,9 @@ set files_of [list \
     cts          {flow/clock_macros.tcl flow/clock_tree.tcl flow/clock_figures.tcl} \
     test_hold    {flow/test_hold.tcl} \
     global_route {flow/global_route_report.tcl} \
-    route        {flow/decap.tcl flow/supply_pins.tcl} \
+    route        {flow/decap.tcl flow/macro_diodes.tcl flow/supply_pins.tcl} \
     final        {} \
-    eco          {flow/eco.sh flow/eco.tcl} \
+    eco          {flow/eco.sh flow/eco.tcl flow/macro_diodes.tcl} \
     seal         {flow/gds_finish.py}]
 
 # INPUT DIGEST
