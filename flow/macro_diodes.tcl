@@ -1,24 +1,26 @@
 # MACRO PIN DIODES
 # check_antennas and the router's antenna repair read a macro's pins from its LEF, which gives the pin's own
-# Metal2 and the gate area behind it but not the rest of the macro's wiring. Measured on the GDS, with that
-# wiring and counting a diode or driver only from the metal that joins it, nets into the macros go over the
-# technology LEF's ratio of 200 where check_antennas passes them, and the SRAM's own wire takes up to 41% of
-# that limit. So every signal input of a macro gets an antenna diode beside it, and so does every gate that
-# a macro output drives, since the output's driver joins its net only through the macro's own metal.
+# Metal2 and the gate area behind it but not the rest of the macro's wiring. Counted on the GDS with that
+# wiring and those gates, and with a diode or driver counting only from the metal that joins it
+# (scripts/antenna_gds.sh), three nets into the macros of run port_mends were over the technology LEF's
+# ratio of 200 (272 at most) where check_antennas passed them. So every signal input of a macro gets an
+# antenna diode beside it, and so does every gate on a net that a macro output drives, since that net's
+# driver and part of its metal lie inside the macro too.
 #
 # A diode counts as beside its pin within macro_diode_reach of it, counted from the pin to the diode's
 # outline. A macro pin's diode starts just outside the macro's 10 um placement keep-out, straight out from
 # the pin, and a gate's diode at the gate; the legaliser then moves each to the nearest free sites. Where
-# the pins lie closer than a diode's width, their diodes take several rows: on the placed chip of this
-# RTL the macro pins' diodes lay 16.4 um from their pins on average and 39.5 um at most, 240 of the 3,398
-# over 25 um.
+# the pins lie closer than a diode's width, their diodes take several rows: tried on the placed database of
+# run antenna_diodes (3_place.odb, before the clock tree), the macro pins' diodes lay 16.4 um from their
+# pins on average and 39.5 um at most, 240 of the 3,398 over 25 um. The stage's own figures are in its
+# report (5_2_macro_diodes.log).
 #
 # macro_diodes_add adds the missing diodes and returns them, placed but not legalised. macro_diodes_report
 # writes every pin with its nearest diode to a file and returns the number of pins without one in reach.
 
 set macro_diode_master sg13g2_antennanp
 set macro_diode_prefix MACRO_DIODE
-set macro_diode_reach 40.0
+set macro_diode_reach 50.0
 set macro_diode_keepout 10.0
 
 # Pins that want a diode beside them, as {iterm kind} pairs: each connected signal input of a macro, and each

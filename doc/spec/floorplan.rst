@@ -120,9 +120,10 @@ Core supply enters from six pad pairs.
 =============  ==========  =========  ====================  ===================
 layer          direction   width      pitch per net         joins
 =============  ==========  =========  ====================  ===================
-TopMetal2      ring, h     20 um      core ring, 3 um       pad pins, TopMetal1
+TopMetal2      ring, h     20 um      core ring, 5 um       pad pins, TopMetal1
                                       spacing
-TopMetal1      ring, v     20 um      core ring             pad pins, TopMetal2
+TopMetal1      ring, v     20 um      core ring, 5 um       pad pins, TopMetal2
+                                      spacing
 TopMetal2      h           20 um      100 um                TopMetal1
 TopMetal1      v           6 um       144 um, VDD and VSS   TopMetal2, Metal1,
                                       4 um apart            Metal5
@@ -130,6 +131,11 @@ Metal5         h, macros   3 um       24 um                 macro Metal4 pins,
                                                             TopMetal1
 Metal1         rails       0.44 um    every row             TopMetal1
 =============  ==========  =========  ====================  ===================
+
+The two rings lie 1 um outside the core and 5 um apart, since the kit's
+rule TM2.bR keeps 5 um between TopMetal2 lines wider than 5 um over a
+parallel run of more than 50 um. Their outer edge lies 46 um outside the
+core, at least 4.44 um inside the pads.
 
 The TopMetal1 pitch is the spacing of the bus gaps in the outer rows (864 um,
 six pitches). ``flow/pdn.tcl`` reads the position of the first gap from the
@@ -330,6 +336,22 @@ and row grid, so every cell pin lies on a track. The global router keeps 35%
 of Metal2, 50% of Metal3 and 85% of the layers above, because crowded Metal2
 slows detailed routing most.
 
+Before detailed routing, every signal input of a macro gets an antenna diode
+(``sg13g2_antennanp``) beside it, and so does every gate on a net that a
+macro output drives (``flow/macro_diodes.tcl``, from ``flow/decap.tcl``).
+check_antennas and the router's repair read a macro's pin from its LEF and
+miss the rest of the macro's wiring, while the kit's antenna rules, counted
+on the GDS with the macro's metal and gates, and with a diode or driver
+counting only from the metal that joins it, reach over the ratio of 200 on
+nets into the macros (three nets of run ``port_mends``, up to 272). A macro
+pin's diode starts just outside the 10 um keep-out, straight out from the
+pin, and a gate's diode at the gate; the legaliser moves only the diodes,
+every other cell locked, and the incremental global router gives their nets
+new guides. The stage fails where a pin has no diode within 50 um. The
+post-route ECO adds a diode wherever repair left such a pin without one.
+``scripts/antenna_gds.sh`` counts the ratios on the finished GDS
+(Verification, Own sign-off scripts).
+
 Post-route ECO
 --------------
 
@@ -376,14 +398,16 @@ read. It runs as a sequence of OpenROAD sessions:
 - Round 1's routing session: fill cells and metal fill out, decap cells
   beside new or resized cells out, only those cells legalised, changed nets
   routed incrementally, two rounds of diodes and routing for antenna
-  violations, fill back in. Nets still over the antenna limit go to round 2.
+  violations, fill back in. Before it, each macro pin and each gate that a
+  macro output drives without a diode beside it gets one, as a new cell. Nets still over the antenna limit go to round 2.
 - Round 2: the routed chip is extracted again and the seven repair sessions
   run once more on that extraction, against a snapshot of the routed first
   round, with every clock net held as round 1 left it (a session that
   changes one fails). Round 1 judged the nets that it changed on placement
   estimates, and routing moves them (an SRAM input of release 1.0 ended
   10 ps over its limit that way). Round 2's routing session must end with
-  no routing or antenna violation.
+  no routing or antenna violation and with a diode beside every macro pin
+  and every gate that a macro output drives.
 - Extraction again and a timing report per mode and corner, then ORFS's
   final report and the streamed GDS.
 
