@@ -34,6 +34,7 @@ check ir_em python3 scripts/ir_em.py
 check clock_report bash scripts/clock_report.sh
 check top_layer python3 scripts/top_layer.py
 check mbist_power bash scripts/mbist_power.sh --self-test
+check topmetal2_space bash scripts/topmetal2_space.sh --self-test
 check antenna_gds bash scripts/antenna_gds.sh --self-test
 
 echo "own checks: $passed passed, $failed failed"

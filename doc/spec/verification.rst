@@ -580,6 +580,34 @@ routing check, which also counts the signal pads' own bond connections on
 TopMetal2. ``--layer TopMetal1`` shows it fail on a layer that carries
 signals.
 
+Antennas on the GDS. ``scripts/antenna_gds.sh`` runs the kit's antenna
+deck on the finished GDS, with the metal and gates inside the macros, in a
+copy made at run time with three changes: a diode or a driver counts only
+from the metal layer that joins it to the net, and every gate is judged
+against the ratio without a protection diode (200). check_antennas reads a
+macro's pins from its LEF only, and the kit's deck as it is counts a diode
+or driver that only a higher metal joins, so neither shows such a net.
+``scripts/antenna_gds.py`` lists every gate at or above 200 with its lowest
+such metal and ratio. A ratio up to 220 stands and is listed, since the
+changed deck counts more strictly than the rule; one above 220 fails, and so
+does a marker of any other antenna rule or a report that lacks the deck's
+categories. The run on the chip takes over half an hour. ``--self-test``
+first writes two small layouts (``tests/cases/antenna_cases.py``), an
+inverter whose input carries 300 um of Metal2, which must fail, and the same
+with a diode joined on Metal2, which must pass.
+
+TopMetal2 spacing. ``scripts/topmetal2_space.sh`` counts the kit's
+recommended rule TM2.bR on the finished GDS: 5 um of space beside a
+TopMetal2 line wider than 5 um where the two run side by side for more than
+50 um. The kit's deck writes the rule as a separation between TopMetal2 and
+its own wide part, which finds nothing where the two lines do not overlap,
+so ``scripts/topmetal2_space.drc`` counts it as a space check on TopMetal2
+whose markers touch a wide part. It fails on any marker, and on a report
+that lacks the rule or read no TopMetal2 shape. ``--self-test`` first runs
+three layouts that ``tests/cases/topmetal2_spacing.py`` writes: 20 um lines
+3 um apart over 100 um must fail, 5 um apart and 3 um apart over 40 um must
+pass.
+
 Apply latency. The bench's figure (144.7 ns for the RTL) counts from the
 ``rx_clk`` edge at the pads that takes a bin's last word to the launch of the
 bin's first word at the east pads, with ideal clocks and no pad delays.
