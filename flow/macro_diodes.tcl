@@ -15,13 +15,14 @@
 # pins on average and 39.5 um at most, 240 of the 3,398 over 25 um. The stage's own figures are in its
 # report (5_2_macro_diodes.log).
 #
+# The settings are global, since the flow sources its hooks inside a procedure.
 # macro_diodes_add adds the missing diodes and returns them, placed but not legalised. macro_diodes_report
 # writes every pin with its nearest diode to a file and returns the number of pins without one in reach.
 
-set macro_diode_master sg13g2_antennanp
-set macro_diode_prefix MACRO_DIODE
-set macro_diode_reach 50.0
-set macro_diode_keepout 10.0
+set ::macro_diode_master sg13g2_antennanp
+set ::macro_diode_prefix MACRO_DIODE
+set ::macro_diode_reach 50.0
+set ::macro_diode_keepout 10.0
 
 # Pins that want a diode beside them, as {iterm kind} pairs: each connected signal input of a macro, and each
 # standard-cell input on a net that a macro output drives.
