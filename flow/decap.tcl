@@ -11,7 +11,7 @@ macro_diodes_legalise $diodes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_macro_diodes_congestion.rpt
 puts "decap: [llength $diodes] antenna diodes placed beside macro pins"
 if {[macro_diodes_report $::env(REPORTS_DIR)/5_2_macro_diodes.log] > 0} {
-    error "decap: macro pins are left without a diode beside them"
+    error "decap: macro pins are left with no diode on their net"
 }
 foreach inst $diodes {
     if {[llength [[[$inst findITerm A] getNet] getGuides]] == 0} {

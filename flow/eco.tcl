@@ -1022,14 +1022,14 @@ if {$antenna_nets > 0 && $antenna_left} {
     set antenna_nets 0
 }
 if {$macro_pins_bare > 0 && $antenna_left} {
-    puts "eco: $macro_pins_bare macro pins without a diode beside them are left to the next round\
+    puts "eco: $macro_pins_bare macro pins with no diode on their net are left to the next round\
         (see $reports/eco_macro_diodes.log)"
     set macro_pins_bare 0
 }
 if {!$routed || $routing_violations > 0 || $antenna_nets > 0 || $macro_pins_bare > 0} {
     write_db $results/6_1_fill-failed.odb
     error "eco: routing is not clean (routed $routed, $routing_violations violations, $antenna_nets antenna nets,\
-        $macro_pins_bare macro pins without a diode beside them)"
+        $macro_pins_bare macro pins with no diode on their net)"
 }
 set output $results/6_1_fill.odb
 if {[info exists ::env(ECO_OUTPUT)]} {

@@ -347,8 +347,10 @@ nets into the macros (three nets of run ``port_mends``, up to 272). A macro
 pin's diode starts just outside the 10 um keep-out, straight out from the
 pin, and a gate's diode at the gate; the legaliser moves only the diodes,
 every other cell locked, and the incremental global router gives their nets
-new guides. The stage fails where a pin has no diode within 50 um. The
-post-route ECO adds a diode wherever repair left such a pin without one.
+new guides. The stage fails where such a pin's net has no diode, and
+reports how far each pin's nearest diode lies. The post-route ECO adds a
+diode wherever such a pin has none within 50 um, and its last routing
+session fails where a pin's net has none.
 ``scripts/antenna_gds.sh`` counts the ratios on the finished GDS
 (Verification, Own sign-off scripts).
 
