@@ -36,11 +36,19 @@ run() {
         echo "antenna_gds: $layout not found"
         return 1
     fi
-    rm -f "$out/$name.lyrdb"
-    if ! klayout -b -r "$out/strict.drc" -rd input="$layout" -rd topcell="$top" -rd report="$out/$name.lyrdb" \
-            > "$out/$name.log" 2>&1; then
-        echo "antenna_gds: the deck failed on $layout (see $out/$name.log)"
-        return 1
+    # A report of the same GDS, deck and top cell, by content, is read again rather than made again.
+    local digest
+    digest=$(cat "$layout" "$out/strict.drc" <(echo "$top") | sha1sum | cut -d' ' -f1)
+    if [[ -s $out/$name.lyrdb && -f $out/$name.sha1 && $(cat "$out/$name.sha1") == "$digest" ]]; then
+        echo "antenna_gds: $name: the report of this GDS and deck is read again ($out/$name.lyrdb)"
+    else
+        rm -f "$out/$name.lyrdb" "$out/$name.sha1"
+        if ! klayout -b -r "$out/strict.drc" -rd input="$layout" -rd topcell="$top" -rd report="$out/$name.lyrdb" \
+                > "$out/$name.log" 2>&1; then
+            echo "antenna_gds: the deck failed on $layout (see $out/$name.log)"
+            return 1
+        fi
+        echo "$digest" > "$out/$name.sha1"
     fi
     python3 scripts/antenna_gds.py "$out/$name.lyrdb"
 }
