@@ -184,10 +184,10 @@ fast corner (``runs/netlist_sims.rst``).
 Open items
 ----------
 
-The block is not signed off. The items below are those of release 1.2
-(commit f09b033, built by run ``port_mends``), and the record of that run
-and the record of the netlist simulations give their figures. Only the
-routing row stands in ``signoff/pending``.
+The block is not signed off. The items below are those of release 1.3
+(commit 9777669, built by run ``antenna_diodes``), and the records of that
+run and of the netlist simulations give their figures. Only the routing row
+stands in ``signoff/pending``.
 
 - Sign-off's routing check counts the signal pads' bond connections on
   TopMetal2, a tool item. No routed signal wire uses TopMetal2, which
@@ -197,6 +197,13 @@ routing row stands in ``signoff/pending``.
 - The mean ``clk_core`` insertion at the slow corner is over the aim of
   3 ns, because the register tree is held behind the macro branch for the
   macros' lead.
+- MBIST on the final netlist was not run on this layout (TAP was, and
+  passes at both corners); it passed on the netlist of release 1.2.
+- Three standard-cell gate inputs read antenna ratios of 201 and 202 on the
+  GDS against the technology LEF's 200, counted with a diode or driver only
+  from the metal that joins it (``scripts/antenna_gds.sh``, which lets up to
+  220 stand). No macro pin reaches 200, and the TopMetal2 core rings keep
+  the kit's 5 um of rule TM2.bR.
 
 Simulation
 ----------

@@ -1,7 +1,7 @@
 Netlist simulations of the TAP and MBIST
 ========================================
 
-We simulate the routed netlist with the delays of its own parasitics, one
+The routed netlist is simulated with the delays of its own parasitics, one
 corner at a time. ``tests/netlist/run.sh`` extracts the final database with
 OpenRCX as sign-off does (the kit's rules, sign-off's cut resistances, and
 every capacitance scaled through the SPEF's ``*C_UNIT``, 1.12 pF at the slow
@@ -118,8 +118,8 @@ warning. Three more workarounds are needed:
 The kit's models also have 68 ``ifnone`` edge paths that Icarus does not
 build (``sorry`` warnings when the cells compile). Every IOPATH of the SDF,
 with or without COND, still found a path, since Icarus reported no SDF error.
-We have not checked which delay Icarus applies where none of a cell's path
-conditions holds.
+Which delay Icarus applies where none of a cell's path conditions holds was
+not checked.
 
 The extraction leaves 1,242 drivers without parasitics
 (``report_parasitic_annotation``). 1,191 of them are the clock tree's dummy

@@ -15,3 +15,4 @@ rebuilt_tree_routed,frozen RTL (commit b322044) with the flow of commit 805e626 
 eco_release_candidate,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit d5f66db,GDS with seal ring and fill; sign-off run again alone,+0.184 (func slow; sign-off slack),0.00,+0.100 (func fast),0,0 (sign-off drc),1626532 (cell area in sign-off's figures)
 closure_pass_4,frozen RTL (commit b322044) with the flow of commit 805e626 and the ECO of commit 5f69a15; sign-off at commit 80d1c36 (release 1.1),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.178 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1626161 (cell area in sign-off's figures)
 port_mends,RTL of commit c8b5c18 (frozen RTL with the port mends) with the flow of commit c8b5c18 and the ECO of commit 5f69a15; sign-off at commit f09b033 (release 1.2),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.197 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1637267 (cell area in sign-off's figures)
+antenna_diodes,RTL of commit c8b5c18 (release 1.2's) with the ring spacing and macro pin diodes of commit 9777669; sign-off at commit 9777669 (release 1.3),GDS with seal ring and fill; SIGNOFF OPEN (routing tool row alone),+0.307 (func and bist slow; sign-off slack),0.00,+0.100 (fast),0,0 (sign-off drc),1658833 (cell area in sign-off's figures)

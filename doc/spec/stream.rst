@@ -41,7 +41,8 @@ less the skew of the head register against the first stage, the skew of the
 storage against the write pointer register, and the setup. The constraints
 take the pointer path as zero and keep 2 ns of the 8.51 ns period for the two
 skews (the core register skew at the slow corner was 0.93 ns on run
-``closure_pass_4`` and 1.22 ns on run ``port_mends``, and the rx tree adds
+``closure_pass_4``, 1.22 ns on run ``port_mends`` and 1.24 ns on run
+``antenna_diodes``, and the rx tree adds
 its own). Storage to head is therefore
 bounded at 6.5 ns with ``-ignore_clock_latency``, and the check itself counts
 the setup. The multiplexer takes about 1.5 ns. The other paths from ``rx_clk``
