@@ -197,8 +197,6 @@ stands in ``signoff/pending``.
 - The mean ``clk_core`` insertion at the slow corner is over the aim of
   3 ns, because the register tree is held behind the macro branch for the
   macros' lead.
-- MBIST on the final netlist was not run on this layout (TAP was, and
-  passes at both corners); it passed on the netlist of release 1.2.
 - Three standard-cell gate inputs read antenna ratios of 201 and 202 on the
   GDS against the technology LEF's 200, counted with a diode or driver only
   from the metal that joins it (``scripts/antenna_gds.sh``, which lets up to

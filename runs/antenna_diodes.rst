@@ -103,9 +103,11 @@ fast     capture  +5.805 ns  +0.100 ns
 =======  =======  =========  ===========================
 
 The slow func session also read 77 nets over the kit's fanout limit of 8,
-each taken over it by the route stage's diodes, which ``repair_design``
-buffered (102 buffers in 138 nets, setup then repaired from -0.872 ns back
-to +0.310 ns).
+which ``repair_design`` buffered (102 buffers in 138 nets, setup then
+repaired from -0.872 ns back to +0.310 ns). Most are nets into the macros
+that the route stage's diodes took over the limit: on the routed base
+database 69 of the 82 nets with more than 8 loads carried a macro input
+and its diodes.
 
 =======================  ===============================================  ========
 session                  result                                           time
@@ -216,7 +218,7 @@ drives; their inputs come from repair buffers (``wire16666``,
 ``load_slew15772``) and a ``mux2_2``, and check_antennas passes them. The
 check lets a ratio up to 220 stand, so it passes; they are listed as known
 issues against the limit of 200. The same three, with the same ratios, read
-on the base chip's GDS (1,784 s), so the ECO did not touch them.
+on the base chip's GDS (1,784 s), so they come from the base flow's routing.
 
 Own scripts and hand-off
 ------------------------
@@ -267,5 +269,7 @@ views`` wrote every hand-off view and loaded each once in its tool
 (186 s), ``make netlist-tap`` passed at both corners (252 s and 255 s, TDO
 3.39 to 7.97 ns after the falling TCK edge at the slow corner, 1.35 to
 3.28 ns at the fast one), and ``make flow-picture`` drew
-``runs/layout.png``. @@MBIST@@
+``runs/layout.png``. The four MBIST netlist runs ran side by side, each
+with ``tests/netlist/run.sh`` and one corner in a build folder of its own,
+and passed (``runs/netlist_sims.rst``).
 

@@ -297,6 +297,32 @@ shift mode, where both flops are on the tester clock and the worst shift
 setup slack at the slow corner is +0.725 ns. The run stays in as it is. The phase is a property of this layout's
 clock arrivals: the same bench passed on release 1.0's chip.
 
+Results on the chip of release 1.3 (run antenna_diodes)
+-------------------------------------------------------
+
+``make netlist-tap`` in the sign-off clone of that run, on its ECO's
+``6_final.odb`` and ``6_final.v``, beside its sign-off run. The four MBIST
+runs followed side by side, each as ``NETLIST_CORNERS=CORNER
+NETLIST_BUILD=build/netlist/RUN_CORNER tests/netlist/run.sh RUN`` with
+``mbist-pass`` or ``mbist-fault``, so the wall times below are those of four
+runs sharing the machine.
+
+===================  =========  ===========  ======================  ==========
+run                  corner     wall time    result                  violations
+===================  =========  ===========  ======================  ==========
+tap                  slow       252 s        PASS                    0
+tap                  fast       255 s        PASS                    0
+mbist                slow       754 s        PASS, status 0x00006    0
+mbist                fast       721 s        PASS, status 0x00006    0
+mbist_fault          slow       727 s        PASS, status 0x0800A    0
+mbist_fault          fast       701 s        PASS, status 0x0800A    0
+===================  =========  ===========  ======================  ==========
+
+TDO followed the falling TCK edge by 3.39 to 7.97 ns at the slow corner and
+1.35 to 3.28 ns at the fast one. MBIST finished all five groups after
+239.6 us and found the bench's fault; at the slow corner the macros read in
+4.97 to 6.54 ns.
+
 Results on the chip of release 1.2 (run port_mends)
 ---------------------------------------------------
 

@@ -81,7 +81,7 @@ named.
 | DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules were not run on this GDS (last run: GDS of run `closure_pass_2`, no marker of their own); the kit's recommended rule TM2.bR, which sign-off does not show: no marker | sign-off drc; `scripts/topmetal2_space.sh` |
 | LVS | clean | clean | sign-off lvs |
 | antenna ratio on the GDS, with the macros' metal and gates | 200 (the technology LEF's) | no macro pin at or above it; three standard-cell gate inputs at 201 to 202, listed under Known issues (a ratio up to 220 stands in the check) | `scripts/antenna_gds.sh` |
-| TAP and MBIST on the netlist | pass | TAP passes at the slow and fast corners (252 s, 255 s); MBIST was not run on this netlist, and passed on release 1.2's at both corners with the injected fault found (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
+| TAP and MBIST on the netlist | pass | TAP passes at the slow and fast corners (252 s, 255 s); MBIST passes at both and finds the injected fault (754 s and 721 s, fault runs 727 s and 701 s, the four side by side) (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
 
 Closed and open
 ---------------
@@ -122,8 +122,6 @@ Open:
 - The mean clk_core insertion at the slow corner is 3.355 ns, over the aim
   of 3 ns, because the register tree is held behind the macro branch for the
   macros' lead (`runs/clock_tree_rebuild.rst`).
-- MBIST on the final netlist (`make netlist-mbist`, about 1.7 hours) was not
-  run on this layout; TAP was, and passes at both corners.
 
 Known issues
 ------------
