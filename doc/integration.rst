@@ -198,8 +198,9 @@ stands in ``signoff/pending``.
   3 ns, because the register tree is held behind the macro branch for the
   macros' lead.
 - Three standard-cell gate inputs read antenna ratios of 201 and 202 on the
-  GDS against the technology LEF's 200, counted with a diode or driver only
-  from the metal that joins it (``scripts/antenna_gds.sh``, which lets up to
+  GDS against the technology LEF's 200, each its highest cumulative sum up
+  to TopMetal2, counted with a diode or driver only from the metal that
+  joins it (``scripts/antenna_gds.sh``, which lets up to
   220 stand). No macro pin reaches 200, and the TopMetal2 core rings keep
   the kit's 5 um of rule TM2.bR.
 

@@ -205,13 +205,17 @@ sign-off): no macro pin at or above 200, and no marker of any other antenna
 rule. Three standard-cell gate inputs are over 200, each at two gate
 shapes:
 
-===================  ==============  ========================  =========
-cell                 master          place (um)                ratio
-===================  ==============  ========================  =========
+===================  ==============  ========================  ===============
+cell                 master          place (um)                highest ratio
+===================  ==============  ========================  ===============
 ``_196342_``         sg13g2_mux2_1   (1334.7, 859.8)           202, Metal3
 ``_193892_``         sg13g2_and2_1   (592.5, 602.8)            201, Metal4
 ``_196485_``         sg13g2_and2_1   (1176.2, 2549.7)          201, Metal5
-===================  ==============  ========================  =========
+===================  ==============  ========================  ===============
+
+Each figure is the gate's highest cumulative sum among its markers, read
+again with the script of the section below; no gate's sum grows above its
+first marker's.
 
 None of them is on a net of a macro pin, nor on a net that a macro output
 drives; their inputs come from repair buffers (``wire16666``,
@@ -272,4 +276,48 @@ views`` wrote every hand-off view and loaded each once in its tool
 ``runs/layout.png``. The four MBIST netlist runs ran side by side, each
 with ``tests/netlist/run.sh`` and one corner in a build folder of its own,
 and passed (``runs/netlist_sims.rst``).
+
+Antenna report read again at the highest sum
+--------------------------------------------
+
+``scripts/antenna_gds.py`` as run above kept each gate's lowest marker and
+judged its sum there, although the deck marks a gate again on every higher
+metal with a sum that grows until a diode or driver joins. A third
+self-test layout, an ``sg13g2_inv_1`` whose input carries 125 um of 0.4 um
+Metal2 and then 150 um of 0.4 um Metal3 with no diode, showed it; the
+script's own lines, before the mend::
+
+    antenna_gds: gate at polygon: (0.65,0.59;0.65,1.33;0.78,1.33;0.78,0.59): 207 on Metal2, against 200 (stands)
+    antenna_gds: gate at polygon: (0.65,2.075;0.65,3.195;0.78,3.195;0.78,2.075): 207 on Metal2, against 200 (stands)
+    antenna_gds: 2 gates at or above 200, 0 of them above 220; 0 markers of other rules
+    antenna_gds PASS
+    antenna_gds: self-test: a gate at 207 on Metal2 and 455 on Metal3 passed
+    antenna_gds FAIL
+
+The script now judges each gate at its highest sum, with the lowest metal
+that carries it. The self-test then fails the new layout as it must::
+
+    antenna_gds: gate at polygon: (0.65,0.59;0.65,1.33;0.78,1.33;0.78,0.59): 455 on Metal3, against 200 (over)
+    antenna_gds: gate at polygon: (0.65,2.075;0.65,3.195;0.78,3.195;0.78,2.075): 455 on Metal3, against 200 (over)
+    antenna_gds: 2 gates at or above 200, 2 of them above 220; 0 markers of other rules
+    antenna_gds FAIL
+    antenna_gds: self-test: both bad cases fail and the protected case passes
+
+and reads this run's report of ``6_final_finished.gds`` again (same GDS and
+deck, by content, so no new deck run; polygons cut short here)::
+
+    antenna_gds: gate at polygon: (1334.665,858.78;...): 202 on Metal3, against 200 (stands)
+    antenna_gds: gate at polygon: (1333.78,860.51;...): 202 on Metal3, against 200 (stands)
+    antenna_gds: gate at polygon: (592.405,603.36;...): 201 on Metal4, against 200 (stands)
+    antenna_gds: gate at polygon: (592.405,601.62;...): 201 on Metal4, against 200 (stands)
+    antenna_gds: gate at polygon: (1176.085,2550.06;...): 201 on Metal5, against 200 (stands)
+    antenna_gds: gate at polygon: (1176.085,2548.52;...): 201 on Metal5, against 200 (stands)
+    antenna_gds: 6 gates at or above 200, 0 of them above 220; 0 markers of other rules
+    antenna_gds PASS
+
+The six gate shapes are the two of each of the three cells in the table
+above. Every marker of each shape, up to ``Ant.b_TopMetal2``, carries the
+same sum as its first (201.5, 201.1 and 200.5 to one place), so no gate is
+above 220, the layout needs no change, and the figures of this record, the
+README and the integration notes stand as they were.
 

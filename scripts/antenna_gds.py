@@ -2,8 +2,9 @@
 """Reads the report of scripts/antenna_gds.sh's deck and judges it.
 
 Every marker of the strict deck is a gate whose cumulative metal (or via) area over its gate area, counted
-only from the metal that joins a diode or driver, is at or above the kit's ratio. A cumulative metal ratio
-up to --stand (220) stands and is listed; one above it fails, and so does a marker of any other rule.
+only from the metal that joins a diode or driver, is at or above the kit's ratio. A gate is judged at the
+highest cumulative ratio among its markers, with the metal that carries it: up to --stand (220) it stands
+and is listed, above it fails, and so does a marker of any other rule.
 A report without the deck's full category list fails, since the run did not finish.
 """
 import argparse
@@ -37,7 +38,7 @@ categories = [c.findtext("name") for c in root.iter("category") if c.findtext("n
 if LAST_CATEGORY not in categories or not any(name.startswith("Ant.b_") for name in categories):
     fail(f"{arguments.report} lacks the deck's categories, so the run did not finish")
 
-# One entry per gate: the lowest metal whose cumulative ratio is over the limit, and that ratio.
+# One entry per gate: its highest cumulative ratio among its markers, and the lowest metal that carries it.
 gates = {}
 others = []
 for item in root.find("items") or []:
@@ -57,7 +58,7 @@ for item in root.find("items") or []:
     if SUMS[metal] not in ratios:
         fail(f"a {category} marker at {polygon} carries no {SUMS[metal]} value")
     ratio = ratios[SUMS[metal]]
-    if polygon not in gates or METALS.index(metal) < METALS.index(gates[polygon][0]):
+    if polygon not in gates or (ratio, -METALS.index(metal)) > (gates[polygon][1], -METALS.index(gates[polygon][0])):
         gates[polygon] = (metal, ratio)
 
 over = {p: g for p, g in gates.items() if g[1] > arguments.stand}

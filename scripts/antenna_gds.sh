@@ -3,7 +3,7 @@
 # check_antennas and sign-off's antenna rules do not weigh that way. The deck is the kit's antenna.drc with
 # three changes, made at run time into build/antenna_gds: a diode or driver counts only from the metal that
 # joins it, and every gate is judged against the ratio without a protection diode (scripts/antenna_gds.py).
-# --self-test first runs the deck on two small layouts (tests/cases/antenna_cases.py): one must fail and
+# --self-test first runs the deck on three small layouts (tests/cases/antenna_cases.py): two must fail and
 # one must pass. The chip's run takes over half an hour.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -65,6 +65,12 @@ if [[ $self_test -eq 1 ]]; then
         echo "antenna_gds FAIL"
         exit 1
     fi
-    echo "antenna_gds: self-test: the bad case fails and the protected case passes"
+    # Metal2 alone stands at 207; the Metal3 above it takes the sum to 455.
+    if run "$out/cases/stacked_wire.gds" antenna_case stacked_wire; then
+        echo "antenna_gds: self-test: a gate at 207 on Metal2 and 455 on Metal3 passed"
+        echo "antenna_gds FAIL"
+        exit 1
+    fi
+    echo "antenna_gds: self-test: both bad cases fail and the protected case passes"
 fi
 run "$gds" palmchat_bf chip

@@ -587,14 +587,18 @@ from the metal layer that joins it to the net, and every gate is judged
 against the ratio without a protection diode (200). check_antennas reads a
 macro's pins from its LEF only, and the kit's deck as it is counts a diode
 or driver that only a higher metal joins, so neither shows such a net.
-``scripts/antenna_gds.py`` lists every gate at or above 200 with its lowest
-such metal and ratio. A ratio up to 220 stands and is listed, since the
-changed deck counts more strictly than the rule; one above 220 fails, and so
-does a marker of any other antenna rule or a report that lacks the deck's
-categories. The run on the chip takes over half an hour. ``--self-test``
-first writes two small layouts (``tests/cases/antenna_cases.py``), an
-inverter whose input carries 300 um of Metal2, which must fail, and the same
-with a diode joined on Metal2, which must pass.
+The deck marks a gate once for each metal at and above the first whose sum
+passes 200, and its sum grows up the stack until a diode or driver joins.
+``scripts/antenna_gds.py`` judges and lists every gate at the highest sum
+among its markers, with the lowest metal that carries it. A ratio up to 220
+stands and is listed, since the changed deck counts more strictly than the
+rule; one above 220 fails, and so does a marker of any other antenna rule or
+a report that lacks the deck's categories. The run on the chip takes over
+half an hour. ``--self-test`` first writes three small layouts
+(``tests/cases/antenna_cases.py``): an inverter whose input carries 300 um
+of Metal2, which must fail; the same with a diode joined on Metal2, which
+must pass; and an inverter whose input carries 125 um of Metal2 (207, which
+would stand) and then 150 um of Metal3 (455), which must fail.
 
 TopMetal2 spacing. ``scripts/topmetal2_space.sh`` counts the kit's
 recommended rule TM2.bR on the finished GDS: 5 um of space beside a

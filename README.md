@@ -80,7 +80,7 @@ named.
 | coverage | 90% lines and branches | pass | sign-off coverage |
 | DRC | no marker | no marker on the main deck (the kit's Pad.fR markers inside its pads noted, not counted); the extra rules were not run on this GDS (last run: GDS of run `closure_pass_2`, no marker of their own); the kit's recommended rule TM2.bR, which sign-off does not show: no marker | sign-off drc; `scripts/topmetal2_space.sh` |
 | LVS | clean | clean | sign-off lvs |
-| antenna ratio on the GDS, with the macros' metal and gates | 200 (the technology LEF's) | no macro pin at or above it; three standard-cell gate inputs at 201 to 202, listed under Known issues (a ratio up to 220 stands in the check) | `scripts/antenna_gds.sh` |
+| antenna ratio on the GDS, with the macros' metal and gates | 200 (the technology LEF's) | no macro pin at or above it; three standard-cell gate inputs at 201 to 202 (highest cumulative sum), listed under Known issues (a ratio up to 220 stands in the check) | `scripts/antenna_gds.sh` |
 | TAP and MBIST on the netlist | pass | TAP passes at the slow and fast corners (252 s, 255 s); MBIST passes at both and finds the injected fault (754 s and 721 s, fault runs 727 s and 701 s, the four side by side) (`runs/netlist_sims.rst`) | `make netlist-tap netlist-mbist` |
 
 Closed and open
@@ -136,7 +136,8 @@ show, counted by the own scripts on the GDS of release 1.3:
   or driver counted only from the metal that joins it
   (`scripts/antenna_gds.sh`): no macro pin reaches the technology LEF's
   ratio of 200 (release 1.2: three, up to 272). Three standard-cell gate
-  inputs are over it, which check_antennas passes: a `sg13g2_mux2_1`
+  inputs are over it, which check_antennas passes, each read at its highest
+  cumulative sum up to TopMetal2: a `sg13g2_mux2_1`
   (`_196342_`, at (1334.7, 859.8) um) at 202 on Metal3, and two
   `sg13g2_and2_1` at 201, `_193892_` at (592.5, 602.8) um on Metal4 and
   `_196485_` at (1176.2, 2549.7) um on Metal5. The check lets a ratio up to
