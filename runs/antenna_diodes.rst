@@ -321,3 +321,9 @@ same sum as its first (201.5, 201.1 and 200.5 to one place), so no gate is
 above 220, the layout needs no change, and the figures of this record, the
 README and the integration notes stand as they were.
 
+
+The routing row, tried again alone on this run's database afterwards
+(``signoff run --only routing``, signoff 1.6d, 906 s), still fails on the
+same 51 signal pads' bond connections on TopMetal2 (``top_layer: 51 nets
+above TopMetal1``), with 0 router violations and no routed wire on
+TopMetal2; the row stays open in ``signoff/pending``.
